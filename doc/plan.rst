@@ -1,0 +1,316 @@
+Millom-EFOV engine plan
+=======================
+
+The engine builds an extended-field-of-view panorama from a stream of B-mode frames.
+For each frame it takes a 128 x 64 window, registers it against the previous window by
+a coarse-to-fine Gauss-Newton search over a rigid transform (``tx``, ``ty``, ``th``),
+composes the frame's pose in the mosaic, and blends the window into 64 x 64 mosaic
+tiles that the fabric streams in from DRAM and takes back. It is one flat hard block
+``efov`` in IHP SG13G2, with about 32,000 standard cells and ten single-port SRAMs.
+
+What is seen at the ports, the stream formats and the exact arithmetic are in the
+interface specification. The solver's cycle schedule is in the solver schedule note.
+This page covers the structure, clocking, memories, budgets and the floorplan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - SRAMs, pyramid builder, sequencer, warp generator, fetch, lanes, tree,
+       accumulators, solver, blender, core ends of the FIFOs
+   * - ``pix_clk``
+     - 12.5 ns (80 MHz)
+     - frame input registers and the write end of the frame FIFO
+   * - ``fab_clk``
+     - 10.0 ns (100 MHz)
+     - tile and result port registers and the fabric ends of their FIFOs
+
+The three clocks are mutually asynchronous. Every crossing goes through one of three
+wrappers: ``sync_bits`` (two stages), ``async_fifo`` (Gray pointers through
+``sync_bits``) and ``reset_sync``. There are no clock muxes and no generated clocks.
+Each reset is asserted asynchronously and released in its own domain. Each domain's
+reset state also crosses into the other two, where it empties both ends of every FIFO
+and holds ready and valid low (interface specification, Resets).
+
+In functional mode (``func``) ``test_mode`` and ``scan_en`` are 0. In scan shift
+(``shift``) the tester drives all three clock ports from one 25 MHz source, and both
+are 1. ``test_mode`` bypasses the reset synchronisers and deselects the SRAMs.
+
+Timing is signed off at slow_1p08V_125C with maximum RC and at fast_1p32V_m40C with
+minimum RC. Setup uncertainty is 3% of each period, hold uncertainty 50 ps, and the
+on-chip variation derate 5% early and late.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Domain
+     - Job
+   * - frame receiver
+     - ``frame_rx``
+     - pix, core
+     - port registers, discard after reset, 8-deep FIFO to the core
+   * - configuration
+     - ``cfg_regs``
+     - core
+     - two-beat packets, active configuration
+   * - pyramid builder
+     - ``pyr_build``
+     - core
+     - crop, full-resolution writes, half and quarter levels by 2 x 2 averaging
+   * - frame banks
+     - ``frame_banks``
+     - core
+     - eight SRAMs of the two sets, set ownership
+   * - sequencer
+     - ``seq_ctrl``
+     - core
+     - sets, snapshots, level and iteration loop, result packet, blend control
+   * - warp generator
+     - ``warp_agen``
+     - core
+     - sample coordinates of each lane, registration and blend
+   * - fetch
+     - ``lane_fetch``
+     - core
+     - bank reads, word windows, tap delivery with stall
+   * - lane (x LANES)
+     - ``lane``
+     - core
+     - bilinear sample, gradients, error, rotation term, nine products
+   * - lane tree and accumulators
+     - ``lane_tree``, ``acc_bank``
+     - core
+     - sum over lanes, nine 48-bit accumulators
+   * - solver
+     - ``solver``
+     - core
+     - Cramer's rule, update, cos and sin, pose composition
+   * - tile blender
+     - ``tile_blend``
+     - core
+     - tile ping-pong in two SRAMs, feathered blend
+   * - stream ends
+     - ``tile_rx``, ``tile_tx``, ``result_tx``
+     - fab, core
+     - port registers, FIFOs, abort beats
+
+``LANES`` is the sizing parameter. It may be 1 to 3 and is planned at 2. The cell count
+at synthesis decides it (see Size), and the floorplan follows the measured area.
+
+Data flow
+---------
+
+The frame receiver writes every accepted beat, with its TUSER and TLAST, into the frame
+FIFO. The core drains it at up to 115 MHz against 80 MHz in, so the stream is not
+stalled. Configuration packets travel in the same FIFO and so stay in order with the
+frames around them.
+
+The pyramid builder crops the window, writes its lines to the even or odd
+full-resolution bank of the target set and forms the half and quarter levels. When an
+odd line arrives, the line above is read back from the even bank, so no line buffer is
+needed. Half and quarter pixels go to the pyramid banks of the same set, split by the
+parity of their own row.
+
+Registration runs quarter, half and full resolution. In an iteration the lanes take
+adjacent samples of one reference row. The warp generator steps each lane's
+coordinates by (``cosv``, ``sinv``) along a row, which is exact in its fixed-point
+format. The fetch unit reads the reference's row and its neighbours and the two rows of
+the current frame under the warped position, keeps a short window of words per bank
+and row, and holds the warp generator and lanes until every tap of every lane is
+present. Each bank is read at most once a cycle.
+
+Each lane forms the bilinear sample, the central-difference gradients, the error, the
+rotation term and the nine products. The lane tree adds the lanes' products and the
+accumulator bank adds the sum into nine 48-bit registers in one cycle. The
+accumulate loop cannot be pipelined, so the tree presents a finished sum each cycle.
+When the last sample of an iteration has been added, the solver solves the 3 x 3
+system, updates the parameters, forms cos and sin of the new angle and tests
+convergence.
+
+After the full level the solver composes the frame's pose in the mosaic, the sequencer
+queues the result packet, and blending starts. For each tile the warp generator steps
+through the 64 x 64 tile pixels with the inverse of the pose, the lanes sample the
+frame's own full-resolution window, and the blender mixes each sample with the tile
+pixel under a feather ramp. Tile ``p`` fills from the stream while tile ``q`` is
+blended and sent, then they swap. The fabric's end packet releases the lanes for the
+next registration.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``full_{a,b}_{even,odd}``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - full-resolution window of set A or B, one row parity, 32 rows of 16 words
+   * - ``pyr_{a,b}_{even,odd}``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - half level (64 x 32) at words 0 to 127 and quarter level (32 x 16) at 128 to
+       159, one row parity
+   * - ``tile_p``, ``tile_q``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - one 64 x 64 tile each, ping-pong
+
+Full-level pixel (x, y) lies in the bank of parity y mod 2 at word 16 (y div 2) +
+x div 8, byte x mod 8. The half level uses word 8 (y div 2) + x div 8 and the quarter
+level word 128 + 4 (y div 2) + x div 8, each in the bank of its own row parity. Tile
+pixel (i, j) lies at word 8 j + i div 8.
+
+Every SRAM sits behind a wrapper (``sram_512x64``, ``sram_256x64``) that ties the BIST
+pins off, ties ``A_DLY`` high as the datasheet asks, and registers the read data (R1)
+in flops placed along the macro's pin edge. Nothing but a register follows a macro
+output, so a read costs two cycles to the fetch registers (R1, then R2).
+
+A register names the set that holds the newest accepted window. A new window is always
+written to the other set, and a capture may start only when that set is no longer
+read. Each set keeps the configuration copy taken at its frame start and its frame
+number. The pose of the newest frame is kept by the solver.
+
+SRAM timing
+^^^^^^^^^^^
+
+At the slow corner the 512x64 macro's read access is 6.4 ns and the 256x64's 5.2 ns.
+Its input hold times reach 1.05 ns (``A_DIN``, ``A_BM``) and 0.85 ns (``A_ADDR``). A flop's
+clock-to-output on a balanced tree is about 0.33 ns, so a balanced tree would need
+hold repair on about 750 pins, with delay cells that the kit update bans. The macros'
+clock pins are therefore fed from an early tap of the core tree, about 1 ns ahead of
+the registers' mean arrival. This meets the hold times and gives the read path to R1
+the same 1 ns. The budgets below are estimates from the Liberty figures, to be
+replaced by the routed run's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (slow corner)
+     - Budget
+   * - read to R1: 8.695 + 1.0 early - 6.4 access x 1.05 - 0.26 uncertainty - 0.1 setup
+     - about 2.6 ns spare
+   * - register to SRAM input: 8.695 - 1.0 early - 0.26 - 0.4 clock-to-output x 1.05
+       - setup
+     - over 5 ns for wires and muxes
+   * - register to SRAM input, hold: 1.0 early + 0.33 - 1.05
+     - about 0.3 ns
+
+Cycle budgets
+-------------
+
+A full-resolution iteration covers 8,192 samples, so at 2 lanes it needs 4,096 sample
+cycles. The limit of 4,300 cycles from first to last sample read leaves 204 cycles,
+about 3 a row, for row changes. The fetch unit prefetches the next row's words during
+the current row, so a row change costs no more than that. The lane-normalised length
+(cycles x LANES) is at most 8,600 at any lane count.
+
+The turnaround from the last sample read of one iteration to the first read of the next
+is at most 128 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - fetch, lanes, tree and accumulator drain
+     - 20
+   * - solver, including cos and sin of the new angle
+     - 80
+   * - new coordinates and first read
+     - 12
+   * - spare
+     - 16
+
+Both figures are measured by the engine itself and reported in every result packet,
+so the testbench reads them without looking inside the design.
+
+Size
+----
+
+Cells as placed are the placed standard-cell instances without fill, decap, tie and
+antenna cells. The estimate for 2 lanes was about 36,000, against a target of about
+32,000. The first synthesis counts the cells at 1, 2 and 3 lanes, and ``LANES`` takes
+the value nearest 32,000. The counts and the choice are recorded in runs/.
+
+Floorplan
+---------
+
+Macro sizes come from the kit's abstracts: 784.48 x 191.34 um for the 512x64 macro and
+784.48 x 118.78 um for the 256x64. The ten macros cover 1.273 mm2.
+
+- Two macro strips run along the north and south edges, two macros wide. The inner
+  row holds the full-resolution banks with their pins facing the central band. The
+  outer row holds the pyramid banks of the same set and parity, with pins facing the
+  inner row across a channel of at least 80 um that holds only their R1 registers
+  and repeaters.
+- The central band holds the fetch unit at the centroid of the four full-resolution
+  pin edges, the lanes just above and below it, then the tree, accumulators, solver
+  and sequencer. Frame input and the pyramid builder sit at its west end, next to the
+  frame stream pins.
+- The tile pair sits at the east end of the band, ``tile_p`` above ``tile_q``, pins
+  facing a shared channel that opens east to the fabric-side logic and west to the
+  blender.
+- Macros get 40 um halos and soft placement blockages over the channels between them,
+  so logic that is not theirs stays out and the read buses have room. No macro is
+  rotated.
+- Frame stream pins and ``pix_clk`` are on the west edge, tile and result streams and
+  ``fab_clk`` on the east edge, ``core_clk``, ``core_rst_n`` and the test pins on the
+  south edge.
+
+The die is a 3:2 rectangle. Utilization, counted as standard-cell plus macro area over
+core area, starts at 53%. With about 0.66 mm2 of standard cells (an estimate until the
+first synthesis) the core is about 3.65 mm2, about 2,340 x 1,560 um. The strips then
+take about 390 um each at north and south, and the band about 700 um, which holds the
+tile stack (two 191 um macros and their channel).
+
+Power grid
+----------
+
+Metal1 carries the follow-pin rails. Metal5 carries horizontal straps and TopMetal1
+vertical straps, which also form the block's VDD and VSS pins. The Metal5 straps cross
+each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal2 is left to the
+chip. Signals route on Metal2 to Metal5. Static IR drop is at most 3% per rail, fed
+where the chip's TopMetal2 straps cross ours (integration notes).
+
+Clock gating and idle power
+---------------------------
+
+Synthesis infers a clock gate (sg13g2_slgcp_1, test enable on ``scan_en``) for every
+enabled register group. Four root gates near the ``core_clk`` root stop the lanes and
+fetch, the solver, the pyramid builder and the blender when they are idle. Their
+enables come from registers in the sequencer, computed a cycle ahead and placed beside
+the gates on the ungated trunk, because the gates receive their clock early. The SRAMs
+are deselected when not accessed.
+
+Idle means clocks running and no frame. Standard-cell power there must be at most 15%
+of full load, measured from the testbench's idle and workload windows.
+
+Test
+----
+
+Full scan runs in eight chains balanced within 10%. A chain that changes clock domain
+gets a lockup latch (sg13g2_dllrq_1), and no chain ends on a synchroniser's first stage.
+The scan ports stand in the RTL with outputs tied low, and the flow swaps flops for
+scan flops after the floorplan and stitches the chains by location after global
+placement.
+
+Kit update
+----------
+
+After sign-off of the frozen design an ECO removes every delay-gate and four-input
+multiplexer cell and closes again with 12% more wire capacitance on Metal1 to Metal5.
+At most 8% of the standard-cell instances may change, and replacing a mux4 costs about
+four changes and a delay cell about five. Every run therefore reports both counts after
+hold repair in both modes, with the change count they project, and keeps it under 5%.
