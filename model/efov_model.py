@@ -1,0 +1,616 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import sys
+
+# FIXED SIZES
+LEVEL_SIZES = ((32, 16), (64, 32), (128, 64))
+LEVEL_SHIFTS = (4, 5, 6)
+WINDOW_WIDTH = 128
+WINDOW_HEIGHT = 64
+TILE_SIZE = 64
+TILE_REACH = 4096
+
+TX_LIMIT = 32 * 256
+TY_LIMIT = 16 * 256
+TH_LIMIT = 8192
+STEP_T_LIMIT = 1024
+STEP_TH_LIMIT = 2048
+
+ACC_BITS = 48
+COUNT_BITS = 14
+
+POSE_FIRST = {"c": 16384, "s": 0, "ox": 16256, "oy": 8064}
+
+SYSTEM_KEYS = ("h11", "h12", "h13", "h22", "h23", "h33", "b1", "b2", "b3")
+PRODUCT_KEYS = ("a11", "a12", "a13", "a22", "a23", "a33", "b1", "b2", "b3")
+PRODUCT_BITS = {"a11": 17, "a12": 17, "a13": 26, "a22": 17, "a23": 26,
+                "a33": 33, "b1": 22, "b2": 22, "b3": 30}
+
+
+def blen(value):
+    return (value if value >= 0 else ~value).bit_length()
+
+
+def clamp(value, low, high):
+    return min(max(value, low), high)
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def fits(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
+# COS AND SIN OF THE FRAME ANGLE
+
+def cos_sin(th):
+    t2 = (th * th) >> 16
+    cosv = 16384 - ((t2 + 4) >> 3)
+    sinv = ((th + 2) >> 2) - ((th * t2 * 43691 + (1 << 35)) >> 36)
+    return cosv, sinv
+
+
+# WARP AND BILINEAR SAMPLE
+
+def warp_point(level, x, y, cosv, sinv, tx, ty):
+    width, height = LEVEL_SIZES[level]
+    u2 = 2 * x - (width - 1)
+    v2 = 2 * y - (height - 1)
+    qx = ((width - 1) << 13) + (tx << (4 + level)) + ((cosv * u2 - sinv * v2) >> 1)
+    qy = ((height - 1) << 13) + (ty << (4 + level)) + ((sinv * u2 + cosv * v2) >> 1)
+    return qx, qy
+
+
+def split_point(qx, qy, width, height):
+    ix = qx >> 14
+    iy = qy >> 14
+    fx = (qx >> 6) & 255
+    fy = (qy >> 6) & 255
+    inside = 0 <= ix <= width - 2 and 0 <= iy <= height - 2
+    return inside, ix, iy, fx, fy
+
+
+def bilinear(image, ix, iy, fx, fy):
+    row0 = image[iy]
+    row1 = image[iy + 1]
+    top = row0[ix] * (256 - fx) + row0[ix + 1] * fx
+    bottom = row1[ix] * (256 - fx) + row1[ix + 1] * fx
+    return (top * (256 - fy) + bottom * fy + (1 << 11)) >> 12
+
+
+# ONE REGISTRATION SAMPLE
+
+def reference_terms(T, level, x, y):
+    width, height = LEVEL_SIZES[level]
+    row = T[y]
+    gx = row[min(x + 1, width - 1)] - row[max(x - 1, 0)]
+    gy = T[min(y + 1, height - 1)][x] - T[max(y - 1, 0)][x]
+    u2 = 2 * x - (width - 1)
+    v2 = 2 * y - (height - 1)
+    j3 = gy * u2 - gx * v2
+    return gx, gy, j3
+
+
+def sample_products(T, I, level, x, y, cosv, sinv, tx, ty):
+    width, height = LEVEL_SIZES[level]
+    qx, qy = warp_point(level, x, y, cosv, sinv, tx, ty)
+    inside, ix, iy, fx, fy = split_point(qx, qy, width, height)
+    gx, gy, j3 = reference_terms(T, level, x, y)
+    result = {"valid": inside, "qx": qx, "qy": qy, "ix": ix, "iy": iy,
+              "fx": fx, "fy": fy, "gx": gx, "gy": gy, "j3": j3}
+    if inside:
+        s = bilinear(I, ix, iy, fx, fy)
+        e = s - (T[y][x] << 4)
+    else:
+        s = 0
+        e = 0
+    result["s"] = s
+    result["e"] = e
+    result["a11"] = gx * gx
+    result["a12"] = gx * gy
+    result["a13"] = gx * j3
+    result["a22"] = gy * gy
+    result["a23"] = gy * j3
+    result["a33"] = j3 * j3
+    result["b1"] = gx * e
+    result["b2"] = gy * e
+    result["b3"] = j3 * e
+    if not inside:
+        for key in PRODUCT_KEYS:
+            result[key] = 0
+    return result
+
+
+# ONE ACCUMULATION PASS
+
+def accumulate(T, I, level, cosv, sinv, tx, ty):
+    width, height = LEVEL_SIZES[level]
+    h11 = h12 = h13 = h22 = h23 = h33 = b1 = b2 = b3 = 0
+    nvalid = 0
+    nmasked = 0
+    for y in range(height):
+        qx, qy = warp_point(level, 0, y, cosv, sinv, tx, ty)
+        row = T[y]
+        row_up = T[max(y - 1, 0)]
+        row_down = T[min(y + 1, height - 1)]
+        v2 = 2 * y - (height - 1)
+        for x in range(width):
+            ix = qx >> 14
+            iy = qy >> 14
+            if 0 <= ix <= width - 2 and 0 <= iy <= height - 2:
+                fx = (qx >> 6) & 255
+                fy = (qy >> 6) & 255
+                current0 = I[iy]
+                current1 = I[iy + 1]
+                top = current0[ix] * (256 - fx) + current0[ix + 1] * fx
+                bottom = current1[ix] * (256 - fx) + current1[ix + 1] * fx
+                s = (top * (256 - fy) + bottom * fy + (1 << 11)) >> 12
+                e = s - (row[x] << 4)
+                gx = row[min(x + 1, width - 1)] - row[max(x - 1, 0)]
+                gy = row_down[x] - row_up[x]
+                j3 = gy * (2 * x - (width - 1)) - gx * v2
+                h11 += gx * gx
+                h12 += gx * gy
+                h13 += gx * j3
+                h22 += gy * gy
+                h23 += gy * j3
+                h33 += j3 * j3
+                b1 += gx * e
+                b2 += gy * e
+                b3 += j3 * e
+                nvalid += 1
+            else:
+                nmasked += 1
+            qx += cosv
+            qy += sinv
+    return {"h11": h11, "h12": h12, "h13": h13, "h22": h22, "h23": h23,
+            "h33": h33, "b1": b1, "b2": b2, "b3": b3,
+            "nvalid": nvalid, "nmasked": nmasked}
+
+
+# SOLVER
+
+def scale(value, shift):
+    return value << shift if shift >= 0 else value >> (-shift)
+
+
+def solve_iteration(acc, level, singular_log2, conv_t, conv_theta, params):
+    k = LEVEL_SHIFTS[level]
+    tx = params["tx"]
+    ty = params["ty"]
+    th = params["th"]
+
+    # pre-scale and common exponent
+    raw = (acc["h11"], acc["h12"], acc["h13"] >> k, acc["h22"], acc["h23"] >> k,
+           acc["h33"] >> (2 * k), acc["b1"], acc["b2"], acc["b3"] >> k)
+    s1 = max(0, max(blen(value) for value in raw) - 23)
+    h11, h12, h13, h22, h23, h33, b1, b2, b3 = (value >> s1 for value in raw)
+
+    # cofactors
+    c11 = h22 * h33 - h23 * h23
+    c12 = h13 * h23 - h12 * h33
+    c13 = h12 * h23 - h13 * h22
+    c22 = h11 * h33 - h13 * h13
+    c23 = h12 * h13 - h11 * h23
+    c33 = h11 * h22 - h12 * h12
+    s2 = max(0, max(blen(value) for value in (c11, c12, c13, c22, c23, c33)) - 23)
+    c11, c12, c13, c22, c23, c33 = (value >> s2 for value in (c11, c12, c13, c22, c23, c33))
+
+    # determinant and numerators
+    det = h11 * c11 + h12 * c12 + h13 * c13
+    n1 = c11 * b1 + c12 * b2 + c13 * b3
+    n2 = c12 * b1 + c22 * b2 + c23 * b3
+    n3 = c13 * b1 + c23 * b2 + c33 * b3
+    pd = ((h11 * h22) >> 23) * h33
+
+    out = {"s1": s1, "s2": s2, "det": det, "n1": n1, "n2": n2, "n3": n3, "pd": pd,
+           "h": (h11, h12, h13, h22, h23, h33), "b": (b1, b2, b3),
+           "c": (c11, c12, c13, c22, c23, c33),
+           "r": 0, "sn": 0, "dx": 0, "dy": 0, "dth": 0,
+           "tx": tx, "ty": ty, "th": th, "converged": False, "clamped": False,
+           "step_clamped": False}
+
+    singular = det <= 0 or acc["nvalid"] < 16 or (blen(det) + s2 + singular_log2) < (blen(pd) + 23)
+    out["singular"] = singular
+    if singular:
+        out["cosv"], out["sinv"] = cos_sin(th)
+        return out
+
+    # one reciprocal of the normalised determinant
+    exponent = blen(det)
+    if exponent >= 24:
+        d = det >> (exponent - 24)
+    else:
+        d = det << (24 - exponent)
+    r = (1 << 47) // d
+    sn = max(0, max(blen(n1), blen(n2), blen(n3)) - 23)
+    p1 = (n1 >> sn) * r
+    p2 = (n2 >> sn) * r
+    p3 = (n3 >> sn) * r
+    big_e = sn - 47 - (exponent - 24)
+
+    # updates in level pixels and angle
+    dx_raw = -scale(p1, big_e + 4)
+    dy_raw = -scale(p2, big_e + 4)
+    dth_raw = -scale(p3, big_e + 13 - k)
+    dx = clamp(dx_raw, -STEP_T_LIMIT, STEP_T_LIMIT)
+    dy = clamp(dy_raw, -STEP_T_LIMIT, STEP_T_LIMIT)
+    dth = clamp(dth_raw, -STEP_TH_LIMIT, STEP_TH_LIMIT)
+    converged = abs(dx) <= conv_t and abs(dy) <= conv_t and abs(dth) <= conv_theta
+
+    # parameter update
+    tx_sum = tx + (dx << (2 - level))
+    ty_sum = ty + (dy << (2 - level))
+    th_sum = th + dth
+    new_tx = clamp(tx_sum, -TX_LIMIT, TX_LIMIT)
+    new_ty = clamp(ty_sum, -TY_LIMIT, TY_LIMIT)
+    new_th = clamp(th_sum, -TH_LIMIT, TH_LIMIT)
+
+    out.update({"r": r, "sn": sn, "exponent": exponent, "d": d,
+                "dx_raw": dx_raw, "dy_raw": dy_raw, "dth_raw": dth_raw,
+                "dx": dx, "dy": dy, "dth": dth, "converged": converged,
+                "tx": new_tx, "ty": new_ty, "th": new_th,
+                "clamped": (new_tx, new_ty, new_th) != (tx_sum, ty_sum, th_sum),
+                "step_clamped": (dx, dy, dth) != (dx_raw, dy_raw, dth_raw)})
+    out["cosv"], out["sinv"] = cos_sin(new_th)
+    return out
+
+
+# POSE IN THE MOSAIC
+
+def compose_pose(pose, tx, ty, th):
+    cosv, sinv = cos_sin(th)
+    c_prev = pose["c"]
+    s_prev = pose["s"]
+    c1 = (c_prev * cosv + s_prev * sinv) >> 14
+    s1 = (s_prev * cosv - c_prev * sinv) >> 14
+    f = ((3 << 28) - (c1 * c1 + s1 * s1)) >> 15
+    c = (c1 * f) >> 14
+    s = (s1 * f) >> 14
+    ox = pose["ox"] - ((c * tx - s * ty) >> 14)
+    oy = pose["oy"] - ((s * tx + c * ty) >> 14)
+    return {"c": wrap(c, 16), "s": wrap(s, 16), "ox": wrap(ox, 32), "oy": wrap(oy, 32)}
+
+
+# TILE BLENDING
+
+def feather_shift(feather_log2):
+    return min(feather_log2, 4)
+
+
+def blend_point(pose, mx, my):
+    dx = (mx << 8) - pose["ox"]
+    dy = (my << 8) - pose["oy"]
+    qx = (127 << 13) + ((pose["c"] * dx + pose["s"] * dy) >> 8)
+    qy = (63 << 13) + ((-pose["s"] * dx + pose["c"] * dy) >> 8)
+    return qx, qy
+
+
+def blend_value(window, qx, qy, f, old):
+    inside, ix, iy, fx, fy = split_point(qx, qy, WINDOW_WIDTH, WINDOW_HEIGHT)
+    if not inside:
+        return old
+    v = (bilinear(window, ix, iy, fx, fy) + 8) >> 4
+    dist = min(ix, 126 - ix, iy, 62 - iy)
+    weight_full = 1 << f
+    w = min(dist, weight_full)
+    if old == 0:
+        out = v
+    else:
+        out = (v * w + old * (weight_full - w) + (weight_full >> 1)) >> f
+    return min(max(out, 1), 255)
+
+
+def blend_pixel(window, pose, feather_log2, mx, my, old):
+    qx, qy = blend_point(pose, mx, my)
+    return blend_value(window, qx, qy, feather_shift(feather_log2), old)
+
+
+def tile_is_far(pose, tile_x, tile_y):
+    return (abs(TILE_SIZE * tile_x - (pose["ox"] >> 8)) > TILE_REACH
+            or abs(TILE_SIZE * tile_y - (pose["oy"] >> 8)) > TILE_REACH)
+
+
+def blend_tile(window, pose, feather_log2, tile_x, tile_y, pixels):
+    if tile_is_far(pose, tile_x, tile_y):
+        return [list(row) for row in pixels]
+    f = feather_shift(feather_log2)
+    out = []
+    for j in range(TILE_SIZE):
+        qx, qy = blend_point(pose, TILE_SIZE * tile_x, TILE_SIZE * tile_y + j)
+        old_row = pixels[j]
+        new_row = []
+        for i in range(TILE_SIZE):
+            new_row.append(blend_value(window, qx, qy, f, old_row[i]))
+            qx += pose["c"]
+            qy -= pose["s"]
+        out.append(new_row)
+    return out
+
+
+# PYRAMID
+
+def halve(image):
+    out = []
+    for yh in range(len(image) // 2):
+        row0 = image[2 * yh]
+        row1 = image[2 * yh + 1]
+        out.append([(row0[2 * xh] + row0[2 * xh + 1] + row1[2 * xh] + row1[2 * xh + 1] + 2) >> 2
+                    for xh in range(len(row0) // 2)])
+    return out
+
+
+def build_pyramid(window):
+    full = [list(row) for row in window]
+    half = halve(full)
+    quarter = halve(half)
+    return full, half, quarter
+
+
+# SELF-TEST
+
+def check(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def test_cos_sin():
+    worst_cos = 0.0
+    worst_sin = 0.0
+    for th in range(-TH_LIMIT, TH_LIMIT + 1):
+        cosv, sinv = cos_sin(th)
+        angle = th / 65536.0
+        worst_cos = max(worst_cos, abs(cosv - 16384 * math.cos(angle)))
+        worst_sin = max(worst_sin, abs(sinv - 16384 * math.sin(angle)))
+        check(fits(cosv, 16) and fits(sinv, 16), "cos/sin width at th=%d" % th)
+    check(worst_cos <= 1.5 and worst_sin <= 1.5,
+          "cos/sin error %.2f %.2f LSB" % (worst_cos, worst_sin))
+    return "cos/sin within %.2f and %.2f LSB of Q2.14 over the angle range" % (worst_cos, worst_sin)
+
+
+def test_stepping(rng):
+    for _ in range(2000):
+        level = rng.randrange(3)
+        width, height = LEVEL_SIZES[level]
+        cosv, sinv = cos_sin(rng.randint(-TH_LIMIT, TH_LIMIT))
+        tx = rng.randint(-TX_LIMIT, TX_LIMIT)
+        ty = rng.randint(-TY_LIMIT, TY_LIMIT)
+        y = rng.randrange(height)
+        x = rng.randrange(width - 1)
+        qx0, qy0 = warp_point(level, x, y, cosv, sinv, tx, ty)
+        qx1, qy1 = warp_point(level, x + 1, y, cosv, sinv, tx, ty)
+        check(qx1 - qx0 == cosv and qy1 - qy0 == sinv, "warp step at level %d" % level)
+        check(fits(qx0, 32) and fits(qy0, 32), "warp coordinate width")
+    for _ in range(2000):
+        angle = rng.uniform(-math.pi, math.pi)
+        pose = {"c": int(round(16384 * math.cos(angle))), "s": int(round(16384 * math.sin(angle))),
+                "ox": rng.randint(-1 << 24, 1 << 24), "oy": rng.randint(-1 << 24, 1 << 24)}
+        mx = (pose["ox"] >> 8) + rng.randint(-TILE_REACH - 64, TILE_REACH + 64)
+        my = (pose["oy"] >> 8) + rng.randint(-TILE_REACH - 64, TILE_REACH + 64)
+        qx0, qy0 = blend_point(pose, mx, my)
+        qx1, qy1 = blend_point(pose, mx + 1, my)
+        check(qx1 - qx0 == pose["c"] and qy1 - qy0 == -pose["s"], "blend step")
+        check(fits(qx0, 32) and fits(qy0, 32), "blend coordinate width")
+    return "warp and blend coordinates step by exactly (cos, sin) and stay in 32 bits"
+
+
+def extreme_images(level):
+    width, height = LEVEL_SIZES[level]
+    patterns = []
+    for phase in range(4):
+        T = [[255 * (((x + phase) // 2 + (y // 2)) % 2) for x in range(width)] for y in range(height)]
+        patterns.append(T)
+    patterns.append([[255 * (((x + 1) // 2) % 2) for x in range(width)] for y in range(height)])
+    patterns.append([[255 * (((y + 1) // 2) % 2) for x in range(width)] for y in range(height)])
+    return patterns
+
+
+def test_widths():
+    width, height = LEVEL_SIZES[2]
+    max_j3 = 255 * (width - 1) + 255 * (height - 1)
+    max_e = 255 * 16
+    bound = {"a11": 255 * 255, "a12": 255 * 255, "a13": 255 * max_j3, "a22": 255 * 255,
+             "a23": 255 * max_j3, "a33": max_j3 * max_j3, "b1": 255 * max_e,
+             "b2": 255 * max_e, "b3": max_j3 * max_e}
+    for key, value in bound.items():
+        check(fits(value, PRODUCT_BITS[key]) and fits(-value, PRODUCT_BITS[key]), "product width " + key)
+        check(fits(value * width * height, ACC_BITS), "accumulator bound " + key)
+
+    worst = 0
+    for level in range(3):
+        for T in extreme_images(level):
+            for I in (T, [[255 - p for p in row] for row in T],
+                      [[255] * len(T[0]) for _ in T], [[0] * len(T[0]) for _ in T]):
+                acc = accumulate(T, I, level, 16384, 0, 0, 0)
+                for key in SYSTEM_KEYS:
+                    check(fits(acc[key], ACC_BITS), "accumulator %s overflows" % key)
+                    worst = max(worst, blen(acc[key]))
+                check(acc["nvalid"] + acc["nmasked"] == LEVEL_SIZES[level][0] * LEVEL_SIZES[level][1],
+                      "sample count")
+    return "products fit their widths and the extreme images use %d of 48 accumulator bits" % (worst + 1)
+
+
+def test_pose(rng):
+    pose = dict(POSE_FIRST)
+    worst = 0.0
+    for _ in range(10000):
+        th = rng.randint(-TH_LIMIT, TH_LIMIT)
+        tx = rng.randint(-TX_LIMIT, TX_LIMIT)
+        ty = rng.randint(-TY_LIMIT, TY_LIMIT)
+        pose = compose_pose(pose, tx, ty, th)
+        length = math.hypot(pose["c"], pose["s"])
+        worst = max(worst, abs(length - 16384))
+    check(worst <= 4, "pose length drifts by %.2f" % worst)
+    return "pose stays within %.2f LSB of unit length over 10,000 compositions" % worst
+
+
+def solve_real(acc):
+    h = [[acc["h11"], acc["h12"], acc["h13"]],
+         [acc["h12"], acc["h22"], acc["h23"]],
+         [acc["h13"], acc["h23"], acc["h33"]]]
+    b = [acc["b1"], acc["b2"], acc["b3"]]
+
+    def det3(m):
+        return (m[0][0] * (m[1][1] * m[2][2] - m[1][2] * m[2][1])
+                - m[0][1] * (m[1][0] * m[2][2] - m[1][2] * m[2][0])
+                + m[0][2] * (m[1][0] * m[2][1] - m[1][1] * m[2][0]))
+    total = det3(h)
+    solution = []
+    for column in range(3):
+        m = [row[:] for row in h]
+        for row in range(3):
+            m[row][column] = b[row]
+        solution.append(det3(m) / total)
+    return solution
+
+
+def prescaled(acc, level):
+    k = LEVEL_SHIFTS[level]
+    return dict(acc, h13=acc["h13"] >> k, h23=acc["h23"] >> k, h33=acc["h33"] >> (2 * k),
+                b3=acc["b3"] >> k)
+
+
+def test_solver(rng):
+    worst = 0.0
+    for _ in range(3000):
+        level = rng.randrange(3)
+        k = LEVEL_SHIFTS[level]
+        scale_t = 1 << rng.randint(8, 30)
+        diag = [rng.uniform(0.5, 2.0) * scale_t, rng.uniform(0.5, 2.0) * scale_t,
+                rng.uniform(0.5, 2.0) * scale_t * (1 << (2 * k))]
+        rho = [rng.uniform(-0.5, 0.5) for _ in range(3)]
+        h11 = int(diag[0])
+        h22 = int(diag[1])
+        h33 = int(diag[2])
+        h12 = int(rho[0] * math.sqrt(diag[0] * diag[1]))
+        h13 = int(rho[1] * math.sqrt(diag[0] * diag[2]))
+        h23 = int(rho[2] * math.sqrt(diag[1] * diag[2]))
+        shift = [rng.uniform(-2.0, 2.0) for _ in range(3)]
+        acc = {"h11": h11, "h12": h12, "h13": h13, "h22": h22, "h23": h23, "h33": h33,
+               "b1": int(-(h11 * shift[0] + h12 * shift[1] + h13 * shift[2])),
+               "b2": int(-(h12 * shift[0] + h22 * shift[1] + h23 * shift[2])),
+               "b3": int(-(h13 * shift[0] + h23 * shift[1] + h33 * shift[2])),
+               "nvalid": 4096, "nmasked": 0}
+        if not all(fits(acc[key], ACC_BITS) for key in SYSTEM_KEYS):
+            continue
+        out = solve_iteration(acc, level, 12, 8, 8, {"tx": 0, "ty": 0, "th": 0})
+        check(not out["singular"], "well-conditioned system taken as singular")
+        solution = solve_real(prescaled(acc, level))
+        expect = (-16 * solution[0], -16 * solution[1], -solution[2] * (1 << (13 - k)))
+        got = (out["dx_raw"], out["dy_raw"], out["dth_raw"])
+        for index in range(3):
+            error = abs(got[index] - expect[index])
+            worst = max(worst, error)
+            check(error <= 1.5 + 0.002 * abs(expect[index]),
+                  "solver step %d: %d against %.1f" % (index, got[index], expect[index]))
+
+    flat = {"h11": 0, "h12": 0, "h13": 0, "h22": 1 << 20, "h23": 1 << 18, "h33": 1 << 30,
+            "b1": 0, "b2": 1000, "b3": 1000, "nvalid": 2048, "nmasked": 0}
+    check(solve_iteration(flat, 2, 12, 8, 8, {"tx": 0, "ty": 0, "th": 0})["singular"],
+          "rank-deficient system not singular")
+    few = dict(flat, h11=1 << 20, nvalid=15)
+    check(solve_iteration(few, 2, 12, 8, 8, {"tx": 0, "ty": 0, "th": 0})["singular"],
+          "system of 15 samples not singular")
+    return "solver steps match the exact solution of 3,000 random systems to within %.2f LSB" % worst
+
+
+def smooth_scene(rng):
+    waves = [(rng.uniform(0.02, 0.09), rng.uniform(0.02, 0.09), rng.uniform(0, 6.3),
+              rng.uniform(18, 30)) for _ in range(6)]
+
+    def value(x, y):
+        total = 128.0
+        for wx, wy, phase, amplitude in waves:
+            total += amplitude * math.sin(wx * x + wy * y + phase) * math.cos(wy * x - wx * y)
+        return total
+    return value
+
+
+def test_registration(rng):
+    value = smooth_scene(rng)
+    true_tx = 1.37
+    true_ty = -0.61
+    reference = [[int(round(value(x, y))) for x in range(128)] for y in range(64)]
+    current = [[int(round(value(x - true_tx, y - true_ty))) for x in range(128)] for y in range(64)]
+    T = build_pyramid(reference)[::-1]
+    I = build_pyramid(current)[::-1]
+    params = {"tx": 0, "ty": 0, "th": 0}
+    gains = []
+    for level in range(3):
+        for _ in range(6):
+            cosv, sinv = cos_sin(params["th"])
+            acc = accumulate(T[level], I[level], level, cosv, sinv, params["tx"], params["ty"])
+            before = params["tx"]
+            out = solve_iteration(acc, level, 12, 0, 0, params)
+            if not gains:
+                gains.append((out["tx"] - before) / (true_tx * 256 - before))
+            params = {"tx": out["tx"], "ty": out["ty"], "th": out["th"]}
+    error = math.hypot(params["tx"] / 256 - true_tx, params["ty"] / 256 - true_ty)
+    check(error < 0.05 and abs(params["th"]) < 200, "registration ends %.3f px off" % error)
+    return ("registration of a known shift ends %.3f px off, and a step closes %.2f of the "
+            "remaining error" % (error, gains[0]))
+
+
+def test_pyramid(rng):
+    window = [[rng.randrange(256) for _ in range(WINDOW_WIDTH)] for _ in range(WINDOW_HEIGHT)]
+    full, half, quarter = build_pyramid(window)
+    check(len(half) == 32 and len(half[0]) == 64 and len(quarter) == 16 and len(quarter[0]) == 32,
+          "pyramid sizes")
+    check(half[5][7] == (window[10][14] + window[10][15] + window[11][14] + window[11][15] + 2) >> 2,
+          "half-level average")
+    check(quarter[3][9] == (half[6][18] + half[6][19] + half[7][18] + half[7][19] + 2) >> 2,
+          "quarter-level average")
+    return "pyramid levels average 2x2 with rounding"
+
+
+def test_blend(rng):
+    window = [[rng.randrange(256) for _ in range(WINDOW_WIDTH)] for _ in range(WINDOW_HEIGHT)]
+    pose = dict(POSE_FIRST)
+    tile = blend_tile(window, pose, 3, 0, 0, [[0] * 64 for _ in range(64)])
+    check(all(tile[j][i] == max(1, window[j][i]) for j in range(63) for i in range(64)),
+          "identity pose copies the window into an empty tile")
+    check(tile[63] == [0] * 64, "row outside the window stays unwritten")
+    old = [[200] * 64 for _ in range(64)]
+    edge = blend_tile(window, pose, 3, 0, 0, old)
+    check(edge[0][5] == 200 and edge[30][0] == 200, "zero weight on the window edge")
+    check(edge[30][30] == max(1, window[30][30]), "full weight inside the feather")
+    far = blend_tile(window, pose, 3, 100, 0, old)
+    check(far == old, "far tile unchanged")
+    return "tile blend keeps edges, writes empty pixels and leaves far tiles alone"
+
+
+def self_test():
+    rng = random.Random(20240611)
+    tests = (test_cos_sin, lambda: test_stepping(rng), test_widths, lambda: test_pose(rng),
+             lambda: test_solver(rng), lambda: test_registration(rng),
+             lambda: test_pyramid(rng), lambda: test_blend(rng))
+    failed = 0
+    for test in tests:
+        try:
+            print("PASS " + test())
+        except AssertionError as error:
+            print("FAIL %s" % error)
+            failed += 1
+    print("SELF-TEST %s" % ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Bit-accurate model of the mosaicking engine.")
+    parser.add_argument("--self-test", action="store_true", help="check the model's invariants")
+    args = parser.parse_args()
+    if args.self_test:
+        return self_test()
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
