@@ -1,0 +1,95 @@
+RUN ?= main
+LANES ?= 2
+THREADS ?= 8
+BUILD := build/flow/$(RUN)
+
+RTL_LIST := rtl/efov.f
+BENCH_LIST := tb/efov_tb.f
+FUNC_SDC := constraints/efov_func.sdc
+SHIFT_SDC := constraints/efov_shift.sdc
+NETLIST ?= $(BUILD)/1_synth.v
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+
+include tools/tools.mk
+
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST))
+FLOW_COMMON := flow/config.tcl flow/procs.tcl flow/open.tcl flow/run.tcl
+FLOORPLAN_STEPS := floorplan macros pins pdn scan_swap
+PLACE_STEPS := global_place scan_stitch detail_place
+GROUTE_STEPS := global_route
+step_files = $(addprefix flow/,$(addsuffix .tcl,$(1)))
+
+export FLOW_RUN_DIR := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := $(FUNC_SDC)
+
+.PHONY: all synth floorplan place groute picture equivalence early check ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: groute
+
+# CONTENT STAMPS
+# A stage's stamp is rewritten only when the content of its inputs changes, so
+# a touched but unchanged file redoes nothing.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	$(call synthesize,$(BUILD))
+
+# FLOORPLAN
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/floorplan.stamp: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(FLOORPLAN_STEPS)),$(FLOW_CELL_AREA))
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.stamp
+	FLOW_STEPS="$(FLOORPLAN_STEPS)" FLOW_NETLIST=$(NETLIST) FLOW_OUTPUT=$(BUILD)/2_floorplan \
+	  $(call place_and_route,$(BUILD)/2_floorplan.log)
+
+# PLACEMENT
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(PLACE_STEPS)),)
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.stamp
+	FLOW_STEPS="$(PLACE_STEPS)" FLOW_INPUT_DB=$(BUILD)/2_floorplan.odb FLOW_OUTPUT=$(BUILD)/3_place \
+	  $(call place_and_route,$(BUILD)/3_place.log)
+
+# GLOBAL ROUTE
+groute: $(BUILD)/4_groute.odb
+
+$(BUILD)/groute.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(GROUTE_STEPS)),)
+
+$(BUILD)/4_groute.odb $(BUILD)/4_groute.def &: $(BUILD)/groute.stamp
+	FLOW_STEPS="$(GROUTE_STEPS)" FLOW_INPUT_DB=$(BUILD)/3_place.odb FLOW_OUTPUT=$(BUILD)/4_groute \
+	  $(call place_and_route,$(BUILD)/4_groute.log)
+
+# PICTURES
+picture: $(BUILD)/floorplan.png $(BUILD)/placement.png
+
+$(BUILD)/floorplan.png: $(BUILD)/2_floorplan.def flow/picture.tcl
+	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(abspath $@) $(call picture,$(BUILD)/floorplan.png.log)
+
+$(BUILD)/placement.png: $(BUILD)/3_place.def flow/picture.tcl
+	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(abspath $@) $(call picture,$(BUILD)/placement.png.log)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
