@@ -9,6 +9,8 @@ FUNC_SDC := constraints/efov_func.sdc
 SHIFT_SDC := constraints/efov_shift.sdc
 NETLIST ?= $(BUILD)/1_synth.v
 
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -27,7 +29,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute picture equivalence early check ci signoff clean FORCE
+.PHONY: all synth floorplan place groute pictures equivalence early check ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -81,13 +83,52 @@ $(BUILD)/4_groute.odb $(BUILD)/4_groute.def &: $(BUILD)/groute.stamp
 	  $(call place_and_route,$(BUILD)/4_groute.log)
 
 # PICTURES
-picture: $(BUILD)/floorplan.png $(BUILD)/placement.png
+# The router keeps no display, so pictures come from OpenROAD reading the DEF.
+picture = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/picture.tcl > $(1) 2>&1 \
+  || { tail -20 $(1); exit 1; }
+
+pictures: $(BUILD)/floorplan.png $(BUILD)/placement.png
 
 $(BUILD)/floorplan.png: $(BUILD)/2_floorplan.def flow/picture.tcl
 	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(abspath $@) $(call picture,$(BUILD)/floorplan.png.log)
 
 $(BUILD)/placement.png: $(BUILD)/3_place.def flow/picture.tcl
 	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(abspath $@) $(call picture,$(BUILD)/placement.png.log)
+
+# EQUIVALENCE
+# The last netlist of the placement stage against the RTL.
+equivalence: $(BUILD)/equivalence.pass
+
+$(BUILD)/equivalence.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(BUILD)/3_place.v tools/equivalence.sh,LANES=$(LANES))
+
+$(BUILD)/equivalence.pass: $(BUILD)/equivalence.stamp
+	rm -f $@
+	$(call equivalence,$(BUILD)/3_place.v,$(BUILD)/stages,$(BUILD)/equivalence)
+	touch $@
+
+# EARLY SIGN-OFF AND LAYOUT CHECK
+early: $(BUILD)/3_place.def
+	signoff run signoff/efov.toml --early $< -D run=$(RUN)
+
+check: $(BUILD)/3_place.def
+	CHECK_DEF=$< openroad -exit -no_init -no_splash scripts/check_layout.tcl > $(BUILD)/check_layout.log 2>&1 \
+	  || { grep -E "^FAIL|Error" $(BUILD)/check_layout.log; exit 1; }
+	grep -E "^pass|layout check" $(BUILD)/check_layout.log
+
+# CI
+ci:
+	signoff run signoff/efov.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check
+
+# SIGN-OFF
+# The routed stages are not in the flow yet, so this run fails on the missing
+# layout until they are.
+signoff: groute
+	signoff run signoff/efov.toml -D run=$(RUN)
 
 clean:
 	rm -rf $(BUILD)

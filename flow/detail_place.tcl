@@ -17,3 +17,29 @@ report_tns > $run_dir/place_tns.rpt
 report_wns > $run_dir/place_wns.rpt
 report_worst_slack -max > $run_dir/place_worst.rpt
 report_cell_usage > $run_dir/place_cells.rpt
+
+# CELL COUNTS
+# Cells as placed leave out fill, decap, tie and antenna cells. Four-input muxes
+# and delay gates are counted apart, since the kit update bans both.
+set placed 0
+set muxes 0
+set delays 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {fill|decap|tie|antenna} $master]} {
+    continue
+  }
+  incr placed
+  if {$master eq "sg13g2_mux4_1"} {
+    incr muxes
+  }
+  if {[string match sg13g2_dlygate* $master]} {
+    incr delays
+  }
+}
+set counts [open $run_dir/place_counts.rpt w]
+puts $counts "cells_as_placed $placed"
+puts $counts "sg13g2_mux4_1 $muxes"
+puts $counts "sg13g2_dlygate $delays"
+close $counts
+puts "placement: $placed cells as placed, $muxes sg13g2_mux4_1, $delays delay gates"

@@ -12,3 +12,4 @@ check_constraints $::env(FLOW_OUTPUT).constraints.rpt
 # CHECKPOINT
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v
