@@ -354,6 +354,459 @@ def build_pyramid(window):
     return full, half, quarter
 
 
+# CONFIGURATION PACKETS
+
+CFG_RESET = {"iter_quarter": 4, "iter_half": 4, "iter_full": 4, "conv_t": 8, "conv_theta": 8,
+             "singular_log2": 12, "feather_log2": 3, "crop_x": 0, "crop_y": 0}
+
+CONFIG_FIELDS = (("iter_quarter", 0, 4), ("iter_half", 4, 4), ("iter_full", 8, 4),
+                 ("conv_t", 12, 8), ("conv_theta", 20, 8), ("singular_log2", 28, 5),
+                 ("feather_log2", 33, 3))
+
+
+def config_words(cfg):
+    beat0 = 0
+    for name, low, bits in CONFIG_FIELDS:
+        beat0 |= (cfg[name] & ((1 << bits) - 1)) << low
+    beat1 = (cfg["crop_x"] & 0xFF) | ((cfg["crop_y"] & 0xFFF) << 8)
+    return beat0, beat1
+
+
+def parse_config(beat0, beat1):
+    cfg = {name: (beat0 >> low) & ((1 << bits) - 1) for name, low, bits in CONFIG_FIELDS}
+    cfg["crop_x"] = beat1 & 0xFF
+    cfg["crop_y"] = (beat1 >> 8) & 0xFFF
+    return cfg
+
+
+# STREAM EVENTS
+# A frame or tile event is ("beat", user, last, data) or ("wait", results).
+
+WAIT_FLAG = 1 << 67
+
+
+def encode_frame_event(event):
+    if event[0] == "wait":
+        return WAIT_FLAG | event[1]
+    _, user, last, data = event
+    return (last << 66) | (user << 64) | data
+
+
+def encode_tile_event(event):
+    if event[0] == "wait":
+        return WAIT_FLAG | event[1]
+    _, user, last, data = event
+    return (last << 65) | (user << 64) | data
+
+
+def decode_frame_line(value):
+    if value & WAIT_FLAG:
+        return ("wait", value & 0xFFFF)
+    return ("beat", (value >> 64) & 3, (value >> 66) & 1, value & ((1 << 64) - 1))
+
+
+def decode_tile_line(value):
+    if value & WAIT_FLAG:
+        return ("wait", value & 0xFFFF)
+    return ("beat", (value >> 64) & 1, (value >> 65) & 1, value & ((1 << 64) - 1))
+
+
+def pack_pixels(pixels):
+    word = 0
+    for index, pixel in enumerate(pixels):
+        word |= (pixel & 0xFF) << (8 * index)
+    return word
+
+
+def unpack_pixels(word):
+    return [(word >> (8 * index)) & 0xFF for index in range(8)]
+
+
+class ModelError(Exception):
+    pass
+
+
+# REGISTRATION OF ONE FRAME
+
+def register_frame(reference, current, cfg):
+    iterations = (cfg["iter_quarter"], cfg["iter_half"], cfg["iter_full"])
+    params = {"tx": 0, "ty": 0, "th": 0}
+    counts = [0, 0, 0]
+    flags = {"singular": False, "converged": False, "clamped": False, "step_clamped": False}
+    nmasked_full = 0
+    log = []
+    for level in range(3):
+        for _ in range(iterations[level]):
+            cosv, sinv = cos_sin(params["th"])
+            acc = accumulate(reference[level], current[level], level, cosv, sinv,
+                             params["tx"], params["ty"])
+            counts[level] += 1
+            if level == 2:
+                nmasked_full = acc["nmasked"]
+            out = solve_iteration(acc, level, cfg["singular_log2"], cfg["conv_t"],
+                                  cfg["conv_theta"], params)
+            log.append({"level": level, "acc": acc, "params": dict(params), "out": out})
+            if out["singular"]:
+                flags["singular"] = True
+                break
+            params = {"tx": out["tx"], "ty": out["ty"], "th": out["th"]}
+            flags["clamped"] = flags["clamped"] or out["clamped"]
+            flags["step_clamped"] = flags["step_clamped"] or out["step_clamped"]
+            if out["converged"]:
+                if level == 2:
+                    flags["converged"] = True
+                break
+    return {"params": params, "counts": counts, "flags": flags,
+            "nmasked_full": nmasked_full, "log": log}
+
+
+def result_words(record):
+    flags = record["flags"]
+    bits = ((1 if record["first"] else 0) | (2 if flags["singular"] else 0)
+            | (4 if flags["converged"] else 0) | (8 if flags["clamped"] else 0))
+    params = record["params"]
+    counts = record["counts"]
+    pose = record["pose"]
+    words = [
+        (0x5E << 24) | (bits << 16) | (record["number"] & 0xFFFF),
+        (params["tx"] & 0xFFFF) | ((params["ty"] & 0xFFFF) << 16),
+        (params["th"] & 0xFFFF) | (counts[0] << 16) | (counts[1] << 20) | (counts[2] << 24),
+        (pose["c"] & 0xFFFF) | ((pose["s"] & 0xFFFF) << 16),
+        pose["ox"] & 0xFFFFFFFF,
+        pose["oy"] & 0xFFFFFFFF,
+        record["nmasked_full"] & 0x3FFF,
+        record["dropped"] & 0xFFFF,
+    ]
+
+    # The engine measures the two figures itself; they are compared only where the
+    # frame's iteration counts fix them at zero.
+    masks = [0xFFFFFFFF] * 8
+    if sum(counts) >= 2:
+        masks[6] = 0x00FFFFFF
+    if counts[2] > 0:
+        masks[7] = 0x0000FFFF
+    return words, masks
+
+
+# FRAME STREAM, CAPTURE AND SET MANAGEMENT
+
+class FrameEngine:
+    """Core-side behaviour from the frame stream up to the result packets.
+
+    The bench orders its streams by wait lines, and the model takes its timing from
+    them: a registration is still running from its capture until the frame stream
+    waits for its result packet, and a capture that would need the reference set in
+    that time is dropped.
+    """
+
+    def __init__(self):
+        self.cfg = dict(CFG_RESET)
+        self.sets = [None, None]
+        self.newest = None
+        self.number = 0
+        self.dropped = 0
+        self.records = []
+        self.results = []
+        self.pending = None
+        self.discard = True
+        self.packet = None
+        self.frame = None
+        self.captures = []
+        self.position = 0
+        self.last_completion = None
+
+    # configuration packets
+    def open_packet(self, data, last):
+        if last:
+            self.discard = True
+        else:
+            self.packet = data
+
+    def close_packet(self, data, last):
+        beat0 = self.packet
+        self.packet = None
+        self.discard = True
+        if last:
+            self.cfg = parse_config(beat0, data)
+
+    # captures
+    def fail_capture(self, reason):
+        capture = self.frame["capture"]
+        self.frame["capture"] = None
+        self.drop(reason, capture["set"])
+
+    def drop(self, reason, target):
+        self.dropped = min(self.dropped + 1, 0xFFFF)
+        self.captures.append({"outcome": reason, "set": target, "at": self.position,
+                              "pending": self.pending, "after": self.last_completion})
+
+    def end_frame(self):
+        if self.frame is not None and self.frame["capture"] is not None:
+            self.fail_capture("truncated")
+        self.frame = None
+
+    def start_frame(self):
+        target = 0 if self.newest is None else 1 - self.newest
+        self.frame = {"line": 0, "word": 0, "capture": None}
+        if self.pending is not None:
+            self.drop("busy", target)
+            return
+        self.sets[target] = None
+        cfg = dict(self.cfg)
+        self.frame["capture"] = {"set": target, "cfg": cfg,
+                                 "rows": [[0] * WINDOW_WIDTH for _ in range(WINDOW_HEIGHT)]}
+
+    def frame_data(self, data, last):
+        frame = self.frame
+        capture = frame["capture"]
+        line = frame["line"]
+        word = frame["word"]
+        if capture is not None:
+            cfg = capture["cfg"]
+            row = line - cfg["crop_y"]
+            column = word - cfg["crop_x"]
+            if 0 <= row < WINDOW_HEIGHT:
+                if 0 <= column < WINDOW_WIDTH // 8:
+                    capture["rows"][row][8 * column:8 * column + 8] = unpack_pixels(data)
+                    if row == WINDOW_HEIGHT - 1 and column == WINDOW_WIDTH // 8 - 1:
+                        self.complete_capture()
+                if frame["capture"] is not None and last and column < WINDOW_WIDTH // 8 - 1:
+                    self.fail_capture("short line")
+        if last:
+            frame["line"] = line + 1
+            frame["word"] = 0
+        else:
+            frame["word"] = word + 1
+
+    def complete_capture(self):
+        capture = self.frame["capture"]
+        self.frame["capture"] = None
+        target = capture["set"]
+        self.number = (self.number + 1) & 0xFFFF
+        full, half, quarter = build_pyramid(capture["rows"])
+        record = {"number": self.number, "set": target, "cfg": capture["cfg"],
+                  "levels": (quarter, half, full), "window": full}
+        reference_set = 1 - target
+        reference = self.sets[reference_set]
+        self.sets[target] = record
+        self.newest = target
+        record["completed_at"] = self.position
+        self.last_completion = record
+        self.captures.append({"outcome": "complete", "set": target, "number": self.number})
+        if reference is None:
+            record.update({"first": True, "pose": dict(POSE_FIRST),
+                           "params": {"tx": 0, "ty": 0, "th": 0}, "counts": [0, 0, 0],
+                           "flags": {"singular": False, "converged": False, "clamped": False,
+                                     "step_clamped": False},
+                           "nmasked_full": 0, "log": [], "reference": None})
+            self.records.append(record)
+            self.assemble(record)
+        else:
+            outcome = register_frame(reference["levels"], record["levels"], record["cfg"])
+            record.update(outcome)
+            record["first"] = False
+            record["reference"] = reference["number"]
+            params = outcome["params"]
+            record["pose"] = compose_pose(reference["pose"], params["tx"], params["ty"], params["th"])
+            self.records.append(record)
+            self.pending = record
+
+    def assemble(self, record):
+        record["dropped"] = self.dropped
+        record["words"], record["masks"] = result_words(record)
+        self.results.append(record)
+
+    # stream entry points
+    def beat(self, user, last, data):
+        self.position += 1
+        if user & 1:
+            if self.packet is not None:
+                self.packet = None
+            self.end_frame()
+            self.discard = False
+            if user & 2:
+                self.open_packet(data, last)
+            else:
+                self.start_frame()
+                self.frame_data(data, last)
+            return
+        if self.discard:
+            return
+        if user & 2:
+            if self.packet is not None:
+                self.close_packet(data, last)
+            elif self.frame is not None:
+                raise ModelError("configuration beat inside a frame is not specified")
+            else:
+                self.discard = True
+            return
+        if self.packet is not None:
+            self.packet = None
+            self.discard = True
+            return
+        if self.frame is not None:
+            self.frame_data(data, last)
+
+    def wait(self, results):
+        if self.pending is not None and results > len(self.results):
+            self.assemble(self.pending)
+            self.pending = None
+        if results > len(self.results):
+            raise ModelError("wait for %d results, only %d can come" % (results, len(self.results)))
+
+    def pix_reset(self):
+        self.packet = None
+        if self.frame is not None and self.frame["capture"] is not None:
+            self.fail_capture("pixel reset")
+        self.frame = None
+        self.discard = True
+
+    def finish(self):
+        if self.pending is not None:
+            self.assemble(self.pending)
+            self.pending = None
+
+    def run(self, events):
+        for event in events:
+            if event[0] == "wait":
+                self.wait(event[1])
+            elif event[0] == "pix_reset":
+                self.pix_reset()
+            else:
+                self.beat(event[1], event[2], event[3])
+        self.finish()
+        return self.results
+
+
+# TILE STREAM AND BLENDING
+
+HEADER_END = 1 << 48
+HEADER_ABORT = 1 << 49
+
+
+def tile_header(tile_x, tile_y, number, end=False):
+    return ((tile_x & 0xFFFF) | ((tile_y & 0xFFFF) << 16) | ((number & 0xFFFF) << 32)
+            | (HEADER_END if end else 0))
+
+
+def parse_header(data):
+    tile_x = wrap(data & 0xFFFF, 16)
+    tile_y = wrap((data >> 16) & 0xFFFF, 16)
+    return tile_x, tile_y, (data >> 32) & 0xFFFF, bool(data & HEADER_END)
+
+
+def tile_to_beats(pixels):
+    beats = []
+    for row in pixels:
+        for word in range(TILE_SIZE // 8):
+            beats.append(pack_pixels(row[8 * word:8 * word + 8]))
+    return beats
+
+
+def beats_to_tile(beats):
+    pixels = []
+    for j in range(TILE_SIZE):
+        row = []
+        for word in range(TILE_SIZE // 8):
+            row.extend(unpack_pixels(beats[j * 8 + word]))
+        pixels.append(row)
+    return pixels
+
+
+class TileEngine:
+    """Tile blender as the fabric sees it, for the frames that FrameEngine accepted."""
+
+    def __init__(self, results):
+        self.results = results
+        self.received = 0
+        self.blending = None
+        self.ended = set()
+        self.packet = None
+        self.discard = True
+        self.outputs = []
+        self.tiles = []
+
+    def wait(self, results):
+        if results > len(self.results):
+            raise ModelError("tile stream waits for result %d that never comes" % results)
+        for index in range(self.received, results):
+            if index > 0 and self.results[index - 1]["number"] not in self.ended:
+                raise ModelError("result %d waits for the end packet of frame %d"
+                                 % (index + 1, self.results[index - 1]["number"]))
+        self.received = max(self.received, results)
+        if self.received:
+            latest = self.results[self.received - 1]
+            if latest["number"] not in self.ended:
+                self.blending = latest
+
+    def beat(self, user, last, data):
+        if self.blending is None:
+            raise ModelError("tile beat while no frame is being blended never leaves the fabric")
+        if user:
+            if self.packet is not None:
+                raise ModelError("header inside a tile packet is not specified")
+            self.discard = False
+            tile_x, tile_y, number, end = parse_header(data)
+            if data & HEADER_ABORT or data >> 50:
+                raise ModelError("tile header with abort or reserved bits set")
+            if end:
+                if not last or number != self.blending["number"]:
+                    raise ModelError("end packet without tlast or for another frame")
+                self.outputs.append((1, 1, data))
+                self.ended.add(number)
+                self.blending = None
+                return
+            if last:
+                raise ModelError("tile header with tlast is not specified")
+            self.packet = {"header": data, "beats": []}
+            return
+        if self.discard or self.packet is None:
+            self.discard = True
+            return
+        beats = self.packet["beats"]
+        beats.append(data)
+        if len(beats) < 512 and not last:
+            return
+        packet = self.packet
+        self.packet = None
+        if len(beats) < 512 or not last:
+            self.discard = True
+            self.tiles.append({"outcome": "malformed", "header": packet["header"]})
+            return
+        self.finish_tile(packet)
+
+    def finish_tile(self, packet):
+        tile_x, tile_y, number, _ = parse_header(packet["header"])
+        old = beats_to_tile(packet["beats"])
+        frame = self.blending
+        if number != frame["number"]:
+            outcome = "other frame"
+            new = old
+        elif tile_is_far(frame["pose"], tile_x, tile_y):
+            outcome = "far"
+            new = old
+        else:
+            outcome = "blended"
+            new = blend_tile(frame["window"], frame["pose"], frame["cfg"]["feather_log2"],
+                             tile_x, tile_y, old)
+        self.tiles.append({"outcome": outcome, "header": packet["header"],
+                           "tile_x": tile_x, "tile_y": tile_y, "pixels": new})
+        self.outputs.append((1, 0, packet["header"] & ~HEADER_ABORT))
+        out_beats = tile_to_beats(new)
+        for index, word in enumerate(out_beats):
+            self.outputs.append((0, 1 if index == 511 else 0, word))
+
+    def run(self, events):
+        for event in events:
+            if event[0] == "wait":
+                self.wait(event[1])
+            else:
+                self.beat(event[1], event[2], event[3])
+        if self.packet is not None:
+            raise ModelError("tile stream ends inside a packet")
+        return self.outputs
+
+
 # SELF-TEST
 
 def check(condition, message):
