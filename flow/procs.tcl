@@ -38,8 +38,14 @@ proc read_constraints {file} {
     rename ::$query ::loose_$query
     proc ::$query {args} [string map [list QUERY $query] {
       set found [::loose_QUERY {*}$args]
-      if {$found eq {} && "-quiet" ni $args} {
-        error "QUERY $args matches nothing"
+      if {$args eq {} || "-quiet" in $args || "-of_objects" in $args} {
+        return $found
+      }
+      set options [lrange $args 0 end-1]
+      foreach pattern [lindex $args end] {
+        if {[::loose_QUERY -quiet {*}$options $pattern] eq {}} {
+          error "QUERY $pattern matches nothing"
+        }
       }
       return $found
     }]
