@@ -1,0 +1,272 @@
+Solver schedule
+===============
+
+The solver takes the nine accumulated sums of an iteration, solves the 3 x 3 system by
+Cramer's rule and updates ``tx``, ``ty`` and ``th``. It then forms cos and sin of the
+new angle for the warp generator. After the last iteration of a frame it composes the
+frame's pose in the mosaic. The arithmetic is bit exact and is given in the interface
+specification (Registration, and Pose in the mosaic). This note fixes how it is
+scheduled, cycle by cycle, on a single multiplier.
+
+Structure
+---------
+
+- One multiply-accumulate unit (``solver_mul``) takes two 26-bit signed operands and
+  has three register stages: operands, two partial products, sum. An issue in cycle
+  t is in the sum register in cycle t + 3. Each issue either starts a new sum or adds
+  to the running one, and can subtract its product. Every multiplication of the
+  solver and of the pose composition goes through it, so there is never more than
+  one 24 x 24 product in a cycle.
+- The operands are normalised as they are issued. The nine sums are read straight
+  from the accumulator bank and shifted by their pre-scale plus ``s1``, the cofactors
+  by ``s2`` and the numerators by ``sn``. Only the raw cofactors (48 bits) and
+  numerators (49 bits) are stored. This saves the registers and shifters of a
+  normalised copy.
+- One bit-length counter (``solver_blen``) works on the sum register. In the cycles
+  where a common exponent is formed it also takes the OR of the stored values, because
+  the largest bit length of a set of values is the bit length of the OR of their
+  magnitudes. A second counter forms ``s1`` from the accumulator bank.
+- The reciprocal ``r = 2^47 // d`` comes from a radix-2 restoring divider
+  (``solver_recip``), one quotient bit a cycle. Because ``d`` lies in [2^23, 2^24), the
+  quotient has exactly 25 bits and the first 23 dividend bits need no step.
+- The scaled updates are not built at full width. Their low 13 bits come from one
+  shifter, and an overflow flag from the bit length of the product plus the shift. A
+  value that needs more than 13 bits is beyond both clamps, so the flag and sign
+  decide it.
+
+Registration iteration
+----------------------
+
+Cycle 0 is the cycle in which ``iter_start`` is high. ``level``, ``singular_log2``,
+``conv_t``, ``conv_theta`` and the ``nvalid < 16`` test are latched then. The
+accumulator bank must hold ``acc`` unchanged until ``iter_done``, because the sums are
+read at issue time. A new pass clears it only after ``iter_done``, so this holds in
+normal operation. In the table, "new" starts a sum and a minus sign subtracts the
+product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Issue
+     - Other work
+   * - 0
+     -
+     - ``s1`` from the pre-scaled sums
+   * - 1 to 12
+     - h22 h33 new, -h23 h23, h13 h23 new, -h12 h33, h12 h23 new, -h13 h22,
+       h11 h33 new, -h13 h13, h12 h13 new, -h11 h23, h11 h22 new, -h12 h12
+     - c11 in cycle 5, c12 in 7, c13 in 9, c22 in 11
+   * - 13
+     - h11 h22 new
+     - c23 stored
+   * - 15
+     -
+     - c33 stored, ``s2`` from all six cofactors
+   * - 16 to 18
+     - c11 h11 new, c12 h12, c13 h13
+     - (h11 h22) >> 23 stored in cycle 16
+   * - 20 to 28
+     - c11 b1 new, c12 b2, c13 b3, c12 b1 new, c22 b2, c23 b3, c13 b1 new, c23 b2,
+       c33 b3
+     - ``e = blen(det)`` in cycle 21, ``d`` and the divider loaded in cycle 22
+   * - 23 to 47
+     -
+     - 25 divider steps, n1 stored in cycle 25 and n2 in 28
+   * - 29
+     - ((h11 h22) >> 23) h33 new
+     -
+   * - 31
+     -
+     - n3 stored, ``sn`` from all three numerators
+   * - 32
+     -
+     - singular test on ``pd``
+   * - 48 to 50
+     - (n3 >> sn) r new, (n1 >> sn) r new, (n2 >> sn) r new
+     -
+   * - 51 to 55
+     -
+     - scale and clamp dth (51, 52), dx (52, 53), dy (53, 54), update th (53), tx (54),
+       ty (55), convergence (55)
+   * - 54
+     - th th new
+     -
+   * - 57
+     - th t2 new
+     - t2 = (th th) >> 16 stored
+   * - 60
+     - (th t2) 43691 new
+     -
+   * - 63
+     -
+     - cosv and sinv stored
+   * - 64
+     -
+     - ``iter_done`` high
+
+Notes on the schedule:
+
+- Cycle 19 carries no issue, so the determinant stays in the sum register for cycles
+  21 and 22. The divider then loads it without a stored copy.
+- The product for ``pd`` is split around the determinant. Its first factor is issued
+  in the gap after the cofactors, and its second after the numerators, where it costs
+  no cycle on the critical path.
+- The numerators and ``pd`` finish while the divider runs, so only the cofactors, the
+  determinant, the divider, the three scalings and the cos/sin chain are on the path
+  to ``iter_done``.
+- ``th`` is scaled first because cos and sin depend on it. The update of ``th`` is
+  written in cycle 53 and the chain th th, th t2, (th t2) 43691 follows at the
+  multiplier's latency.
+
+A singular system is known in cycle 32. The solver then stops, leaves ``tx``, ``ty``,
+``th``, ``cosv`` and ``sinv`` as they were, and raises ``iter_done`` with ``singular``
+in cycle 33. The divider and the issued products of that iteration are discarded.
+
+Turnaround budget
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - lane pipeline and tree drain into the accumulators
+     - 20
+   * - solver, ``iter_start`` to ``iter_done``, including cos and sin
+     - 64 (33 on a singular system)
+   * - new coordinates and first read
+     - 12
+   * - total
+     - 96 of 128
+
+This leaves 32 cycles of margin, against 16 in the plan's budget of 80 for the
+solver. The cycle count is fixed by the schedule and does not depend on the data.
+
+Pose composition
+----------------
+
+Cycle 0 is the cycle in which ``pose_start`` is high. The composition uses the current
+``tx``, ``ty``, ``cosv`` and ``sinv``, which are the final ones of the registration, and
+the stored pose. It writes the new pose in place, so ``pose`` is valid again only when
+``pose_done`` is high. It is outside the turnaround.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Issue
+     - Other work
+   * - 1 to 4
+     - Cp c new, Sp s, Sp c new, -Cp s
+     - C1 stored in cycle 5, S1 in 7
+   * - 6, 8
+     - C1 C1 new, S1 S1
+     - f stored in cycle 11
+   * - 12, 13
+     - C1 f new, S1 f new
+     - C stored in cycle 15, S in 16
+   * - 16 to 19
+     - C tx new, -S ty, S tx new, C ty
+     - Ox stored in cycle 20, Oy in 22
+   * - 23
+     -
+     - ``pose_done`` high
+
+``pose_first`` loads the starting pose (C = 16384, S = 0, Ox = 16256, Oy = 8064) in one
+cycle. ``C`` and ``S`` are kept to 16 bits and ``Ox`` and ``Oy`` to 32 bits, with two's
+complement wrap as in the model.
+
+Widths
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits (signed)
+     - Why it fits
+   * - normalised sums, cofactors, numerators
+     - 24
+     - the common exponent leaves every bit length at 23 or below
+   * - raw cofactor
+     - 48
+     - two products of at most 2^46
+   * - determinant, numerator
+     - 49
+     - three products, below 3 x 2^46
+   * - ``(h11 h22) >> 23``
+     - 25
+     - at most 2^23
+   * - reciprocal ``r``
+     - 25 (unsigned)
+     - 2^23 < r <= 2^24
+   * - scaled product ``(n >> sn) r``
+     - 49
+     - at most 2^47
+   * - sum register
+     - 52
+     - the product of two 26-bit operands
+
+The scale shift ``E + 4`` lies in -68 to 6 and ``E + 13 - k`` in -65 to 11, because
+``sn`` is at most 26 and ``e`` at least 1 when the determinant is positive.
+
+Ports and handshakes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Use
+   * - ``init``
+     - in
+     - pulse, sets tx = ty = th = 0, cosv = 16384, sinv = 0 and clears ``clamped``
+   * - ``iter_start``, ``level``
+     - in
+     - pulse, starts an iteration on ``acc`` at ``level``
+   * - ``singular_log2``, ``conv_t``, ``conv_theta``
+     - in
+     - configuration of the frame, latched at ``iter_start``
+   * - ``acc``
+     - in
+     - accumulated system, held until ``iter_done``
+   * - ``iter_done``
+     - out
+     - one-cycle pulse at the end of an iteration
+   * - ``singular``, ``converged``
+     - out
+     - result of the last iteration, valid from ``iter_done`` to the next ``iter_start``
+   * - ``clamped``
+     - out
+     - set when an update or a parameter is cut by its clamp, held until ``init``
+   * - ``tx``, ``ty``, ``th``, ``cosv``, ``sinv``
+     - out
+     - parameters and rotation terms, valid with ``iter_done``
+   * - ``pose_first``, ``pose_start``
+     - in
+     - pulses, load the starting pose or compose the next one
+   * - ``pose_done``, ``pose``
+     - out
+     - one-cycle pulse, pose of the newest frame
+   * - ``idle``
+     - out
+     - no work in progress and no pulse pending
+
+The solver sits behind its own root clock gate. The gate must be open in every cycle
+of an input pulse and while ``idle`` is low. ``idle`` stays low in the cycle of a done
+pulse, so the pulse is cleared by a clock edge before the gate closes. An
+``iter_start`` or ``pose_start`` that arrives while the solver is busy is ignored.
+
+Verification
+------------
+
+The unit testbench drives the solver with records computed by the arithmetic model,
+covering every level, well-conditioned systems over the whole range of scales, full
+48-bit random sums, rank-deficient and near-singular systems at several singular
+ratios, systems of fewer than 16 samples, steps and parameters beyond their clamps,
+convergence, and pose compositions beyond a half turn. Every output is compared after
+each ``iter_done`` and ``pose_done``. The testbench also checks that each pulse lasts
+one cycle and that the iteration takes 64 cycles, or 33 on a singular system, and
+prints the longest count.
