@@ -354,6 +354,25 @@ def build_pyramid(window):
     return full, half, quarter
 
 
+# BANK MAPS
+# Each returns (bank parity, word address, byte in the word).
+
+def full_address(x, y):
+    return y & 1, (y >> 1) * 16 + (x >> 3), x & 7
+
+
+def half_address(x, y):
+    return y & 1, (y >> 1) * 8 + (x >> 3), x & 7
+
+
+def quarter_address(x, y):
+    return y & 1, 128 + (y >> 1) * 4 + (x >> 3), x & 7
+
+
+def tile_address(i, j):
+    return j * 8 + (i >> 3), i & 7
+
+
 # CONFIGURATION PACKETS
 
 CFG_RESET = {"iter_quarter": 4, "iter_half": 4, "iter_full": 4, "conv_t": 8, "conv_theta": 8,
@@ -1039,11 +1058,53 @@ def test_blend(rng):
     return "tile blend keeps edges, writes empty pixels and leaves far tiles alone"
 
 
+def frame_stream(window, crop_x, crop_y, width, lines, short_line=None):
+    events = []
+    for line in range(lines):
+        words = width if line != short_line else crop_x + 4
+        for word in range(words):
+            row = line - crop_y
+            pixels = [(line * 7 + word * 3 + k) & 0xFF for k in range(8)]
+            if 0 <= row < WINDOW_HEIGHT and 0 <= word - crop_x < 16:
+                pixels = window[row][8 * (word - crop_x):8 * (word - crop_x) + 8]
+            events.append(("beat", 1 if line == 0 and word == 0 else 0,
+                           1 if word == words - 1 else 0, pack_pixels(pixels)))
+    return events
+
+
+def test_streams(rng):
+    cfg = dict(CFG_RESET, iter_quarter=1, iter_half=0, iter_full=0, feather_log2=6,
+               crop_x=3, crop_y=5, conv_t=200, singular_log2=31)
+    beat0, beat1 = config_words(cfg)
+    check(parse_config(beat0, beat1) == cfg, "configuration fields round trip")
+    bad0, bad1 = config_words(dict(cfg, iter_quarter=9, crop_x=0))
+    window = [[rng.randrange(256) for _ in range(WINDOW_WIDTH)] for _ in range(WINDOW_HEIGHT)]
+    events = [("beat", 3, 0, beat0), ("beat", 2, 1, beat1), ("beat", 3, 1, bad0),
+              ("beat", 3, 0, bad0), ("beat", 2, 0, bad1), ("beat", 2, 1, bad1)]
+    events += frame_stream(window, 3, 5, 20, 70)
+    events += frame_stream(window, 3, 5, 20, 60)
+    events += frame_stream(window, 3, 5, 20, 70, short_line=40)
+    events += frame_stream(window, 3, 5, 20, 70)
+    events += [("wait", 2)] + frame_stream(window, 3, 5, 20, 70)
+    engine = FrameEngine()
+    results = engine.run(events)
+    outcomes = [capture["outcome"] for capture in engine.captures]
+    check(outcomes == ["complete", "truncated", "short line", "complete", "complete"],
+          "capture outcomes %s" % outcomes)
+    check(results[0]["window"] == window and results[0]["cfg"] == cfg, "window taken at the crop")
+    check([record["dropped"] for record in results] == [0, 2, 2], "dropped counts")
+    check(results[1]["counts"] == [1, 0, 0] and results[2]["reference"] == 2, "references")
+    check(feather_shift(results[0]["cfg"]["feather_log2"]) == 4, "feather 6 reads as 4")
+    check(full_address(13, 9) == (1, 65, 5) and quarter_address(31, 15) == (1, 159, 7),
+          "bank maps")
+    return "frame stream parsing, configuration packets, capture outcomes and drops"
+
+
 def self_test():
     rng = random.Random(20240611)
     tests = (test_cos_sin, lambda: test_stepping(rng), test_widths, lambda: test_pose(rng),
              lambda: test_solver(rng), lambda: test_registration(rng),
-             lambda: test_pyramid(rng), lambda: test_blend(rng))
+             lambda: test_pyramid(rng), lambda: test_blend(rng), lambda: test_streams(rng))
     failed = 0
     for test in tests:
         try:

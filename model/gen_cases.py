@@ -618,9 +618,9 @@ the ``resets`` crop), which drops it, so every result here reports one dropped w
 """
     else:
         case.history = """
-History assumed: the whole ``resets`` sequence has run, result 2 included, and a fabric
-reset then comes during a tile of frame 2, which ends that frame's blending. Nothing is
-dropped.
+History assumed: the ``resets`` sequence has run up to result 2, and a fabric reset then
+comes during a tile of frame 2, which ends that frame's blending. The rest of its tile
+stream, end packet included, is not sent. Nothing is dropped.
 """
     case.config(iter_quarter=1, iter_half=1, iter_full=2, conv_t=16, conv_theta=32,
                 feather_log2=3, crop_x=2, crop_y=1)
