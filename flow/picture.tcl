@@ -12,6 +12,8 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Layers/Metal1" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
