@@ -494,11 +494,11 @@ def case_sweep():
     frames = 32
     case = Case("sweep", speckle_world(505, 300, 300), """
 Pose over a large rotation: %d frames with the probe turning about 0.11 rad between frames,
-so that the pose in the mosaic passes 180 degrees. Iterations 4/2/1, because the solver's
-half-length steps need more than 1/1/2 to follow the turn (1/1/2 recovers about 0.07 rad a
-frame, and the pose would stop short of 180 degrees). One tile
-is blended at the frames whose pose is nearest 45, 90 and 180 degrees; the other frames send
-only their end packets.
+so that the pose in the mosaic passes 180 degrees. Iterations are 4/2/1, because each
+solver step closes only half of the remaining error: 1/1/2 recovers about 0.075 rad a
+frame, and the pose would stop short of 180 degrees. One tile is blended at each of the
+frames whose pose is nearest 45, 90 and 180 degrees. The other frames send only their end
+packets.
 """ % frames)
     case.config(iter_quarter=4, iter_half=2, iter_full=1, conv_t=8, conv_theta=16,
                 feather_log2=3, crop_x=0, crop_y=0)
@@ -641,7 +641,7 @@ def all_cases():
     resets.build()
     cases.extend([resets, case_resets_after(resets, "pix"), case_resets_after(resets, "fab")])
     for case in cases:
-        if not hasattr(case, "results") or case is not resets:
+        if case is not resets:
             case.build()
     return cases
 
