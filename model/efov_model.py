@@ -237,9 +237,9 @@ def solve_iteration(acc, level, singular_log2, conv_t, conv_theta, params):
     big_e = sn - 47 - (exponent - 24)
 
     # updates in level pixels and angle
-    dx_raw = -scale(p1, big_e + 4)
-    dy_raw = -scale(p2, big_e + 4)
-    dth_raw = -scale(p3, big_e + 13 - k)
+    dx_raw = -scale(p1, big_e + 5)
+    dy_raw = -scale(p2, big_e + 5)
+    dth_raw = -scale(p3, big_e + 14 - k)
     dx = clamp(dx_raw, -STEP_T_LIMIT, STEP_T_LIMIT)
     dy = clamp(dy_raw, -STEP_T_LIMIT, STEP_T_LIMIT)
     dth = clamp(dth_raw, -STEP_TH_LIMIT, STEP_TH_LIMIT)
@@ -469,7 +469,7 @@ def register_frame(reference, current, cfg):
                 flags["singular"] = True
                 break
             params = {"tx": out["tx"], "ty": out["ty"], "th": out["th"]}
-            flags["clamped"] = flags["clamped"] or out["clamped"]
+            flags["clamped"] = flags["clamped"] or out["clamped"] or out["step_clamped"]
             flags["step_clamped"] = flags["step_clamped"] or out["step_clamped"]
             if out["converged"]:
                 if level == 2:
@@ -975,7 +975,7 @@ def test_solver(rng):
         out = solve_iteration(acc, level, 12, 8, 8, {"tx": 0, "ty": 0, "th": 0})
         check(not out["singular"], "well-conditioned system taken as singular")
         solution = solve_real(prescaled(acc, level))
-        expect = (-16 * solution[0], -16 * solution[1], -solution[2] * (1 << (13 - k)))
+        expect = (-32 * solution[0], -32 * solution[1], -solution[2] * (1 << (14 - k)))
         got = (out["dx_raw"], out["dy_raw"], out["dth_raw"])
         for index in range(3):
             error = abs(got[index] - expect[index])
