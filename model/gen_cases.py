@@ -494,9 +494,9 @@ def case_sweep():
     frames = 32
     case = Case("sweep", speckle_world(505, 300, 300), """
 Pose over a large rotation: %d frames with the probe turning about 0.11 rad between frames,
-so that the pose in the mosaic passes 180 degrees. Iterations are 4/2/1, because each
-solver step closes only half of the remaining error: 1/1/2 recovers about 0.075 rad a
-frame, and the pose would stop short of 180 degrees. One tile is blended at each of the
+so that the pose in the mosaic passes 180 degrees. Iterations are 4/2/1, because an
+update of the angle is clamped to 1/32 rad, so a frame needs at least four iterations
+to recover 0.11 rad. One tile is blended at each of the
 frames whose pose is nearest 45, 90 and 180 degrees. The other frames send only their end
 packets.
 """ % frames)
