@@ -19,13 +19,17 @@ Structure
   one 24 x 24 product in a cycle.
 - The operands are normalised as they are issued. The nine sums are read straight
   from the accumulator bank and shifted by their pre-scale plus ``s1``, the cofactors
-  by ``s2`` and the numerators by ``sn``. Only the raw cofactors (48 bits) and
-  numerators (49 bits) are stored. This saves the registers and shifters of a
-  normalised copy.
-- One bit-length counter (``solver_blen``) works on the sum register. In the cycles
-  where a common exponent is formed it also takes the OR of the stored values, because
-  the largest bit length of a set of values is the bit length of the OR of their
-  magnitudes. A second counter forms ``s1`` from the accumulator bank.
+  by ``s2`` and the numerators by ``sn``. Only the raw cofactors and numerators are
+  stored, which saves the registers and shifters of a normalised copy. The numerators
+  n1, n2 and n3 are written into the registers of c11, c12 and c13, whose last
+  products have been issued by then (cycles 20, 23 and 26).
+- One bit-length counter (``solver_blen``) works on the sum register. The largest bit
+  length of a set of values is the bit length of the OR of their magnitudes, so each
+  cofactor and numerator is ORed into a running magnitude as it lands, and the
+  exponent of the set is formed in the cycle its last member is in the sum register.
+  A second counter forms ``s1`` from the OR of the nine pre-scaled sums. Because
+  ``max(0, blen(x) - 23)`` equals ``blen(x >> 23)``, it and the running magnitude only
+  look at the bits from 23 up.
 - The reciprocal ``r = 2^47 // d`` comes from a radix-2 restoring divider
   (``solver_recip``), one quotient bit a cycle. Because ``d`` lies in [2^23, 2^24), the
   quotient has exactly 25 bits and the first 23 dividend bits need no step.
@@ -190,7 +194,7 @@ Widths
      - 24
      - the common exponent leaves every bit length at 23 or below
    * - raw cofactor
-     - 48
+     - 48 (49 for c11, c12 and c13, which also hold the numerators)
      - two products of at most 2^46
    * - determinant, numerator
      - 49

@@ -51,18 +51,15 @@ module solver
   logic [4:0]         exponent_sums;          // s1
   logic [4:0]         exponent_cofactors;     // s2
   logic [4:0]         exponent_numerators;    // sn
-  logic [6:0]         exponent_det;           // e
+  logic [5:0]         exponent_det;           // e
   logic               det_positive;
   logic signed [24:0] pd_high;                // (h11 h22) >> 23
-  logic signed [47:0] c11;
-  logic signed [47:0] c12;
-  logic signed [47:0] c13;
+  logic signed [48:0] c11;                    // then n1
+  logic signed [48:0] c12;                    // then n2
+  logic signed [48:0] c13;                    // then n3
   logic signed [47:0] c22;
   logic signed [47:0] c23;
   logic signed [47:0] c33;
-  logic signed [48:0] n1;
-  logic signed [48:0] n2;
-  logic signed [48:0] n3;
   logic [10:0]        t2;
   logic signed [17:0] pose_c1;
   logic signed [17:0] pose_s1;
@@ -189,15 +186,15 @@ module solver
       A_H13: begin wide_a = 49'(acc.h13); amount_a = 6'(exponent_sums) + 6'(shift_k); end
       A_H22: begin wide_a = 49'(acc.h22); amount_a = 6'(exponent_sums); end
       A_H23: begin wide_a = 49'(acc.h23); amount_a = 6'(exponent_sums) + 6'(shift_k); end
-      A_C11: begin wide_a = 49'(c11); amount_a = 6'(exponent_cofactors); end
-      A_C12: begin wide_a = 49'(c12); amount_a = 6'(exponent_cofactors); end
-      A_C13: begin wide_a = 49'(c13); amount_a = 6'(exponent_cofactors); end
+      A_C11: begin wide_a = c11; amount_a = 6'(exponent_cofactors); end
+      A_C12: begin wide_a = c12; amount_a = 6'(exponent_cofactors); end
+      A_C13: begin wide_a = c13; amount_a = 6'(exponent_cofactors); end
       A_C22: begin wide_a = 49'(c22); amount_a = 6'(exponent_cofactors); end
       A_C23: begin wide_a = 49'(c23); amount_a = 6'(exponent_cofactors); end
       A_C33: begin wide_a = 49'(c33); amount_a = 6'(exponent_cofactors); end
-      A_N1:  begin wide_a = n1; amount_a = 6'(exponent_numerators); end
-      A_N2:  begin wide_a = n2; amount_a = 6'(exponent_numerators); end
-      A_N3:  begin wide_a = n3; amount_a = 6'(exponent_numerators); end
+      A_N1:  begin wide_a = c11; amount_a = 6'(exponent_numerators); end
+      A_N2:  begin wide_a = c12; amount_a = 6'(exponent_numerators); end
+      A_N3:  begin wide_a = c13; amount_a = 6'(exponent_numerators); end
       A_PD:     begin use_wide_a = 1'b0; narrow_a = 26'(pd_high); end
       A_TH:     begin use_wide_a = 1'b0; narrow_a = 26'(th); end
       A_SUM:    begin use_wide_a = 1'b0; narrow_a = 26'(sum); end
@@ -254,64 +251,73 @@ module solver
 
   // COMMON EXPONENT OF THE PRE-SCALED SUMS
   // The largest bit length of a set of values is the bit length of the OR of their
-  // magnitudes, so one counter serves all nine.
-  logic [47:0] magnitude_or_sums;
-  logic [6:0]  length_sums;
-  logic [2:0]  input_k;
+  // magnitudes, and max(0, blen(x) - 23) is blen(x >> 23), so only the bits from 23 up
+  // are looked at.
+  logic [24:0] magnitude_sums;
+  logic [4:0]  length_sums;
+  logic [3:0]  input_k;
 
-  assign input_k = 3'd4 + 3'(level);
+  assign input_k = 4'd4 + 4'(level);
 
-  function automatic logic [47:0] magnitude48(input logic signed [47:0] value);
-    return value ^ {48{value[47]}};
+  function automatic logic [24:0] upper_magnitude(input logic signed [47:0] value,
+                                                 input logic [3:0] shift);
+    logic [47:0] magnitude;
+    magnitude = (value ^ {48{value[47]}}) >> shift;
+    return 25'(magnitude >> 23);
   endfunction
 
-  assign magnitude_or_sums = magnitude48(acc.h11)
-                           | magnitude48(acc.h12)
-                           | (magnitude48(acc.h13) >> input_k)
-                           | magnitude48(acc.h22)
-                           | (magnitude48(acc.h23) >> input_k)
-                           | (magnitude48(acc.h33) >> {input_k, 1'b0})
-                           | magnitude48(acc.b1)
-                           | magnitude48(acc.b2)
-                           | (magnitude48(acc.b3) >> input_k);
+  assign magnitude_sums = upper_magnitude(acc.h11, 4'd0)
+                        | upper_magnitude(acc.h12, 4'd0)
+                        | upper_magnitude(acc.h13, input_k)
+                        | upper_magnitude(acc.h22, 4'd0)
+                        | upper_magnitude(acc.h23, input_k)
+                        | upper_magnitude(acc.h33, {input_k[2:0], 1'b0})
+                        | upper_magnitude(acc.b1, 4'd0)
+                        | upper_magnitude(acc.b2, 4'd0)
+                        | upper_magnitude(acc.b3, input_k);
 
-  solver_blen #(.WIDTH(48)) u_blen_sums (
-    .value  (magnitude_or_sums),
+  solver_blen #(.WIDTH(25)) u_blen_sums (
+    .value  (magnitude_sums),
     .length (length_sums)
   );
 
   // BIT LENGTH ON THE SUM REGISTER
-  logic [48:0] magnitude_or_sum;
-  logic [48:0] magnitude_or_stored;
-  logic [6:0]  length_sum;
+  // Cofactors and numerators are ORed into a running magnitude as they land, so the
+  // exponent of a set is ready in the cycle its last member is in the sum register.
+  logic [48:0] magnitude_sum;
+  logic [25:0] magnitude_running;             // bits 48 to 23
+  logic        running_clear;
+  logic        running_keep;
+  logic        running_use;
+  logic [5:0]  length_sum;
 
   function automatic logic [48:0] magnitude49(input logic signed [48:0] value);
     return value ^ {49{value[48]}};
   endfunction
 
-  always_comb begin
-    magnitude_or_stored = '0;
-    if (busy && step == 7'd15) begin
-      magnitude_or_stored = magnitude49(49'(c11))
-                          | magnitude49(49'(c12))
-                          | magnitude49(49'(c13))
-                          | magnitude49(49'(c22))
-                          | magnitude49(49'(c23));
-    end
-    if (busy && step == 7'd31) begin
-      magnitude_or_stored = magnitude49(n1) | magnitude49(n2);
+  assign magnitude_sum = magnitude49(49'(sum));
+  assign running_clear = busy && (step == 7'd5 || step == 7'd25);
+  assign running_keep = busy && (step == 7'd7 || step == 7'd9 || step == 7'd11
+                                 || step == 7'd13 || step == 7'd28);
+  assign running_use = busy && (step == 7'd15 || step == 7'd31);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_running <= '0;
+    end else if (running_clear) begin
+      magnitude_running <= magnitude_sum[48:23];
+    end else if (running_keep) begin
+      magnitude_running <= magnitude_running | magnitude_sum[48:23];
     end
   end
 
-  assign magnitude_or_sum = magnitude49(49'(sum)) | magnitude_or_stored;
-
   solver_blen #(.WIDTH(49)) u_blen_sum (
-    .value  (magnitude_or_sum),
+    .value  (running_use ? (magnitude_sum | {magnitude_running, 23'b0}) : magnitude_sum),
     .length (length_sum)
   );
 
-  function automatic logic [4:0] common_exponent(input logic [6:0] length);
-    return (length > 7'd23) ? 5'(length - 7'd23) : 5'd0;
+  function automatic logic [4:0] common_exponent(input logic [5:0] length);
+    return (length > 6'd23) ? 5'(length - 6'd23) : 5'd0;
   endfunction
 
   // RECIPROCAL OF THE DETERMINANT
@@ -493,9 +499,6 @@ module solver
       c22 <= '0;
       c23 <= '0;
       c33 <= '0;
-      n1 <= '0;
-      n2 <= '0;
-      n3 <= '0;
       scale_low <= '0;
       scale_over <= 1'b0;
       scale_negative <= 1'b0;
@@ -509,12 +512,12 @@ module solver
       conv_t_latched <= conv_t;
       conv_theta_latched <= conv_theta;
       few_samples <= acc.nvalid < 14'd16;
-      exponent_sums <= common_exponent(length_sums);
+      exponent_sums <= length_sums;
     end else if (busy) begin
       unique case (step)
-        7'd5:  c11 <= 48'(sum);
-        7'd7:  c12 <= 48'(sum);
-        7'd9:  c13 <= 48'(sum);
+        7'd5:  c11 <= 49'(sum);
+        7'd7:  c12 <= 49'(sum);
+        7'd9:  c13 <= 49'(sum);
         7'd11: c22 <= 48'(sum);
         7'd13: c23 <= 48'(sum);
         7'd15: begin
@@ -526,10 +529,10 @@ module solver
           exponent_det <= length_sum;
           det_positive <= sum > 52'sd0;
         end
-        7'd25: n1 <= 49'(sum);
-        7'd28: n2 <= 49'(sum);
+        7'd25: c11 <= 49'(sum);
+        7'd28: c12 <= 49'(sum);
         7'd31: begin
-          n3 <= 49'(sum);
+          c13 <= 49'(sum);
           exponent_numerators <= common_exponent(length_sum);
         end
         7'd51: begin

@@ -1,9 +1,10 @@
 // Bit length of a non-negative vector, built as a balanced tree.
 module solver_blen #(
-  parameter int WIDTH = 49
+  parameter int WIDTH = 49,
+  parameter int LENGTH_BITS = $clog2(WIDTH + 1)
 ) (
-  input  logic [WIDTH-1:0] value,
-  output logic [6:0]       length
+  input  logic [WIDTH-1:0]       value,
+  output logic [LENGTH_BITS-1:0] length
 );
 
   localparam int LEVELS = 6;
@@ -36,6 +37,6 @@ module solver_blen #(
     end
   end
 
-  assign length = found[LEVELS][0] ? 7'(position[LEVELS][0]) + 7'd1 : 7'd0;
+  assign length = found[LEVELS][0] ? LENGTH_BITS'(position[LEVELS][0]) + LENGTH_BITS'(1) : '0;
 
 endmodule
