@@ -120,12 +120,8 @@ module seq_ctrl
 
   assign target = ~newest;
 
-  // The builder may take a frame start in the cycle after its done pulse, before
-  // newest has toggled, so the done pulse moves the target straight away. A
-  // window that completes with a reference in place makes that reference the
-  // next target, which the coming registration needs.
-  assign cap_set   = ~(newest ^ cap_done);
-  assign cap_allow = cap_done ? ~set_valid[newest] : ~set_needed;
+  assign cap_set   = target;
+  assign cap_allow = ~set_needed;
 
   always_comb begin
     set_needed = 1'b0;
@@ -440,7 +436,7 @@ module seq_ctrl
       end
 
       // last read of one pass to the first read of the next
-      if (figures_clear || state == POSE_START) begin
+      if (figures_clear) begin
         gap_running <= 1'b0;
       end else if (last_read) begin
         gap_running <= 1'b1;
@@ -495,7 +491,7 @@ module seq_ctrl
   logic [4:0] hold_pyr;
   logic [4:0] hold_blend;
 
-  assign need_lanes  = (state_next inside {PASS_START, PASS_WAIT, BLEND}) || warp_busy;
+  assign need_lanes  = (state_next inside {PASS_START, PASS_WAIT, BLEND}) || warp_busy || !blend_idle;
   assign need_solver = (state_next inside {FIRST, REG_INIT, LEVEL_CHECK, SOLVE_START, SOLVE_WAIT,
                                            POSE_START, POSE_WAIT}) || !solver_idle;
   assign need_pyr    = frame_pending || pix_in_reset || !pyr_idle;

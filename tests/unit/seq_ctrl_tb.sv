@@ -232,9 +232,10 @@ module seq_ctrl_tb;
         end
       end
 
-      // frame start taken only on an enabled edge
+      // frame start taken only on an enabled edge, and held while the last
+      // window write is presented, as the builder does
       consumed = 1'b0;
-      if (frame_pending && pyr_clk_en && !ending) begin
+      if (frame_pending && pyr_clk_en && !ending && !cap_done) begin
         frame_pending <= 1'b0;
         consumed = 1'b1;
         if (capturing) begin
@@ -254,6 +255,9 @@ module seq_ctrl_tb;
           set_model[cap_set].valid = 1'b0;
           set_model[cap_set].cfg   = cfg_active;
         end else begin
+          if (!set_needed(cap_set)) begin
+            fail($sformatf("window dropped while set %0d is free", cap_set));
+          end
           n_drop = 1'b1;
           seen_drop++;
         end
@@ -758,6 +762,7 @@ module seq_ctrl_tb;
   bit  blend_by_reset;
   int  fab_timer;
   bit  reports_reset;
+  int  drain_timer;
 
   always @(posedge clk) begin
     logic n_end;
@@ -769,6 +774,7 @@ module seq_ctrl_tb;
       tile_pending  <= 1'b0;
       blend_running  = 1'b0;
       fab_timer      = 0;
+      drain_timer    = 0;
     end else begin
       n_end  = 1'b0;
       n_idle = blend_idle;
@@ -814,7 +820,12 @@ module seq_ctrl_tb;
         end
       end else if (blend_running) begin
         blend_running = 1'b0;
-        n_idle        = 1'b1;
+        drain_timer   = blend_by_reset ? $urandom_range(80, 0) : 0;
+        n_idle        = (drain_timer == 0);
+      end else if (drain_timer > 0) begin
+        // the tile in the lanes at the fabric reset drains
+        drain_timer--;
+        n_idle = (drain_timer == 0);
       end
 
       // fabric reset while a result is offered
@@ -825,9 +836,8 @@ module seq_ctrl_tb;
       end
 
       // the blender may report a fabric reset as the blend's end
-      if (fab_in_reset && blend_clk_en && !blend_idle) begin
-        n_end  = reports_reset;
-        n_idle = 1'b1;
+      if (fab_in_reset && blend_clk_en && blend_running && !blend_idle) begin
+        n_end = reports_reset;
       end
 
       if (fab_timer > 0) begin
@@ -854,6 +864,7 @@ module seq_ctrl_tb;
   // GATE AND HANDSHAKE CHECKS
   int frame_wait;
   int tile_wait;
+  int lane_wait;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -867,6 +878,15 @@ module seq_ctrl_tb;
       end
       if (res_valid && blend_active) begin
         fail("result offered while blending");
+      end
+      // a tile still in the lanes after a fabric reset needs their clock
+      if (!blend_idle && !blend_active && !lanes_clk_en) begin
+        lane_wait++;
+        if (lane_wait > 1) begin
+          fail("blender busy with the lane clock stopped");
+        end
+      end else begin
+        lane_wait = 0;
       end
       if ((tile_pending || fab_in_reset) && !blend_clk_en) begin
         tile_wait++;
