@@ -212,7 +212,7 @@ Widths
      - 52
      - the product of two 26-bit operands
 
-The scale shift ``E + 4`` lies in -68 to 6 and ``E + 13 - k`` in -65 to 11, because
+The scale shift ``E + 5`` lies in -67 to 7 and ``E + 14 - k`` in -64 to 12, because
 ``sn`` is at most 26 and ``e`` at least 1 when the determinant is positive.
 
 Ports and handshakes

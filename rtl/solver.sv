@@ -344,7 +344,7 @@ module solver
   assign singular_now = !det_positive || few_samples || (singular_left < singular_right);
 
   // SCALING
-  // The product is scaled by a left shift of up to 15 or a right shift of up to 68.
+  // The product is scaled by a left shift of up to 12 or a right shift of up to 67.
   // Only the low 13 bits are formed, and a result that needs more is flagged as beyond
   // both clamps.
   logic [7:0]         right_amount;
@@ -357,9 +357,9 @@ module solver
 
   always_comb begin
     if (step == 7'd51) begin
-      right_amount = 8'd25 + 8'(shift_k) + 8'(exponent_det) - 8'(exponent_numerators);
+      right_amount = 8'd24 + 8'(shift_k) + 8'(exponent_det) - 8'(exponent_numerators);
     end else begin
-      right_amount = 8'd34 + 8'(exponent_det) - 8'(exponent_numerators);
+      right_amount = 8'd33 + 8'(exponent_det) - 8'(exponent_numerators);
     end
   end
 
@@ -390,13 +390,13 @@ module solver
   endfunction
 
   logic [13:0]        dth_next;
-  logic [13:0]        dxy_next;
+  logic [13:0]        translation_next;
   logic signed [12:0] dth;
   logic signed [11:0] dx;
   logic signed [11:0] dy;
 
   assign dth_next = clamp_step(scale_low, scale_over, scale_negative, 12'd2048);
-  assign dxy_next = clamp_step(scale_low, scale_over, scale_negative, 12'd1024);
+  assign translation_next = clamp_step(scale_low, scale_over, scale_negative, 12'd1024);
 
   // PARAMETER CLAMPS
   function automatic logic [16:0] clamp_parameter(input logic signed [16:0] value,
@@ -547,12 +547,12 @@ module solver
           scale_negative <= sum[48];
         end
         7'd53: begin
-          dx <= 12'(dxy_next[12:0]);
+          dx <= 12'(translation_next[12:0]);
           scale_low <= scaled_low;
           scale_over <= scale_over_now;
           scale_negative <= sum[48];
         end
-        7'd54: dy <= 12'(dxy_next[12:0]);
+        7'd54: dy <= 12'(translation_next[12:0]);
         7'd57: t2 <= 11'(sum >>> 16);
         default: ;
       endcase
@@ -587,11 +587,11 @@ module solver
         7'd32: singular <= singular_now;
         7'd52: clamped <= clamped | dth_next[13];
         7'd53: begin
-          clamped <= clamped | dxy_next[13] | th_next[16];
+          clamped <= clamped | translation_next[13] | th_next[16];
           th <= th_next[15:0];
         end
         7'd54: begin
-          clamped <= clamped | dxy_next[13] | tx_next[16];
+          clamped <= clamped | translation_next[13] | tx_next[16];
           tx <= tx_next[15:0];
         end
         7'd55: begin
