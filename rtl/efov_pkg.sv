@@ -58,7 +58,7 @@ package efov_pkg;
   // LANE INPUT FROM THE FETCH UNIT, ONE PER LANE
   typedef struct packed {
     logic        en;
-    logic        inside;         // warped position inside the window
+    logic        in_window;      // warped position inside the window
     logic [7:0]  t_c;            // reference T(x,y)
     logic [7:0]  t_xm;           // T(max(x-1,0),y)
     logic [7:0]  t_xp;           // T(min(x+1,W-1),y)
@@ -92,7 +92,7 @@ package efov_pkg;
   // BLEND SAMPLE OF ONE LANE
   typedef struct packed {
     logic        en;
-    logic        inside;
+    logic        in_window;
     logic [11:0] s;              // Q8.4 bilinear value
     logic [6:0]  ix;
     logic [5:0]  iy;
