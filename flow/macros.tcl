@@ -34,12 +34,13 @@ foreach set_name {a b} x $column_x {
 }
 
 # TILE PAIR
-# The pair sits at the east end of the band, centred between the strips, with
-# its pins facing a shared channel.
+# The pair sits at the east end of the band, centred between the strips, with its
+# pins facing a shared channel. The margin east of it holds the fabric-side logic,
+# so the channel opens to it as well as to the blender in the west.
 set band_y0 [expr {$south_full_y + $full_height}]
 set band_y1 $north_full_y
 set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
-set tile_x [expr {$core_x1 - $full_width}]
+set tile_x [expr {$core_x1 - $fabric_margin - $full_width}]
 lappend placement *tile_p* $tile_x [expr {$band_middle + $tile_channel / 2.0}] R0
 lappend placement *tile_q* $tile_x [expr {$band_middle - $tile_channel / 2.0 - $full_height}] MX
 
@@ -84,9 +85,10 @@ proc soft_blockage {x0 y0 x1 y1} {
 set strip_x1 [expr {[lindex $column_x 1] + $full_width}]
 soft_blockage $core_x0 [expr {$north_full_y + $full_height}] $strip_x1 $north_pyramid_y
 soft_blockage $core_x0 [expr {$south_pyramid_y + $pyramid_height}] $strip_x1 $south_full_y
-soft_blockage [expr {$tile_x - $macro_halo}] [expr {$band_middle - $tile_channel / 2.0}] $core_x1 [expr {$band_middle + $tile_channel / 2.0}]
-soft_blockage [expr {$tile_x - $macro_halo}] [expr {$band_middle + $tile_channel / 2.0 + $full_height}] $core_x1 $band_y1
-soft_blockage [expr {$tile_x - $macro_halo}] $band_y0 $core_x1 [expr {$band_middle - $tile_channel / 2.0 - $full_height}]
+set tile_x1 [expr {$tile_x + $full_width + $macro_halo}]
+soft_blockage [expr {$tile_x - $macro_halo}] [expr {$band_middle - $tile_channel / 2.0}] $tile_x1 [expr {$band_middle + $tile_channel / 2.0}]
+soft_blockage [expr {$tile_x - $macro_halo}] [expr {$band_middle + $tile_channel / 2.0 + $full_height}] $tile_x1 $band_y1
+soft_blockage [expr {$tile_x - $macro_halo}] $band_y0 $tile_x1 [expr {$band_middle - $tile_channel / 2.0 - $full_height}]
 
 # MACRO CHECKS
 set boxes {}

@@ -100,8 +100,9 @@ if {[dict size $box_of] == 10} {
   }
   set tile_p [dict get $box_of *tile_p*]
   set tile_q [dict get $box_of *tile_q*]
-  if {[$tile_p yMin] <= [$tile_q yMax] || [$core xMax] - [$tile_p xMax] > [ord::microns_to_dbu 1.0]} {
-    fail "tile_p must sit above tile_q at the east edge of the core"
+  set east_margin [micron [expr {[$core xMax] - [$tile_p xMax]}]]
+  if {[$tile_p yMin] <= [$tile_q yMax] || abs($east_margin - $fabric_margin) > 1.0} {
+    fail [format "tile_p must sit above tile_q, %.0f um from the east edge of the core" $fabric_margin]
   } else {
     pass [format "macros in place, tile channel %.1f um" [micron [expr {[$tile_p yMin] - [$tile_q yMax]}]]]
   }
