@@ -181,7 +181,7 @@ module seq_ctrl
     if (!rst_n) begin
       dropped <= 16'd0;
     end else if (drop_step != 2'd0) begin
-      dropped <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
+      dropped <= dropped_sum[15:0] | {16{dropped_sum[16]}};
     end
   end
 
@@ -372,21 +372,23 @@ module seq_ctrl
   assign blend_active = (state == BLEND);
 
   // PASS TIMING FIGURES
+  // The counts saturate through their arithmetic, since normal work stays far
+  // below the limits.
   logic        pass_running;
   logic [15:0] pass_cycles;
-  logic        pass_level_full;
   logic        length_valid;
   logic [15:0] length_cycles;
   logic        scaled_valid;
   logic [17:0] scaled_cycles;
+  logic [15:0] scaled_clipped;
   logic [15:0] lane_cycles_max;
   logic        gap_running;
   logic [7:0]  gap_cycles;
   logic [7:0]  turnaround_max;
   logic        figures_clear;
 
-  assign figures_clear   = (state == IDLE && state_next != IDLE);
-  assign pass_level_full = level_last;
+  assign figures_clear  = (state == IDLE && state_next != IDLE);
+  assign scaled_clipped = scaled_cycles[15:0] | {16{|scaled_cycles[17:16]}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,23 +405,17 @@ module seq_ctrl
     end else begin
       // first to last read of a pass, inclusive
       if (first_read) begin
-        pass_running <= ~last_read;
+        pass_running <= 1'b1;
         pass_cycles  <= 16'd1;
       end else if (last_read) begin
         pass_running <= 1'b0;
-      end else if (pass_running && pass_cycles != 16'hffff) begin
-        pass_cycles <= pass_cycles + 16'd1;
+      end else if (pass_running) begin
+        pass_cycles <= pass_cycles + 16'(pass_cycles != 16'hffff);
       end
 
-      length_valid <= last_read && pass_level_full;
+      length_valid <= last_read && level_last;
       if (last_read) begin
-        if (first_read) begin
-          length_cycles <= 16'd1;
-        end else if (pass_cycles != 16'hffff) begin
-          length_cycles <= pass_cycles + 16'd1;
-        end else begin
-          length_cycles <= 16'hffff;
-        end
+        length_cycles <= pass_cycles + 16'(pass_cycles != 16'hffff);
       end
 
       scaled_valid  <= length_valid;
@@ -427,12 +423,8 @@ module seq_ctrl
 
       if (figures_clear) begin
         lane_cycles_max <= 16'd0;
-      end else if (scaled_valid) begin
-        if (scaled_cycles[17:16] != 2'd0) begin
-          lane_cycles_max <= 16'hffff;
-        end else if (scaled_cycles[15:0] > lane_cycles_max) begin
-          lane_cycles_max <= scaled_cycles[15:0];
-        end
+      end else if (scaled_valid && scaled_clipped > lane_cycles_max) begin
+        lane_cycles_max <= scaled_clipped;
       end
 
       // last read of one pass to the first read of the next
@@ -441,10 +433,8 @@ module seq_ctrl
       end else if (last_read) begin
         gap_running <= 1'b1;
         gap_cycles  <= 8'd1;
-      end else if (first_read) begin
-        gap_running <= 1'b0;
-      end else if (gap_running && gap_cycles != 8'hff) begin
-        gap_cycles <= gap_cycles + 8'd1;
+      end else if (gap_running) begin
+        gap_cycles <= gap_cycles + 8'(gap_cycles != 8'hff);
       end
 
       if (figures_clear) begin
