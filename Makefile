@@ -134,3 +134,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+-include flow/back_end.mk
+-include scripts/checks.mk
