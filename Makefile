@@ -1,5 +1,5 @@
 RUN ?= main
-LANES ?= 2
+LANES ?= 1
 THREADS ?= 8
 BUILD := build/flow/$(RUN)
 

@@ -106,8 +106,8 @@ Units
      - fab, core
      - port registers, FIFOs, abort beats
 
-``LANES`` is the sizing parameter. It may be 1 to 3 and is planned at 2. The cell count
-at synthesis decides it (see Size), and the floorplan follows the measured area.
+``LANES`` is the sizing parameter. It may be 1 to 3. The cell count at synthesis decided
+it (see Size), and the floorplan follows the measured area.
 
 Data flow
 ---------
@@ -240,9 +240,12 @@ Size
 ----
 
 Cells as placed are the placed standard-cell instances without fill, decap, tie and
-antenna cells. The estimate for 2 lanes was about 36,000, against a target of about
-32,000. The first synthesis counts the cells at 1, 2 and 3 lanes, and ``LANES`` takes
-the value nearest 32,000. The counts and the choice are recorded in runs/.
+antenna cells. The plan estimated about 36,000 for 2 lanes against a target of about
+32,000. The first synthesis and placement (runs/, record R01) counted 74,978 cells at
+1 lane, 91,484 at 2 and 106,452 at 3. ``LANES`` is therefore 1, the count nearest the
+target, and the floorplan follows the area measured at one lane. The size target is
+missed by a factor of 2.3 and stays open. The fetch unit, the solver, the blender and
+the stream ends are the largest overruns against the estimates.
 
 Floorplan
 ---------
