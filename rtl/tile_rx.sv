@@ -1,0 +1,143 @@
+// Fabric-side tile input port and its crossing to the core clock.
+module tile_rx (
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+  input  logic [63:0] s_tile_tdata,
+  input  logic        s_tile_tuser,
+  input  logic        s_tile_tlast,
+  input  logic        s_tile_tvalid,
+  output logic        s_tile_tready,
+  input  logic        accept,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  output logic        tr_valid,
+  input  logic        tr_ready,
+  output logic [63:0] tr_data,
+  output logic        tr_user,
+  output logic        tr_last,
+  output logic        fab_in_reset
+);
+
+  // ACCEPT FROM THE CORE
+  logic accept_fab;
+
+  sync_bits #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_accept_sync (
+    .clk   (fab_clk),
+    .rst_n (fab_rst_n),
+    .d     (accept),
+    .q     (accept_fab)
+  );
+
+  // PORT REGISTERS
+  logic        in_valid;
+  logic [65:0] in_beat;   // {tlast, tuser, tdata}
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      in_valid <= 1'b0;
+      in_beat  <= '0;
+    end else begin
+      in_valid <= s_tile_tvalid && s_tile_tready;
+      if (s_tile_tvalid && s_tile_tready) begin
+        in_beat <= {s_tile_tlast, s_tile_tuser, s_tile_tdata};
+      end
+    end
+  end
+
+  // DISCARD UNTIL HEADER
+  logic core_in_reset;
+  logic discard;
+  logic push;
+
+  assign push = in_valid && !core_in_reset && (!discard || in_beat[64]);
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      discard <= 1'b1;
+    end else if (core_in_reset) begin
+      discard <= 1'b1;
+    end else if (push) begin
+      discard <= 1'b0;
+    end
+  end
+
+  // SKID BUFFER
+  // Two entries cover the beat that arrives in the cycle after tready falls, because
+  // tready is a flop and the port data are registered before they are seen here.
+  logic [65:0] hold [2];
+  logic [1:0]  hold_count;
+  logic [1:0]  hold_count_next;
+  logic        fifo_wr_valid;
+  logic        fifo_wr_ready;
+  logic [65:0] fifo_wr_data;
+  logic        bypass;
+  logic        pop;
+  logic        enqueue;
+
+  assign fifo_wr_valid   = (hold_count != 2'd0) || push;
+  assign fifo_wr_data    = (hold_count != 2'd0) ? hold[0] : in_beat;
+  assign bypass          = (hold_count == 2'd0) && push && fifo_wr_ready;
+  assign pop             = (hold_count != 2'd0) && fifo_wr_ready;
+  assign enqueue         = push && !bypass;
+  assign hold_count_next = hold_count + {1'b0, enqueue} - {1'b0, pop};
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      hold_count <= 2'd0;
+      hold[0]    <= '0;
+      hold[1]    <= '0;
+    end else if (core_in_reset) begin
+      hold_count <= 2'd0;
+    end else begin
+      hold_count <= hold_count_next;
+      if (pop) begin
+        hold[0] <= hold[1];
+      end
+      if (enqueue && (hold_count - {1'b0, pop} == 2'd0)) begin
+        hold[0] <= in_beat;
+      end else if (enqueue) begin
+        hold[1] <= in_beat;
+      end
+    end
+  end
+
+  // TREADY
+  // A beat may already be on its way when tready is lowered, so room for it is kept.
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      s_tile_tready <= 1'b0;
+    end else begin
+      s_tile_tready <= accept_fab && !core_in_reset
+                       && ({1'b0, hold_count_next} + {2'b00, s_tile_tready} < 3'd2);
+    end
+  end
+
+  // CLOCK CROSSING
+  logic [65:0] fifo_rd_data;
+
+  async_fifo #(
+    .WIDTH      (66),
+    .DEPTH_LOG2 (3)
+  ) u_fifo (
+    .wr_clk           (fab_clk),
+    .wr_rst_n         (fab_rst_n),
+    .wr_valid         (fifo_wr_valid),
+    .wr_ready         (fifo_wr_ready),
+    .wr_data          (fifo_wr_data),
+    .wr_peer_in_reset (core_in_reset),
+    .rd_clk           (core_clk),
+    .rd_rst_n         (core_rst_n),
+    .rd_valid         (tr_valid),
+    .rd_ready         (tr_ready),
+    .rd_data          (fifo_rd_data),
+    .rd_peer_in_reset (fab_in_reset)
+  );
+
+  assign tr_last = fifo_rd_data[65];
+  assign tr_user = fifo_rd_data[64];
+  assign tr_data = fifo_rd_data[63:0];
+
+endmodule
