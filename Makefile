@@ -29,7 +29,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute pictures equivalence early check ci signoff clean FORCE
+.PHONY: all synth floorplan place groute pictures equivalence early check ci sim signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -123,6 +123,12 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check
+
+# SIMULATION
+TEST ?= workload
+SEED ?= 1
+sim:
+	$(call simulate,$(BENCH_LIST),efov_tb,$(SEED),+test=$(TEST))
 
 # SIGN-OFF
 # The routed stages are not in the flow yet, so this run fails on the missing

@@ -3,6 +3,7 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_design
+repair_timing -setup -setup_margin 0.0
 
 # DETAILED PLACEMENT
 detailed_placement

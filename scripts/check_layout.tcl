@@ -299,8 +299,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SCD" || ($pin eq "D" && $master eq $lockup_latch)} {
           lappend next $inst
-        } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
-          lappend nets [[$inst findITerm X] getNet]
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+          set output [$inst findITerm X]
+          if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+          }
+          lappend nets [$output getNet]
         }
       }
     }
