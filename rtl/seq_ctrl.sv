@@ -186,17 +186,29 @@ module seq_ctrl
   end
 
   // SNAPSHOT OF THE FRAME IN WORK
-  logic [3:0] iter_limit;
+  logic [2:0][3:0] iter_count;
+  logic [3:0]      iter_limit;
 
   assign singular_log2 = snapshot[cur_set].singular_log2;
   assign conv_t        = snapshot[cur_set].conv_t;
   assign conv_theta    = snapshot[cur_set].conv_theta;
 
+  logic [3:0] iter_count_now;
+
   always_comb begin
     case (reg_level)
-      LEVEL_QUARTER: iter_limit = snapshot[cur_set].iter_quarter;
-      LEVEL_HALF:    iter_limit = snapshot[cur_set].iter_half;
-      default:       iter_limit = snapshot[cur_set].iter_full;
+      LEVEL_QUARTER: begin
+        iter_limit     = snapshot[cur_set].iter_quarter;
+        iter_count_now = iter_count[0];
+      end
+      LEVEL_HALF: begin
+        iter_limit     = snapshot[cur_set].iter_half;
+        iter_count_now = iter_count[1];
+      end
+      default: begin
+        iter_limit     = snapshot[cur_set].iter_full;
+        iter_count_now = iter_count[2];
+      end
     endcase
   end
 
@@ -208,14 +220,24 @@ module seq_ctrl
   assign feather_log2  = (blend_feather > 3'd4) ? 3'd4 : blend_feather;
 
   // REGISTRATION LOOP
-  logic [2:0][3:0] iter_count;
   logic [3:0] iter_count_next;
+  logic       count_reached;
   logic       level_last;
   logic       level_over;
 
-  assign iter_count_next = iter_count[reg_level] + 4'd1;
+  // The limit test is taken while the solver works, to keep it off the path
+  // from the solver's done pulse.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_reached <= 1'b0;
+    end else if (state == SOLVE_START) begin
+      count_reached <= (iter_count_next == iter_limit);
+    end
+  end
+
+  assign iter_count_next = iter_count_now + 4'd1;
   assign level_last      = (reg_level == LEVEL_FULL);
-  assign level_over      = singular || converged || (iter_count_next == iter_limit);
+  assign level_over      = singular || converged || count_reached;
 
   always_comb begin
     state_next = state;
@@ -387,7 +409,7 @@ module seq_ctrl
   logic [7:0]  turnaround_max;
   logic        figures_clear;
 
-  assign figures_clear  = (state == IDLE && state_next != IDLE);
+  assign figures_clear  = (state == REG_INIT);
   assign scaled_clipped = scaled_cycles[15:0] | {16{|scaled_cycles[17:16]}};
 
   always_ff @(posedge clk or negedge rst_n) begin
