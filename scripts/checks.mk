@@ -45,3 +45,25 @@ check-scan-bad: $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/scan_bad
 	sed '0,/\.SCE([^)]*)/s//.SCE(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECKS)/scan_bad/broken.v
 	$(call scan_shift,$(CHECKS)/scan_bad/broken.v,$(CHECKS)/scan_bad/run)
+
+# FOUR-STATE RESET CHECK
+# $(call xprop,WORK,PLUSARGS): the RTL from unknown state through each reset
+define xprop
+rm -rf $(1)
+mkdir -p $(1)
+{ echo "-f tests/xprop/xprop_tb.f"; for word in $(2); do echo "$$word"; done; } > $(1)/sim.f
+timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/sim.f,xprop_tb,$(CHECK_SEED)) > $(1)/sim.log 2>&1 \
+  || { grep -E "ERROR|rror" $(1)/sim.log | head -20; echo "four-state run failed, see $(1)/sim.log"; exit 1; }
+grep -q "^XPROP PASS" $(1)/sim.log || { echo "four-state run gave no verdict"; exit 1; }
+endef
+
+check-xprop:
+	$(call xprop,$(CHECKS)/xprop,)
+	grep "^FIGURE" $(CHECKS)/xprop/sim.log > $(CHECKS)/xprop.rpt
+	echo "xprop check: pass" >> $(CHECKS)/xprop.rpt
+	cat $(CHECKS)/xprop.rpt
+
+# The fabric reset is left out of the first reset, so the fabric side never
+# leaves its unknown power-up state. This must fail.
+check-xprop-bad:
+	$(call xprop,$(CHECKS)/xprop_bad,+omit_reset=fab)
