@@ -1,8 +1,8 @@
 // Unit testbench of the sequencer against behavioural neighbours and a set model.
-module seq_ctrl_tb;
+module seq_ctrl_tb #(
+  parameter int LANES = 2
+);
   import efov_pkg::*;
-
-  localparam int LANES = 2;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -968,8 +968,8 @@ module seq_ctrl_tb;
     frames_on = 1'b0;
     wait_quiet(200000);
     check_gates_off();
-    $display("seq_ctrl_tb: %0d packets, %0d registrations, %0d first, %0d drops, %0d failed, %0d truncated",
-             seen_packets, seen_registration, seen_first, seen_drop, seen_fail, seen_truncate);
+    $display("seq_ctrl_tb: %0d lanes, %0d packets, %0d registrations, %0d first, %0d drops, %0d failed, %0d truncated",
+             LANES, seen_packets, seen_registration, seen_first, seen_drop, seen_fail, seen_truncate);
     $display("seq_ctrl_tb: %0d skipped levels, %0d singular, %0d converged full, %0d blends ended by reset",
              seen_skip, seen_singular, seen_converged_full, seen_fab_end);
     $display("seq_ctrl_tb: %0d frame starts right after a window, %0d fabric resets at a result",
