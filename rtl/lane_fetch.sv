@@ -35,7 +35,7 @@ module lane_fetch
   localparam int DEPTH = 3;                  // words held per reference row stream
   localparam int MARK_DELAY = 16;            // delay of the read markers
   localparam int START_BEATS = 5;            // row-start prefetch opens this many beats before the row end
-  localparam int CANDIDATES = 2 * LANES + 7;
+  localparam int CANDIDATES = 2 * LANES + 7;   // demand words, then prefetches
 
   // SAMPLE OF ONE LANE IN THE HEAD
   typedef struct packed {
@@ -66,7 +66,6 @@ module lane_fetch
   logic       pass_cur_set;
   logic [6:0] last_column;                   // window W - 1
   logic [5:0] last_row;                      // window H - 1
-  logic [6:0] beat_columns;                  // columns of a beat row, less one
   logic [5:0] beat_rows;                     // beat rows, less one
   logic [3:0] last_word;
   logic [2:0] word_shift;                    // log2 of the words per row
@@ -88,7 +87,6 @@ module lane_fetch
       pass_cur_set <= 1'b0;
       last_column <= '0;
       last_row <= '0;
-      beat_columns <= '0;
       beat_rows <= '0;
       last_word <= '0;
       word_shift <= '0;
@@ -119,7 +117,6 @@ module lane_fetch
             word_shift <= 3'd4;
           end
         endcase
-        beat_columns <= pt_blend ? 7'd63 : (pt_level == LEVEL_QUARTER) ? 7'd31 : (pt_level == LEVEL_HALF) ? 7'd63 : 7'd127;
         beat_rows <= pt_blend ? 6'd63 : (pt_level == LEVEL_QUARTER) ? 6'd15 : (pt_level == LEVEL_HALF) ? 6'd31 : 6'd63;
       end else if (emit && head_last) begin
         pass_active <= 1'b0;
@@ -202,11 +199,7 @@ module lane_fetch
   sample_t [LANES-1:0] head;
   logic [LANES-1:0]    captured;
   logic [LANES-1:0]    lane_done;
-  logic                head_right;
-  logic                head_down;
   logic                head_blend;
-  logic signed [8:0]   head_lead_column;
-  logic signed [7:0]   head_lead_row;
 
   assign emit = head_valid && (&lane_done);
 
@@ -215,10 +208,6 @@ module lane_fetch
       head_valid <= 1'b0;
       head_last <= 1'b0;
       head_blend <= 1'b0;
-      head_right <= 1'b1;
-      head_down <= 1'b1;
-      head_lead_column <= '0;
-      head_lead_row <= '0;
       head <= '0;
       captured <= '0;
     end else begin
@@ -226,10 +215,6 @@ module lane_fetch
         head_valid <= 1'b1;
         head_last <= pt_last;
         head_blend <= pt_blend;
-        head_right <= accept_right;
-        head_down <= accept_down;
-        head_lead_column <= accept_lead_column;
-        head_lead_row <= accept_lead_row;
         head <= split;
         captured <= '0;
       end else if (emit) begin
@@ -484,53 +469,131 @@ module lane_fetch
   // CURRENT-IMAGE WORDS
   // Each bank of the current image keeps six tagged words. A read goes to the
   // first word the head lacks, else to a prefetch: the next word along the
-  // leading lane's rows, the next row of the bank in the direction of travel,
+  // leading lane's row, the next row of the bank in the direction of travel,
   // then the start of the next row. A word the head needs, or one still in
   // flight, is never replaced.
+  localparam int LEAD = LANES - 1;
+  localparam int PREFETCHES = 7;
+
+  // CANDIDATE ADDRESSES
+  // Every address a beat may ask for is formed as the beat is accepted, so the
+  // bank ports are driven from registers through the tag compares and one
+  // selection only.
+  logic [1:0]                      accept_level;
+  logic [3:0]                      accept_last_word;
+  logic [6:0]                      accept_beat_columns;
+  logic [5:0]                      accept_beat_rows;
+  logic signed [7:0]               accept_row_limit;
+  logic signed [8:0]               accept_word_limit;
+  logic signed [8:0]               accept_word_low;
+  logic signed [8:0]               accept_word_high;
+  logic signed [8:0]               accept_ahead_word;
+  logic signed [8:0]               accept_level_word;
+  logic signed [8:0]               accept_level_next;
+  logic                            accept_start_open;
+  logic signed [8:0]               start_word;
+  logic [1:0][LANES-1:0][8:0]      accept_low_address;
+  logic [1:0][LANES-1:0][8:0]      accept_high_address;
+  logic [1:0][PREFETCHES-1:0][8:0] accept_prefetch_address;
+  logic [1:0][PREFETCHES-1:0]      accept_prefetch_on;
+  logic [1:0][LANES-1:0][8:0]      head_low_address;
+  logic [1:0][LANES-1:0][8:0]      head_high_address;
+  logic [1:0][PREFETCHES-1:0][8:0] head_prefetch_address;
+  logic [1:0][PREFETCHES-1:0]      head_prefetch_on;
+
+  assign accept_level = (pt_blend || pt_level == LEVEL_FULL) ? LEVEL_FULL : pt_level;
+  assign accept_last_word = (accept_level == LEVEL_QUARTER) ? 4'd3 : (accept_level == LEVEL_HALF) ? 4'd7 : 4'd15;
+  assign accept_beat_columns = pt_blend ? 7'd63 : accept_last_column;
+  assign accept_beat_rows = pt_blend ? 6'd63 : accept_last_row;
+  assign accept_row_limit = {2'b00, accept_last_row};
+  assign accept_word_limit = {5'b00000, accept_last_word};
+  assign accept_word_low = accept_lead_column >>> 3;
+  assign accept_word_high = (accept_lead_column + 9'sd1) >>> 3;
+  assign accept_ahead_word = accept_right ? accept_word_high + 9'sd1 : accept_word_low - 9'sd1;
+  assign accept_level_word = accept_right ? accept_word_high : accept_word_low;
+  assign accept_level_next = accept_right ? accept_level_word + 9'sd1 : accept_level_word - 9'sd1;
+  assign accept_start_open = predict_valid && (8'(pt[0].x) + 8'(START_BEATS * LANES) > 8'(accept_beat_columns)) &&
+                             (pt[0].y != accept_beat_rows);
+  assign start_word = predict_column >>> 3;
+
+  for (genvar b = 0; b < 2; b++) begin : g_address
+    logic signed [7:0] lead_row;
+    logic signed [7:0] ahead_row;
+    logic signed [7:0] start_row;
+    logic signed [7:0] start_ahead_row;
+    logic signed [7:0] prefetch_row [PREFETCHES];
+    logic signed [8:0] prefetch_word [PREFETCHES];
+    logic              prefetch_base [PREFETCHES];
+
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      logic [4:0] pair;
+
+      assign pair = 5'(((split[k].iy[0] == 1'(b)) ? split[k].iy : split[k].iy + 6'd1) >> 1);
+      assign accept_low_address[b][k] = bank_address(accept_level, pair, 4'(split[k].ix >> 3));
+      assign accept_high_address[b][k] = bank_address(accept_level, pair, 4'((split[k].ix + 7'd1) >> 3));
+    end
+
+    assign lead_row = (accept_lead_row[0] == 1'(b)) ? accept_lead_row : accept_lead_row + 8'sd1;
+    assign ahead_row = accept_down ? lead_row + 8'sd2 : lead_row - 8'sd2;
+    assign start_row = (predict_row[0] == 1'(b)) ? predict_row : predict_row + 8'sd1;
+    assign start_ahead_row = accept_down ? predict_row + 8'sd2 : predict_row - 8'sd1;
+
+    // Next word along the row, next row at the lead and one word on, start of the next row.
+    assign prefetch_row[0] = lead_row;
+    assign prefetch_word[0] = accept_ahead_word;
+    assign prefetch_base[0] = pt[LEAD].en;
+    assign prefetch_row[1] = ahead_row;
+    assign prefetch_word[1] = accept_level_word;
+    assign prefetch_base[1] = pt[LEAD].en;
+    assign prefetch_row[2] = ahead_row;
+    assign prefetch_word[2] = accept_level_next;
+    assign prefetch_base[2] = pt[LEAD].en;
+    assign prefetch_row[3] = start_row;
+    assign prefetch_word[3] = start_word;
+    assign prefetch_base[3] = accept_start_open;
+    assign prefetch_row[4] = start_row;
+    assign prefetch_word[4] = start_word + 9'sd1;
+    assign prefetch_base[4] = accept_start_open;
+    assign prefetch_row[5] = start_ahead_row;
+    assign prefetch_word[5] = start_word;
+    assign prefetch_base[5] = accept_start_open && (start_ahead_row[0] == 1'(b));
+    assign prefetch_row[6] = start_ahead_row;
+    assign prefetch_word[6] = start_word + 9'sd1;
+    assign prefetch_base[6] = accept_start_open && (start_ahead_row[0] == 1'(b));
+
+    for (genvar n = 0; n < PREFETCHES; n++) begin : g_prefetch
+      assign accept_prefetch_on[b][n] = prefetch_base[n] && (prefetch_row[n] >= 8'sd0) &&
+                                        (prefetch_row[n] <= accept_row_limit) &&
+                                        (prefetch_word[n] >= 9'sd0) && (prefetch_word[n] <= accept_word_limit);
+      assign accept_prefetch_address[b][n] = bank_address(accept_level, prefetch_row[n][5:1], prefetch_word[n][3:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_low_address <= '0;
+      head_high_address <= '0;
+      head_prefetch_address <= '0;
+      head_prefetch_on <= '0;
+    end else if (accept) begin
+      head_low_address <= accept_low_address;
+      head_high_address <= accept_high_address;
+      head_prefetch_address <= accept_prefetch_address;
+      head_prefetch_on <= accept_prefetch_on;
+    end
+  end
+
   logic [LANES-1:0]             lane_active;
-  logic [LANES-1:0][3:0]        word_low;
-  logic [LANES-1:0][3:0]        word_high;
-  logic [1:0][LANES-1:0][5:0]   lane_row;
   logic [1:0][LANES-1:0]        lane_present;
   logic [1:0][LANES-1:0][7:0]   pixel_low;
   logic [1:0][LANES-1:0][7:0]   pixel_high;
   logic [1:0]                   cache_issue;
   logic [1:0][8:0]              cache_address;
   logic [1:0][63:0]             cache_data;
-  logic                         lead_on;
-  logic signed [8:0]            lead_word_low;
-  logic signed [8:0]            lead_word_high;
-  logic signed [8:0]            lead_ahead_word;
-  logic signed [8:0]            lead_level_word;
-  logic signed [8:0]            lead_level_next;
-  logic                         start_open;
-  logic signed [8:0]            start_word;
-
-  localparam int LEAD = LANES - 1;
-
-  logic signed [7:0] last_row_signed;
-  logic signed [8:0] last_word_signed;
-
-  assign last_row_signed = {2'b00, last_row};
-  assign last_word_signed = {5'b00000, last_word};
 
   for (genvar k = 0; k < LANES; k++) begin : g_need
     assign lane_active[k] = head_valid && head[k].en && head[k].in_window && !captured[k];
-    assign word_low[k] = 4'(head[k].ix >> 3);
-    assign word_high[k] = 4'((head[k].ix + 7'd1) >> 3);
-    assign lane_row[0][k] = head[k].iy[0] ? head[k].iy + 6'd1 : head[k].iy;
-    assign lane_row[1][k] = head[k].iy[0] ? head[k].iy : head[k].iy + 6'd1;
   end
-
-  assign lead_on = head_valid && head[LEAD].en;
-  assign lead_word_low = head_lead_column >>> 3;
-  assign lead_word_high = (head_lead_column + 9'sd1) >>> 3;
-  assign lead_ahead_word = head_right ? lead_word_high + 9'sd1 : lead_word_low - 9'sd1;
-  assign lead_level_word = head_right ? lead_word_high : lead_word_low;
-  assign lead_level_next = head_right ? lead_level_word + 9'sd1 : lead_level_word - 9'sd1;
-  assign start_open = head_valid && predict_valid && (8'(head_x0) + 8'(START_BEATS * LANES) > 8'(beat_columns)) &&
-                      (head_y != beat_rows);
-  assign start_word = predict_column >>> 3;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [ENTRIES-1:0][8:0]         tag;
@@ -543,35 +606,24 @@ module lane_fetch
     logic [ENTRIES-1:0]              needed;
     logic [ENTRIES-1:0]              free;
     logic [CANDIDATES-1:0]           candidate_on;
-    logic signed [7:0]               candidate_row [CANDIDATES];
-    logic signed [8:0]               candidate_word [CANDIDATES];
-    logic [CANDIDATES-1:0]           candidate_wanted;
     logic [CANDIDATES-1:0][8:0]      candidate_address;
+    logic [CANDIDATES-1:0]           candidate_wanted;
     logic                            victim_found;
     logic [2:0]                      victim;
     logic                            stage1;
     logic [2:0]                      stage1_entry;
     logic                            stage2;
     logic [2:0]                      stage2_entry;
-    logic signed [7:0]               lead_row;
-    logic signed [7:0]               ahead_row;
-    logic signed [7:0]               start_row;
-    logic signed [7:0]               start_ahead_row;
 
     // NEEDS OF THE HEAD
     for (genvar k = 0; k < LANES; k++) begin : g_lane
-      logic [8:0]  low_address;
-      logic [8:0]  high_address;
       logic [63:0] low_word;
       logic [7:0]  high_byte;
       logic [2:0]  offset;
 
-      assign low_address = bank_address(pass_level, lane_row[b][k][5:1], word_low[k]);
-      assign high_address = bank_address(pass_level, lane_row[b][k][5:1], word_high[k]);
-
       for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-        assign low_match[k][e] = (tag[e] == low_address) && (valid[e] || pending[e]);
-        assign high_match[k][e] = (tag[e] == high_address) && (valid[e] || pending[e]);
+        assign low_match[k][e] = (tag[e] == head_low_address[b][k]) && (valid[e] || pending[e]);
+        assign high_match[k][e] = (tag[e] == head_high_address[b][k]) && (valid[e] || pending[e]);
       end
 
       assign lane_present[b][k] = |(low_match[k] & valid) && |(high_match[k] & valid);
@@ -604,64 +656,32 @@ module lane_fetch
     end
 
     // CANDIDATE WORDS, MOST URGENT FIRST
-    assign lead_row = (head_lead_row[0] == 1'(b)) ? head_lead_row : head_lead_row + 8'sd1;
-    assign ahead_row = head_down ? lead_row + 8'sd2 : lead_row - 8'sd2;
-    assign start_row = (predict_row[0] == 1'(b)) ? predict_row : predict_row + 8'sd1;
-    assign start_ahead_row = head_down ? predict_row + 8'sd2 : predict_row - 8'sd1;
-
     always_comb begin
-      candidate_on = '0;
       for (int k = 0; k < LANES; k++) begin
         candidate_on[2 * k] = lane_active[k];
-        candidate_row[2 * k] = 8'(lane_row[b][k]);
-        candidate_word[2 * k] = 9'(word_low[k]);
+        candidate_address[2 * k] = head_low_address[b][k];
         candidate_on[2 * k + 1] = lane_active[k];
-        candidate_row[2 * k + 1] = 8'(lane_row[b][k]);
-        candidate_word[2 * k + 1] = 9'(word_high[k]);
+        candidate_address[2 * k + 1] = head_high_address[b][k];
       end
-      candidate_on[2 * LANES] = lead_on;
-      candidate_row[2 * LANES] = lead_row;
-      candidate_word[2 * LANES] = lead_ahead_word;
-      candidate_on[2 * LANES + 1] = lead_on;
-      candidate_row[2 * LANES + 1] = ahead_row;
-      candidate_word[2 * LANES + 1] = lead_level_word;
-      candidate_on[2 * LANES + 2] = lead_on;
-      candidate_row[2 * LANES + 2] = ahead_row;
-      candidate_word[2 * LANES + 2] = lead_level_next;
-      candidate_on[2 * LANES + 3] = start_open;
-      candidate_row[2 * LANES + 3] = start_row;
-      candidate_word[2 * LANES + 3] = start_word;
-      candidate_on[2 * LANES + 4] = start_open;
-      candidate_row[2 * LANES + 4] = start_row;
-      candidate_word[2 * LANES + 4] = start_word + 9'sd1;
-      candidate_on[2 * LANES + 5] = start_open && (start_ahead_row[0] == 1'(b));
-      candidate_row[2 * LANES + 5] = start_ahead_row;
-      candidate_word[2 * LANES + 5] = start_word;
-      candidate_on[2 * LANES + 6] = start_open && (start_ahead_row[0] == 1'(b));
-      candidate_row[2 * LANES + 6] = start_ahead_row;
-      candidate_word[2 * LANES + 6] = start_word + 9'sd1;
+      for (int n = 0; n < PREFETCHES; n++) begin
+        candidate_on[2 * LANES + n] = head_valid && head_prefetch_on[b][n];
+        candidate_address[2 * LANES + n] = head_prefetch_address[b][n];
+      end
     end
 
     for (genvar n = 0; n < CANDIDATES; n++) begin : g_candidate
-      logic [8:0] address;
-      logic       in_range;
-      logic       known;
-
-      assign in_range = (candidate_row[n] >= 8'sd0) && (candidate_row[n] <= last_row_signed) &&
-                        (candidate_word[n] >= 9'sd0) && (candidate_word[n] <= last_word_signed);
-      assign address = bank_address(pass_level, candidate_row[n][5:1], candidate_word[n][3:0]);
-      assign candidate_address[n] = address;
+      logic known;
 
       always_comb begin
         known = 1'b0;
         for (int e = 0; e < ENTRIES; e++) begin
-          if ((tag[e] == address) && (valid[e] || pending[e])) begin
+          if ((tag[e] == candidate_address[n]) && (valid[e] || pending[e])) begin
             known = 1'b1;
           end
         end
       end
 
-      assign candidate_wanted[n] = candidate_on[n] && in_range && !known;
+      assign candidate_wanted[n] = candidate_on[n] && !known;
     end
 
     // VICTIM, ROUND ROBIN FROM THE POINTER
