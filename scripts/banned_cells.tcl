@@ -1,0 +1,74 @@
+# BANNED MASTERS
+# The kit update bans every delay gate and every four-input mux. Both are found by
+# their footprint in the installed slow Liberty, so a renamed or added cell of
+# either kind is still counted.
+if {[info exists ::env(BANNED_LIBERTY)]} {
+  set banned_liberty $::env(BANNED_LIBERTY)
+} else {
+  set banned_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+}
+set liberty_file [open $banned_liberty]
+set liberty_text [read $liberty_file]
+close $liberty_file
+
+set delay_masters {}
+set mux4_masters {}
+foreach {match cell footprint} [regexp -all -inline {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{[^\{\}]*?cell_footprint\s*:\s*"?([A-Za-z0-9_]+)"?} $liberty_text] {
+  if {[string match dlygate* $footprint]} {
+    lappend delay_masters $cell
+  } elseif {$footprint eq "mux4"} {
+    lappend mux4_masters $cell
+  }
+}
+if {$delay_masters eq {} || $mux4_masters eq {}} {
+  error "banned cells: $banned_liberty names no delay gate or no four-input mux"
+}
+
+# DESIGN
+# Inside a flow session the loaded design is counted. Alone, the DEF in
+# BANNED_DEF is read with the kit's LEF.
+if {[catch {ord::get_db_block} block] || $block eq "NULL"} {
+  if {![info exists ::env(BANNED_DEF)]} {
+    error "banned cells: no design is loaded and BANNED_DEF is not set"
+  }
+  set lef_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  read_lef $lef_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $lef_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach lef [glob $lef_dir/sg13g2_sram/lef/RM_IHPSG13_1P_*x64_c2_bm_bist.lef] {
+    read_lef $lef
+  }
+  read_def $::env(BANNED_DEF)
+  set block [ord::get_db_block]
+}
+
+# COUNTS
+# Cells as placed leave out macros and fill, decap, tie and antenna cells.
+set placed 0
+set delays 0
+set muxes 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {fill|decap|tie|antenna} $master]} {
+    continue
+  }
+  incr placed
+  if {$master in $delay_masters} {
+    incr delays
+  } elseif {$master in $mux4_masters} {
+    incr muxes
+  }
+}
+if {$placed == 0} {
+  error "banned cells: the design has no standard cells"
+}
+
+# A four-input mux is replaced by three two-input muxes (four changes), and a
+# delay gate by a chain of buffers (about five).
+set changes [expr {4 * $muxes + 5 * $delays}]
+puts "banned delay_masters [join $delay_masters ,]"
+puts "banned mux4_masters [join $mux4_masters ,]"
+puts "banned delay_cells $delays"
+puts "banned mux4_cells $muxes"
+puts "banned cells_as_placed $placed"
+puts "banned eco_changes $changes"
+puts [format "banned eco_change_pct %.2f" [expr {100.0 * $changes / $placed}]]
