@@ -13,37 +13,27 @@ module result_tx (
   input  logic             m_result_tready
 );
 
-  // PACKET REGISTER
-  // The packet is copied when it is taken, so the sequencer may change its words at once.
-  logic [7:0][31:0] words;
-  logic [2:0]       word_index;
-  logic             busy;
-  logic             fifo_wr_valid;
-  logic             fifo_wr_ready;
-  logic             fab_in_reset;
+  // SERIALISER
+  // Words go straight from res_words, which must hold while res_valid waits, and
+  // res_ready comes with the eighth. A fabric reset in mid-packet starts it again.
+  logic [2:0] word_index;
+  logic       fifo_wr_ready;
+  logic       fab_in_reset;
 
-  assign res_ready     = !busy && !fab_in_reset;
-  assign fifo_wr_valid = busy;
+  assign res_ready = fifo_wr_ready && (word_index == 3'd7);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      busy       <= 1'b0;
       word_index <= 3'd0;
-      words      <= '0;
     end else if (fab_in_reset) begin
-      // A packet not yet fully queued is lost with the fabric reset, as a queued one is.
-      busy       <= 1'b0;
       word_index <= 3'd0;
-    end else if (res_valid && res_ready) begin
-      busy       <= 1'b1;
-      word_index <= 3'd0;
-      words      <= res_words;
-    end else if (fifo_wr_valid && fifo_wr_ready) begin
-      busy       <= (word_index != 3'd7);
+    end else if (res_valid && fifo_wr_ready) begin
       word_index <= word_index + 3'd1;
-      words      <= {32'd0, words[7:1]};
     end
   end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    res_valid && !res_ready |=> res_valid && $stable(res_words));
 
   // CLOCK CROSSING
   logic        fifo_rd_valid;
@@ -57,9 +47,9 @@ module result_tx (
   ) u_fifo (
     .wr_clk           (core_clk),
     .wr_rst_n         (core_rst_n),
-    .wr_valid         (fifo_wr_valid),
+    .wr_valid         (res_valid),
     .wr_ready         (fifo_wr_ready),
-    .wr_data          ({word_index == 3'd7, words[0]}),
+    .wr_data          ({word_index == 3'd7, res_words[word_index]}),
     .wr_peer_in_reset (fab_in_reset),
     .rd_clk           (fab_clk),
     .rd_rst_n         (fab_rst_n),

@@ -74,7 +74,7 @@ module result_tx_tb;
   endfunction
 
   // CORE SIDE SOURCE
-  // The words change as soon as a packet is taken, to show that it was copied.
+  // The words change as soon as a packet is taken, and hold while it waits.
   logic [7:0][31:0] source_packets [$];
   logic [7:0][31:0] sent_packets [$];
   int               next_packet = 1;
@@ -266,7 +266,7 @@ module result_tx_tb;
       fail("abort word after a complete packet");
     end
 
-    // Fabric reset with packets queued: they are lost, later ones whole
+    // Fabric reset with packets queued: queued ones are lost, later ones whole
     ready_percent = 20;
     queue_packets(4);
     repeat (pick(10, 60)) @(posedge fab_clk);
