@@ -243,8 +243,13 @@ is returned after every earlier tile of the frame, and ends the blending of that
 Every frame needs an end packet, also one that gets no tile.
 
 A packet that breaks the format is discarded without an output: a data beat with no
-header before it, ``tlast`` before the 512th data beat, a header inside a tile, or no
-``tlast`` on the 512th data beat. Discarding runs to the next header beat.
+header before it, ``tlast`` before the 512th data beat, no ``tlast`` on the 512th data
+beat, a tile header with ``tlast``, or an end header without it. Discarding runs to the
+next header beat. A header inside a tile drops the partial tile and starts a new packet.
+
+An end packet with another frame number is returned without ending the blend. Tiles
+that arrive after the end packet wait until the next frame is blended, and are returned
+unchanged if their frame number is not that frame's.
 
 Result packet
 -------------
@@ -478,8 +483,9 @@ Sharing of banks and other resources
      - a new result and a result not yet taken by the fabric
      - results queue in order; the sequencer waits while the queue is full
 
-Back-pressure on ``m_tile_tready`` stops the blending of the next row of the tile;
-back-pressure on ``m_result_tready`` holds the sequencer before it blends. Neither
+Back-pressure on ``m_tile_tready`` holds the tile output. A tile whose blend has
+started finishes into its own bank, and the next tile waits for a free bank.
+Back-pressure on ``m_result_tready`` holds the sequencer before it blends. Neither
 stops the frame stream, whose windows are dropped instead while the engine is busy.
 
 Resets
