@@ -532,12 +532,11 @@ module seq_ctrl
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      a_capture_allowed: assert (!cap_start || cap_allow);
-      a_one_capture_end: assert (!(cap_done && cap_fail));
-      a_no_start_at_end: assert (!(cap_done && cap_start));
-    end
-  end
+  a_capture_allowed: assert property (@(posedge clk) disable iff (!rst_n)
+    !cap_start || cap_allow);
+  a_one_capture_end: assert property (@(posedge clk) disable iff (!rst_n)
+    !(cap_done && cap_fail));
+  a_no_start_at_end: assert property (@(posedge clk) disable iff (!rst_n)
+    !(cap_done && cap_start));
 
 endmodule
