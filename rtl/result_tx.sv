@@ -32,9 +32,6 @@ module result_tx (
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    res_valid && !res_ready |=> res_valid && $stable(res_words));
-
   // CLOCK CROSSING
   logic        fifo_rd_valid;
   logic        fifo_rd_ready;

@@ -765,10 +765,10 @@ module tile_blend
   // Samples arrive in raster order, so the old words they need are present.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_checks
     assert property (@(posedge clk) disable iff (!rst_n)
-      sample_use && s0_lane[lane].en |-> old_valid[lane_entry[lane]]);
+      !(sample_use && s0_lane[lane].en) || old_valid[lane_entry[lane]]);
     assert property (@(posedge clk) disable iff (!rst_n)
-      sample_use && s0_lane[lane].en
-      |-> (lane_word[lane] == head_word) || (lane_word[lane] == head_word + 9'd1));
+      !(sample_use && s0_lane[lane].en)
+      || (lane_word[lane] == head_word) || (lane_word[lane] == head_word + 9'd1));
   end
 
 endmodule
