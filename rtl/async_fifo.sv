@@ -127,7 +127,7 @@ module async_fifo #(
   logic                  rd_run;
   logic                  rd_empty;
   logic                  rd_pop;
-  logic [DEPTH_LOG2-1:0] rd_address;
+  logic [DEPTH-1:0]      rd_select;
   logic [POINTER-1:0]    rd_peer_gray;
 
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b0)) u_rd_live (
@@ -167,14 +167,23 @@ module async_fifo #(
   assign rd_empty   = rd_gray == rd_peer_gray;
   assign rd_valid   = rd_run & ~rd_empty;
   assign rd_pop     = rd_valid & rd_ready;
-  assign rd_address = DEPTH_LOG2'(gray_to_binary(rd_gray));
-  assign rd_data    = storage[rd_address];
 
   always_ff @(posedge rd_clk) begin
     if (rd_pop) begin
-      rd_gray <= gray_increment(rd_gray);
+      rd_gray   <= gray_increment(rd_gray);
+      rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
     end else if (!rd_run && (!rd_peer_alive || rd_quiet[HOLD-1])) begin
-      rd_gray <= '0;
+      rd_gray   <= '0;
+      rd_select <= DEPTH'(1);
+    end
+  end
+
+  // The read side keeps a one-hot copy of its pointer, so the output is an
+  // AND-OR of the entries rather than a wide multiplexer tree.
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | (storage[i] & {WIDTH{rd_select[i]}});
     end
   end
 

@@ -1,0 +1,395 @@
+// Window capture with the half- and quarter-resolution levels built on the fly.
+module pyr_build
+  import efov_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             fr_valid,
+  output logic             fr_ready,
+  input  logic [63:0]      fr_data,
+  input  logic [1:0]       fr_user,
+  input  logic             fr_last,
+  input  logic             pix_in_reset,
+  input  cfg_t             cfg_active,
+  input  logic             cap_allow,
+  input  logic             cap_set,
+  output logic             cap_start,
+  output logic             cap_done,
+  output logic             cap_fail,
+  output logic             cap_drop,
+  output logic             cap_active,
+  output logic [3:0]       pb_en,
+  output logic [3:0]       pb_we,
+  output logic [3:0][8:0]  pb_addr,
+  output logic [3:0][63:0] pb_wdata,
+  input  logic [3:0][63:0] pb_rdata,
+  output logic             idle
+);
+
+  localparam int FULL_EVEN = 0;
+  localparam int FULL_ODD  = 1;
+  localparam int PYR_EVEN  = 2;
+  localparam int PYR_ODD   = 3;
+
+  // CAPTURE STATE
+
+  logic        capturing;                // window rows still to come
+  logic        draining;                 // last window beat taken, writes in flight
+  logic [11:0] lines_before;             // frame lines left before the window
+  logic [7:0]  words_before;             // line words left before the window
+  logic [5:0]  row;                      // window row of the current line
+  logic [4:0]  word;                     // window words taken in this line, 16 when done
+  logic [7:0]  crop_x;
+
+  logic        fire;
+  logic        frame_start;
+  logic        tracked;
+  logic        counted;
+  logic [11:0] at_lines_before;
+  logic [7:0]  at_words_before;
+  logic [5:0]  at_row;
+  logic [4:0]  at_word;
+  logic [7:0]  line_crop_x;
+  logic        row_live;
+  logic        in_window;
+  logic        line_complete;
+  logic        window_beat;
+  logic        short_line;
+  logic        last_beat;
+  logic        pipeline_busy;
+
+  // A beat that opens a frame or packet waits while a capture is open, so a
+  // truncated capture fails first and the next one starts a cycle later.
+  assign fr_ready    = ~(fr_user[0] & (capturing | draining));
+  assign fire        = fr_valid & fr_ready;
+  assign frame_start = fire & (fr_user == 2'b01);
+  assign tracked     = fire & (fr_user == 2'b00) & capturing;
+  assign counted     = (frame_start & cap_allow) | tracked;
+
+  // Position of this beat, the frame start taking the crop as it stands now
+  assign at_lines_before = frame_start ? cfg_active.crop_y : lines_before;
+  assign at_words_before = frame_start ? cfg_active.crop_x : words_before;
+  assign at_row          = frame_start ? 6'd0 : row;
+  assign at_word         = frame_start ? 5'd0 : word;
+  assign line_crop_x     = frame_start ? cfg_active.crop_x : crop_x;
+
+  assign row_live      = at_lines_before == 12'd0;
+  assign in_window     = row_live & (at_words_before == 8'd0) & ~at_word[4];
+  assign line_complete = at_word[4] | (in_window & (at_word[3:0] == 4'd15));
+  assign window_beat   = counted & in_window;
+  assign short_line    = counted & fr_last & row_live & ~line_complete;
+  assign last_beat     = window_beat & (at_row == 6'd63) & (at_word == 5'd15);
+
+  // OUTCOMES
+
+  assign cap_start = frame_start & cap_allow;
+  assign cap_drop  = frame_start & ~cap_allow;
+  assign cap_fail  = short_line
+                   | (capturing & fr_valid & fr_user[0])
+                   | (capturing & pix_in_reset);
+  assign cap_done  = draining & ~pipeline_busy;
+  assign cap_active = capturing | draining;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capturing <= 1'b0;
+      draining  <= 1'b0;
+    end else begin
+      if (cap_fail || last_beat) begin
+        capturing <= 1'b0;
+      end else if (cap_start) begin
+        capturing <= 1'b1;
+      end
+      if (last_beat) begin
+        draining <= 1'b1;
+      end else if (cap_done) begin
+        draining <= 1'b0;
+      end
+    end
+  end
+
+  // POSITION COUNTERS
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      crop_x <= cfg_active.crop_x;
+    end
+    if (counted) begin
+      if (fr_last) begin
+        words_before <= line_crop_x;
+        word         <= 5'd0;
+        if (row_live) begin
+          lines_before <= at_lines_before;
+          row          <= at_row + 6'd1;
+        end else begin
+          lines_before <= at_lines_before - 12'd1;
+          row          <= at_row;
+        end
+      end else begin
+        lines_before <= at_lines_before;
+        row          <= at_row;
+        if (at_words_before != 8'd0) begin
+          words_before <= at_words_before - 8'd1;
+          word         <= at_word;
+        end else begin
+          words_before <= at_words_before;
+          word         <= at_word + {4'd0, ~at_word[4]};
+        end
+      end
+    end
+  end
+
+  // PIPELINE
+  // Odd rows go on: the row above is read back from full_even at stage 1 and
+  // arrives registered (R2) at stage 4, where the half pixels are formed. On rows
+  // 3 mod 4 the half row above is read back from pyr_even at stage 2 and arrives
+  // at stage 5, where the quarter pixels are formed. A failed capture empties it.
+
+  logic        flush;
+  logic [5:1]  stage_valid;
+  logic [5:0]  stage_row [1:5];
+  logic [3:0]  stage_word [1:5];
+  logic [63:0] stage_data [1:4];
+
+  assign flush = cap_fail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (flush) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[4:1], window_beat & at_row[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_beat && at_row[0]) begin
+      stage_row[1]  <= at_row;
+      stage_word[1] <= at_word[3:0];
+      stage_data[1] <= fr_data;
+    end
+    for (int s = 2; s <= 5; s++) begin
+      if (stage_valid[s-1]) begin
+        stage_row[s]  <= stage_row[s-1];
+        stage_word[s] <= stage_word[s-1];
+      end
+    end
+    for (int s = 2; s <= 4; s++) begin
+      if (stage_valid[s-1]) begin
+        stage_data[s] <= stage_data[s-1];
+      end
+    end
+  end
+
+  // R2 REGISTERS
+
+  logic [63:0] above_full;               // full row above, for stage 4
+  logic [63:0] above_half;               // half row above, for stage 5
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      above_full <= pb_rdata[FULL_EVEN];
+    end
+    if (stage_valid[4] && stage_row[4][1] && !stage_word[4][0]) begin
+      above_half <= pb_rdata[PYR_EVEN];
+    end
+  end
+
+  // HALF PIXELS AT STAGE 4
+  // Each odd-row beat gives four half pixels, and two beats make a half word.
+
+  logic [3:0][7:0] half_now;
+  logic [31:0]     half_low;
+  logic [31:0]     half_current;
+  logic            half_write;
+  logic [7:0]      half_addr;
+  logic            half_bank;              // 0 pyr_even, 1 pyr_odd
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      half_now[j] = 8'(({2'b0, above_full[16*j +: 8]} + {2'b0, above_full[16*j+8 +: 8]}
+                      + {2'b0, stage_data[4][16*j +: 8]} + {2'b0, stage_data[4][16*j+8 +: 8]}
+                      + 10'd2) >> 2);
+    end
+  end
+
+  assign half_write = stage_valid[4] & stage_word[4][0];
+  assign half_bank  = stage_row[4][1];
+  assign half_addr  = {1'b0, stage_row[4][5:2], stage_word[4][3:1]};
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[4] && !stage_word[4][0]) begin
+      half_low <= half_now;
+    end
+    if (stage_valid[4]) begin
+      half_current <= half_now;
+    end
+  end
+
+  // QUARTER PIXELS AT STAGE 5
+  // Each beat of a row 3 mod 4 gives two quarter pixels, four beats a word.
+
+  logic [1:0][7:0] quarter_now;
+  logic [47:0]     quarter_low;
+  logic [31:0]     above_pair;
+  logic            quarter_new;
+  logic [63:0]     quarter_data;
+  logic [7:0]      quarter_addr;
+  logic            quarter_bank;
+
+  assign above_pair = stage_word[5][0] ? above_half[63:32] : above_half[31:0];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      quarter_now[j] = 8'(({2'b0, half_current[16*j +: 8]} + {2'b0, half_current[16*j+8 +: 8]}
+                         + {2'b0, above_pair[16*j +: 8]} + {2'b0, above_pair[16*j+8 +: 8]}
+                         + 10'd2) >> 2);
+    end
+  end
+
+  assign quarter_new  = stage_valid[5] & stage_row[5][1] & (stage_word[5][1:0] == 2'b11);
+  assign quarter_data = {quarter_now, quarter_low};
+  assign quarter_bank = stage_row[5][2];
+  assign quarter_addr = {1'b1, 2'b00, stage_row[5][5:3], stage_word[5][3:2]};
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[5] && stage_row[5][1]) begin
+      case (stage_word[5][1:0])
+        2'd0: quarter_low[15:0]  <= quarter_now;
+        2'd1: quarter_low[31:16] <= quarter_now;
+        2'd2: quarter_low[47:32] <= quarter_now;
+        default: ;
+      endcase
+    end
+  end
+
+  // BANK REQUESTS
+  // pyr_even serves the half readback first; a quarter word that meets it
+  // waits one cycle in quarter_held. No other pair of requests can meet.
+
+  logic        readback;
+  logic [7:0]  readback_addr;
+  logic        quarter_held;
+  logic [63:0] held_data;
+  logic [7:0]  held_addr;
+  logic        held_bank;
+  logic        quarter_go;
+  logic [63:0] quarter_go_data;
+  logic [7:0]  quarter_go_addr;
+  logic        quarter_go_bank;
+  logic        quarter_blocked;
+
+  assign readback      = stage_valid[1] & stage_row[1][1] & ~stage_word[1][0];
+  assign readback_addr = {1'b0, stage_row[1][5:2], stage_word[1][3:1]};
+
+  assign quarter_go      = quarter_held | quarter_new;
+  assign quarter_go_data = quarter_held ? held_data : quarter_data;
+  assign quarter_go_addr = quarter_held ? held_addr : quarter_addr;
+  assign quarter_go_bank = quarter_held ? held_bank : quarter_bank;
+  assign quarter_blocked = quarter_go_bank ? half_write & half_bank
+                                           : readback | (half_write & ~half_bank);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quarter_held <= 1'b0;
+    end else if (flush) begin
+      quarter_held <= 1'b0;
+    end else begin
+      quarter_held <= quarter_go & quarter_blocked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quarter_go && quarter_blocked) begin
+      held_data <= quarter_go_data;
+      held_addr <= quarter_go_addr;
+      held_bank <= quarter_go_bank;
+    end
+  end
+
+  // BANK PORT REGISTERS
+
+  logic [3:0]       port_en;
+  logic [3:0]       port_we;
+  logic [3:0][8:0]  port_addr;
+  logic [3:0][63:0] port_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_en <= '0;
+    end else begin
+      port_en[FULL_EVEN] <= window_beat & ~flush;
+      port_en[FULL_ODD]  <= window_beat & at_row[0] & ~flush;
+      port_en[PYR_EVEN]  <= ~flush & (readback | (half_write & ~half_bank)
+                                      | (quarter_go & ~quarter_go_bank & ~quarter_blocked));
+      port_en[PYR_ODD]   <= ~flush & ((half_write & half_bank)
+                                      | (quarter_go & quarter_go_bank & ~quarter_blocked));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_beat) begin
+      port_we[FULL_EVEN]    <= ~at_row[0];
+      port_addr[FULL_EVEN]  <= {at_row[5:1], at_word[3:0]};
+      port_wdata[FULL_EVEN] <= fr_data;
+      port_we[FULL_ODD]     <= 1'b1;
+      port_addr[FULL_ODD]   <= {at_row[5:1], at_word[3:0]};
+      port_wdata[FULL_ODD]  <= fr_data;
+    end
+
+    if (readback) begin
+      port_we[PYR_EVEN]    <= 1'b0;
+      port_addr[PYR_EVEN]  <= {1'b0, readback_addr};
+    end else if (half_write && !half_bank) begin
+      port_we[PYR_EVEN]    <= 1'b1;
+      port_addr[PYR_EVEN]  <= {1'b0, half_addr};
+      port_wdata[PYR_EVEN] <= {half_now, half_low};
+    end else if (quarter_go && !quarter_go_bank) begin
+      port_we[PYR_EVEN]    <= 1'b1;
+      port_addr[PYR_EVEN]  <= {1'b0, quarter_go_addr};
+      port_wdata[PYR_EVEN] <= quarter_go_data;
+    end
+
+    if (half_write && half_bank) begin
+      port_we[PYR_ODD]    <= 1'b1;
+      port_addr[PYR_ODD]  <= {1'b0, half_addr};
+      port_wdata[PYR_ODD] <= {half_now, half_low};
+    end else if (quarter_go && quarter_go_bank) begin
+      port_we[PYR_ODD]    <= 1'b1;
+      port_addr[PYR_ODD]  <= {1'b0, quarter_go_addr};
+      port_wdata[PYR_ODD] <= quarter_go_data;
+    end
+  end
+
+  assign pb_en    = port_en;
+  assign pb_we    = port_we;
+  assign pb_addr  = port_addr;
+  assign pb_wdata = port_wdata;
+
+  // The capture ends in the cycle its last write is presented to the banks
+  assign pipeline_busy = (stage_valid != '0) | quarter_held;
+  assign idle          = ~draining & ~pipeline_busy & (port_en == 4'd0);
+
+  // CHECKS
+
+  logic capture_set;
+
+  always_ff @(posedge clk) begin
+    if (cap_start) begin
+      capture_set <= cap_set;
+    end
+  end
+
+  a_set_steady: assert property (@(posedge clk) disable iff (!rst_n)
+    !(capturing && !cap_start && cap_set != capture_set));
+  a_readback_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    !(readback && half_write && !half_bank));
+  a_quarter_single: assert property (@(posedge clk) disable iff (!rst_n)
+    !(quarter_held && quarter_new));
+  a_quarter_one_wait: assert property (@(posedge clk) disable iff (!rst_n)
+    !(quarter_held && quarter_blocked));
+  a_start_clean: assert property (@(posedge clk) disable iff (!rst_n)
+    !(cap_start && cap_active));
+
+endmodule
