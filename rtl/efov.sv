@@ -198,6 +198,7 @@ module efov
 
   frame_banks u_banks (
     .clk        (core_clk),
+    .rst_n      (core_reset_n),
     .test_mode  (test_mode),
     .cap_active (cap_active),
     .cap_set    (cap_set),

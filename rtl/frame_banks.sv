@@ -1,6 +1,7 @@
 // The eight frame banks and their split between the capture and the lane fetch.
 module frame_banks (
   input  logic             clk,
+  input  logic             rst_n,                 // checks only
   input  logic             test_mode,
   input  logic             cap_active,
   input  logic             cap_set,
@@ -134,13 +135,9 @@ module frame_banks (
 
   // CHECKS
 
-  always_ff @(posedge clk) begin
-    if (cap_active) begin
-      a_fetch_off_capture: assert ((cap_set ? lf_en[7:4] : lf_en[3:0]) == 4'd0);
-    end
-    if (pb_en != 4'd0) begin
-      a_capture_owns: assert (cap_active);
-    end
-  end
+  a_fetch_off_capture: assert property (@(posedge clk) disable iff (!rst_n)
+    !cap_active || ((cap_set ? lf_en[7:4] : lf_en[3:0]) == 4'd0));
+  a_capture_owns: assert property (@(posedge clk) disable iff (!rst_n)
+    (pb_en == 4'd0) || cap_active);
 
 endmodule

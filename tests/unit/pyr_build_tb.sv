@@ -119,6 +119,7 @@ module pyr_build_tb;
 
   frame_banks u_banks (
     .clk        (core_clk),
+    .rst_n      (core_rst_n),
     .test_mode  (1'b0),
     .cap_active (cap_active),
     .cap_set    (cap_set),
