@@ -11,7 +11,7 @@ module efov_tb;
   localparam int CROSSING_EDGES = 4;         // edges before another domain's reset reaches a port
   localparam int SETTLE_EDGES = 12;          // edges after both resets before the frame port must be ready
   localparam int FLUSH_EDGES = 400;          // fabric edges for an open packet to close after a core reset
-  localparam real PROGRESS_LIMIT_NS = 1.5e6;
+  localparam real PROGRESS_LIMIT_NS = 4.0e5;     // over a registration of 6 iterations a level
   localparam real RUN_LIMIT_NS = 3.0e7;
 
   real core_period = 8.695;
@@ -754,7 +754,9 @@ module efov_tb;
   // WATCHDOG
   always @(posedge fab_clk)
     if (checks_on && $realtime - last_progress_ns > PROGRESS_LIMIT_NS)
-      fail($sformatf("watchdog: no transfer on any stream for %0.0f ns", PROGRESS_LIMIT_NS));
+      fail($sformatf("watchdog: nothing moved for %0.0f ns; frame beats %0d sent %0d queued, tile beats %0d sent %0d queued, results %0d received %0d expected, tiles %0d expected",
+                     PROGRESS_LIMIT_NS, frame_beats, frame_queue.size(), tile_beats, tile_queue.size(),
+                     results_done, result_expect.size(), tile_expect_start.size()));
 
   initial begin
     #(RUN_LIMIT_NS);
@@ -887,8 +889,16 @@ module efov_tb;
 
   // Asserts the chosen resets together for exactly the minimum length. A source whose own
   // domain is reset withdraws its beat.
+  real reset_began_ns;
+
   task automatic pulse_resets(input bit core, input bit pix, input bit fab);
+    assert_resets(core, pix, fab);
+    release_resets();
+  endtask
+
+  task automatic assert_resets(input bit core, input bit pix, input bit fab);
     $display("reset%s%s%s at %0.3f ns", core ? " core" : "", pix ? " pixel" : "", fab ? " fabric" : "", $realtime);
+    reset_began_ns = $realtime;
     if (core) begin
       result_flush = 1'b1;
       tile_flush = 1'b1;
@@ -903,7 +913,16 @@ module efov_tb;
     end
     if (core)
       core_rst_n = 1'b0;
-    #(reset_min_ns);
+  endtask
+
+  // New traffic is queued only here. A port may still take a few beats while a reset crosses
+  // to it, and those beats are lost, so a beat the vectors need must not be offered earlier.
+  task automatic settle_in_reset();
+    #(8.0 * PIX_PERIOD);
+  endtask
+
+  task automatic release_resets();
+    wait_until_ns(reset_began_ns + reset_min_ns);
     core_rst_n = 1'b1;
     pix_rst_n = 1'b1;
     fab_rst_n = 1'b1;
@@ -1017,12 +1036,16 @@ module efov_tb;
     expect_outputs(0, 1'b0);
 
     // Pixel reset in mid-tile, configuration in the first cycle after it
+    $display("step: pixel reset in mid-tile");
     wait_tile_line(tile_header(0, 1, 1) + 200);
     random_offset(FAB_PERIOD);
+    assert_resets(1'b0, 1'b1, 1'b0);
+    settle_in_reset();
     queue_config_first(0);
-    pulse_resets(1'b0, 1'b1, 1'b0);
+    release_resets();
 
     // Fabric reset in mid-frame, a tile offered in the first cycle after it
+    $display("step: fabric reset in mid-frame");
     wait_frame_line(frame_start(0, 2));
     wait_frame_beats(mid_window(0, frame_beats));
     random_offset(FAB_PERIOD);
@@ -1030,6 +1053,7 @@ module efov_tb;
     pulse_resets(1'b0, 1'b0, 1'b1);
 
     // Fabric reset in mid-tile, which ends the blend of frame 2, then the case that follows it
+    $display("step: fabric reset in mid-tile");
     wait_tile_line(tile_header(0, 2, 1) + 300);
     random_offset(FAB_PERIOD);
     retry_after_fab_reset(2);
@@ -1038,32 +1062,41 @@ module efov_tb;
     wait_sequence_done();
 
     // Core reset in mid-frame, on a copy of frame 1 that never completes
+    $display("step: core reset in mid-frame");
     start = frame_beats;
     queue_frame_copy(0, 1);
     wait_frame_beats(mid_window(0, start));
     random_offset(PIX_PERIOD);
+    assert_resets(1'b1, 1'b0, 1'b0);
+    settle_in_reset();
     keep_frame_rest(case_width[0]);
     queue_inputs(0, 1'b1, 1'b0);
-    pulse_resets(1'b1, 1'b0, 1'b0);
+    release_resets();
     close_after_core_reset(0);
     wait_sequence_done();
 
     // Pixel reset in mid-frame, on a copy that is dropped, then stale beats and the case after it
+    $display("step: pixel reset in mid-frame");
     start = frame_beats;
     queue_frame_copy(0, 1);
     wait_frame_beats(mid_window(0, start));
     random_offset(PIX_PERIOD);
+    assert_resets(1'b0, 1'b1, 1'b0);
+    settle_in_reset();
     keep_frame_rest(2 * case_width[0]);
     queue_inputs(2, 1'b1, 1'b0);
     expect_outputs(2, 1'b0);
-    pulse_resets(1'b0, 1'b1, 1'b0);
+    release_resets();
 
     // Core reset in mid-tile, stale tile beats in the first cycle after it
+    $display("step: core reset in mid-tile");
     wait_tile_line(tile_header(2, 3, 1) + 100);
     random_offset(FAB_PERIOD);
+    assert_resets(1'b1, 1'b0, 1'b0);
+    settle_in_reset();
     keep_tile_rest();
     queue_inputs(0, 1'b0, 1'b1);
-    pulse_resets(1'b1, 1'b0, 1'b0);
+    release_resets();
     close_after_core_reset(0);
     wait_sequence_done();
   endtask
@@ -1080,22 +1113,28 @@ module efov_tb;
     expect_outputs(0, 1'b0);
 
     // Frame 2 streams while the tile of frame 1 does
+    $display("step: all resets in mid-frame and mid-tile");
     wait_tile_line(tile_header(0, 1, 1) + 150);
     random_offset(PIX_PERIOD);
+    assert_resets(1'b1, 1'b1, 1'b1);
+    settle_in_reset();
     queue_inputs(0, 1'b0, 1'b0);
     tile_skip_wait = 1'b1;
-    pulse_resets(1'b1, 1'b1, 1'b1);
+    release_resets();
     close_after_core_reset(0);
 
     // Across the crossings of the first beats, each round a little later
+    $display("step: all resets across the first crossings");
     step = 0.37 * PIX_PERIOD;
     for (int round = 0; round < sweep_count; round++) begin
       wait_frame_line(case_frame_first[0]);
       start = frame_sent_ns;
       wait_until_ns(start + 0.137 + round * step);
+      assert_resets(1'b1, 1'b1, 1'b1);
+      settle_in_reset();
       queue_inputs(0, 1'b0, 1'b0);
       tile_skip_wait = round[0];
-      pulse_resets(1'b1, 1'b1, 1'b1);
+      release_resets();
       close_after_core_reset(0);
     end
     wait_sequence_done();
@@ -1118,6 +1157,7 @@ module efov_tb;
     tile_stops = '{0, 200, 512};
 
     // Result packets held after 0, 3 and 7 words
+    $display("step: core resets with a result word held");
     foreach (result_stops[index]) begin
       result_stop_after = result_stops[index];
       while (!(m_result_tvalid === 1'b1 && (result_open ? result_word : 0) == result_stops[index]))
@@ -1126,8 +1166,10 @@ module efov_tb;
       random_offset(FAB_PERIOD);
       result_hold_low = 1'b1;
       aborts = result_aborts;
+      assert_resets(1'b1, 1'b0, 1'b0);
+      settle_in_reset();
       queue_inputs(0, 1'b0, 1'b0);
-      pulse_resets(1'b1, 1'b0, 1'b0);
+      release_resets();
       wait_fab(50);
       close_after_core_reset(0);
       if (result_stops[index] < 7 && result_aborts != aborts + 1)
@@ -1136,7 +1178,45 @@ module efov_tb;
         fail("a whole result packet was closed by an abort beat");
     end
 
+    // The configuration and frame 1 offered as a core reset begins, while the tail of the last
+    // frame still streams and its result waits, each round a little later. Beats taken while
+    // the reset crosses are lost, so only the first-frame result is known. A clean core reset
+    // follows.
+    $display("step: core resets with the next configuration offered as they begin");
+    step = 0.37 * PIX_PERIOD;
+    for (int round = 0; round < sweep_count; round++) begin
+      result_stop_after = 0;
+      while (m_result_tvalid !== 1'b1)
+        @(posedge fab_clk);
+      start = $realtime;
+      wait_until_ns(start + 5.0 * FAB_PERIOD + 0.137 + round * step);
+      result_hold_low = 1'b1;
+      aborts = result_aborts;
+      queue_inputs(0, 1'b0, 1'b0);
+      assert_resets(1'b1, 1'b0, 1'b0);
+      release_resets();
+      wait_fab(50);
+      close_after_core_reset(0);
+      if (result_aborts != aborts + 1)
+        fail("no abort beat closed the result packet held at its first word");
+      tile_queue.delete();
+      tile_source.delete();
+      tile_expect_start.delete();
+      tile_expect_length.delete();
+      tile_expect_frame.delete();
+      tile_expect_blocks.delete();
+      while (result_expect.size() > 1)
+        void'(result_expect.pop_back());
+    end
+    wait_results(1);
+    assert_resets(1'b1, 1'b0, 1'b0);
+    settle_in_reset();
+    queue_inputs(0, 1'b0, 1'b0);
+    release_resets();
+    close_after_core_reset(0);
+
     // Tile packets held at the header, in the middle and at the last beat
+    $display("step: core resets with a tile beat held");
     foreach (tile_stops[index]) begin
       wait_results(1);
       tile_stop_after = tile_stops[index];
@@ -1146,9 +1226,11 @@ module efov_tb;
       random_offset(FAB_PERIOD);
       tile_hold_low = 1'b1;
       aborts = tile_aborts;
+      assert_resets(1'b1, 1'b0, 1'b0);
+      settle_in_reset();
       keep_tile_rest();
       queue_inputs(0, 1'b0, 1'b1);
-      pulse_resets(1'b1, 1'b0, 1'b0);
+      release_resets();
       wait_fab(50);
       close_after_core_reset(0);
       if (tile_stops[index] < 512 && tile_aborts != aborts + 1)
@@ -1157,6 +1239,7 @@ module efov_tb;
         fail("a whole tile packet was closed by an abort beat");
     end
 
+    $display("step: core resets across the crossing of the configuration beats");
     // Core reset alone across the crossing of the configuration beats, each round a little
     // later. The frame start waits behind a gate of the bench, because a frame start still
     // offered when the reset ends would open a window that the next configuration cuts.
@@ -1237,6 +1320,7 @@ module efov_tb;
     case (test_name)
       "workload": begin
         run_vectors("workload", 1'b1);
+        $display("step: idle");
         #(2000.0);
         $display("FIGURE idle_start_ns %0.1f", $realtime);
         #(22000.0);
