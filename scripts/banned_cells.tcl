@@ -65,10 +65,19 @@ if {$placed == 0} {
 # A four-input mux is replaced by three two-input muxes (four changes), and a
 # delay gate by a chain of buffers (about five).
 set changes [expr {4 * $muxes + 5 * $delays}]
-puts "banned delay_masters [join $delay_masters ,]"
-puts "banned mux4_masters [join $mux4_masters ,]"
-puts "banned delay_cells $delays"
-puts "banned mux4_cells $muxes"
-puts "banned cells_as_placed $placed"
-puts "banned eco_changes $changes"
-puts [format "banned eco_change_pct %.2f" [expr {100.0 * $changes / $placed}]]
+set figures [list \
+  "banned delay_masters [join $delay_masters ,]" \
+  "banned mux4_masters [join $mux4_masters ,]" \
+  "banned delay_cells $delays" \
+  "banned mux4_cells $muxes" \
+  "banned cells_as_placed $placed" \
+  "banned eco_changes $changes" \
+  [format "banned eco_change_pct %.2f" [expr {100.0 * $changes / $placed}]]]
+puts [join $figures \n]
+
+# A flow stage names a report file for the same lines.
+if {[info exists banned_report]} {
+  set report [open $banned_report w]
+  puts $report [join $figures \n]
+  close $report
+}
