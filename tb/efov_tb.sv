@@ -11,6 +11,7 @@ module efov_tb;
   localparam int CROSSING_EDGES = 4;         // edges before another domain's reset reaches a port
   localparam int SETTLE_EDGES = 12;          // edges after both resets before the frame port must be ready
   localparam int FLUSH_EDGES = 400;          // fabric edges for an open packet to close after a core reset
+  localparam int BLEND_GRACE_EDGES = 16;     // fabric edges between a blend's start or end and s_tile_tready
   localparam real PROGRESS_LIMIT_NS = 4.0e5;     // over a registration of 6 iterations a level
   localparam real RUN_LIMIT_NS = 3.0e7;
 
@@ -374,6 +375,14 @@ module efov_tb;
     return 1'b1;
   endfunction
 
+  // BLEND WINDOWS
+  // A frame is blended from the moment its result packet is queued until its end packet has
+  // been forwarded or a fabric reset, so s_tile_tready may be high only between the first
+  // offered word of a result and the acceptance of the end packet that follows.
+  int blends_started;
+  int blends_ended;
+  int tile_ready_outside;       // fabric edges with s_tile_tready high and no frame blended
+
   // RESET TRACKING
   int pix_own_reset_edges;      // consecutive pixel edges in pixel reset
   int pix_core_reset_edges;     // consecutive pixel edges in core reset
@@ -656,6 +665,10 @@ module efov_tb;
     fab_own_reset_edges = fab_rst_n ? 0 : fab_own_reset_edges + 1;
     fab_core_reset_edges = core_rst_n ? 0 : fab_core_reset_edges + 1;
     fab_after_core_reset = (fab_core_reset_edges == 1) ? 1 : fab_after_core_reset + 1;
+    if (fab_core_reset_edges > 0) begin
+      blends_started = 0;
+      blends_ended = 0;
+    end
 
     if (checks_on) begin
       if (fab_own_reset_edges > 0) begin
@@ -677,6 +690,7 @@ module efov_tb;
         result_started = 1'b0;
         tile_open = 1'b0;
         tile_started = 1'b0;
+        blends_ended = blends_started;
       end else begin
         if ($isunknown(s_tile_tready))
           fail("s_tile_tready is unknown");
@@ -696,6 +710,7 @@ module efov_tb;
           if (result_expect.size() == 0)
             fail($sformatf("unexpected result word %h offered", m_result_tdata));
           result_started = 1'b1;
+          blends_started++;
         end
         if (m_tile_tvalid && !tile_started) begin
           if (tile_flush && fab_after_core_reset > CROSSING_EDGES)
@@ -708,8 +723,15 @@ module efov_tb;
         output_rules();
         if (m_result_tvalid && m_result_tready)
           result_take(m_result_tdata, m_result_tlast);
+        if (m_tile_tvalid && m_tile_tready && m_tile_tuser && m_tile_tdata[48] && blends_ended < blends_started)
+          blends_ended++;
         if (m_tile_tvalid && m_tile_tready)
           tile_take(m_tile_tdata, m_tile_tuser, m_tile_tlast);
+
+        // Tiles only while a frame is blended
+        tile_ready_outside = (s_tile_tready && blends_ended >= blends_started) ? tile_ready_outside + 1 : 0;
+        if (tile_ready_outside > BLEND_GRACE_EDGES)
+          fail($sformatf("s_tile_tready is high for %0d fabric cycles while no frame is blended", tile_ready_outside));
       end
     end
 
@@ -1044,13 +1066,19 @@ module efov_tb;
     queue_config_first(0);
     release_resets();
 
-    // Fabric reset in mid-frame, a tile offered in the first cycle after it
+    // Fabric reset in mid-frame, stale tile beats offered in the first cycle after it, then a tile
     $display("step: fabric reset in mid-frame");
     wait_frame_line(frame_start(0, 2));
     wait_frame_beats(mid_window(0, frame_beats));
     random_offset(FAB_PERIOD);
+    assert_resets(1'b0, 1'b0, 1'b1);
+    settle_in_reset();
+    for (int line = tile_header(0, 1, 1) + 40; line > tile_header(0, 1, 1) + 8; line--) begin
+      tile_queue.push_front(tile_in_store[line]);
+      tile_source.push_front(-1);
+    end
     tile_skip_wait = 1'b1;
-    pulse_resets(1'b0, 1'b0, 1'b1);
+    release_resets();
 
     // Fabric reset in mid-tile, which ends the blend of frame 2, then the case that follows it
     $display("step: fabric reset in mid-tile");
