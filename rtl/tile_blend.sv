@@ -506,13 +506,19 @@ module tile_blend
     word_complete = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (s3_valid && s3_en[lane]) begin
-        if (s3_word[lane] == assembly_word) begin
-          merged_now[8 * s3_byte[lane] +: 8] = lane_out[lane];
-          if (s3_byte[lane] == 3'd7) begin
-            word_complete = 1'b1;
+        // Bytes are written by constant selects, because the Yosys SystemVerilog
+        // reader maps a variable part-select on the left to byte 0 alone.
+        for (int b = 0; b < 8; b++) begin
+          if (s3_byte[lane] == 3'(b)) begin
+            if (s3_word[lane] == assembly_word) begin
+              merged_now[8 * b +: 8] = lane_out[lane];
+            end else begin
+              merged_next[8 * b +: 8] = lane_out[lane];
+            end
           end
-        end else begin
-          merged_next[8 * s3_byte[lane] +: 8] = lane_out[lane];
+        end
+        if (s3_word[lane] == assembly_word && s3_byte[lane] == 3'd7) begin
+          word_complete = 1'b1;
         end
       end
     end
