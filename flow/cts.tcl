@@ -1,3 +1,10 @@
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, and later repairs keep it.
+# Clock ports already drive a tree buffer, and test_mode and scan_en are constant
+# in each mode.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 # ROOT CLOCK GATES
 # The four root gates and the registers that drive their enables go to the point
 # where core_clk enters the band, so the gates take their clock before any tree
@@ -61,11 +68,49 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# INPUT PORT REGISTERS
+# An input's hold budget counts from the registers' mean arrival, so a first
+# register at or after the mean needs a hold cell. Each one asks the tree for
+# 0.2 ns less latency, which keeps it within the port skew limit of 0.3 ns.
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [regexp {_clk$|_rst_n$|^test_mode$|^scan_en$} [$bterm getName]]} {
+    continue
+  }
+  set queue [list [$bterm getNet] 0]
+  while {$queue ne {}} {
+    set queue [lassign $queue net depth]
+    if {$net eq "NULL" || $depth > 6} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        dict set port_registers [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue [$output getNet] [expr {$depth + 1}]
+        }
+      }
+    }
+  }
+}
+foreach name [dict keys $port_registers] {
+  set_clock_latency -0.2 [get_pins $name/CLK]
+}
+puts "cts: [dict size $port_registers] input port registers asked to come 0.2 ns early"
+
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8.
+# The latencies asked for above are built as skew and then dropped.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -133,7 +178,7 @@ proc nearest_tap {taps x y wanted per_micron} {
   foreach tap $taps {
     lassign $tap net driver arrival tap_x tap_y
     set distance [micron [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-    set cost [expr {abs($arrival + $per_micron * $distance - $wanted) + 0.0001 * $distance}]
+    set cost [expr {abs($arrival + $per_micron * $distance - $wanted) + 0.0002 * $distance}]
     if {$cost < $best_cost} {
       set best [concat $tap $distance]
       set best_cost $cost
@@ -144,7 +189,9 @@ proc nearest_tap {taps x y wanted per_micron} {
 
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival core_clk]
-set sram_lead 1.0
+# The lead is set a little over 1 ns, because routed long taps come out faster
+# than their placement estimate and the fast corner keeps only about 40% of it.
+set sram_lead 1.1
 set target [expr {$register_mean - $sram_lead}]
 puts [format "cts: core_clk registers' mean latency %.3f ns, SRAM target %.3f ns" $register_mean $target]
 
@@ -178,7 +225,7 @@ foreach clock {pix_clk fab_clk} {
     [$buffer findITerm A] connect $chain_input
     [$buffer findITerm X] connect $delayed
     estimate_parasitics -placement
-    if {[rise_arrival $root_pin] >= $wanted - 0.03} {
+    if {[rise_arrival $root_pin] >= $wanted - 0.03 || $stage == 19} {
       break
     }
     [$buffer findITerm X] disconnect
@@ -225,7 +272,7 @@ if {$advance > 0.05} {
     [$buffer findITerm X] connect $delayed
     estimate_parasitics -placement
     set regained [rise_arrival sram_clock_blend_delay_$stage/X]
-    if {$regained >= $gate_arrival - 0.05} {
+    if {$regained >= $gate_arrival - 0.05 || $stage == 11} {
       break
     }
     [$buffer findITerm X] disconnect
@@ -285,7 +332,9 @@ dict for {name source_name} $sram_clock {
   }
   incr tap_index
 }
-# The hand-built clock cells stay as built through later repairs.
+
+# HAND-BUILT CLOCK CELLS
+# Later repairs keep these as built, so the leads and balances above hold.
 foreach inst [$block getInsts] {
   if {[regexp {^(sram_clock|clock_balance)_} [$inst getName]]} {
     $inst setDoNotTouch 1
