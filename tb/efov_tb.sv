@@ -12,6 +12,8 @@ module efov_tb;
   localparam int SETTLE_EDGES = 12;          // edges after both resets before the frame port must be ready
   localparam int FLUSH_EDGES = 400;          // fabric edges for an open packet to close after a core reset
   localparam int BLEND_GRACE_EDGES = 16;     // fabric edges between a blend's start or end and s_tile_tready
+  localparam int TURNAROUND_LIMIT = 128;     // core cycles, the specification's limit
+  localparam int LANE_CYCLES_LIMIT = 8600;   // full-level iteration cycles times LANES
   localparam real PROGRESS_LIMIT_NS = 4.0e5;     // over a registration of 6 iterations a level
   localparam real RUN_LIMIT_NS = 3.0e7;
 
@@ -560,6 +562,10 @@ module efov_tb;
       fail($sformatf("turnaround 0 in a frame of %0d iterations", iterations));
     if (full_iterations != 0 && lane_cycles < 2048)
       fail($sformatf("a full-level iteration of %0d lane cycles is shorter than its samples allow", lane_cycles));
+    if (turnaround > TURNAROUND_LIMIT)
+      fail($sformatf("frame %0d reports a turnaround of %0d cycles, over %0d", result_store[base][15:0], turnaround, TURNAROUND_LIMIT));
+    if (lane_cycles > LANE_CYCLES_LIMIT)
+      fail($sformatf("frame %0d reports %0d iteration lane cycles, over %0d", result_store[base][15:0], lane_cycles, LANE_CYCLES_LIMIT));
     if (turnaround > max_turnaround)
       max_turnaround = turnaround;
     if (lane_cycles > max_lane_cycles)
@@ -974,7 +980,7 @@ module efov_tb;
   endtask
 
   // After a fabric reset in mid-tile, the tiles of frames up to `frame` may have been lost, and
-  // the interrupted tile is offered again from its header. No frame is blended then, so it
+  // the last tile sent is offered again from its header. No frame is blended then, so it
   // waits for the next blend, which returns it unchanged.
   task automatic retry_after_fab_reset(input int frame);
     int index;
@@ -995,7 +1001,7 @@ module efov_tb;
 
     retry = -1;
     for (int line = tile_sent_source; line >= 0; line--)
-      if (!is_control(tile_in_store[line]) && tile_in_store[line][64]) begin
+      if (!is_control(tile_in_store[line]) && tile_in_store[line][64] && packet_length(tile_in_store[line]) == 513) begin
         retry = line;
         break;
       end
@@ -1080,9 +1086,11 @@ module efov_tb;
     tile_skip_wait = 1'b1;
     release_resets();
 
-    // Fabric reset in mid-tile, which ends the blend of frame 2, then the case that follows it
+    // Fabric reset while the blended tile of frame 2 leaves, which ends that blend, then the
+    // case that follows it
     $display("step: fabric reset in mid-tile");
-    wait_tile_line(tile_header(0, 2, 1) + 300);
+    while (!(tile_open && tile_count >= 100 && tile_store[tile_base][47:32] == 16'd2))
+      @(posedge fab_clk);
     random_offset(FAB_PERIOD);
     retry_after_fab_reset(2);
     continue_with(1);
