@@ -39,9 +39,12 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(BUILD)/6_final.odb $(HANDOFF_DIR)/model.sdc $(HANDO
 	rm -rf $(HANDOFF_DIR)/session
 
 # READ-BACK CHECK
-# OpenROAD reads every view afresh and holds the LEF, each Liberty and the pin
-# order to the netlist's ports.
-$(HANDOFF_DIR)/check.log: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+# Yosys reads the netlist as strictly as a simulator would. OpenROAD then reads
+# every view afresh and holds the LEF, each Liberty and the pin order to the
+# netlist's ports.
+$(HANDOFF_DIR)/check.log: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff.mk
+	TMPDIR=/tmp yosys -q -l $(HANDOFF_DIR)/netlist.log -p "read_verilog $(HANDOFF_DIR)/efov.v" > /dev/null 2>&1 \
+	  || { grep -m5 ERROR $(HANDOFF_DIR)/netlist.log; exit 1; }
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash flow/handoff_check.tcl > $@.new 2>&1 \
 	  || { grep -E "^handoff|Error" $@.new | tail -20; exit 1; }

@@ -22,9 +22,12 @@ read_constraints $handoff_dir/model.sdc
 set_propagated_clock [all_clocks]
 
 # CLOCK LATENCY
+# The mean is the registers' own. The range also holds the SRAMs' early taps and
+# the clock gates.
 foreach clock {core_clk pix_clk fab_clk} {
   puts [format "handoff: %s %s mean latency %.3f ns" $corner $clock [mean_clock_arrival $clock]]
 }
+report_clock_latency > $handoff_dir/clock_latency_$corner.rpt
 
 # TIMING MODEL
 write_timing_model -library_name efov_$corner -cell_name efov $handoff_dir/efov_$corner.lib
