@@ -1,0 +1,297 @@
+Integration notes
+=================
+
+The engine is one flat hard block, ``efov``, in IHP SG13G2. It holds all its logic and
+its ten SRAMs, runs on three mutually asynchronous clocks with a reset each, and talks
+to the chip over four AXI4-Stream ports and the scan ports. The chip feeds it from
+TopMetal2, which the block leaves free, and routes no signal over it below TopMetal2.
+
+We took the figures on this page from the hand-off views of routed run r3. They
+describe that database and will change with the next routed run.
+
+Views
+-----
+
+``make handoff`` builds every view from the run's final database into
+``build/flow/$(RUN)/handoff/``. It then reads the netlist back with Yosys, and the
+abstract, each timing model and the pin order back in OpenROAD, and fails unless all of
+them carry exactly the netlist's ports with the same directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``efov.gds``
+     - layout, merged with the kit's cell and SRAM layouts
+   * - ``efov.lef``
+     - abstract: outline, signal pins with their antenna areas, supply pins
+   * - ``efov_slow_1p08V_125C.lib``, ``efov_typ_1p20V_25C.lib``,
+       ``efov_fast_1p32V_m40C.lib``
+     - timing model of each corner, cell ``efov``
+   * - ``efov.v``
+     - final netlist, fill cells left out
+   * - ``efov_slow_1p08V_125C.spef``, ``efov_typ_1p20V_25C.spef``,
+       ``efov_fast_1p32V_m40C.spef``
+     - extracted parasitics of each corner
+   * - ``efov_func.sdc``, ``efov_shift.sdc``
+     - the block's constraints in functional and scan shift mode
+   * - ``efov.pins``
+     - pin order: edge, order, layer and position of every pin shape
+
+Each timing model is written in a session with only its own corner's libraries
+loaded, from the functional constraints without their ``set_driving_cell`` line, so
+no arc holds the delay of an outside driver. The models keep the block's 5% on-chip
+variation derates. The fast model uses the SRAMs' view at -55 C, the nearest that the
+kit has to -40 C.
+
+One extraction with the kit's rules gives all three parasitic files. The slow file
+scales its capacitance by 1.12 and the fast one by 0.88, as the sign-off derives
+maximum and minimum RC. For flat timing of the chip, read ``efov.v`` in place of the
+model and each corner's file with ``read_spef -path`` on the block's instance.
+
+Outline and pins
+----------------
+
+The die is 2630.88 x 1753.92 um (3:2) with its origin at the lower left corner. The
+core is inset by 10.08 um at the sides and 11.34 um at top and bottom. Every signal pin
+is a 0.20 um wide shape that reaches 0.72 um into the die, on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Ports
+   * - west
+     - Metal3
+     - 71
+     - y 672.84 to 899.64
+     - frame stream, ``pix_clk``, ``pix_rst_n``
+   * - east
+     - Metal3
+     - 173
+     - y 442.68 to 1285.20
+     - tile output, tile input, results, ``fab_clk``, ``fab_rst_n``
+   * - south
+     - Metal2
+     - 20
+     - x 802.56 to 865.92
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, scan chains
+   * - north
+     -
+     - 0
+     -
+     -
+
+From the bottom up, the east edge holds ``m_tile_*`` and ``fab_rst_n``, then
+``s_tile_tdata`` and ``fab_clk``, the tile input's control pins, and ``m_result_*``
+at the top. Each data bus is placed in bit order at a pitch of 0.84 um, its highest
+bit lowest. ``core_clk`` sits at x = 833.76 um and ``core_rst_n`` beside it, in the
+gap between the two columns of SRAMs through which the clock trunk enters.
+
+Each line of ``efov.pins`` gives the edge, the order along it, the pin, the layer,
+the centre (x, y) and the width and height of one shape, all in um. Pins are ordered
+by rising x on the south edge and by rising y on the west and east edges. Supply
+straps stand under the edge ``face``, ordered by rising x.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and no path inside the block needs
+them related. There are no generated clocks. In scan shift the tester drives all three
+ports from one 25 MHz source.
+
+The latency from each clock pin to the block's registers, with parasitics and the 5%
+derates, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Corner
+     - Registers' mean (ns)
+     - Earliest to latest (ns)
+   * - ``core_clk``
+     - 8.695 ns
+     - slow
+     - 1.892
+     - 0.41 to 2.26
+   * -
+     -
+     - typical
+     - 1.195
+     - 0.26 to 1.44
+   * -
+     -
+     - fast
+     - 0.795
+     - 0.18 to 0.97
+   * - ``pix_clk``
+     - 12.5 ns
+     - slow
+     - 1.950
+     - 1.64 to 2.12
+   * -
+     -
+     - typical
+     - 1.221
+     - 1.02 to 1.33
+   * -
+     -
+     - fast
+     - 0.817
+     - 0.69 to 0.89
+   * - ``fab_clk``
+     - 10.0 ns
+     - slow
+     - 1.931
+     - 1.64 to 2.11
+   * -
+     -
+     - typical
+     - 1.210
+     - 1.03 to 1.32
+   * -
+     -
+     - fast
+     - 0.821
+     - 0.70 to 0.90
+
+The earliest ``core_clk`` arrivals are the SRAMs' clock pins, which the tree feeds
+about 1 ns ahead of the registers to meet the SRAMs' input hold times. The timing
+models already hold these latencies in their arcs, so the chip must not add a latency
+of its own for the block's clock pins. A chip register that talks to a stream port
+should be clocked near the block's mean for that clock, because the port budgets
+below count from it.
+
+Resets
+------
+
+``core_rst_n``, ``pix_rst_n`` and ``fab_rst_n`` are active low. Each is asserted
+asynchronously and released through two synchronising stages of its own clock, so
+the chip needs no synchroniser of its own. They may be asserted alone or together and
+released in any order. Each must be held low for at least 16 cycles of the slowest
+clock in use, which is 200 ns in functional mode and 640 ns in scan shift (interface
+specification, Resets). With ``test_mode`` high the resets bypass their
+synchronisers and reach the registers straight from the pins.
+
+The constraints bound each reset pin by one period of its own clock in functional
+mode and by the 40 ns shift period in scan shift, with no hold check.
+
+Port budgets
+------------
+
+The block's constraints give each port the delay that the outside path may take,
+counted from the clock edge at the block's registers' mean arrival. An input delay of
+5.6 ns on ``s_frame_tdata``, for example, means that the data must arrive at the pin
+no later than 5.6 ns after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Load (fF)
+   * - frame stream
+     - ``s_frame_*``
+     - ``pix_clk``
+     - 0.0 to 5.6
+     - 0.0 to 5.6
+     - 10
+   * - tile input
+     - ``s_tile_*``
+     - ``fab_clk``
+     - 0.0 to 5.0
+     - 0.0 to 5.0
+     - 20
+   * - tile output
+     - ``m_tile_*``
+     - ``fab_clk``
+     - 0.0 to 5.0
+     - 0.0 to 5.0
+     - 20
+   * - results
+     - ``m_result_*``
+     - ``fab_clk``
+     - 0.0 to 5.0
+     - 0.0 to 5.0
+     - 20
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 0.0 to 4.0
+     - 0.0 to 4.0
+     - 10
+
+Every input is driven by an sg13g2_buf_4 in the constraints. Every stream input goes
+to a register at the port and every output comes from one, so each port path inside
+the block is one short hop. In functional mode ``test_mode`` and ``scan_en`` are held at 0.
+In scan shift every port has 10 ns in and out against the 40 ns period, and both are
+held at 1.
+
+The constraints take the mean arrival from the sign-off command's SDC helper. Without
+it, ``-clock`` and the clock's name count from the clock pin instead, which shifts each
+budget by the mean latency in the table above.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on TopMetal1, as 26 vertical straps each, 5 um wide,
+from y = 11.12 to 1742.80 um. ``VSS`` straps are centred at x = 35.28 + 100.8 k um and
+``VDD`` straps at x = 85.68 + 100.8 k um, for k = 0 to 25. The block has one supply.
+The SRAMs' array supply (``VDDARRAY!``) is joined to ``VDD`` inside.
+
+Inside, the Metal1 rails drop straight to the TopMetal1 straps through via stacks.
+Over each SRAM, Metal5 straps 2 um wide at a 15 um pitch cross its Metal4 supply pins
+and join TopMetal1. Signals use Metal2 to Metal5. TopMetal2 is left to the chip.
+
+The chip runs horizontal TopMetal2 straps across the block and joins each
+TopMetal1 strap of the same net where they cross. The sign-off feeds the block at a
+pitch of 150 um for each net, ``VDD`` and ``VSS`` alternating 75 um apart, so the
+chip's straps must cross at that pitch or closer:
+
+- ``VDD`` at y = 89.46 + 150 k um, for k = 0 to 10
+- ``VSS`` at y = 164.46 + 150 k um, for k = 0 to 10
+
+The block's static IR drop is held to 3% of the supply on each rail, measured from
+those crossings. The chip's own drop from its pads to the crossings adds to it, so
+the chip must share its limit out between its grid and the block's 3%.
+
+What is not signed off
+----------------------
+
+The block is signed off only by a whole sign-off run that gives SIGNOFF PASS.
+``signoff/pending`` lists every open item with its figure, and the views come from
+the best routed database until then. When these notes were written it held these
+items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - ``limits-cells``
+     - the locked planned size is twice the requirements' figure of about 32,000
+       cells
+   * - ``cells-as-placed``
+     - 74,978 cells as placed at one lane against about 32,000
+
+The hand-off has its own limits:
+
+- The timing models leave out exceptions given with ``-through`` or ``-to``, so they
+  may be too tight where a port path crosses between clocks (``scan_in`` into pixel or
+  fabric registers).
+- The abstract blocks TopMetal1 over the whole outline, the supply straps included.
+  A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
+- The netlist of run r3 fails the strict read, because a clock balancing buffer and a
+  net share the name ``clock_balance_fab_clk_0``, which Verilog does not allow. OpenROAD
+  reads it, and the other views agree with it.
+- The chip's IR drop is not checked here. Only the block's share is held, at the
+  pitch above.
