@@ -1,7 +1,7 @@
 CHECKS := build/checks
 CHECK_NETLIST ?= $(BUILD)/3_place.v
 CHECK_SEED ?= 1
-CHECK_TIMEOUT ?= 1200
+CHECK_TIMEOUT ?= 3600
 OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-idle-power \
@@ -67,3 +67,86 @@ check-xprop:
 # leaves its unknown power-up state. This must fail.
 check-xprop-bad:
 	$(call xprop,$(CHECKS)/xprop_bad,+omit_reset=fab)
+
+# IDLE POWER
+# The netlist is written from the layout, its workload run of the testbench
+# gives the windows, then one run for each window records its activity. Power
+# comes from the placed (later the routed) layout with the functional constraints.
+CHECK_DEF ?= $(BUILD)/3_place.def
+CHECK_SPEF ?=
+IDLE_POWER_LIMIT_PCT := 15
+
+# $(call netlist_workload,WORK,RUN_NAME,PLUSARGS)
+define netlist_workload
+{ echo "-f tests/scan/cells.f"; echo "$(1)/netlist.v"; echo "tb/efov_tb.sv"; echo "scripts/power_window.sv"; \
+  echo "+test=workload"; echo "+period_ns=8.695"; for word in $(3); do echo "$$word"; done; } > $(1)/$(2).f
+timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/$(2).f,$(if $(3),power_window,efov_tb),$(CHECK_SEED)) > $(1)/$(2).log 2>&1 \
+  || { grep -E "BENCH FAIL|ERROR" $(1)/$(2).log | head -10; echo "netlist run $(2) failed, see $(1)/$(2).log"; exit 1; }
+endef
+
+figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1))
+
+# $(call idle_power,DEF,WORK,IDLE_PLUSARGS)
+define idle_power
+rm -rf $(2)
+mkdir -p $(2)
+cp $(1) $(2)/layout.def
+CHECK_DEF=$(2)/layout.def CHECK_NETLIST=$(2)/netlist.v \
+  $(OPENROAD_BATCH) scripts/def_netlist.tcl > $(2)/netlist.log 2>&1 \
+  || { grep -E "Error|ERROR" $(2)/netlist.log | head -10; exit 1; }
+$(call netlist_workload,$(2),workload,)
+grep -q "^BENCH PASS" $(2)/workload.log || { echo "the workload run did not pass on the netlist"; exit 1; }
+for name in workload_start_ns workload_end_ns idle_start_ns idle_end_ns; do \
+  grep -q "^FIGURE $$name " $(2)/workload.log || { echo "the workload run printed no $$name"; exit 1; }; \
+done
+$(call netlist_workload,$(2),busy,+window_from_ns=$(call figure,$(2)/workload.log,workload_start_ns) \
+  +window_to_ns=$(call figure,$(2)/workload.log,workload_end_ns) +window_vcd=$(2)/busy.vcd)
+$(call netlist_workload,$(2),idle,+window_from_ns=$(call figure,$(2)/workload.log,idle_start_ns) \
+  +window_to_ns=$(call figure,$(2)/workload.log,idle_end_ns) +window_vcd=$(2)/idle.vcd $(3))
+grep -q "^WINDOW DONE" $(2)/busy.log && grep -q "^WINDOW DONE" $(2)/idle.log \
+  || { echo "an activity window was not recorded to its end"; exit 1; }
+CHECK_WORK=$(2) CHECK_DEF=$(2)/layout.def CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+  $(OPENROAD_BATCH) scripts/idle_power.tcl > $(2)/power.log 2>&1 \
+  || { grep -E "Error|ERROR" $(2)/power.log | head -10; exit 1; }
+rm -f $(2)/busy.vcd $(2)/idle.vcd
+awk -v limit=$(IDLE_POWER_LIMIT_PCT) -f scripts/idle_power_report.awk $(2)/power.txt > $(2)/report.txt \
+  || { cat $(2)/report.txt; exit 1; }
+endef
+
+check-idle-power: $(CHECKS)/cells.v
+	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power)
+	cp $(CHECKS)/power/report.txt $(CHECKS)/idle_power.rpt
+	cat $(CHECKS)/idle_power.rpt
+
+# In the idle run scan_en is held high through the window, which opens every
+# clock gate and shifts every chain. This must fail.
+check-idle-power-bad: $(CHECKS)/cells.v
+	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power_bad,+window_scan_en)
+
+# CLOCKS AND BANNED CELLS
+# The routed layout of the run once it exists, else the placed one.
+CLOCKS_DIR ?= $(BUILD)
+CLOCKS_DEF ?= $(firstword $(wildcard $(CLOCKS_DIR)/6_final.def) $(CLOCKS_DIR)/3_place.def)
+CLOCKS_STAGE = $(if $(findstring 6_final,$(CLOCKS_DEF)),routed,placed)
+CLOCKS_SPEF ?= $(if $(findstring 6_final,$(CLOCKS_DEF)),$(CLOCKS_DIR)/post_route_slow.spef)
+ECO_CHANGE_LIMIT_PCT := 5
+
+# $(call clock_report,DEF,STAGE,SPEF,WORK)
+define clock_report
+rm -rf $(4)
+mkdir -p $(4)
+CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(FUNC_SDC) CHECK_REPORT=$(4)/figures.txt \
+  $(OPENROAD_BATCH) scripts/clock_report.tcl > $(4)/clocks.log 2>&1 \
+  || { grep -E "Error|ERROR" $(4)/clocks.log | head -10; exit 1; }
+awk -v limit=$(ECO_CHANGE_LIMIT_PCT) -f scripts/clock_report.awk $(4)/figures.txt > $(4)/report.txt \
+  || { cat $(4)/report.txt; exit 1; }
+endef
+
+check-clocks:
+	$(call clock_report,$(CLOCKS_DEF),$(CLOCKS_STAGE),$(CLOCKS_SPEF),$(CHECKS)/clocks)
+	cp $(CHECKS)/clocks/report.txt $(CHECKS)/clocks.rpt
+	cat $(CHECKS)/clocks.rpt
+
+# A routed layout given without its parasitics can't be timed. This must fail.
+check-clocks-bad:
+	$(call clock_report,$(CLOCKS_DEF),routed,,$(CHECKS)/clocks_bad)
