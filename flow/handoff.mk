@@ -33,7 +33,7 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(BUILD)/6_final.odb $(HANDOFF_DIR)/model.sdc $(HANDO
 	rm -rf $(HANDOFF_DIR)/session
 	mkdir -p $(HANDOFF_DIR)/session
 	FLOW_STEPS=handoff FLOW_INPUT_DB=$(BUILD)/6_final.odb FLOW_OUTPUT=$(HANDOFF_DIR)/session/final \
-	  FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(BUILD)/6_final.odb \
+	  FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  $(let THREADS,$(HANDOFF_THREADS),$(call place_and_route,$(HANDOFF_DIR)/handoff.log))
 	rm -rf $(HANDOFF_DIR)/session

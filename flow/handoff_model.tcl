@@ -13,7 +13,7 @@ foreach master $sram_masters {
 }
 
 # DESIGN
-read_db $::env(HANDOFF_DB)
+read_db $::env(FLOW_INPUT_DB)
 read_spef $handoff_dir/efov_$corner.spef
 
 # CONSTRAINTS
