@@ -166,7 +166,9 @@ about 1 ns ahead of the registers to meet the SRAMs' input hold times. The timin
 models already hold these latencies in their arcs, so the chip must not add a latency
 of its own for the block's clock pins. A chip register that talks to a stream port
 should be clocked near the block's mean for that clock, because the port budgets
-below count from it.
+below count from it. Note that the inputs' hold times at the pins follow the latency.
+In the models they reach 2.06 ns at the slow corner and 0.92 ns at the fast one
+(``s_frame_tdata``, largest over the tables).
 
 Resets
 ------
@@ -260,7 +262,7 @@ chip's straps must cross at that pitch or closer:
 - ``VDD`` at y = 89.46 + 150 k um, for k = 0 to 10
 - ``VSS`` at y = 164.46 + 150 k um, for k = 0 to 10
 
-The block's static IR drop is held to 3% of the supply on each rail, measured from
+The block's limit for static IR drop is 3% of the supply on each rail, measured from
 those crossings. The chip's own drop from its pads to the crossings adds to it, so
 the chip must share its limit out between its grid and the block's 3%.
 
@@ -293,5 +295,6 @@ The hand-off has its own limits:
 - The netlist of run r3 fails the strict read, because a clock balancing buffer and a
   net share the name ``clock_balance_fab_clk_0``, which Verilog does not allow. OpenROAD
   reads it, and the other views agree with it.
-- The chip's IR drop is not checked here. Only the block's share is held, at the
-  pitch above.
+- No sign-off run had measured the block's IR drop at this pitch when these notes
+  were written, since the power check stops at the same netlist fault. The chip's
+  own drop is not checked here.
