@@ -28,6 +28,7 @@ if {[llength $entry_rows] < 4} {
 
 set site_width [ord::microns_to_dbu 0.48]
 set row_index 0
+set entry_cells {}
 foreach gate [lsort [lmap inst [$block getInsts] {
     if {![string match u_cg_*.u_cell [$inst getName]]} { continue }
     set inst
@@ -50,10 +51,18 @@ foreach gate [lsort [lmap inst [$block getInsts] {
     $enable_flop setLocation $flop_x $y
     $enable_flop setPlacementStatus PLACED
   }
+  lappend entry_cells $gate $enable_flop
   puts "cts: [$gate getName] and its enable register placed at the core_clk entry"
   incr row_index
 }
 detailed_placement
+
+# The tree builder would otherwise move the gates toward their loads.
+foreach inst $entry_cells {
+  if {$inst ne {}} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # SRAM CLOCK PINS
 # The SRAMs leave the tree while it is built. They are hung on an early tap
@@ -244,7 +253,8 @@ foreach clock {pix_clk fab_clk} {
 set gate [$block findInst u_cg_blend.u_cell]
 set gate_output [[$gate findITerm GCLK] getNet]
 set gate_arrival [rise_arrival u_cg_blend.u_cell/GCLK]
-set advance [expr {$gate_arrival - ($target - 0.3)}]
+# The two tap buffers and their wire to the tile SRAMs take about 0.5 ns.
+set advance [expr {$gate_arrival - ($target - 0.5)}]
 if {$advance > 0.05} {
   set clock_input [$gate findITerm CLK]
   set old_input [rise_arrival u_cg_blend.u_cell/CLK]
@@ -286,9 +296,10 @@ if {$advance > 0.05} {
 }
 
 # EARLY SRAM TAPS
-# Each SRAM gets a buffer on the tree net whose arrival, plus the buffer and its
-# wire, lands nearest to the registers' mean latency less the SRAM lead. The tap
-# is measured and the wire estimate corrected until the same tap comes back.
+# Each SRAM gets a buffer on the tree net whose arrival, plus two buffers and
+# their wire, lands nearest to the registers' mean latency less the SRAM lead. The
+# second buffer sits halfway to the SRAM, so a long tap keeps a sharp edge. The
+# tap is measured and the wire estimate corrected until the same tap comes back.
 set tap_index 0
 dict for {name source_name} $sram_clock {
   set macro [$block findInst $name]
@@ -300,12 +311,17 @@ dict for {name source_name} $sram_clock {
   }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_tap_$tap_index]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_repeat_$tap_index]
+  set middle_net [odb::dbNet_create $block sram_clock_middle_$tap_index]
   set tap_net [odb::dbNet_create $block sram_clock_tap_$tap_index]
+  $middle_net setSigType CLOCK
   $tap_net setSigType CLOCK
-  [$buffer findITerm X] connect $tap_net
+  [$buffer findITerm X] connect $middle_net
+  [$repeater findITerm A] connect $middle_net
+  [$repeater findITerm X] connect $tap_net
   $clock_pin connect $tap_net
-  set per_micron 0.0004
-  set offset 0.15
+  set per_micron 0.0003
+  set offset 0.3
   set chosen {}
   for {set try 0} {$try < 5} {incr try} {
     set tap [nearest_tap $taps $pin_x $pin_y [expr {$target - $offset}] $per_micron]
@@ -318,6 +334,9 @@ dict for {name source_name} $sram_clock {
     [$buffer findITerm A] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $repeater setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    detailed_placement
     estimate_parasitics -placement
     set latency [rise_arrival $name/A_CLK]
     puts [format "cts: %s on %s (%.3f ns, %.0f um), clock %.3f ns" $name [$net getName] $arrival $distance $latency]
