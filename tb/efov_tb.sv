@@ -1280,19 +1280,21 @@ module efov_tb;
     // later. The frame start waits behind a gate of the bench, because a frame start still
     // offered when the reset ends would open a window that the next configuration cuts.
     step = 0.29 * PIX_PERIOD;
-    for (int round = 0; round <= sweep_count; round++) begin
+    for (int round = 0; round < sweep_count; round++) begin
       queue_inputs(0, 1'b0, 1'b0);
-      if (round < sweep_count) begin
-        frame_gate = 1'b0;
-        frame_queue.insert(2, GATE_LINE);
-        frame_source.insert(2, -1);
-        wait_frame_line(case_frame_first[0]);
-        start = frame_sent_ns;
-        wait_until_ns(start + 0.137 + round * step);
-        pulse_resets(1'b1, 1'b0, 1'b0);
-        close_after_core_reset(0);
-      end
+      frame_gate = 1'b0;
+      frame_queue.insert(2, GATE_LINE);
+      frame_source.insert(2, -1);
+      wait_frame_line(case_frame_first[0]);
+      start = frame_sent_ns;
+      wait_until_ns(start + 0.137 + round * step);
+      pulse_resets(1'b1, 1'b0, 1'b0);
+      close_after_core_reset(0);
     end
+
+    // The stream waits at the gate, so the case can start again from its configuration
+    if (sweep_count > 0)
+      queue_inputs(0, 1'b0, 1'b0);
     wait_sequence_done();
   endtask
 
