@@ -6,7 +6,7 @@ its ten SRAMs, runs on three mutually asynchronous clocks with a reset each, and
 to the chip over four AXI4-Stream ports and the scan ports. The chip feeds it from
 TopMetal2, which the block leaves free, and routes no signal over it below TopMetal2.
 
-We took the figures on this page from the hand-off views of routed run r3. They
+We took the figures on this page from the hand-off views of routed run r5. They
 describe that database and will change with the next routed run.
 
 Views
@@ -118,48 +118,48 @@ derates, is:
    * - ``core_clk``
      - 8.695 ns
      - slow
-     - 1.892
-     - 0.41 to 2.26
+     - 2.025
+     - 0.63 to 2.56
    * -
      -
      - typical
-     - 1.195
-     - 0.26 to 1.44
+     - 1.276
+     - 0.40 to 1.58
    * -
      -
      - fast
-     - 0.795
-     - 0.18 to 0.97
+     - 0.855
+     - 0.27 to 1.03
    * - ``pix_clk``
      - 12.5 ns
      - slow
-     - 1.950
-     - 1.64 to 2.12
+     - 2.053
+     - 1.74 to 2.23
    * -
      -
      - typical
-     - 1.221
-     - 1.02 to 1.33
+     - 1.284
+     - 1.08 to 1.40
    * -
      -
      - fast
-     - 0.817
-     - 0.69 to 0.89
+     - 0.860
+     - 0.73 to 0.94
    * - ``fab_clk``
      - 10.0 ns
      - slow
-     - 1.931
-     - 1.64 to 2.11
+     - 2.033
+     - 1.73 to 2.21
    * -
      -
      - typical
-     - 1.210
-     - 1.03 to 1.32
+     - 1.273
+     - 1.09 to 1.39
    * -
      -
      - fast
-     - 0.821
-     - 0.70 to 0.90
+     - 0.864
+     - 0.74 to 0.94
 
 The earliest ``core_clk`` arrivals are the SRAMs' clock pins, which the tree feeds
 about 1 ns ahead of the registers to meet the SRAMs' input hold times. The timing
@@ -167,7 +167,7 @@ models already hold these latencies in their arcs, so the chip must not add a la
 of its own for the block's clock pins. A chip register that talks to a stream port
 should be clocked near the block's mean for that clock, because the port budgets
 below count from it. Note that the inputs' hold times at the pins follow the latency.
-In the models they reach 2.06 ns at the slow corner and 0.92 ns at the fast one
+In the models they reach 2.17 ns at the slow corner and 0.96 ns at the fast one
 (``s_frame_tdata``, largest over the tables).
 
 Resets
@@ -292,7 +292,7 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- The netlist of run r3 fails the strict read, because a clock balancing buffer and a
+- The netlist of run r5 fails the strict read, because a clock balancing buffer and a
   net share the name ``clock_balance_fab_clk_0``, which Verilog does not allow. OpenROAD
   reads it, and the other views agree with it.
 - No sign-off run had measured the block's IR drop at this pitch when these notes
