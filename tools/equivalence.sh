@@ -1,7 +1,7 @@
 #!/bin/sh
-# usage: tools/equivalence.sh RTL_LIST NETLIST STAGES WORK LANES THREADS
+# usage: tools/equivalence.sh RTL_LIST NETLIST HINTS WORK LANES THREADS
 set -eu
-rtl_list=$1 netlist=$2 stages=$3 work=$4 lanes=$5 threads=$6
+rtl_list=$1 netlist=$2 hints=$3 work=$4 lanes=$5 threads=$6
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 std_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_512=RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -27,20 +27,25 @@ gatesyn ref --top efov -f "$root/$rtl_list" -G LANES="$lanes" --lib "$std_lib" \
 # The scan outputs leave the port list and stay as wires, as the reference has none.
 perl -0pe 's/\(\s*scan_out\s*,/(/; s/,\s*scan_out(\s*[,)])/$1/; s/\boutput\s*(\[7:0\])?\s*scan_out\s*;/wire $1 scan_out;/' \
   "$root/$netlist" > "$work/in/net.v"
-cp -r "$root/$stages" "$work/in/stages"
+cp -r "$root/$hints" "$work/in/hints"
 
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'efov'
 verilog_design2_top: 'efov'
 liberty_files: ['$std_lib', $(echo $sram_libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /")]
 mode: replace
-golden_x: free
+golden_x: dont_care
+clock_gates: as_enables
 coarse_cells: true
 clock: ['core_clk', 'pix_clk', 'fab_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+reset: {core_rst_n: 0, pix_rst_n: 0, fab_rst_n: 0}
+reset_cycles: 8
+hints: ['in/hints']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads

@@ -49,6 +49,7 @@ synthesize -stages $out_dir/stages
 
 # REPORTS
 write_netlist $out_dir/1_synth.v
+write_hints $out_dir/hints
 write_register_record $out_dir/registers.tsv
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

@@ -10,7 +10,8 @@ place_and_route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(1)
   || { grep -E "ERROR|Error" $(1) | tail -20; exit 1; }
 
 # SIMULATION
-simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # EQUIVALENCE
 # $(call equivalence,NETLIST,STAGES,WORK_DIR)
