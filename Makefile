@@ -104,7 +104,7 @@ $(BUILD)/equivalence.stamp: $(BUILD)/3_place.odb FORCE
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.stamp
 	rm -f $@
-	$(call equivalence,$(BUILD)/3_place.v,$(BUILD)/stages,$(BUILD)/equivalence)
+	$(call equivalence,$(BUILD)/3_place.v,$(BUILD)/hints,$(BUILD)/equivalence)
 	touch $@
 
 # EARLY SIGN-OFF AND LAYOUT CHECK
@@ -143,3 +143,4 @@ FORCE:
 
 -include flow/back_end.mk
 -include scripts/checks.mk
+-include flow/handoff.mk

@@ -3,7 +3,9 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_design
-repair_timing -setup -setup_margin 0.0
+# Cones of logic keep their synthesized form, so the equivalence check can
+# follow the synthesis hints through this netlist.
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 
 # DETAILED PLACEMENT
 detailed_placement
