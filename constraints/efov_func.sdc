@@ -88,10 +88,6 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Core to fabric, asynchronous.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-# Pixel to fabric: reset state only.
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks pix_clk] -to [get_clocks fab_clk]
-# Pixel to fabric, asynchronous.
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks fab_clk]
 # Fabric to pixel: reset state only.
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks fab_clk] -to [get_clocks pix_clk]
 # Fabric to pixel, asynchronous.
