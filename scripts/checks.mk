@@ -1,5 +1,4 @@
 CHECKS := build/checks
-CHECK_NETLIST ?= $(BUILD)/3_place.v
 CHECK_SEED ?= 1
 CHECK_TIMEOUT ?= 3600
 OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
@@ -8,6 +7,16 @@ OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
   check-idle-power-bad check-clocks check-clocks-bad checks
 
 checks: check-scan check-xprop check-idle-power check-clocks
+
+# LAYOUT UNDER CHECK
+# The routed layout of the run once it exists, else the placed one. Power and
+# clocks then read the slow corner's extracted parasitics.
+CHECK_DIR ?= $(BUILD)
+CHECK_FINAL := $(wildcard $(CHECK_DIR)/6_final.def)
+CHECK_STAGE := $(if $(CHECK_FINAL),routed,placed)
+CHECK_NETLIST ?= $(CHECK_DIR)/$(if $(CHECK_FINAL),6_final.v,3_place.v)
+CHECK_DEF ?= $(CHECK_DIR)/$(if $(CHECK_FINAL),6_final.def,3_place.def)
+CHECK_SPEF ?= $(if $(CHECK_FINAL),$(CHECK_DIR)/post_route_slow.spef)
 
 # CELL MODELS
 # Netlists are simulated with cells built from the Liberty functions, which keep
@@ -36,7 +45,8 @@ endef
 
 check-scan: $(CHECKS)/cells.v
 	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS)/scan)
-	awk -f scripts/scan_report.awk $(CHECKS)/scan/chains.txt $(CHECKS)/scan/sim.log > $(CHECKS)/scan.rpt
+	awk -f scripts/scan_report.awk $(CHECKS)/scan/chains.txt $(CHECKS)/scan/sim.log > $(CHECKS)/scan.rpt \
+	  || { cat $(CHECKS)/scan.rpt; exit 1; }
 	cat $(CHECKS)/scan.rpt
 
 # One flop of the netlist loses its scan enable, so shift mode loads its
@@ -71,9 +81,7 @@ check-xprop-bad:
 # IDLE POWER
 # The netlist is written from the layout, its workload run of the testbench
 # gives the windows, then one run for each window records its activity. Power
-# comes from the placed (later the routed) layout with the functional constraints.
-CHECK_DEF ?= $(BUILD)/3_place.def
-CHECK_SPEF ?=
+# comes from the layout with the functional constraints.
 IDLE_POWER_LIMIT_PCT := 15
 
 # $(call netlist_workload,WORK,RUN_NAME,PLUSARGS)
@@ -86,11 +94,12 @@ endef
 
 figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1))
 
-# $(call idle_power,DEF,WORK,IDLE_PLUSARGS)
+# $(call idle_power,DEF,WORK,IDLE_FROM IDLE_TO,REPORT): the figures that bound the idle window
 define idle_power
 rm -rf $(2)
 mkdir -p $(2)
 cp $(1) $(2)/layout.def
+$(if $(CHECK_SPEF),cp $(CHECK_SPEF) $(2)/layout.spef)
 CHECK_DEF=$(2)/layout.def CHECK_NETLIST=$(2)/netlist.v \
   $(OPENROAD_BATCH) scripts/def_netlist.tcl > $(2)/netlist.log 2>&1 \
   || { grep -E "Error|ERROR" $(2)/netlist.log | head -10; exit 1; }
@@ -101,52 +110,45 @@ for name in workload_start_ns workload_end_ns idle_start_ns idle_end_ns; do \
 done
 $(call netlist_workload,$(2),busy,+window_from_ns=$(call figure,$(2)/workload.log,workload_start_ns) \
   +window_to_ns=$(call figure,$(2)/workload.log,workload_end_ns) +window_vcd=$(2)/busy.vcd)
-$(call netlist_workload,$(2),idle,+window_from_ns=$(call figure,$(2)/workload.log,idle_start_ns) \
-  +window_to_ns=$(call figure,$(2)/workload.log,idle_end_ns) +window_vcd=$(2)/idle.vcd $(3))
+$(call netlist_workload,$(2),idle,+window_from_ns=$(call figure,$(2)/workload.log,$(word 1,$(3))) \
+  +window_to_ns=$(call figure,$(2)/workload.log,$(word 2,$(3))) +window_vcd=$(2)/idle.vcd)
 grep -q "^WINDOW DONE" $(2)/busy.log && grep -q "^WINDOW DONE" $(2)/idle.log \
   || { echo "an activity window was not recorded to its end"; exit 1; }
-CHECK_WORK=$(2) CHECK_DEF=$(2)/layout.def CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+CHECK_WORK=$(2) CHECK_DEF=$(2)/layout.def CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(if $(CHECK_SPEF),$(2)/layout.spef) \
   $(OPENROAD_BATCH) scripts/idle_power.tcl > $(2)/power.log 2>&1 \
   || { grep -E "Error|ERROR" $(2)/power.log | head -10; exit 1; }
 rm -f $(2)/busy.vcd $(2)/idle.vcd
-awk -v limit=$(IDLE_POWER_LIMIT_PCT) -f scripts/idle_power_report.awk $(2)/power.txt > $(2)/report.txt \
-  || { cat $(2)/report.txt; exit 1; }
+awk -v limit=$(IDLE_POWER_LIMIT_PCT) -f scripts/idle_power_report.awk $(2)/power.txt > $(4) \
+  || { cat $(4); exit 1; }
+cat $(4)
 endef
 
 check-idle-power: $(CHECKS)/cells.v
-	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power)
-	cp $(CHECKS)/power/report.txt $(CHECKS)/idle_power.rpt
-	cat $(CHECKS)/idle_power.rpt
+	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power,idle_start_ns idle_end_ns,$(CHECKS)/idle_power.rpt)
 
-# In the idle run scan_en is held high through the window, which opens every
-# clock gate and shifts every chain. This must fail.
+# The idle window is taken over the whole workload, so idle draws as much as
+# full load. This must fail.
 check-idle-power-bad: $(CHECKS)/cells.v
-	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power_bad,+window_scan_en)
+	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power_bad,workload_start_ns workload_end_ns,$(CHECKS)/power_bad/report.txt)
 
 # CLOCKS AND BANNED CELLS
-# The routed layout of the run once it exists, else the placed one.
-CLOCKS_DIR ?= $(BUILD)
-CLOCKS_DEF ?= $(firstword $(wildcard $(CLOCKS_DIR)/6_final.def) $(CLOCKS_DIR)/3_place.def)
-CLOCKS_STAGE = $(if $(findstring 6_final,$(CLOCKS_DEF)),routed,placed)
-CLOCKS_SPEF ?= $(if $(findstring 6_final,$(CLOCKS_DEF)),$(CLOCKS_DIR)/post_route_slow.spef)
 ECO_CHANGE_LIMIT_PCT := 5
 
-# $(call clock_report,DEF,STAGE,SPEF,WORK)
+# $(call clock_report,DEF,STAGE,SPEF,WORK,REPORT)
 define clock_report
 rm -rf $(4)
 mkdir -p $(4)
 CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(FUNC_SDC) CHECK_REPORT=$(4)/figures.txt \
   $(OPENROAD_BATCH) scripts/clock_report.tcl > $(4)/clocks.log 2>&1 \
   || { grep -E "Error|ERROR" $(4)/clocks.log | head -10; exit 1; }
-awk -v limit=$(ECO_CHANGE_LIMIT_PCT) -f scripts/clock_report.awk $(4)/figures.txt > $(4)/report.txt \
-  || { cat $(4)/report.txt; exit 1; }
+awk -v limit=$(ECO_CHANGE_LIMIT_PCT) -f scripts/clock_report.awk $(4)/figures.txt > $(5) \
+  || { cat $(5); exit 1; }
+cat $(5)
 endef
 
 check-clocks:
-	$(call clock_report,$(CLOCKS_DEF),$(CLOCKS_STAGE),$(CLOCKS_SPEF),$(CHECKS)/clocks)
-	cp $(CHECKS)/clocks/report.txt $(CHECKS)/clocks.rpt
-	cat $(CHECKS)/clocks.rpt
+	$(call clock_report,$(CHECK_DEF),$(CHECK_STAGE),$(CHECK_SPEF),$(CHECKS)/clocks,$(CHECKS)/clocks.rpt)
 
 # A routed layout given without its parasitics can't be timed. This must fail.
 check-clocks-bad:
-	$(call clock_report,$(CLOCKS_DEF),routed,,$(CHECKS)/clocks_bad)
+	$(call clock_report,$(CHECK_DEF),routed,,$(CHECKS)/clocks_bad,$(CHECKS)/clocks_bad/report.txt)

@@ -19,11 +19,6 @@ module power_window;
     $dumpfile(file);
     #(from_ns);
     $dumpvars(1, bench.dut);
-
-    // Scan shift through the window opens every clock gate, which a failing
-    // power check needs as its bad input.
-    if ($test$plusargs("window_scan_en"))
-      force bench.scan_en = 1'b1;
     #(to_ns - from_ns);
     $dumpflush;
     $display("WINDOW DONE %0.1f to %0.1f ns", from_ns, to_ns);
