@@ -1,3 +1,11 @@
+# EARLY SRAM CLOCK
+# The tree will feed every SRAM clock pin about 1 ns ahead of the registers, which
+# meets the banks' input hold without delay cells. The ideal clocks of placement
+# get the same offset, so repair neither pads those inputs nor misses the read path.
+foreach master $sram_masters {
+  set_clock_latency -1.0 [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name == A_CLK"]
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
@@ -5,7 +13,7 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_design
 # Cones of logic keep their synthesized form, so the equivalence check can
 # follow the synthesis hints through this netlist.
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap 
 
 # DETAILED PLACEMENT
 detailed_placement
