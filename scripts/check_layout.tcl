@@ -1,4 +1,3 @@
-# Holds a placed DEF and the flow settings to the floorplan and scan targets.
 source [file dirname [info script]]/../flow/config.tcl
 
 read_lef $tech_lef
