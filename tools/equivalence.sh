@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tools/equivalence.sh RTL_LIST NETLIST HINTS WORK LANES THREADS
 set -eu
 rtl_list=$1 netlist=$2 hints=$3 work=$4 lanes=$5 threads=$6
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
