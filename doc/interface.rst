@@ -519,7 +519,9 @@ clearing of every FIFO between them.
        discards until the next header.
 
 No port accepts a transfer while the logic behind it, or the other end of its FIFO,
-is in reset, and no output is valid during its own domain's reset. An abort beat closes
+is in reset, and no output is valid during its own domain's reset. A core reset lowers
+``s_frame_tready`` and ``s_tile_tready`` as it is asserted, and they rise again only once
+both ends of their FIFO are out of reset. An abort beat closes
 an open output packet towards a fabric that was not reset. On the result stream it is
 one word 0 with ``tlast = 1``, so a packet of fewer than eight words was aborted. On the
 tile stream it is a beat with ``tuser = 1``, ``tlast = 1`` and only the abort bit set.

@@ -69,6 +69,25 @@ module efov
     .rst_n_out (fab_reset_n)
   );
 
+  // The core reset also clears the input readies on their own clocks, so neither
+  // input port takes a beat while the core is in reset.
+  logic core_reset_pix_n;
+  logic core_reset_fab_n;
+
+  reset_sync u_rst_core_pix (
+    .clk       (pix_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_pix_n)
+  );
+
+  reset_sync u_rst_core_fab (
+    .clk       (fab_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_fab_n)
+  );
+
   // ROOT CLOCK GATES
   logic lanes_clk_en;
   logic solver_clk_en;
@@ -122,6 +141,7 @@ module efov
   frame_rx u_frame_rx (
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_reset_n),
+    .core_rst_pix_n (core_reset_pix_n),
     .s_frame_tdata  (s_frame_tdata),
     .s_frame_tuser  (s_frame_tuser),
     .s_frame_tlast  (s_frame_tlast),
@@ -485,6 +505,7 @@ module efov
   tile_rx u_tile_rx (
     .fab_clk       (fab_clk),
     .fab_rst_n     (fab_reset_n),
+    .core_rst_fab_n (core_reset_fab_n),
     .s_tile_tdata  (s_tile_tdata),
     .s_tile_tuser  (s_tile_tuser),
     .s_tile_tlast  (s_tile_tlast),

@@ -2,6 +2,7 @@
 module frame_rx (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
+  input  logic        core_rst_pix_n,   // core reset, released on pix_clk
   input  logic [63:0] s_frame_tdata,
   input  logic [1:0]  s_frame_tuser,
   input  logic        s_frame_tlast,
@@ -134,8 +135,14 @@ module frame_rx (
 
   // Ready for the next cycle only while the skid can take the beat that may be
   // captured now and one more after it.
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
+  // A core reset lowers ready at once, because the port must not take a beat
+  // while the logic behind the FIFO is in reset.
+  logic ready_rst_n;
+
+  assign ready_rst_n = pix_rst_n & core_rst_pix_n;
+
+  always_ff @(posedge pix_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= ~flush & (link_up | push_ready) & ((held_next + {2'b0, s_frame_tvalid & ready_q}) < 3'(SKID));

@@ -2,6 +2,7 @@
 module tile_rx (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
+  input  logic        core_rst_fab_n,   // core reset, released on fab_clk
   input  logic [63:0] s_tile_tdata,
   input  logic        s_tile_tuser,
   input  logic        s_tile_tlast,
@@ -106,8 +107,14 @@ module tile_rx (
 
   // TREADY
   // A beat may already be on its way when tready is lowered, so room for it is kept.
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  // A core reset lowers ready at once, because the port must not take a beat
+  // while the logic behind the FIFO is in reset.
+  logic ready_rst_n;
+
+  assign ready_rst_n = fab_rst_n & core_rst_fab_n;
+
+  always_ff @(posedge fab_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       s_tile_tready <= 1'b0;
     end else begin
       s_tile_tready <= accept_fab && !core_in_reset

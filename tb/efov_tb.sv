@@ -9,6 +9,7 @@ module efov_tb;
   localparam real PIX_PERIOD = 12.5;
   localparam real FAB_PERIOD = 10.0;
   localparam int CROSSING_EDGES = 4;         // edges before another domain's reset reaches a port
+  localparam int READY_EDGES = 1;            // an edge that meets the reset assertion may see the old ready
   localparam int SETTLE_EDGES = 12;          // edges after both resets before the frame port must be ready
   localparam int FLUSH_EDGES = 400;          // fabric edges for an open packet to close after a core reset
   localparam int BLEND_GRACE_EDGES = 16;     // fabric edges between a blend's start or end and s_tile_tready
@@ -700,7 +701,7 @@ module efov_tb;
       end else begin
         if ($isunknown(s_tile_tready))
           fail("s_tile_tready is unknown");
-        if (s_tile_tready && fab_core_reset_edges > CROSSING_EDGES)
+        if (s_tile_tready && fab_core_reset_edges > READY_EDGES)
           fail($sformatf("s_tile_tready is high %0d fabric cycles into a core reset", fab_core_reset_edges));
         if ($isunknown(m_result_tvalid) || $isunknown(m_tile_tvalid))
           fail("an output valid is unknown");
@@ -766,7 +767,7 @@ module efov_tb;
         fail("s_frame_tready is not low in pixel reset");
       if (pix_own_reset_edges == 0 && $isunknown(s_frame_tready))
         fail("s_frame_tready is unknown");
-      if (s_frame_tready === 1'b1 && pix_core_reset_edges > CROSSING_EDGES)
+      if (s_frame_tready === 1'b1 && pix_core_reset_edges > READY_EDGES)
         fail($sformatf("s_frame_tready is high %0d pixel cycles into a core reset", pix_core_reset_edges));
       if (pix_up_edges > SETTLE_EDGES && s_frame_tready !== 1'b1)
         fail("s_frame_tready is low outside reset, so the frame stream stalls");

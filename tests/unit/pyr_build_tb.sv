@@ -33,6 +33,15 @@ module pyr_build_tb;
     .rst_n_out (core_rst_n)
   );
 
+  logic core_rst_pix_n;
+
+  reset_sync u_core_reset_pix (
+    .clk       (pix_clk),
+    .rst_n_in  (core_rst_raw),
+    .test_mode (1'b0),
+    .rst_n_out (core_rst_pix_n)
+  );
+
   // UNITS UNDER TEST
 
   logic [63:0]      s_tdata  = '0;
@@ -67,6 +76,7 @@ module pyr_build_tb;
   frame_rx u_rx (
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_rst_n),
+    .core_rst_pix_n (core_rst_pix_n),
     .s_frame_tdata  (s_tdata),
     .s_frame_tuser  (s_tuser),
     .s_frame_tlast  (s_tlast),

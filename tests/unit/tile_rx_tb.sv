@@ -26,6 +26,15 @@ module tile_rx_tb;
     .rst_n_out (fab_rst_n)
   );
 
+  logic core_rst_fab_n;
+
+  reset_sync u_core_reset_fab (
+    .clk       (fab_clk),
+    .rst_n_in  (core_rst_port),
+    .test_mode (1'b0),
+    .rst_n_out (core_rst_fab_n)
+  );
+
   // DUT
   logic [63:0] s_tile_tdata = '0;
   logic        s_tile_tuser = 1'b0;
@@ -42,7 +51,8 @@ module tile_rx_tb;
 
   tile_rx dut (
     .fab_clk       (fab_clk),
-    .fab_rst_n     (fab_rst_n),
+    .fab_rst_n      (fab_rst_n),
+    .core_rst_fab_n (core_rst_fab_n),
     .s_tile_tdata  (s_tile_tdata),
     .s_tile_tuser  (s_tile_tuser),
     .s_tile_tlast  (s_tile_tlast),
