@@ -492,8 +492,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through two synchronising stages of
-its own clock. Each domain also sees, through two stages, whether each other domain is
-in reset. ``test_mode`` bypasses the synchronisers. Every reset must be held low for at
+its own clock. Each end of a FIFO also sees, through two stages, whether the other end's
+domain is in reset. ``test_mode`` bypasses the synchronisers. Every reset must be held low for at
 least 16 cycles of the slowest clock in use (200 ns in functional mode, 640 ns in scan
 shift), which covers its own synchroniser, the indication in the other domains and the
 clearing of every FIFO between them.

@@ -60,7 +60,7 @@ Units
    * - frame receiver
      - ``frame_rx``
      - pix, core
-     - port registers, discard after reset, 8-deep FIFO to the core
+     - port registers, discard after reset, 16-deep FIFO to the core
    * - configuration
      - ``cfg_regs``
      - core
@@ -273,19 +273,28 @@ Macro sizes come from the kit's abstracts: 784.48 x 191.34 um for the 512x64 mac
   south edge.
 
 The die is a 3:2 rectangle. Utilization, counted as standard-cell plus macro area over
-core area, starts at 53%. With about 0.66 mm2 of standard cells (an estimate until the
-first synthesis) the core is about 3.65 mm2, about 2,340 x 1,560 um. The strips then
-take about 390 um each at north and south, and the band about 700 um, which holds the
-tile stack (two 191 um macros and their channel).
+core area, starts at 53%. The plan's first estimate of 0.66 mm2 of standard cells gave a
+core of about 2,340 x 1,560 um. At one lane synthesis measured 1.11 mm2, and the die is
+2,630.88 x 1,753.92 um, with a starting utilization of 52.8% and 59.0% once placed (flow
+run ``main``, LANES = 1). The pyramid channels are 100 um and the tile channel 160 um,
+and 150 um of rows are kept east of the tile pair for the fabric-side logic, because a
+100 um tile channel with the pair flush east peaked at 215% of global-route capacity at
+the channel mouth (record R03). ``core_clk``, ``core_rst_n`` and the test pins sit in the
+80 um gap between the south strip's two columns (x about 834 um), because the strip
+covers the middle of the south edge.
 
 Power grid
 ----------
 
-Metal1 carries the follow-pin rails. Metal5 carries horizontal straps and TopMetal1
-vertical straps, which also form the block's VDD and VSS pins. The Metal5 straps cross
-each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal2 is left to the
-chip. Signals route on Metal2 to Metal5. Static IR drop is at most 3% per rail, fed
-where the chip's TopMetal2 straps cross ours (integration notes).
+Metal1 carries the follow-pin rails. TopMetal1 carries vertical straps 5 um wide at a
+100.8 um pitch, which also form the block's VDD and VSS pins, and via stacks join them
+to the rails. Over each SRAM, Metal5 straps 2 um wide at a 15 um pitch cross the
+macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and are joined up to TopMetal1.
+The plan first had Metal5 horizontal straps over the whole core as well, but they run
+parallel to the Metal1 rails, and the grid generator could not join the two (PDN-0179),
+so the core is fed from TopMetal1 directly. TopMetal2 is left to the chip. Signals
+route on Metal2 to Metal5. Static IR drop is at most 3% per rail, fed where the chip's
+TopMetal2 straps cross ours (integration notes).
 
 Clock gating and idle power
 ---------------------------
