@@ -22,8 +22,8 @@ set grt_hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 report_tns > $run_dir/grt_tns.rpt
 puts [format "route: global route setup %.3f ns, hold %.3f ns" $grt_setup $grt_hold]
 
-# A run that misses setup by this much at global route does not close after
-# extraction either, so it stops before the long detailed route.
+# Repair after routing closes only small misses, so a run that misses setup by
+# more than this at global route stops before detailed routing.
 set grt_setup_limit -0.3
 if {$grt_setup < $grt_setup_limit} {
   error [format "route: setup %.3f ns at global route is below %.1f ns, see %s" $grt_setup $grt_setup_limit $run_dir/grt_setup.rpt]
