@@ -118,7 +118,7 @@ check: $(BUILD)/3_place.def
 
 # CI
 ci:
-	signoff run signoff/efov.toml --only lock,design,bench
+	signoff run signoff/efov.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -131,10 +131,11 @@ sim:
 	$(call simulate,$(BENCH_LIST),efov_tb,$(SEED),+test=$(TEST))
 
 # SIGN-OFF
-# The routed stages are not in the flow yet, so this run fails on the missing
-# layout until they are.
-signoff: groute
-	signoff run signoff/efov.toml -D run=$(RUN)
+# The whole command on the routed layout, then the project's own checks of what
+# it does not measure. Both run even when the first fails, and either fails make.
+signoff: signoff-ready handoff
+	signoff run signoff/efov.toml -D run=$(RUN) --out build/signoff/efov; status=$$?; \
+	  $(MAKE) checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
