@@ -19,9 +19,10 @@ CHECK_DEF ?= $(CHECK_DIR)/$(if $(CHECK_FINAL),6_final.def,3_place.def)
 CHECK_SPEF ?= $(if $(CHECK_FINAL),$(CHECK_DIR)/post_route_slow.spef)
 
 # CELL MODELS
-# Netlists are simulated with cells built from the Liberty functions, which keep
-# every flop on nonblocking updates and so free of races behind clock gates. The
-# clock gate has no function there and is modelled by hand.
+# Netlists are simulated with cells built from the Liberty functions, as the
+# sign-off's netlist runs are, so every flop takes nonblocking updates however
+# deep its clock gating. The clock gate has no function there and is modelled
+# by hand.
 $(CHECKS)/cells.v: $(STD_LIB)
 	@mkdir -p $(@D)
 	TMPDIR=/tmp yosys -q -l $(CHECKS)/cells.log -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.new"

@@ -21,6 +21,7 @@ read_sdc $::env(CHECK_SDC)
 # Extracted ones once the layout is routed, else estimated from placement.
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
+  report_parasitic_annotation
   set parasitics "extracted"
 } else {
   source $rc_file
