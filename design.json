@@ -83,6 +83,7 @@
       "+test=sweep",
       "+test=texture",
       "+test=notiles",
+      "+test=settings",
       "+test=resets_alone +seed=1",
       "+test=resets_together +seed=2",
       "+test=resets_abort +seed=3"

@@ -117,6 +117,24 @@ def smooth_world(seed, width, height):
     return world
 
 
+def slanted_world(seed, width, height, noise_percent):
+    """Layers at 45 degrees over faint speckle, so that gx and gy are strongly correlated."""
+    speckle = speckle_world(seed, width, height, layers=False)
+    return [[min(250, max(5, 128 + (SINE[((x + y) * 1024 * 21 // 628) % 1024] * 90 >> 10)
+                          + (speckle[y][x] - 128) * noise_percent // 100))
+             for x in range(width)] for y in range(height)]
+
+
+def edge_layers_world(width, height):
+    """Sharp horizontal layers with a faint vertical edge over 16 rows, so that the x-gradient
+    sum is a few bits long while the largest sum fills 30 bits."""
+    world = []
+    for y in range(height):
+        level = 48 if (y // 3) % 2 else 208
+        world.append([level + (2 if 92 <= y < 108 and x >= 150 else 0) for x in range(width)])
+    return world
+
+
 class Probe:
     """Probe position over a scene: window centre (x, y) in scene pixels and angle phi."""
 
@@ -576,6 +594,62 @@ beat 512 followed by two more beats, and then one good tile. Feather 6 reads as 
     return case
 
 
+def case_settings():
+    case = Case("settings", speckle_world(909, 320, 220), """
+Configuration values that the other runs leave alone. No configuration packet comes
+before frames 1 and 2, so frame 2 registers and blends with the reset values (iterations
+4/4/4, thresholds 8 and 8, singular ratio 12, feather 3, crop 0, 0). Packet P1 skips the
+quarter and full levels (iterations 0/3/0, feather 2, crop 1, 1) for frame 3, and P2 skips
+every level, so frame 4 keeps the pose of frame 3. Frames 4 and 5 show layers at 45 degrees
+over faint speckle, and P3 sets the singular ratio to 2 (iterations 2/2/1), so the first
+quarter-level system of frame 5 is singular by the ratio alone, where a ratio of 6 would
+accept it. P2 again holds frame 6, which shows sharp horizontal layers with a faint vertical
+edge, and P4 (iterations 0/0/2) registers frame 7, moved half a pixel down, against it. Its
+first system has a largest sum 30 bits long and an x-gradient sum of only 8 bits, so the
+common exponent decides how much of that sum is kept.
+""")
+    probe = Probe(150.5, 110.5, 0.0)
+    case.frame(probe)
+    case.wait(1)
+    probe = probe.moved(1.3, -0.6, 0.006)
+    case.frame(probe)
+    case.tiles(2, ("footprint", 1))
+    case.wait(2)
+
+    # Skipped levels
+    case.config(iter_quarter=0, iter_half=3, iter_full=0, conv_t=16, conv_theta=32,
+                feather_log2=2, crop_x=1, crop_y=1)
+    probe = probe.moved(-1.1, 0.8, -0.005)
+    case.frame(probe)
+    case.tiles(3, ("footprint", 1))
+    case.wait(3)
+    skip_all = dict(iter_quarter=0, iter_half=0, iter_full=0, conv_t=16, conv_theta=32,
+                    singular_log2=12, feather_log2=2, crop_x=1, crop_y=1)
+    case.config(**skip_all)
+    case.world = slanted_world(919, 320, 220, 30)
+    probe = Probe(150.5, 110.5, 0.0)
+    case.frame(probe)
+    case.wait(4)
+
+    # Singular by the ratio
+    case.config(iter_quarter=2, iter_half=2, iter_full=1, conv_t=16, conv_theta=32,
+                singular_log2=2, feather_log2=2, crop_x=2, crop_y=0)
+    case.frame(probe.moved(-0.9, 0.7, -0.004))
+    case.wait(5)
+
+    # Largest sum of 30 bits
+    case.config(**skip_all)
+    case.world = edge_layers_world(320, 220)
+    probe = Probe(150.5, 100.5, 0.0)
+    case.frame(probe)
+    case.wait(6)
+    case.config(iter_quarter=0, iter_half=0, iter_full=2, conv_t=16, conv_theta=32,
+                singular_log2=12, feather_log2=3, crop_x=0, crop_y=0)
+    case.frame(probe.moved(0, 0.5, 0))
+    case.tiles(7, ("footprint", 1))
+    return case
+
+
 RESET_SUMMARY = """
 Sequence that the bench sends after a core reset (alone or with the others), starting from
 the engine's reset state. Configuration comes first: iterations 1/1/1, feather 2, crop 1, 2.
@@ -636,7 +710,7 @@ def all_cases():
     cases = [case_workload(), case_backpressure(), case_drop(), case_config_between()]
     sweep = case_sweep()
     plan_sweep(sweep)
-    cases.extend([sweep, case_texture(), case_notiles()])
+    cases.extend([sweep, case_texture(), case_notiles(), case_settings()])
     resets = case_resets()
     resets.build()
     cases.extend([resets, case_resets_after(resets, "pix"), case_resets_after(resets, "fab")])
@@ -662,6 +736,11 @@ def replay(case, files):
     if out_lines != files["tile_out.hex"]:
         problems.append("tile outputs differ on replay")
     return problems
+
+
+def blen_margin(out):
+    """Bits by which the determinant falls short of the diagonal product in the singular test."""
+    return model.blen(out["pd"]) + 23 - model.blen(out["det"]) - out["s2"]
 
 
 def expectations(case):
@@ -691,6 +770,19 @@ def expectations(case):
     elif name == "notiles":
         outcomes = [tile["outcome"] for tile in case.tile_engine.tiles]
         need(outcomes == ["malformed", "other frame", "far", "malformed", "blended"], "tile outcomes")
+    elif name == "settings":
+        margins = [[blen_margin(entry["out"]) for entry in record["log"]] for record in results]
+        need(all(record["cfg"] == model.CFG_RESET for record in results[:2]), "reset configuration")
+        need(results[2]["counts"][0] == 0 and results[2]["counts"][1] > 0 and results[2]["counts"][2] == 0,
+             "frame 3 at half resolution only")
+        need(results[3]["counts"] == [0, 0, 0] and results[3]["pose"] == results[2]["pose"],
+             "frame 4 unregistered")
+        need(results[4]["flags"]["singular"] and results[4]["log"][0]["out"]["singular"]
+             and not results[4]["log"][0]["out"]["det"] <= 0 and 2 < margins[4][0] <= 6,
+             "frame 5 singular by the ratio alone")
+        need(results[6]["log"][0]["out"]["s1"] == 7 and not results[6]["log"][0]["out"]["singular"]
+             and (results[6]["log"][0]["out"]["h"][0] >> 1) == 0,
+             "frame 7 with a 30-bit sum and one bit of H11 after the common exponent")
     elif name == "resets_after_pix":
         need(all(record["dropped"] == 1 for record in results), "one dropped window")
         need(results[0]["number"] == 3 and results[0]["reference"] == 2, "continues from frame 2")

@@ -15,7 +15,7 @@ module efov_tb;
   localparam int BLEND_GRACE_EDGES = 16;     // fabric edges between a blend's start or end and s_tile_tready
   localparam int TURNAROUND_LIMIT = 128;     // core cycles, the specification's limit
   localparam int LANE_CYCLES_LIMIT = 8600;   // full-level iteration cycles times LANES
-  localparam real PROGRESS_LIMIT_NS = 4.0e5;     // over a registration of 6 iterations a level
+  localparam real PROGRESS_LIMIT_NS = 2.0e6;     // over a registration of 15 iterations a level
   localparam real RUN_LIMIT_NS = 3.0e7;
 
   real core_period = 8.695;
@@ -812,8 +812,6 @@ module efov_tb;
       frame_source[index] = -1;
     foreach (tile_source[index])
       tile_source[index] = -1;
-    if (case_config[slot] != case_frame_first[slot])
-      queue_config(slot);
     for (int line = case_frame_first[slot]; line < case_frame_end[slot]; line++) begin
       frame_queue.push_back(frame_store[line]);
       frame_source.push_back(line);
@@ -827,16 +825,9 @@ module efov_tb;
     results_done = 0;
   endtask
 
-  task automatic queue_config(input int slot);
+  task automatic queue_config_first(input int slot);
     if (case_config[slot] < 0)
       fail($sformatf("the case %s holds no configuration packet", case_name[slot]));
-    frame_queue.push_back(frame_store[case_config[slot]]);
-    frame_source.push_back(-1);
-    frame_queue.push_back(frame_store[case_config[slot] + 1]);
-    frame_source.push_back(-1);
-  endtask
-
-  task automatic queue_config_first(input int slot);
     frame_queue.push_front(frame_store[case_config[slot] + 1]);
     frame_source.push_front(-1);
     frame_queue.push_front(frame_store[case_config[slot]]);
@@ -1367,7 +1358,7 @@ module efov_tb;
       end
       "backpressure":
         run_vectors(case_exists("backpressure") ? "backpressure" : "workload", 1'b0);
-      "drop", "config_between", "sweep", "texture", "notiles":
+      "drop", "config_between", "sweep", "texture", "notiles", "settings":
         run_vectors(test_name, 1'b0);
       "resets_alone":
         run_resets_alone();
