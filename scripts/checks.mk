@@ -6,7 +6,13 @@ OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-idle-power \
   check-idle-power-bad check-clocks check-clocks-bad checks
 
-checks: check-scan check-xprop check-idle-power check-clocks
+# Every check runs, and a miss in any of them fails the whole.
+checks:
+	status=0; \
+	for check in check-scan check-xprop check-idle-power check-clocks; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # LAYOUT UNDER CHECK
 # The routed layout of the run once it exists, else the placed one. Power and
