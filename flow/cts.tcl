@@ -238,7 +238,7 @@ foreach clock {pix_clk fab_clk} {
       break
     }
     [$buffer findITerm X] disconnect
-    set chain_input [odb::dbNet_create $block clock_balance_${clock}_$stage]
+    set chain_input [odb::dbNet_create $block clock_balance_net_${clock}_$stage]
     $chain_input setSigType CLOCK
     [$buffer findITerm X] connect $chain_input
   }
