@@ -313,7 +313,7 @@ dict for {name source_name} $sram_clock {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_tap_$tap_index]
   set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_repeat_$tap_index]
   set middle_net [odb::dbNet_create $block sram_clock_middle_$tap_index]
-  set tap_net [odb::dbNet_create $block sram_clock_tap_$tap_index]
+  set tap_net [odb::dbNet_create $block sram_clock_tap_net_$tap_index]
   $middle_net setSigType CLOCK
   $tap_net setSigType CLOCK
   [$buffer findITerm X] connect $middle_net
