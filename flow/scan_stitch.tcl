@@ -51,6 +51,11 @@ foreach {inst domain} $flops {
 }
 set first_stage [dict create]
 foreach {inst domain} $flops {
+  # Repair buffers can sit between the stages, so the synchronisers' own first
+  # stages are also taken by name.
+  if {[string match *.meta* [$inst getName]]} {
+    dict set first_stage [$inst getName] 1
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     continue
@@ -79,9 +84,19 @@ foreach domain {core_clk fab_clk pix_clk} {
     set along [expr {$row % 2 ? -[micron $x] : [micron $x]}]
     lappend keyed [list $row $along $inst]
   }
+  set domain_order {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+    lappend domain_order [lindex $item 2]
   }
+
+  # The last flop of a domain feeds a lockup latch, so it must not be a first stage.
+  for {set index [expr {[llength $domain_order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![dict exists $first_stage [[lindex $domain_order $index] getName]]} {
+      set domain_order [concat [lreplace $domain_order $index $index] [list [lindex $domain_order $index]]]
+      break
+    }
+  }
+  lappend order {*}$domain_order
 }
 
 # CHAINS

@@ -20,6 +20,18 @@ module tile_rx (
 );
 
   // ACCEPT FROM THE CORE
+  // The sequencer decodes accept from its state, so it is registered here to give
+  // the synchroniser a glitch-free source.
+  logic accept_core;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      accept_core <= 1'b0;
+    end else begin
+      accept_core <= accept;
+    end
+  end
+
   logic accept_fab;
 
   sync_bits #(
@@ -28,7 +40,7 @@ module tile_rx (
   ) u_accept_sync (
     .clk   (fab_clk),
     .rst_n (fab_rst_n),
-    .d     (accept),
+    .d     (accept_core),
     .q     (accept_fab)
   );
 
