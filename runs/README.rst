@@ -1,0 +1,136 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is the flow's own post-route
+figure at the slow corner in functional mode (``post_route_timing.rpt``), hold is the
+worst of both corners, and both modes met setup and hold in every row. Cells are
+cells as placed (no fill, decap, tie or antenna cells). Delay cells and mux4 cells are
+counted after post-route hold repair in both modes, and the ECO change projects five
+changes a delay cell and four a mux4 (design review R4). Rows from the back-end
+folder (``r1`` to ``r6``) were made on working trees while the flow scripts changed
+between runs; ``final`` is the committed flow at the commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - LANES
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Router violations
+     - Cells
+     - Delay cells
+     - Mux4
+     - ECO change
+   * - ``lanes1``
+     - placement
+     - 1
+     - 0.00 (ideal clocks)
+     - 0.00
+     - not timed
+     - not routed
+     - 74,978
+     - 22
+     - 0
+     - not counted
+   * - ``main`` (22:58)
+     - placement
+     - 2
+     - 0.00 (ideal clocks)
+     - 0.00
+     - not timed
+     - not routed
+     - 91,484
+     - 17
+     - 0
+     - not counted
+   * - ``lanes3``
+     - placement
+     - 3
+     - 0.00 (ideal clocks)
+     - 0.00
+     - not timed
+     - not routed
+     - 106,452
+     - 9
+     - 0
+     - not counted
+   * - ``r1``
+     - GDS
+     - 1
+     - +0.667
+     - 0.000
+     - +0.052
+     - 0
+     - 78,269
+     - 158
+     - 0
+     - 1.01%
+   * - ``r3``
+     - GDS
+     - 1
+     - +0.508
+     - 0.000
+     - +0.061
+     - 0
+     - 79,123
+     - 11
+     - 0
+     - 0.07%
+   * - ``r5``
+     - GDS
+     - 1
+     - +0.540
+     - 0.000
+     - +0.063
+     - 0
+     - 79,081
+     - 55
+     - 0
+     - 0.35%
+   * - ``r6``
+     - GDS
+     - 1
+     - +0.901
+     - 0.000
+     - +0.069
+     - 0
+     - 79,264
+     - 67
+     - 0
+     - 0.42%
+   * - ``final`` (a)
+     - GDS
+     - 1
+     - +0.529
+     - 0.000
+     - +0.057
+     - 0
+     - 79,012
+     - 108
+     - 0
+     - 0.68%
+
+   * - ``final`` (b)
+     - GDS
+     - 1
+     - +0.775
+     - 0.000
+     - +0.054
+     - 0
+     - 78,738
+     - 35
+     - 0
+     - 0.22%
+
+Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
+of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
+
+Records:
+
+- R01 lane count from the first synthesis
+- R02 input ports during a core reset
+- R03 tile channel and fabric-side rows
+- R04 sign-off of the final layout
