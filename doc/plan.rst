@@ -326,3 +326,11 @@ multiplexer cell and closes again with 12% more wire capacitance on Metal1 to Me
 At most 8% of the standard-cell instances may change, and replacing a mux4 costs about
 four changes and a delay cell about five. Every run therefore reports both counts after
 hold repair in both modes, with the change count they project, and keeps it under 5%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9402fab, the last change to ``rtl/``. From here an RTL
+change needs a reason from a report, a review or a failing test, and is recorded in
+runs/. The die outline is fixed with it: 2,630.88 x 1,753.92 um, a core of 2,610.7 x
+1,731.2 um, and a starting utilization of 52.9% (flow run ``final``).
