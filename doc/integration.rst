@@ -269,10 +269,10 @@ the chip must share its limit out between its grid and the block's 3%.
 What is not signed off
 ----------------------
 
-The block is signed off only by a whole sign-off run that gives SIGNOFF PASS.
-``signoff/pending`` lists every open item with its figure, and the views come from
-the best routed database until then. When these notes were written it held these
-items:
+The sign-off command passes on the final layout (commit 75c4c44, SIGNOFF PASS), but
+the block is not signed off, because two of the requirements' targets that the
+command does not measure are missed. ``signoff/pending`` lists them with their
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,9 @@ items:
      - the locked planned size is twice the requirements' figure of about 32,000
        cells
    * - ``cells-as-placed``
-     - 74,978 cells as placed at one lane against about 32,000
+     - 78,738 cells as placed at one lane against about 32,000
+   * - ``idle-power``
+     - standard-cell power in idle is about twice the 15% of full load allowed
 
 The hand-off has its own limits:
 
@@ -292,9 +294,7 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- The netlist of run r5 fails the strict read, because a clock balancing buffer and a
-  net share the name ``clock_balance_fab_clk_0``, which Verilog does not allow. OpenROAD
-  reads it, and the other views agree with it.
-- No sign-off run had measured the block's IR drop at this pitch when these notes
-  were written, since the power check stops at the same netlist fault. The chip's
-  own drop is not checked here.
+- The figures on this page come from run r5. The final layout (flow run ``final``)
+  has the same floorplan, pins and grid, and its own views are built by
+  ``make handoff``. Its sign-off measured a static drop of 0.068% on VDD and 0.053% on
+  VSS with the feed points above. The chip's own drop is not checked here.
