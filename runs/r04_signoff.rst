@@ -78,7 +78,21 @@ this size runs them)::
 
 The project's own checks followed in the same run: the scan flush (8 chains of 1,486
 and 1,487 flops, 2 lockup latches) and the four-state reset check (31,480 cycles, no
-unknown control output) passed. The idle power check is in the next paragraph.
+unknown control output) passed, and so did the clock check (core insertion 2.28 ns and
+skew 0.40 ns, pixel 2.41 and 0.23, fabric 2.28 and 0.29 at the slow corner, SRAM
+lead 1.25 ns, 35 delay cells and 0 mux4 cells, an ECO change of 0.22%). The idle power
+check failed, so ``make signoff`` exits with an error::
+
+    FIGURE busy_cell_power_mw 56.710
+    FIGURE idle_cell_power_mw 17.139
+    FIGURE idle_power_pct 30.2
+    FIGURE idle_clocked_flops 1347
+    idle power check: FAIL, 30.2% is over 15%
+
+The 1,347 flops clocked in idle sit on the port clocks and on core registers with no
+gate, and the core tree above the root gates still toggles. This needs gates on the
+pixel and fabric clocks and on the ungated core groups, an RTL and clock-tree change
+that was not made before landing.
 
 The IR figure rests on feed points at a 150 um pitch where the chip's TopMetal2 straps
 cross the block's TopMetal1 straps (integration notes), and on the typical-corner
