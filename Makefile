@@ -56,7 +56,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(FLOORPLAN_STEPS)),$(FLOW_CELL_AREA))
+	$(call stamp,$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(FLOORPLAN_STEPS)),)
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.stamp
 	FLOW_STEPS="$(FLOORPLAN_STEPS)" FLOW_NETLIST=$(NETLIST) FLOW_OUTPUT=$(BUILD)/2_floorplan \

@@ -12,23 +12,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A stand-in netlist names its expected cell area, since its own cells are only a sample.
-if {[info exists ::env(FLOW_CELL_AREA)]} {
-  set cell_area $::env(FLOW_CELL_AREA)
-}
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-
 # OUTLINE
-# The die is exactly 3:2. With margins mx and my the core height h solves
-# 1.5 h^2 + (3 my - 2 mx) h = A, and then rounds up to whole rows.
+# The outline was fixed when the RTL froze (2,630.88 x 1,753.92 um, 3:2), so later
+# netlist changes move no pin, macro or strap. Utilization follows from the cells.
+set die_width  2630.88
+set die_height 1753.92
 lassign $core_margin margin_x margin_y
-set row_height 3.78
-set linear [expr {2 * $die_aspect * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$linear + sqrt($linear ** 2 + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round($die_aspect * $die_height * 200) / 200.0}]
-set core_width [expr {$die_width - 2 * $margin_x}]
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

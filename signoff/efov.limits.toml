@@ -96,3 +96,7 @@ max = 8600
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"
+max = 4615000
