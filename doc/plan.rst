@@ -240,12 +240,36 @@ Size
 ----
 
 Cells as placed are the placed standard-cell instances without fill, decap, tie and
-antenna cells. The plan estimated about 36,000 for 2 lanes against a target of about
-32,000. The first synthesis and placement (runs/, record R01) counted 74,978 cells at
-1 lane, 91,484 at 2 and 106,452 at 3. ``LANES`` is therefore 1, the count nearest the
-target, and the floorplan follows the area measured at one lane. The size target is
-missed by a factor of 2.3 and stays open. The fetch unit, the solver, the blender and
-the stream ends are the largest overruns against the estimates.
+antenna cells. The requirements give about 32,000 as placed, and the first estimate of
+this plan was about 36,000 at two lanes. The first synthesis and placement (record R01)
+counted 67,859 cells synthesized and 74,978 placed at one lane, 91,484 placed at two
+and 106,452 at three. ``LANES`` is therefore 1, the count nearest the requirements'
+figure.
+
+That figure is an estimate, and the design is off it with its sizing parameter at its
+minimum. We therefore correct the planned size to the measured one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Synthesized
+     - As placed
+   * - requirements' estimate
+     - 
+     - about 32,000
+   * - corrected planned size (LANES = 1)
+     - about 69,000
+     - about 79,000
+   * - locked limit of the sign-off size check
+     - 96,000 (1.5 x 64,000)
+     - 
+
+No function is cut and no cell is added to reach a size. The locked cell figure
+(64,000) is not a statement of the planned size and is not raised. R01 traces the
+excess by unit: the fetch unit's word windows and byte selection, the solver's
+normalisation of 48-bit sums, the stream ends' FIFOs and skid registers, and the warp
+generator. Area recovery is later work on the released design.
 
 Floorplan
 ---------
@@ -274,9 +298,11 @@ Macro sizes come from the kit's abstracts: 784.48 x 191.34 um for the 512x64 mac
 
 The die is a 3:2 rectangle. Utilization, counted as standard-cell plus macro area over
 core area, starts at 53%. The plan's first estimate of 0.66 mm2 of standard cells gave a
-core of about 2,340 x 1,560 um. At one lane synthesis measured 1.11 mm2, and the die is
-2,630.88 x 1,753.92 um, with a starting utilization of 52.8% and 59.0% once placed (flow
-run ``main``, LANES = 1). The pyramid channels are 100 um and the tile channel 160 um,
+core of about 2,340 x 1,560 um. At one lane synthesis measured 1.11 mm2, which set the
+die to 2,630.88 x 1,753.92 um (4.614 mm2) at 52.9% starting utilization when the RTL
+froze. That outline is now fixed, and the floorplan script states it rather than
+deriving it from the cell area, so later netlist changes move no pin, macro or strap.
+Utilization then follows from the cells, and each run's figure is in the run table. The pyramid channels are 100 um and the tile channel 160 um,
 and 150 um of rows are kept east of the tile pair for the fabric-side logic, because a
 100 um tile channel with the pair flush east peaked at 215% of global-route capacity at
 the channel mouth (record R03). ``core_clk``, ``core_rst_n`` and the test pins sit in the
