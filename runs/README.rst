@@ -3,7 +3,10 @@ Runs
 
 One row per layout run that decided something. Slack is the flow's own post-route
 figure at the slow corner in functional mode (``post_route_timing.rpt``), hold is the
-worst of both corners, and both modes met setup and hold in every row. Cells are
+worst of both corners, and both modes met setup and hold in every row. Overflow is
+the global router's, which stops a run before detailed routing when it is not zero.
+DRC is the count of the kit's deck in the sign-off run named. Cell area is the
+standard-cell area without fill and decap, from the run's last DEF. Cells are
 cells as placed (no fill, decap, tie or antenna cells). Delay cells and mux4 cells are
 counted after post-route hold repair in both modes, and the ECO change projects five
 changes a delay cell and four a mux4 (design review R4). Rows from the back-end
@@ -20,6 +23,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - TNS (ns)
      - Hold (ns)
      - Router violations
+     - Overflow
+     - DRC (deck)
+     - Cell area (mm2)
      - Cells
      - Delay cells
      - Mux4
@@ -31,6 +37,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.00
      - not timed
      - not routed
+     - not routed
+     - not run
+     - 1.388
      - 74,978
      - 22
      - 0
@@ -42,6 +51,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.00
      - not timed
      - not routed
+     - not routed
+     - not run
+     - not kept
      - 91,484
      - 17
      - 0
@@ -53,6 +65,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.00
      - not timed
      - not routed
+     - not routed
+     - not run
+     - 1.794
      - 106,452
      - 9
      - 0
@@ -64,6 +79,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.000
      - +0.052
      - 0
+     - 0
+     - not run
+     - 1.433
      - 78,269
      - 158
      - 0
@@ -75,6 +93,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.000
      - +0.061
      - 0
+     - 0
+     - not run
+     - 1.443
      - 79,123
      - 11
      - 0
@@ -86,6 +107,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.000
      - +0.063
      - 0
+     - 0
+     - not run
+     - 1.442
      - 79,081
      - 55
      - 0
@@ -97,6 +121,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.000
      - +0.069
      - 0
+     - 0
+     - not run
+     - 1.449
      - 79,264
      - 67
      - 0
@@ -108,6 +135,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.000
      - +0.057
      - 0
+     - 0
+     - not run
+     - not kept
      - 79,012
      - 108
      - 0
@@ -120,6 +150,9 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0.000
      - +0.054
      - 0
+     - 0
+     - 0 (R04)
+     - 1.435
      - 78,738
      - 35
      - 0
