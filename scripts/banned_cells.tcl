@@ -1,28 +1,17 @@
 # BANNED MASTERS
-# The kit update bans every delay gate and every four-input mux. Both are found by
-# their footprint in the installed slow Liberty, so a renamed or added cell of
-# either kind is still counted.
+# The kit update bans every delay gate and every four-input mux. Both are found
+# by their pins, function and delay in the installed slow Liberty, the same way
+# as the kit update's own list, so a renamed or added cell of either kind is
+# still counted.
 if {[info exists ::env(BANNED_LIBERTY)]} {
   set banned_liberty $::env(BANNED_LIBERTY)
 } else {
   set banned_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 }
-set liberty_file [open $banned_liberty]
-set liberty_text [read $liberty_file]
-close $liberty_file
-
-set delay_masters {}
-set mux4_masters {}
-foreach {match cell footprint} [regexp -all -inline {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{[^\{\}]*?cell_footprint\s*:\s*"?([A-Za-z0-9_]+)"?} $liberty_text] {
-  if {[string match dlygate* $footprint]} {
-    lappend delay_masters $cell
-  } elseif {$footprint eq "mux4"} {
-    lappend mux4_masters $cell
-  }
-}
-if {$delay_masters eq {} || $mux4_masters eq {}} {
-  error "banned cells: $banned_liberty names no delay gate or no four-input mux"
-}
+source [file dirname [info script]]/../eco/banned_masters.tcl
+set banned_masters [find_banned_masters $banned_liberty]
+set delay_masters [dict get $banned_masters delay]
+set mux4_masters [dict get $banned_masters mux4]
 
 # DESIGN
 # Inside a flow session the loaded design is counted. Alone, the DEF in

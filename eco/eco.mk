@@ -1,0 +1,79 @@
+KIT_UPDATE := build/kit_update
+KIT_UPDATE_SCALE := 1.12
+KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FLOW_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+FLOW_LAYER_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+KIT_CORNER_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+
+UPDATED_BANNED := $(KIT_UPDATE)/banned_cells.txt
+UPDATED_TECH_LEF := $(KIT_UPDATE)/sg13g2_tech.lef
+UPDATED_RULES := $(KIT_UPDATE)/IHP_rcx_patterns.rules
+UPDATED_LAYER_RC := $(KIT_UPDATE)/setRC.tcl
+KIT_UPDATE_VIEWS := $(UPDATED_BANNED) $(UPDATED_TECH_LEF) $(UPDATED_RULES) $(UPDATED_LAYER_RC)
+
+.PHONY: kit-update kit-update-check kit-update-bad-banned kit-update-bad-lef kit-update-bad-rules \
+  kit-update-bad-rc kit-update-bad-check
+
+# KIT UPDATE VIEWS
+kit-update: $(KIT_UPDATE)/check.rpt
+
+$(UPDATED_BANNED): eco/banned_list.tcl eco/banned_masters.tcl $(KIT_CORNER_LIBS)
+	@mkdir -p $(@D)
+	tclsh eco/banned_list.tcl $@ $(KIT_CORNER_LIBS)
+
+$(UPDATED_TECH_LEF): eco/tech_lef.tcl $(KIT_TECH_LEF)
+	@mkdir -p $(@D)
+	tclsh eco/tech_lef.tcl $(KIT_TECH_LEF) $@ $(KIT_UPDATE_SCALE)
+
+# Sign-off extracts every corner from this one nominal file and scales it to
+# the corner by its name, so the generated copy keeps the name.
+$(UPDATED_RULES): eco/rcx_rules.tcl eco/routing_layers.tcl $(KIT_RULES) $(FLOW_RULES) $(KIT_TECH_LEF)
+	@mkdir -p $(@D)
+	cmp -s $(KIT_RULES) $(FLOW_RULES) || { echo "the flow's extraction rules differ from the kit's"; exit 1; }
+	tclsh eco/rcx_rules.tcl $(KIT_RULES) $@ $(KIT_UPDATE_SCALE) $(KIT_TECH_LEF)
+
+$(UPDATED_LAYER_RC): eco/layer_rc.tcl $(FLOW_LAYER_RC)
+	@mkdir -p $(@D)
+	tclsh eco/layer_rc.tcl $(FLOW_LAYER_RC) $@ $(KIT_UPDATE_SCALE)
+
+# RATIO CHECK
+$(KIT_UPDATE)/check.rpt: eco/kit_check.tcl $(KIT_UPDATE_VIEWS)
+	{ tclsh eco/kit_check.tcl lef $(KIT_TECH_LEF) $(UPDATED_TECH_LEF) $(KIT_UPDATE_SCALE) \
+	  && tclsh eco/kit_check.tcl rules $(KIT_RULES) $(UPDATED_RULES) $(KIT_UPDATE_SCALE) $(KIT_TECH_LEF) \
+	  && tclsh eco/kit_check.tcl rc $(FLOW_LAYER_RC) $(UPDATED_LAYER_RC) $(KIT_UPDATE_SCALE); } > $@.new 2>&1 \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	grep -E "FAIL|pass" $@
+
+kit-update-check: $(KIT_UPDATE)/check.rpt
+	cat $<
+
+# STRIPPED INPUTS
+# Each generator gets a copy of its input that lacks something it must change,
+# and each of these targets must fail.
+KIT_UPDATE_BAD := $(KIT_UPDATE)/bad
+
+kit-update-bad-banned:
+	@mkdir -p $(KIT_UPDATE_BAD)
+	sed '/^\s*cell\s*(\s*"\?sg13g2_mux4_1"\?\s*)/,/^  }/d' $(word 1,$(KIT_CORNER_LIBS)) > $(KIT_UPDATE_BAD)/no_mux4.lib
+	tclsh eco/banned_list.tcl $(KIT_UPDATE_BAD)/banned_cells.txt $(KIT_UPDATE_BAD)/no_mux4.lib
+
+kit-update-bad-lef:
+	@mkdir -p $(KIT_UPDATE_BAD)
+	sed '/^LAYER Metal3$$/,/^END Metal3$$/{/EDGECAPACITANCE/d}' $(KIT_TECH_LEF) > $(KIT_UPDATE_BAD)/no_edge.lef
+	tclsh eco/tech_lef.tcl $(KIT_UPDATE_BAD)/no_edge.lef $(KIT_UPDATE_BAD)/tech.lef $(KIT_UPDATE_SCALE)
+
+kit-update-bad-rules:
+	@mkdir -p $(KIT_UPDATE_BAD)
+	awk '/^Metal / { skip = ($$2 == 4) } !skip' $(KIT_RULES) > $(KIT_UPDATE_BAD)/no_metal4.rules
+	tclsh eco/rcx_rules.tcl $(KIT_UPDATE_BAD)/no_metal4.rules $(KIT_UPDATE_BAD)/rules $(KIT_UPDATE_SCALE) $(KIT_TECH_LEF)
+
+kit-update-bad-rc:
+	@mkdir -p $(KIT_UPDATE_BAD)
+	grep -v -- '-layer Metal2 ' $(FLOW_LAYER_RC) > $(KIT_UPDATE_BAD)/no_metal2.tcl
+	tclsh eco/layer_rc.tcl $(KIT_UPDATE_BAD)/no_metal2.tcl $(KIT_UPDATE_BAD)/setRC.tcl $(KIT_UPDATE_SCALE)
+
+# The installed LEF given as the generated one has no raised layer.
+kit-update-bad-check:
+	tclsh eco/kit_check.tcl lef $(KIT_TECH_LEF) $(KIT_TECH_LEF) $(KIT_UPDATE_SCALE)
