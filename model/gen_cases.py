@@ -405,18 +405,20 @@ def case_workload():
 Sustained workload: one configuration packet (iterations 2/1/2, conv_t 16, conv_theta 32,
 feather 3, crop 1, 1), then five frames, each sent once the previous result is back, of a
 probe moving sideways with a slight turn. Frame 1 is blended into an empty mosaic over two
-tiles, frame 3 over four, the others over one or two. The bench adds the idle stretch.
+tiles, frame 3 over four, the others over one or two. The bench holds frame 6 back until
+after its idle stretch, so frame 6 and its two tiles are the first traffic after a long idle.
 """)
     case.config(iter_quarter=2, iter_half=1, iter_full=2, conv_t=16, conv_theta=32,
                 feather_log2=3, crop_x=1, crop_y=1)
     probe = Probe(110, 105, 0.02)
-    moves = ((0, 0, 0), (2.3, 0.6, 0.008), (1.7, -0.4, -0.012), (2.6, 0.3, 0.01), (1.2, 0.8, -0.006))
+    moves = ((0, 0, 0), (2.3, 0.6, 0.008), (1.7, -0.4, -0.012), (2.6, 0.3, 0.01), (1.2, 0.8, -0.006),
+             (1.9, -0.5, 0.007))
     for index, move in enumerate(moves):
         probe = probe.moved(*move)
         if index:
             case.wait(index)
         case.frame(probe)
-    for number, count in ((1, 2), (2, 1), (3, 4), (4, 1), (5, 2)):
+    for number, count in ((1, 2), (2, 1), (3, 4), (4, 1), (5, 2), (6, 2)):
         case.tiles(number, ("footprint", count))
     case.idle_ns = 20000
     return case
@@ -755,7 +757,7 @@ def expectations(case):
 
     name = case.name
     if name == "workload":
-        need(len(results) == 5 and results[-1]["dropped"] == 0, "five frames, none dropped")
+        need(len(results) == 6 and results[-1]["dropped"] == 0, "six frames, none dropped")
         need(any(flag["converged"] for flag in flags), "a converged frame")
     elif name == "drop":
         need([record["reference"] for record in results] == [None, 1, 2, 3, 4], "references")

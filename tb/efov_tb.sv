@@ -17,6 +17,9 @@ module efov_tb;
   localparam int LANE_CYCLES_LIMIT = 8600;   // full-level iteration cycles times LANES
   localparam real PROGRESS_LIMIT_NS = 2.0e6;     // over a registration of 15 iterations a level
   localparam real RUN_LIMIT_NS = 3.0e7;
+  localparam real IDLE_LEAD_NS = 2000.0;     // from the last workload output to the idle window
+  localparam real IDLE_NS = 22000.0;         // idle window of the power check
+  localparam real STALL_NS = 4000.0;         // an output ready held low after a long idle
 
   real core_period = 8.695;
   real reset_min_ns;
@@ -845,6 +848,25 @@ module efov_tb;
     end while (line < case_frame_end[slot] && !is_control(frame_store[line]) && frame_store[line][65:64] == 2'b00);
   endtask
 
+  // Holds the frame stream at the start of frame `number` of a case until frame_gate is set.
+  task automatic gate_before_frame(input int slot, input int number);
+    int line;
+    line = frame_start(slot, number);
+    frame_gate = 1'b0;
+    foreach (frame_source[index])
+      if (frame_source[index] == line) begin
+        frame_queue.insert(index, GATE_LINE);
+        frame_source.insert(index, -1);
+        return;
+      end
+    fail($sformatf("frame %0d of %s is not queued", number, case_name[slot]));
+  endtask
+
+  task automatic wait_at_gate();
+    while (!(frame_queue.size() > 0 && frame_queue[0] === GATE_LINE && !frame_pending))
+      @(posedge pix_clk);
+  endtask
+
   // Keeps at most `beats` pixel beats of the frame under way and drops the lines behind them.
   task automatic keep_frame_rest(input int beats);
     int keep;
@@ -1032,15 +1054,48 @@ module efov_tb;
   endfunction
 
   // RUNS
-  task automatic run_vectors(input string name, input bit workload);
+  task automatic run_vectors(input string name);
     load_case(0, name);
     queue_inputs(0, 1'b0, 1'b0);
     expect_outputs(0, 1'b0);
     wait_sequence_done();
-    if (workload) begin
-      $display("FIGURE workload_start_ns %0.1f", first_beat_ns);
-      $display("FIGURE workload_end_ns %0.1f", $realtime);
-    end
+  endtask
+
+  // Five frames back to back for the busy window, the idle window, then the last frame of the
+  // case as the first traffic after it. Its result and its first tile are each held at the
+  // output for a while before ready returns.
+  task automatic run_workload();
+    int frames;
+    load_case(0, "workload");
+    frames = case_frames(0);
+    queue_inputs(0, 1'b0, 1'b0);
+    expect_outputs(0, 1'b0);
+    gate_before_frame(0, frames);
+    while (results_done < frames - 1 || !tiles_done_through(frames - 1)
+           || result_open || result_started || tile_open || tile_started)
+      @(posedge fab_clk);
+    $display("FIGURE workload_start_ns %0.1f", first_beat_ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+    $display("step: idle");
+    #(IDLE_LEAD_NS);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    #(IDLE_NS);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    $display("step: frame %0d after the idle window, both outputs stalled", frames);
+    result_hold_low = 1'b1;
+    tile_hold_low = 1'b1;
+    frame_gate = 1'b1;
+    while (m_result_tvalid !== 1'b1)
+      @(posedge fab_clk);
+    #(STALL_NS);
+    result_hold_low = 1'b0;
+    while (m_tile_tvalid !== 1'b1)
+      @(posedge fab_clk);
+    #(STALL_NS);
+    tile_hold_low = 1'b0;
+    wait_sequence_done();
   endtask
 
   // Each reset alone, in mid-frame and in mid-tile, with an access in the first cycle after it.
@@ -1062,6 +1117,16 @@ module efov_tb;
     assert_resets(1'b0, 1'b1, 1'b0);
     settle_in_reset();
     queue_config_first(0);
+    release_resets();
+
+    // Pixel reset while frame 2 waits, its frame start offered in the first cycle after it
+    $display("step: pixel reset before a frame start");
+    gate_before_frame(0, 2);
+    wait_at_gate();
+    random_offset(PIX_PERIOD);
+    assert_resets(1'b0, 1'b1, 1'b0);
+    settle_in_reset();
+    frame_gate = 1'b1;
     release_resets();
 
     // Fabric reset in mid-frame, stale tile beats offered in the first cycle after it, then a tile
@@ -1116,11 +1181,13 @@ module efov_tb;
     expect_outputs(2, 1'b0);
     release_resets();
 
-    // Core reset in mid-tile, stale tile beats in the first cycle after it
+    // Core reset in mid-tile, stale tile beats in the first cycle after it. The frame source
+    // waits for the reset to end, so the configuration comes in the first cycle after it.
     $display("step: core reset in mid-tile");
     wait_tile_line(tile_header(2, 3, 1) + 100);
     random_offset(FAB_PERIOD);
     assert_resets(1'b1, 1'b0, 1'b0);
+    frame_hold = 1'b1;
     settle_in_reset();
     keep_tile_rest();
     queue_inputs(0, 1'b0, 1'b1);
@@ -1348,18 +1415,12 @@ module efov_tb;
     fab_rst_n = 1'b1;
 
     case (test_name)
-      "workload": begin
-        run_vectors("workload", 1'b1);
-        $display("step: idle");
-        #(2000.0);
-        $display("FIGURE idle_start_ns %0.1f", $realtime);
-        #(22000.0);
-        $display("FIGURE idle_end_ns %0.1f", $realtime);
-      end
+      "workload":
+        run_workload();
       "backpressure":
-        run_vectors(case_exists("backpressure") ? "backpressure" : "workload", 1'b0);
+        run_vectors(case_exists("backpressure") ? "backpressure" : "workload");
       "drop", "config_between", "sweep", "texture", "notiles", "settings":
-        run_vectors(test_name, 1'b0);
+        run_vectors(test_name);
       "resets_alone":
         run_resets_alone();
       "resets_together":
