@@ -129,47 +129,67 @@ proc is_buffer {cell} {
   return 1
 }
 
-# Two of six inputs select one of the other four, a different one for each
-# select value, for every value of the four.
-proc is_mux4 {cell} {
+# Select and data pins of a multiplexer with the given number of selects: for
+# each select value one data input is passed, a different one for each value,
+# whatever the other data inputs are. The data pins come in the order of the
+# select value, the first select as its low bit. Not a multiplexer gives {}.
+proc mux_pins {cell selects} {
   set function [single_output $cell]
   set inputs [dict get $cell inputs]
-  if {$function eq {} || [llength $inputs] != 6} {
-    return 0
+  set width [expr {1 << $selects}]
+  if {$function eq {} || [llength $inputs] != $selects + $width} {
+    return {}
   }
-  foreach first $inputs {
-    foreach second $inputs {
-      if {[string compare $first $second] >= 0} {
-        continue
-      }
-      set data [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $inputs $first] $second]
-      set chosen {}
-      for {set select 0} {$select < 4} {incr select} {
-        set followed $data
-        for {set number 0} {$number < 16} {incr number} {
-          set values [assignments $data $number]
-          dict set values $first [expr {$select & 1}]
-          dict set values $second [expr {$select >> 1}]
-          set output [evaluate_function $function $values]
-          set kept {}
-          foreach pin $followed {
-            if {[dict get $values $pin] == $output} {
-              lappend kept $pin
-            }
-          }
-          set followed $kept
+  foreach select_pins [combinations $inputs $selects] {
+    set data [lmap pin $inputs {expr {$pin in $select_pins ? [continue] : $pin}}]
+    set chosen {}
+    for {set select 0} {$select < $width} {incr select} {
+      set followed $data
+      for {set number 0} {$number < (1 << $width)} {incr number} {
+        set values [assignments $data $number]
+        foreach pin $select_pins bit [assignments_bits $select $selects] {
+          dict set values $pin $bit
         }
-        if {[llength $followed] != 1} {
-          break
-        }
-        lappend chosen [lindex $followed 0]
+        set output [evaluate_function $function $values]
+        set followed [lmap pin $followed {expr {[dict get $values $pin] == $output ? $pin : [continue]}}]
       }
-      if {[llength $chosen] == 4 && [llength [lsort -unique $chosen]] == 4} {
-        return 1
+      if {[llength $followed] != 1} {
+        break
       }
+      lappend chosen [lindex $followed 0]
+    }
+    if {[llength $chosen] == $width && [llength [lsort -unique $chosen]] == $width} {
+      return [dict create selects $select_pins data $chosen]
     }
   }
-  return 0
+  return {}
+}
+
+proc assignments_bits {number count} {
+  set bits {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend bits [expr {($number >> $index) & 1}]
+  }
+  return $bits
+}
+
+# Every ordered choice of count pins, since the order of the selects matters.
+proc combinations {pins count} {
+  if {$count == 0} {
+    return [list {}]
+  }
+  set result {}
+  foreach pin $pins {
+    set rest [lsearch -all -inline -not -exact $pins $pin]
+    foreach tail [combinations $rest [expr {$count - 1}]] {
+      lappend result [linsert $tail 0 $pin]
+    }
+  }
+  return $result
+}
+
+proc is_mux4 {cell} {
+  return [expr {[mux_pins $cell 2] ne {}}]
 }
 
 # BANNED MASTERS

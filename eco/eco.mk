@@ -77,3 +77,59 @@ kit-update-bad-rc:
 # The installed LEF given as the generated one has no raised layer.
 kit-update-bad-check:
 	tclsh eco/kit_check.tcl lef $(KIT_TECH_LEF) $(KIT_TECH_LEF) $(KIT_UPDATE_SCALE)
+
+# ECO STAGE
+# The frozen layout of the run is read, never written. Everything of the ECO
+# goes to its own folder.
+ECO_INPUT ?= $(BUILD)
+ECO_DIR ?= $(BUILD)/eco
+ECO_THREADS := 4
+ECO_SCRIPTS := eco/run.tcl eco/open.tcl eco/procs.tcl eco/banned_masters.tcl flow/config.tcl flow/procs.tcl
+ECO_STEPS := replace repair place route ../flow/fill ../flow/final changes
+ECO_INPUTS := $(ECO_INPUT)/6_final.def $(KIT_UPDATE)/check.rpt $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) scripts/banned_cells.tcl
+
+# The router runs eco/run.tcl with the ECO_* variables of the step.
+eco_session = $(if $(value place_and_route_script),,$(error tools/tools.mk defines no place_and_route_script)) \
+  ECO_DIR=$(ECO_DIR) KIT_UPDATE=$(KIT_UPDATE) ECO_THREADS=$(ECO_THREADS) \
+  $(let THREADS,$(ECO_THREADS),$(call place_and_route_script,eco/run.tcl,$(1)))
+
+.PHONY: eco eco-before eco-layout eco-after eco-gds
+
+eco: $(ECO_DIR)/eco.rpt
+
+eco-before: $(ECO_DIR)/timing_before.rpt
+
+$(ECO_DIR)/timing_before.rpt: $(ECO_INPUTS) eco/timing.tcl
+	@mkdir -p $(@D)
+	ECO_STEPS=timing ECO_LABEL=before ECO_INPUT_DEF=$(ECO_INPUT)/6_final.def $(call eco_session,$(ECO_DIR)/before.log)
+
+eco-layout: $(ECO_DIR)/7_eco.odb
+
+$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v $(ECO_DIR)/changes.rpt &: $(ECO_INPUTS) \
+  $(foreach step,$(ECO_STEPS),eco/$(step).tcl)
+	@mkdir -p $(@D)
+	ECO_STEPS="$(ECO_STEPS)" ECO_INPUT_DEF=$(ECO_INPUT)/6_final.def ECO_OUTPUT=$(ECO_DIR)/7_eco \
+	  $(call eco_session,$(ECO_DIR)/7_eco.log)
+
+eco-after: $(ECO_DIR)/timing_after.rpt
+
+$(ECO_DIR)/timing_after.rpt: $(ECO_DIR)/7_eco.odb eco/timing.tcl
+	ECO_STEPS=timing ECO_LABEL=after ECO_INPUT_DB=$< $(call eco_session,$(ECO_DIR)/after.log)
+
+eco-gds: $(ECO_DIR)/7_eco.gds
+
+$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# ECO REPORT
+# Fails when a banned cell is left, more than 8% of the cells changed, a
+# macro, pin or supply shape moved, the router left violations, or any mode
+# and corner misses setup, hold or a limit.
+ECO_CHANGE_LIMIT_PCT := 8
+
+$(ECO_DIR)/eco.rpt: $(ECO_DIR)/timing_before.rpt $(ECO_DIR)/timing_after.rpt $(ECO_DIR)/changes.rpt \
+  $(ECO_DIR)/7_eco.gds eco/report.tcl
+	tclsh eco/report.tcl $(ECO_CHANGE_LIMIT_PCT) $(ECO_DIR)/timing_before.rpt $(ECO_DIR)/timing_after.rpt \
+	  $(ECO_DIR)/changes.rpt $(ECO_DIR)/7_eco.log > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@

@@ -1,0 +1,9 @@
+# TIMING REPAIR
+# The timer reads each corner's parasitics as sign-off scales them, so the
+# margins only cover the gap between the router's extraction and sign-off's,
+# about 20 ps on hold in the frozen run. Repairs move no existing cell.
+set setup_margin 0.05
+set hold_margin 0.02
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
