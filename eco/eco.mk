@@ -93,7 +93,7 @@ eco_session = $(if $(value place_and_route_script),,$(error tools/tools.mk defin
   ECO_DIR=$(ECO_DIR) KIT_UPDATE=$(KIT_UPDATE) ECO_THREADS=$(ECO_THREADS) \
   $(let THREADS,$(ECO_THREADS),$(call place_and_route_script,eco/run.tcl,$(1)))
 
-.PHONY: eco eco-before eco-layout eco-after eco-gds
+.PHONY: eco eco-before eco-layout eco-after eco-gds eco-report-bad
 
 eco: $(ECO_DIR)/eco.rpt
 
@@ -133,3 +133,10 @@ $(ECO_DIR)/eco.rpt: $(ECO_DIR)/timing_before.rpt $(ECO_DIR)/timing_after.rpt $(E
 	  $(ECO_DIR)/changes.rpt $(ECO_DIR)/7_eco.log > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+
+# The frozen layout's own figures, given as the ECO's, still hold banned cells
+# and capacitance violations. This must fail.
+eco-report-bad: $(ECO_DIR)/timing_before.rpt $(ECO_DIR)/changes.rpt
+	sed 's/^before /after /' $(ECO_DIR)/timing_before.rpt > $(ECO_DIR)/timing_unchanged.rpt
+	tclsh eco/report.tcl $(ECO_CHANGE_LIMIT_PCT) $(ECO_DIR)/timing_before.rpt $(ECO_DIR)/timing_unchanged.rpt \
+	  $(ECO_DIR)/changes.rpt $(ECO_DIR)/7_eco.log

@@ -33,13 +33,12 @@ set tables [dict create]
 set scaled [dict create]
 set result {}
 foreach line $lines {
-  if {[regexp {^\s*LayerCount\s+(\d+)} $line -> layer_count]} {
-  } elseif {[regexp {^\s*Metal\s+(\d+)\s+(\w+)} $line -> number section]} {
+  regexp {^\s*LayerCount\s+(\d+)} $line -> layer_count
+  if {[regexp {^\s*Metal\s+(\d+)\s+(\w+)} $line -> number section]} {
     dict incr tables $number
-  } elseif {[regexp {^\s*END DIST} $line]} {
   } elseif {$number in $raised_numbers && $section ne "RESOVER"
             && [regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> distance coupling fringe resistance]
-            && [string is double $coupling] && [string is double $fringe]} {
+            && [string is double -strict $distance] && [string is double -strict $coupling] && [string is double -strict $fringe]} {
     set line [format "%s %s %s %s" $distance [format %.6g [expr {$coupling * $scale}]] [format %.6g [expr {$fringe * $scale}]] $resistance]
     dict lappend scaled $number [expr {$coupling + $fringe}]
   }
