@@ -273,7 +273,7 @@ module lane_fetch
   logic [STREAMS-1:0]        stream_wants;
   logic [STREAMS-1:0]        stream_parity;
   logic [STREAMS-1:0][8:0]   stream_address;
-  logic [STREAMS-1:0][10:0]  stream_fetch;
+  logic [3:0][10:0]          stream_fetch;          // entry 3 is unused
   logic [STREAMS-1:0]        stream_grant;
   logic [STREAMS-1:0]        stream_ok;
   logic [STREAMS-1:0][127:0] stream_window;
@@ -377,6 +377,8 @@ module lane_fetch
       end
     end
   end
+
+  assign stream_fetch[3] = '0;
 
   // One read a bank and cycle, the centre row first.
   always_comb begin
@@ -605,6 +607,7 @@ module lane_fetch
     logic [LANES-1:0][ENTRIES-1:0]   high_match;
     logic [ENTRIES-1:0]              needed;
     logic [ENTRIES-1:0]              free;
+    logic [7:0]                      free_slot;      // entries 6 and 7 are never free
     logic [CANDIDATES-1:0]           candidate_on;
     logic [CANDIDATES-1:0][8:0]      candidate_address;
     logic [CANDIDATES-1:0]           candidate_wanted;
@@ -643,7 +646,7 @@ module lane_fetch
 
       assign offset = head[k].ix[2:0];
       assign pixel_low[b][k] = low_word[8 * offset +: 8];
-      assign pixel_high[b][k] = (offset == 3'd7) ? high_byte : low_word[8 * (offset + 3'd1) +: 8];
+      assign pixel_high[b][k] = (offset == 3'd7) ? high_byte : low_word[8 * 3'(offset + 3'd1) +: 8];
     end
 
     always_comb begin
@@ -686,6 +689,7 @@ module lane_fetch
 
     // VICTIM, ROUND ROBIN FROM THE POINTER
     assign free = ~pending & ~needed;
+    assign free_slot = 8'(free);
 
     always_comb begin
       victim_found = 1'b0;
@@ -695,7 +699,7 @@ module lane_fetch
         logic [2:0] slot;
         wide_slot = 4'(pointer) + 4'(j);
         slot = (wide_slot >= 4'(ENTRIES)) ? 3'(wide_slot - 4'(ENTRIES)) : 3'(wide_slot);
-        if (!victim_found && free[slot]) begin
+        if (!victim_found && free_slot[slot]) begin
           victim_found = 1'b1;
           victim = slot;
         end
