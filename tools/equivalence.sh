@@ -36,7 +36,6 @@ verilog_design1_top: 'efov'
 verilog_design2_top: 'efov'
 liberty_files: ['$std_lib', $(echo $sram_libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /")]
 mode: replace
-golden_x: dont_care
 clock_gates: as_enables
 coarse_cells: true
 clock: ['core_clk', 'pix_clk', 'fab_clk']
