@@ -4,6 +4,7 @@ module async_fifo #(
   parameter int DEPTH_LOG2 = 3
 ) (
   input  logic             wr_clk,
+  input  logic             wr_data_clk,       // wr_clk, or a gated copy open on every push
   input  logic             wr_rst_n,
   input  logic             wr_valid,
   output logic             wr_ready,
@@ -80,10 +81,12 @@ module async_fifo #(
     .q     (wr_peer_gray)
   );
 
+  // The quiet count fills from bit 0, so bit 0 tells whether any bit is set and
+  // the register holds still while the side runs.
   always_ff @(posedge wr_clk) begin
-    if (wr_alive) begin
+    if (wr_alive && wr_quiet[0]) begin
       wr_quiet <= '0;
-    end else begin
+    end else if (!wr_alive) begin
       wr_quiet <= {wr_quiet[QUIET-2:0], 1'b1};
     end
   end
@@ -110,8 +113,11 @@ module async_fifo #(
 
   // The free entry is written whenever there is room and becomes visible only
   // when the pointer moves, so a push cut by an entering reset can't expose a
-  // half-written beat.
-  always_ff @(posedge wr_clk) begin
+  // half-written beat. Each word has a gate of its own, and wr_data_clk stops
+  // them all while the stream is idle. A write on the push alone would put
+  // wr_valid into every word's enable, and synthesis gates no enable that reads
+  // a register with an asynchronous reset, as the writers' valids do.
+  always_ff @(posedge wr_data_clk) begin
     if (wr_ready) begin
       storage[wr_address] <= wr_data;
     end
@@ -152,9 +158,9 @@ module async_fifo #(
   );
 
   always_ff @(posedge rd_clk) begin
-    if (rd_alive) begin
+    if (rd_alive && rd_quiet[0]) begin
       rd_quiet <= '0;
-    end else begin
+    end else if (!rd_alive) begin
       rd_quiet <= {rd_quiet[QUIET-2:0], 1'b1};
     end
   end

@@ -93,10 +93,14 @@ module efov
   logic solver_clk_en;
   logic pyr_clk_en;
   logic blend_clk_en;
+  logic pix_clk_en;
+  logic fab_clk_en;
   logic lanes_clk;
   logic solver_clk;
   logic pyr_clk;
   logic blend_clk;
+  logic pix_gated_clk;
+  logic fab_gated_clk;
 
   clock_gate u_cg_lanes (
     .clk     (core_clk),
@@ -126,6 +130,22 @@ module efov
     .gclk    (blend_clk)
   );
 
+  // The port clocks' root gates leave out the port registers, the readies, the
+  // FIFO pointers and the synchronisers, which stay on the ungated clock.
+  clock_gate u_cg_pix (
+    .clk     (pix_clk),
+    .enable  (pix_clk_en),
+    .scan_en (scan_en),
+    .gclk    (pix_gated_clk)
+  );
+
+  clock_gate u_cg_fab (
+    .clk     (fab_clk),
+    .enable  (fab_clk_en),
+    .scan_en (scan_en),
+    .gclk    (fab_gated_clk)
+  );
+
   // FRAME INPUT AND CONFIGURATION
   logic        fr_valid;
   logic        fr_ready;
@@ -140,6 +160,7 @@ module efov
 
   frame_rx u_frame_rx (
     .pix_clk        (pix_clk),
+    .pix_gated_clk  (pix_gated_clk),
     .pix_rst_n      (pix_reset_n),
     .core_rst_pix_n (core_reset_pix_n),
     .s_frame_tdata  (s_frame_tdata),
@@ -154,7 +175,8 @@ module efov
     .fr_data        (fr_data),
     .fr_user        (fr_user),
     .fr_last        (fr_last),
-    .pix_in_reset   (pix_in_reset)
+    .pix_in_reset   (pix_in_reset),
+    .gate_enable    (pix_clk_en)
   );
 
   // A beat moves only on an edge that reaches the pyramid builder, so both
@@ -504,6 +526,7 @@ module efov
 
   tile_rx u_tile_rx (
     .fab_clk       (fab_clk),
+    .fab_gated_clk (fab_gated_clk),
     .fab_rst_n     (fab_reset_n),
     .core_rst_fab_n (core_reset_fab_n),
     .s_tile_tdata  (s_tile_tdata),
@@ -519,7 +542,8 @@ module efov
     .tr_data       (tr_data),
     .tr_user       (tr_user),
     .tr_last       (tr_last),
-    .fab_in_reset  (fab_in_reset)
+    .fab_in_reset  (fab_in_reset),
+    .gate_enable   (fab_clk_en)
   );
 
   // Tile beats move only on edges that reach the blender, as for the frame beats.
@@ -562,6 +586,7 @@ module efov
   // OUTPUT STREAMS
   tile_tx u_tile_tx (
     .core_clk      (core_clk),
+    .data_clk      (core_clk),
     .core_rst_n    (core_reset_n),
     .tt_valid      (tt_valid),
     .tt_ready      (tt_ready),
@@ -579,6 +604,7 @@ module efov
 
   result_tx u_result_tx (
     .core_clk        (core_clk),
+    .data_clk        (core_clk),
     .core_rst_n      (core_reset_n),
     .res_valid       (res_valid),
     .res_ready       (res_ready),

@@ -1,6 +1,7 @@
 // Frame stream input port on the pixel clock and its FIFO to the core clock.
 module frame_rx (
   input  logic        pix_clk,
+  input  logic        pix_gated_clk,    // pix_clk through the domain's root gate
   input  logic        pix_rst_n,
   input  logic        core_rst_pix_n,   // core reset, released on pix_clk
   input  logic [63:0] s_frame_tdata,
@@ -15,22 +16,38 @@ module frame_rx (
   output logic [63:0] fr_data,
   output logic [1:0]  fr_user,
   output logic        fr_last,
-  output logic        pix_in_reset
+  output logic        pix_in_reset,
+  output logic        gate_enable       // root gate enable for pix_gated_clk
 );
 
   localparam int BEAT = 67;
 
   // PORT REGISTERS
-  // The beat registers load every cycle, so a beat cut by an entering reset is
-  // whole whichever way its valid flop settles.
+  // The beat register loads on an offered beat while ready is high, under a
+  // gate enabled straight from the handshake, and sits outside the root gate so
+  // that the first beat after idle or after a reset is taken. The gate reads
+  // ready_copy, which has no reset, because synthesis gates no enable that
+  // reads a register with an asynchronous reset. The copy falls on the first
+  // edge of a reset, so the gate stays open for a ready that the reset drops
+  // near an edge, and the beat is whole whichever way the valid flop settles.
 
   logic            ready_q;
+  logic            ready_copy;
+  logic            ready_next;
+  logic            accepted;
   logic            port_valid;
   logic [BEAT-1:0] port_beat;
 
+  assign accepted = s_frame_tvalid & ready_q;
+
   always_ff @(posedge pix_clk) begin
-    port_valid <= s_frame_tvalid & ready_q;
-    port_beat  <= {s_frame_tlast, s_frame_tuser, s_frame_tdata};
+    port_valid <= accepted;
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (s_frame_tvalid && ready_copy) begin
+      port_beat <= {s_frame_tlast, s_frame_tuser, s_frame_tdata};
+    end
   end
 
   assign s_frame_tready = ready_q;
@@ -106,11 +123,11 @@ module frame_rx (
     end
   end
 
-  always_ff @(posedge pix_clk) begin
+  always_ff @(posedge pix_gated_clk) begin
     held <= held_next;
   end
 
-  always_ff @(posedge pix_clk) begin
+  always_ff @(posedge pix_gated_clk) begin
     for (int i = 0; i < SKID; i++) begin
       if (stored && store_index == 3'(i)) begin
         slot[i] <= port_beat;
@@ -128,7 +145,7 @@ module frame_rx (
   always_ff @(posedge pix_clk) begin
     if (flush) begin
       link_up <= 1'b0;
-    end else if (push_ready) begin
+    end else if (push_ready && !link_up) begin
       link_up <= 1'b1;
     end
   end
@@ -140,14 +157,35 @@ module frame_rx (
   logic ready_rst_n;
 
   assign ready_rst_n = pix_rst_n & core_rst_pix_n;
+  assign ready_next  = ~flush & (link_up | push_ready) & ((held_next + {2'b0, accepted}) < 3'(SKID));
 
   always_ff @(posedge pix_clk or negedge ready_rst_n) begin
     if (!ready_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ~flush & (link_up | push_ready) & ((held_next + {2'b0, s_frame_tvalid & ready_q}) < 3'(SKID));
+      ready_q <= ready_next;
     end
   end
+
+  always_ff @(posedge pix_clk) begin
+    ready_copy <= ready_rst_n & ready_next;
+  end
+
+  // ROOT GATE ENABLE
+  // The skid and the FIFO words load only in a cycle that holds a captured beat
+  // or a held one, and both are known a cycle ahead: the handshake now and the
+  // next skid count. The flush keeps the gate open while either side is in
+  // reset, so the skid count clears.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= accepted | (held_next != 3'd0) | flush;
+    end
+  end
+
+  a_gate_open: assert property (@(posedge pix_clk) disable iff (!pix_rst_n)
+    !(port_valid || held != 3'd0) || gate_enable);
 
   // FIFO TO THE CORE CLOCK
   // Sixteen entries, because the pyramid builder pauses for up to six core
@@ -158,6 +196,7 @@ module frame_rx (
 
   async_fifo #(.WIDTH(BEAT), .DEPTH_LOG2(4)) u_fifo (
     .wr_clk           (pix_clk),
+    .wr_data_clk      (pix_gated_clk),
     .wr_rst_n         (pix_rst_n),
     .wr_valid         (push_valid),
     .wr_ready         (push_ready),

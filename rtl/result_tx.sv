@@ -1,6 +1,7 @@
 // Result packet serialiser and its crossing to the fabric port.
 module result_tx (
   input  logic             core_clk,
+  input  logic             data_clk,   // clock of the FIFO words
   input  logic             core_rst_n,
   input  logic             res_valid,
   output logic             res_ready,
@@ -43,6 +44,7 @@ module result_tx (
     .DEPTH_LOG2 (3)
   ) u_fifo (
     .wr_clk           (core_clk),
+    .wr_data_clk      (data_clk),
     .wr_rst_n         (core_rst_n),
     .wr_valid         (res_valid),
     .wr_ready         (fifo_wr_ready),
@@ -65,6 +67,7 @@ module result_tx (
   stream_out_port #(
     .WIDTH      (33),
     .LAST_BIT   (32),
+    .DATA_BITS  (32),
     .ABORT_BEAT (ABORT_BEAT)
   ) u_port (
     .clk           (fab_clk),

@@ -1,6 +1,7 @@
 // Fabric-side tile input port and its crossing to the core clock.
 module tile_rx (
   input  logic        fab_clk,
+  input  logic        fab_gated_clk,    // fab_clk through the domain's root gate
   input  logic        fab_rst_n,
   input  logic        core_rst_fab_n,   // core reset, released on fab_clk
   input  logic [63:0] s_tile_tdata,
@@ -16,7 +17,8 @@ module tile_rx (
   output logic [63:0] tr_data,
   output logic        tr_user,
   output logic        tr_last,
-  output logic        fab_in_reset
+  output logic        fab_in_reset,
+  output logic        gate_enable       // root gate enable for fab_gated_clk
 );
 
   // ACCEPT FROM THE CORE
@@ -45,18 +47,28 @@ module tile_rx (
   );
 
   // PORT REGISTERS
+  // The beat register has no reset and sits outside the root gate, under a
+  // gate enabled by the handshake through ready_copy, a copy of the ready with
+  // no reset, as in the frame input. in_valid guards its contents.
+  logic        ready_copy;
+  logic        ready_next;
+  logic        accepted;
   logic        in_valid;
   logic [65:0] in_beat;   // {tlast, tuser, tdata}
+
+  assign accepted = s_tile_tvalid && s_tile_tready;
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       in_valid <= 1'b0;
-      in_beat  <= '0;
     end else begin
-      in_valid <= s_tile_tvalid && s_tile_tready;
-      if (s_tile_tvalid && s_tile_tready) begin
-        in_beat <= {s_tile_tlast, s_tile_tuser, s_tile_tdata};
-      end
+      in_valid <= accepted;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (s_tile_tvalid && ready_copy) begin
+      in_beat <= {s_tile_tlast, s_tile_tuser, s_tile_tdata};
     end
   end
 
@@ -100,12 +112,16 @@ module tile_rx (
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       hold_count <= 2'd0;
-      hold[0]    <= '0;
-      hold[1]    <= '0;
     end else if (core_in_reset) begin
       hold_count <= 2'd0;
     end else begin
       hold_count <= hold_count_next;
+    end
+  end
+
+  // The entries are read only below hold_count, so they need no reset.
+  always_ff @(posedge fab_gated_clk) begin
+    if (!core_in_reset) begin
       if (pop) begin
         hold[0] <= hold[1];
       end
@@ -117,6 +133,20 @@ module tile_rx (
     end
   end
 
+  // ROOT GATE ENABLE
+  // The skid entries and the FIFO words load only in a cycle that holds a
+  // registered beat or a held one, and both are known a cycle ahead.
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= accepted || (hold_count_next != 2'd0);
+    end
+  end
+
+  a_gate_open: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+    !(in_valid || hold_count != 2'd0) || gate_enable);
+
   // TREADY
   // A beat may already be on its way when tready is lowered, so room for it is kept.
   // A core reset lowers ready at once, because the port must not take a beat
@@ -124,13 +154,18 @@ module tile_rx (
   logic ready_rst_n;
 
   assign ready_rst_n = fab_rst_n & core_rst_fab_n;
+  assign ready_next  = accept_fab && !core_in_reset
+                       && ({1'b0, hold_count_next} + {2'b00, s_tile_tready} < 3'd2);
+
+  always_ff @(posedge fab_clk) begin
+    ready_copy <= ready_rst_n && ready_next;
+  end
 
   always_ff @(posedge fab_clk or negedge ready_rst_n) begin
     if (!ready_rst_n) begin
       s_tile_tready <= 1'b0;
     end else begin
-      s_tile_tready <= accept_fab && !core_in_reset
-                       && ({1'b0, hold_count_next} + {2'b00, s_tile_tready} < 3'd2);
+      s_tile_tready <= ready_next;
     end
   end
 
@@ -142,6 +177,7 @@ module tile_rx (
     .DEPTH_LOG2 (3)
   ) u_fifo (
     .wr_clk           (fab_clk),
+    .wr_data_clk      (fab_gated_clk),
     .wr_rst_n         (fab_rst_n),
     .wr_valid         (fifo_wr_valid),
     .wr_ready         (fifo_wr_ready),

@@ -1,6 +1,7 @@
 // Tile output stream from the core to the fabric port.
 module tile_tx (
   input  logic        core_clk,
+  input  logic        data_clk,   // clock of the FIFO words
   input  logic        core_rst_n,
   input  logic        tt_valid,
   output logic        tt_ready,
@@ -30,6 +31,7 @@ module tile_tx (
     .DEPTH_LOG2 (3)
   ) u_fifo (
     .wr_clk           (core_clk),
+    .wr_data_clk      (data_clk),
     .wr_rst_n         (core_rst_n),
     .wr_valid         (tt_valid),
     .wr_ready         (tt_ready),
@@ -49,6 +51,7 @@ module tile_tx (
   stream_out_port #(
     .WIDTH      (66),
     .LAST_BIT   (65),
+    .DATA_BITS  (64),
     .ABORT_BEAT (ABORT_BEAT)
   ) u_port (
     .clk           (fab_clk),

@@ -48,6 +48,7 @@ module async_fifo_tb;
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(3)) dut (
     .wr_clk           (wr_clk),
+    .wr_data_clk      (wr_clk),
     .wr_rst_n         (wr_rst_n),
     .wr_valid         (wr_valid),
     .wr_ready         (wr_ready),

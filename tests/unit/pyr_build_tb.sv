@@ -70,11 +70,22 @@ module pyr_build_tb;
   logic [3:0][63:0] pb_rdata;
   logic             pyr_idle;
   logic [7:0]       lf_en = '0;
+  logic             pix_gate_enable;
+  logic             pix_gated_clk;
+
+  // The skid and FIFO words run on a gated clock, as at the top.
+  clock_gate u_pix_gate (
+    .clk     (pix_clk),
+    .enable  (pix_gate_enable),
+    .scan_en (1'b0),
+    .gclk    (pix_gated_clk)
+  );
   logic [7:0][8:0]  lf_addr = '0;
   logic [7:0][63:0] lf_rdata;
 
   frame_rx u_rx (
     .pix_clk        (pix_clk),
+    .pix_gated_clk  (pix_gated_clk),
     .pix_rst_n      (pix_rst_n),
     .core_rst_pix_n (core_rst_pix_n),
     .s_frame_tdata  (s_tdata),
@@ -89,7 +100,8 @@ module pyr_build_tb;
     .fr_data        (fr_data),
     .fr_user        (fr_user),
     .fr_last        (fr_last),
-    .pix_in_reset   (pix_in_reset)
+    .pix_in_reset   (pix_in_reset),
+    .gate_enable    (pix_gate_enable)
   );
 
   cfg_regs u_cfg (

@@ -37,6 +37,7 @@ module result_tx_tb;
 
   result_tx dut (
     .core_clk        (core_clk),
+    .data_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .res_valid       (res_valid),
     .res_ready       (res_ready),

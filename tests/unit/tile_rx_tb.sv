@@ -48,9 +48,20 @@ module tile_rx_tb;
   logic        tr_user;
   logic        tr_last;
   logic        fab_in_reset;
+  logic        gate_enable;
+  logic        fab_gated_clk;
+
+  // The skid and FIFO words run on a gated clock, as at the top.
+  clock_gate u_gate (
+    .clk     (fab_clk),
+    .enable  (gate_enable),
+    .scan_en (1'b0),
+    .gclk    (fab_gated_clk)
+  );
 
   tile_rx dut (
     .fab_clk       (fab_clk),
+    .fab_gated_clk (fab_gated_clk),
     .fab_rst_n      (fab_rst_n),
     .core_rst_fab_n (core_rst_fab_n),
     .s_tile_tdata  (s_tile_tdata),
@@ -66,7 +77,8 @@ module tile_rx_tb;
     .tr_data       (tr_data),
     .tr_user       (tr_user),
     .tr_last       (tr_last),
-    .fab_in_reset  (fab_in_reset)
+    .fab_in_reset  (fab_in_reset),
+    .gate_enable   (gate_enable)
   );
 
   // BOOKKEEPING

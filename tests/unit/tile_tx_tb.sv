@@ -40,6 +40,7 @@ module tile_tx_tb;
 
   tile_tx dut (
     .core_clk      (core_clk),
+    .data_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .tt_valid      (tt_valid),
     .tt_ready      (tt_ready),
