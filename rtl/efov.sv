@@ -93,12 +93,16 @@ module efov
   logic solver_clk_en;
   logic pyr_clk_en;
   logic blend_clk_en;
+  logic seq_clk_en;
+  logic banks_clk_en;
   logic pix_clk_en;
   logic fab_clk_en;
   logic lanes_clk;
   logic solver_clk;
   logic pyr_clk;
   logic blend_clk;
+  logic seq_clk;
+  logic banks_clk;
   logic pix_gated_clk;
   logic fab_gated_clk;
 
@@ -128,6 +132,20 @@ module efov
     .enable  (blend_clk_en),
     .scan_en (scan_en),
     .gclk    (blend_clk)
+  );
+
+  clock_gate u_cg_seq (
+    .clk     (core_clk),
+    .enable  (seq_clk_en),
+    .scan_en (scan_en),
+    .gclk    (seq_clk)
+  );
+
+  clock_gate u_cg_banks (
+    .clk     (core_clk),
+    .enable  (banks_clk_en),
+    .scan_en (scan_en),
+    .gclk    (banks_clk)
   );
 
   // The port clocks' root gates leave out the port registers, the readies, the
@@ -185,8 +203,10 @@ module efov
   assign fr_ready     = pyr_fr_ready & pyr_clk_en;
   assign fr_fire      = fr_valid & fr_ready;
 
+  // The configuration loads only on a frame beat, which moves only on an edge
+  // of the pyramid builder's clock.
   cfg_regs u_cfg_regs (
-    .clk        (core_clk),
+    .clk        (pyr_clk),
     .rst_n      (core_reset_n),
     .beat       (fr_fire),
     .data       (fr_data),
@@ -204,12 +224,14 @@ module efov
   logic             cap_drop;
   logic             cap_active;
   logic [3:0]       pb_en;
+  logic [3:0]       pb_en_next;
   logic [3:0]       pb_we;
   logic [3:0][8:0]  pb_addr;
   logic [3:0][63:0] pb_wdata;
   logic [3:0][63:0] pb_rdata;
   logic             pyr_idle;
   logic [7:0]       lf_en;
+  logic [7:0]       lf_en_next;
   logic [7:0][8:0]  lf_addr;
   logic [7:0][63:0] lf_rdata;
 
@@ -231,6 +253,7 @@ module efov
     .cap_drop     (cap_drop),
     .cap_active   (cap_active),
     .pb_en        (pb_en),
+    .pb_en_next   (pb_en_next),
     .pb_we        (pb_we),
     .pb_addr      (pb_addr),
     .pb_wdata     (pb_wdata),
@@ -240,16 +263,20 @@ module efov
 
   frame_banks u_banks (
     .clk        (core_clk),
+    .read_clk   (banks_clk),
     .rst_n      (core_reset_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .cap_active (cap_active),
     .cap_set    (cap_set),
     .pb_en      (pb_en),
+    .pb_en_next (pb_en_next),
     .pb_we      (pb_we),
     .pb_addr    (pb_addr),
     .pb_wdata   (pb_wdata),
     .pb_rdata   (pb_rdata),
     .lf_en      (lf_en),
+    .lf_en_next (lf_en_next),
     .lf_addr    (lf_addr),
     .lf_rdata   (lf_rdata)
   );
@@ -299,6 +326,7 @@ module efov
     .LANES (LANES)
   ) u_seq_ctrl (
     .clk           (core_clk),
+    .seq_clk       (seq_clk),
     .rst_n         (core_reset_n),
     .cfg_active    (cfg_active),
     .cap_allow     (cap_allow),
@@ -350,7 +378,9 @@ module efov
     .lanes_clk_en  (lanes_clk_en),
     .solver_clk_en (solver_clk_en),
     .pyr_clk_en    (pyr_clk_en),
-    .blend_clk_en  (blend_clk_en)
+    .blend_clk_en  (blend_clk_en),
+    .seq_clk_en    (seq_clk_en),
+    .banks_clk_en  (banks_clk_en)
   );
 
   // WARP GENERATOR AND BANK FETCH
@@ -408,6 +438,7 @@ module efov
     .pt_last    (pt_last),
     .pt         (pt),
     .lf_en      (lf_en),
+    .lf_en_next (lf_en_next),
     .lf_addr    (lf_addr),
     .lf_rdata   (lf_rdata),
     .li_valid   (li_valid),
@@ -557,6 +588,7 @@ module efov
     .clk          (blend_clk),
     .rst_n        (core_reset_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .blend_active (blend_active),
     .frame_number (blend_frame),
     .feather_log2 (feather_log2),
@@ -586,7 +618,7 @@ module efov
   // OUTPUT STREAMS
   tile_tx u_tile_tx (
     .core_clk      (core_clk),
-    .data_clk      (core_clk),
+    .data_clk      (blend_clk),
     .core_rst_n    (core_reset_n),
     .tt_valid      (tt_valid),
     .tt_ready      (tt_ready),
@@ -604,7 +636,7 @@ module efov
 
   result_tx u_result_tx (
     .core_clk        (core_clk),
-    .data_clk        (core_clk),
+    .data_clk        (seq_clk),
     .core_rst_n      (core_reset_n),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
@@ -616,6 +648,18 @@ module efov
     .m_result_tvalid (m_result_tvalid),
     .m_result_tready (m_result_tready)
   );
+
+  // CHECKS
+  // A register behind a root gate that loads from the ungated side must get
+  // that cycle's edge.
+  a_tile_words_gate: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !(tt_valid && tt_ready) || blend_clk_en);
+  a_result_words_gate: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !res_valid || seq_clk_en);
+  a_bank_read_gate: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !(|lf_en || |pb_en) || banks_clk_en);
+  a_bank_data_gate: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    (|lf_en || |pb_en) |=> banks_clk_en);
 
   // SCAN
   // The chains are stitched after placement, so the outputs only hold their

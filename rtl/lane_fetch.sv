@@ -18,6 +18,7 @@ module lane_fetch
   input  lane_point_t [LANES-1:0] pt,
 
   output logic [7:0]              lf_en,
+  output logic [7:0]              lf_en_next,      // banks lf_en may select in the next cycle
   output logic [7:0][8:0]         lf_addr,
   input  logic [7:0][63:0]        lf_rdata,
 
@@ -784,6 +785,36 @@ module lane_fetch
       cache_data[q] = lf_rdata[{current_base, 1'(q)}];
     end
   end
+
+  // NEXT CYCLE'S BANKS
+  // The banks of the pass under way and those of a pass that the offered point
+  // may start cover every bank that lf_en can select in the next cycle. They
+  // come from registers through a short decode, because the SRAM tap gates load
+  // them on their early clock.
+  logic       offer_pyramid;
+  logic       offer_cur_set;
+  logic [7:0] pass_banks;
+  logic [7:0] offer_banks;
+
+  assign offer_pyramid = !pt_blend && (pt_level != LEVEL_FULL);
+  assign offer_cur_set = pt_blend ? blend_set : ~ref_set;
+
+  always_comb begin
+    pass_banks = '0;
+    offer_banks = '0;
+    for (int q = 0; q < 2; q++) begin
+      pass_banks[{current_base, 1'(q)}] = pass_active;
+      offer_banks[{offer_cur_set, offer_pyramid, 1'(q)}] = pt_valid;
+      if (!pass_blend) begin
+        pass_banks[{reference_base, 1'(q)}] = pass_active;
+      end
+      if (!pt_blend) begin
+        offer_banks[{ref_set, offer_pyramid, 1'(q)}] = pt_valid;
+      end
+    end
+  end
+
+  assign lf_en_next = pass_banks | offer_banks;
 
   // TAPS OF EACH LANE
   logic                       reference_ok;

@@ -19,6 +19,7 @@ module pyr_build
   output logic             cap_drop,
   output logic             cap_active,
   output logic [3:0]       pb_en,
+  output logic [3:0]       pb_en_next,      // pb_en may be set in the next cycle
   output logic [3:0]       pb_we,
   output logic [3:0][8:0]  pb_addr,
   output logic [3:0][63:0] pb_wdata,
@@ -315,16 +316,20 @@ module pyr_build
   logic [3:0][8:0]  port_addr;
   logic [3:0][63:0] port_wdata;
 
+  logic [3:0]       port_en_next;
+
+  assign port_en_next[FULL_EVEN] = window_beat & ~flush;
+  assign port_en_next[FULL_ODD]  = window_beat & at_row[0] & ~flush;
+  assign port_en_next[PYR_EVEN]  = ~flush & (readback | (half_write & ~half_bank)
+                                   | (quarter_go & ~quarter_go_bank & ~quarter_blocked));
+  assign port_en_next[PYR_ODD]   = ~flush & ((half_write & half_bank)
+                                   | (quarter_go & quarter_go_bank & ~quarter_blocked));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_en <= '0;
     end else begin
-      port_en[FULL_EVEN] <= window_beat & ~flush;
-      port_en[FULL_ODD]  <= window_beat & at_row[0] & ~flush;
-      port_en[PYR_EVEN]  <= ~flush & (readback | (half_write & ~half_bank)
-                                      | (quarter_go & ~quarter_go_bank & ~quarter_blocked));
-      port_en[PYR_ODD]   <= ~flush & ((half_write & half_bank)
-                                      | (quarter_go & quarter_go_bank & ~quarter_blocked));
+      port_en <= port_en_next;
     end
   end
 
@@ -363,6 +368,7 @@ module pyr_build
   end
 
   assign pb_en    = port_en;
+  assign pb_en_next = port_en_next | port_en;   // also right when this clock is gated off
   assign pb_we    = port_we;
   assign pb_addr  = port_addr;
   assign pb_wdata = port_wdata;

@@ -5,6 +5,7 @@ module seq_ctrl
   parameter int LANES = 2
 ) (
   input  logic               clk,
+  input  logic               seq_clk,         // clk through the sequencer's root gate
   input  logic               rst_n,
 
   // CAPTURE
@@ -68,7 +69,9 @@ module seq_ctrl
   output logic               lanes_clk_en,
   output logic               solver_clk_en,
   output logic               pyr_clk_en,
-  output logic               blend_clk_en
+  output logic               blend_clk_en,
+  output logic               seq_clk_en,
+  output logic               banks_clk_en
 );
 
   typedef enum logic [3:0] {
@@ -136,7 +139,7 @@ module seq_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest        <= 1'b1;
       set_valid     <= 2'b00;
@@ -177,7 +180,7 @@ module seq_ctrl
   assign drop_step   = {1'b0, cap_drop} + {1'b0, cap_fail};
   assign dropped_sum = {1'b0, dropped} + {15'd0, drop_step};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 16'd0;
     end else if (drop_step != 2'd0) begin
@@ -227,7 +230,7 @@ module seq_ctrl
 
   // The limit test is taken while the solver works, to keep it off the path
   // from the solver's done pulse.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_reached <= 1'b0;
     end else if (state == SOLVE_START) begin
@@ -315,7 +318,14 @@ module seq_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cur_set        <= 1'b0;
       ref_set        <= 1'b1;
       blend_set      <= 1'b0;
@@ -330,8 +340,6 @@ module seq_ctrl
       last_nmasked   <= 14'd0;
       res_dropped    <= 16'd0;
     end else begin
-      state <= state_next;
-
       // work on a new frame
       if (state == IDLE && state_next != IDLE) begin
         cur_set        <= pending_set;
@@ -412,7 +420,7 @@ module seq_ctrl
   assign figures_clear  = (state == REG_INIT);
   assign scaled_clipped = scaled_cycles[15:0] | {16{|scaled_cycles[17:16]}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_running    <= 1'b0;
       pass_cycles     <= 16'd0;
@@ -502,12 +510,28 @@ module seq_ctrl
   logic [4:0] hold_solver;
   logic [4:0] hold_pyr;
   logic [4:0] hold_blend;
+  logic       lanes_open;
+  logic       solver_open;
+  logic       pyr_open;
+  logic       blend_open;
+  logic       seq_open;
 
   assign need_lanes  = (state_next inside {PASS_START, PASS_WAIT, BLEND}) || warp_busy || !blend_idle;
   assign need_solver = (state_next inside {FIRST, REG_INIT, LEVEL_CHECK, SOLVE_START, SOLVE_WAIT,
                                            POSE_START, POSE_WAIT}) || !solver_idle;
   assign need_pyr    = frame_pending || pix_in_reset || !pyr_idle;
   assign need_blend  = (state_next == BLEND) || tile_pending || fab_in_reset || !blend_idle;
+
+  assign lanes_open  = need_lanes || hold_lanes != 5'd0;
+  assign solver_open = need_solver || hold_solver != 5'd0;
+  assign pyr_open    = need_pyr || hold_pyr != 5'd0;
+  assign blend_open  = need_blend || hold_blend != 5'd0;
+
+  // The sequencer's own registers change only on a state other than IDLE or on
+  // a pulse from a unit whose gate is open, so their gate is open whenever one
+  // of those is. The frame banks' read registers follow the two units that read
+  // the banks.
+  assign seq_open = (state_next != IDLE) || lanes_open || solver_open || pyr_open || blend_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -519,15 +543,19 @@ module seq_ctrl
       solver_clk_en <= 1'b1;
       pyr_clk_en    <= 1'b1;
       blend_clk_en  <= 1'b1;
+      seq_clk_en    <= 1'b1;
+      banks_clk_en  <= 1'b1;
     end else begin
       hold_lanes    <= need_lanes ? HOLD_CYCLES : hold_lanes - 5'(hold_lanes != 5'd0);
       hold_solver   <= need_solver ? HOLD_CYCLES : hold_solver - 5'(hold_solver != 5'd0);
       hold_pyr      <= need_pyr ? HOLD_CYCLES : hold_pyr - 5'(hold_pyr != 5'd0);
       hold_blend    <= need_blend ? HOLD_CYCLES : hold_blend - 5'(hold_blend != 5'd0);
-      lanes_clk_en  <= need_lanes || hold_lanes != 5'd0;
-      solver_clk_en <= need_solver || hold_solver != 5'd0;
-      pyr_clk_en    <= need_pyr || hold_pyr != 5'd0;
-      blend_clk_en  <= need_blend || hold_blend != 5'd0;
+      lanes_clk_en  <= lanes_open;
+      solver_clk_en <= solver_open;
+      pyr_clk_en    <= pyr_open;
+      blend_clk_en  <= blend_open;
+      seq_clk_en    <= seq_open;
+      banks_clk_en  <= lanes_open || pyr_open;
     end
   end
 
@@ -538,5 +566,8 @@ module seq_ctrl
     !(cap_done && cap_fail));
   a_no_start_at_end: assert property (@(posedge clk) disable iff (!rst_n)
     !(cap_done && cap_start));
+  a_seq_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+    !(state != IDLE || state_next != IDLE || first_read || last_read || length_valid || scaled_valid)
+    || seq_clk_en);
 
 endmodule

@@ -7,6 +7,7 @@ module tile_blend
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      test_mode,
+  input  logic                      scan_en,
   input  logic                      blend_active,
   input  logic [15:0]               frame_number,
   input  logic [2:0]                feather_log2,
@@ -578,10 +579,18 @@ module tile_blend
 
   // Bank input registers, driven straight onto the macro pins
   logic [1:0]       bank_en;
+  logic [1:0]       bank_take;
   logic [1:0]       bank_we;
   logic [1:0][8:0]  bank_address;
   logic [1:0][63:0] bank_wdata;
   logic [1:0][63:0] bank_rdata;
+
+  // Next cycle's bank selects, for the banks' tap gates
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_take[bank] = (proc_en && proc_slot == bank[0]) || (take_data && fill_slot == bank[0]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,8 +622,12 @@ module tile_blend
 
   sram_512x64 u_tile_p (
     .clk       (clk),
+    .read_clk  (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (bank_en[0]),
+    .en_next   (bank_take[0]),
     .we        (bank_we[0]),
     .addr      (bank_address[0]),
     .wdata     (bank_wdata[0]),
@@ -623,8 +636,12 @@ module tile_blend
 
   sram_512x64 u_tile_q (
     .clk       (clk),
+    .read_clk  (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (bank_en[1]),
+    .en_next   (bank_take[1]),
     .we        (bank_we[1]),
     .addr      (bank_address[1]),
     .wdata     (bank_wdata[1]),

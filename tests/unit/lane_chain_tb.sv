@@ -27,6 +27,7 @@ module lane_chain_tb;
   lane_point_t [LANES-1:0] pt;
   logic                    ref_set = 1'b0;
   logic [7:0]              lf_en;
+  logic [7:0]              lf_en_next;
   logic [7:0][8:0]         lf_addr;
   logic [7:0][63:0]        lf_rdata;
   logic                    li_valid;
@@ -87,6 +88,7 @@ module lane_chain_tb;
     .pt_last    (pt_last),
     .pt         (pt),
     .lf_en      (lf_en),
+    .lf_en_next (lf_en_next),
     .lf_addr    (lf_addr),
     .lf_rdata   (lf_rdata),
     .li_valid   (li_valid),

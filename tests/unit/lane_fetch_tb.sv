@@ -60,6 +60,8 @@ module lane_fetch_tb;
   logic                    ref_set = 1'b0;
   logic                    blend_set = 1'b0;
   logic [7:0]              lf_en;
+  logic [7:0]              lf_en_next;
+  logic [7:0]              lf_announced = '0;
   logic [7:0][8:0]         lf_addr;
   logic [7:0][63:0]        lf_rdata;
   logic                    li_valid;
@@ -84,6 +86,7 @@ module lane_fetch_tb;
     .pt_last    (pt_last),
     .pt         (pt),
     .lf_en      (lf_en),
+    .lf_en_next (lf_en_next),
     .lf_addr    (lf_addr),
     .lf_rdata   (lf_rdata),
     .li_valid   (li_valid),
@@ -94,6 +97,17 @@ module lane_fetch_tb;
     .first_read (first_read),
     .last_read  (last_read)
   );
+
+  // Every bank read must have been announced a cycle ahead, for the SRAM tap gates.
+  int unannounced = 0;
+
+  always @(posedge clk) begin
+    lf_announced <= lf_en_next;
+    if (rst_n && (lf_en & ~lf_announced) != 8'd0) begin
+      $error("bank read %b not announced a cycle ahead (%b)", lf_en, lf_announced);
+      unannounced++;
+    end
+  end
 
   // IMAGES AND BANK MODELS
   // Each bank registers the macro output once more, as the wrapper does, so data

@@ -64,12 +64,14 @@ module pyr_build_tb;
   logic             cap_drop;
   logic             cap_active;
   logic [3:0]       pb_en;
+  logic [3:0]       pb_en_next;
   logic [3:0]       pb_we;
   logic [3:0][8:0]  pb_addr;
   logic [3:0][63:0] pb_wdata;
   logic [3:0][63:0] pb_rdata;
   logic             pyr_idle;
   logic [7:0]       lf_en = '0;
+  logic [7:0]       lf_open = '0;       // banks announced to the tap gates
   logic             pix_gate_enable;
   logic             pix_gated_clk;
 
@@ -132,6 +134,7 @@ module pyr_build_tb;
     .cap_drop     (cap_drop),
     .cap_active   (cap_active),
     .pb_en        (pb_en),
+    .pb_en_next   (pb_en_next),
     .pb_we        (pb_we),
     .pb_addr      (pb_addr),
     .pb_wdata     (pb_wdata),
@@ -141,16 +144,20 @@ module pyr_build_tb;
 
   frame_banks u_banks (
     .clk        (core_clk),
+    .read_clk   (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (1'b0),
+    .scan_en    (1'b0),
     .cap_active (cap_active),
     .cap_set    (cap_set),
     .pb_en      (pb_en),
+    .pb_en_next (pb_en_next),
     .pb_we      (pb_we),
     .pb_addr    (pb_addr),
     .pb_wdata   (pb_wdata),
     .pb_rdata   (pb_rdata),
     .lf_en      (lf_en),
+    .lf_en_next (lf_open),
     .lf_addr    (lf_addr),
     .lf_rdata   (lf_rdata)
   );
@@ -337,6 +344,8 @@ module pyr_build_tb;
 
   task automatic check_set(input int f, input int set);
     int size [4] = '{512, 512, 160, 160};
+    lf_open[4 * set +: 4] = 4'hf;
+    @(negedge core_clk);
     for (int i = 0; i < 514; i++) begin
       @(negedge core_clk);
       for (int k = 0; k < 4; k++) begin
@@ -354,6 +363,7 @@ module pyr_build_tb;
     end
     @(negedge core_clk);
     lf_en = '0;
+    lf_open = '0;
   endtask
 
   task automatic expect_config(input cfg_t value, input string what);

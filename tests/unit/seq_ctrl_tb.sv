@@ -68,6 +68,11 @@ module seq_ctrl_tb #(
   logic               solver_clk_en;
   logic               pyr_clk_en;
   logic               blend_clk_en;
+  logic               seq_clk_en;
+  logic               banks_clk_en;
+  logic               seq_clk;
+
+  assign seq_clk = clk;
 
   seq_ctrl #(.LANES(LANES)) dut (.*);
 

@@ -40,6 +40,7 @@ module tile_blend_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (1'b0),
+    .scan_en      (1'b0),
     .blend_active (blend_active),
     .frame_number (frame_number),
     .feather_log2 (feather_log2),
