@@ -33,6 +33,9 @@ puts $report "changes frozen_cells $frozen_cells"
 puts $report "changes changed_cells $changed"
 puts $report [format "changes changed_pct %.2f" [expr {100.0 * $changed / $frozen_cells}]]
 puts $report "changes touched_nets [llength [dict get $changes nets]]"
+foreach name [dict get $changes nets] {
+  puts $report "  net $name"
+}
 puts $report "changes fixed_shapes [dict size $fixed_frozen]"
 puts $report "changes fixed_shapes_lost $lost"
 puts $report "changes fixed_shapes_added $gained"
