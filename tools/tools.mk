@@ -9,6 +9,10 @@ synthesize = gatesyn --run-record $(1)/synth.record.json tools/synth.tcl \
 place_and_route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(1) flow/run.tcl > /dev/null 2>&1 \
   || { grep -E "ERROR|Error" $(1) | tail -20; exit 1; }
 
+# $(call place_and_route_script,SCRIPT,LOG): runs a driver other than flow/run.tcl, such as eco/run.tcl
+place_and_route_script = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+  || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
+
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
