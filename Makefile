@@ -145,3 +145,4 @@ FORCE:
 -include flow/back_end.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk

@@ -43,7 +43,7 @@ $(BUILD)/5_3_post_route.odb $(BUILD)/5_3_post_route.def &: $(BUILD)/post_route.s
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/final.stamp: $(BUILD)/5_3_post_route.odb FORCE
-	$(call stamp,$(BUILD)/5_3_post_route.odb $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(FINAL_STEPS)) scripts/banned_cells.tcl,)
+	$(call stamp,$(BUILD)/5_3_post_route.odb $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(FINAL_STEPS)) scripts/banned_cells.tcl eco/banned_masters.tcl,)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/final.stamp
 	FLOW_STEPS="$(FINAL_STEPS)" FLOW_INPUT_DB=$(BUILD)/5_3_post_route.odb FLOW_OUTPUT=$(BUILD)/6_final \

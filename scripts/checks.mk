@@ -4,7 +4,7 @@ CHECK_TIMEOUT ?= 3600
 OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-idle-power \
-  check-idle-power-bad check-clocks check-clocks-bad checks
+  check-idle-power-bad check-clocks check-clocks-bad checks power-groups
 
 # Every check runs, and a miss in any of them fails the whole.
 checks:
@@ -101,7 +101,8 @@ endef
 
 figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1))
 
-# $(call idle_power,DEF,WORK,IDLE_FROM IDLE_TO,REPORT): the figures that bound the idle window
+# $(call idle_power,DEF,WORK,IDLE_FROM IDLE_TO,REPORT[,GROUPS]): the figures that bound the
+# idle window, and with GROUPS the power of each clock, gate and register group too
 define idle_power
 rm -rf $(2)
 mkdir -p $(2)
@@ -124,6 +125,10 @@ grep -q "^WINDOW DONE" $(2)/busy.log && grep -q "^WINDOW DONE" $(2)/idle.log \
 CHECK_WORK=$(2) CHECK_DEF=$(2)/layout.def CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(if $(CHECK_SPEF),$(2)/layout.spef) \
   $(OPENROAD_BATCH) scripts/idle_power.tcl > $(2)/power.log 2>&1 \
   || { grep -E "Error|ERROR" $(2)/power.log | head -10; exit 1; }
+$(if $(5),CHECK_WORK=$(2) CHECK_DEF=$(2)/layout.def CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(if $(CHECK_SPEF),$(2)/layout.spef) \
+  GROUPS_WORK=$(2)/groups $(OPENROAD_BATCH) scripts/power_groups.tcl > $(2)/groups.log 2>&1 \
+  || { grep -E "Error|ERROR" $(2)/groups.log | head -10; exit 1; }
+python3 scripts/power_groups.py $(2)/groups > $(5))
 rm -f $(2)/busy.vcd $(2)/idle.vcd
 awk -v limit=$(IDLE_POWER_LIMIT_PCT) -f scripts/idle_power_report.awk $(2)/power.txt > $(4) \
   || { cat $(4); exit 1; }
@@ -132,6 +137,12 @@ endef
 
 check-idle-power: $(CHECKS)/cells.v
 	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power,idle_start_ns idle_end_ns,$(CHECKS)/idle_power.rpt)
+
+# The same with power split by group, for finding where idle power goes. It is
+# not part of the checks.
+power-groups: $(CHECKS)/cells.v
+	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power_groups,idle_start_ns idle_end_ns,$(CHECKS)/power_groups/idle_power.rpt,$(CHECKS)/power_groups.rpt)
+	cat $(CHECKS)/power_groups.rpt
 
 # The idle window is taken over the whole workload, so idle draws as much as
 # full load. This must fail.
