@@ -608,7 +608,9 @@ quarter-level system of frame 5 is singular by the ratio alone, where a ratio of
 accept it. P2 again holds frame 6, which shows sharp horizontal layers with a faint vertical
 edge, and P4 (iterations 0/0/2) registers frame 7, moved half a pixel down, against it. Its
 first system has a largest sum 30 bits long and an x-gradient sum of only 8 bits, so the
-common exponent decides how much of that sum is kept.
+common exponent decides how much of that sum is kept. P2 holds frame 8, a speckle scene, and
+P5 (iterations 8/9/10, both thresholds 0) registers frames 9 and 10, one in each set, which
+run every iteration, so the high bit of each count is used.
 """)
     probe = Probe(150.5, 110.5, 0.0)
     case.frame(probe)
@@ -649,6 +651,20 @@ common exponent decides how much of that sum is kept.
                 singular_log2=12, feather_log2=3, crop_x=0, crop_y=0)
     case.frame(probe.moved(0, 0.5, 0))
     case.tiles(7, ("footprint", 1))
+    case.wait(7)
+
+    # Iteration counts of eight and more, with thresholds of zero
+    case.config(**skip_all)
+    case.world = speckle_world(929, 320, 220)
+    probe = Probe(150.5, 110.5, 0.0)
+    case.frame(probe)
+    case.wait(8)
+    case.config(iter_quarter=8, iter_half=9, iter_full=10, conv_t=0, conv_theta=0,
+                singular_log2=12, feather_log2=3, crop_x=0, crop_y=0)
+    probe = probe.moved(0.7, -0.4, 0.003)
+    case.frame(probe)
+    case.wait(9)
+    case.frame(probe.moved(-1.3, 0.2, 0.004))
     return case
 
 
@@ -785,6 +801,8 @@ def expectations(case):
         need(results[6]["log"][0]["out"]["s1"] == 7 and not results[6]["log"][0]["out"]["singular"]
              and (results[6]["log"][0]["out"]["h"][0] >> 1) == 0,
              "frame 7 with a 30-bit sum and one bit of H11 after the common exponent")
+        need(all(record["counts"] == [8, 9, 10] for record in results[8:10]),
+             "frames 9 and 10 run every iteration of 8/9/10")
     elif name == "resets_after_pix":
         need(all(record["dropped"] == 1 for record in results), "one dropped window")
         need(results[0]["number"] == 3 and results[0]["reference"] == 2, "continues from frame 2")
