@@ -6,54 +6,65 @@ set_opt_config -keep_port_buffers 1
 buffer_ports
 
 # ROOT CLOCK GATES
-# The four root gates and the registers that drive their enables go to the point
-# where core_clk enters the band, so the gates take their clock before any tree
-# buffer and each enable stays one short hop.
+# Each root gate and the register that drives its enable go to the rows nearest
+# the port of its own clock, so the gate takes its clock before any tree buffer
+# and the enable stays one short hop.
 set block [ord::get_db_block]
-set clock_port [$block findBTerm core_clk]
-set port_box [$clock_port getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-
-set entry_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] <= $port_x && $port_x < [$box xMax]} {
-    lappend entry_rows [list [$box yMin] [$box xMin] [$row getOrient]]
-  }
-}
-set entry_rows [lsort -integer -index 0 $entry_rows]
-if {[llength $entry_rows] < 4} {
-  error "cts: no rows above the core_clk pin"
-}
-
 set site_width [ord::microns_to_dbu 0.48]
-set row_index 0
+set used_rows [dict create]
 set entry_cells {}
 foreach gate [lsort [lmap inst [$block getInsts] {
     if {![string match u_cg_*.u_cell [$inst getName]]} { continue }
     set inst
   }]] {
-  lassign [lindex $entry_rows $row_index] y row_x orient
-  set enable_net [[$gate findITerm GATE] getNet]
-  set enable_flop {}
-  foreach iterm [$enable_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set enable_flop [$iterm getInst]
+  set port_name [clock_port [[$gate findITerm CLK] getNet]]
+  if {$port_name eq {}} {
+    error "cts: no clock port drives [$gate getName]"
+  }
+  set port_box [[$block findBTerm $port_name] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set enable_flop [driver_of [[$gate findITerm GATE] getNet]]
+  if {$enable_flop ne {} && [$enable_flop findITerm CLK] eq "NULL"} {
+    set enable_flop {}
+  }
+  set room [expr {[[$gate getMaster] getWidth] + 8 * $site_width + \
+    ($enable_flop eq {} ? 0 : [[$enable_flop getMaster] getWidth])}]
+
+  set best {}
+  set best_distance {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set taken [expr {[dict exists $used_rows [$row getName]] ? [dict get $used_rows [$row getName]] : 0}]
+    if {[$box dx] < ($taken + 1) * $room} {
+      continue
+    }
+    # Gates that share a row stand side by side, the later ones to the east.
+    set x [expr {max([$box xMin] + $room - [[$gate getMaster] getWidth], min($port_x, [$box xMax] - ($taken + 1) * $room)) + $taken * $room}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+    set distance [expr {abs($x - $port_x) + abs([$box yMin] - $port_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best [list $row $x [$box yMin] [$row getOrient]]
+      set best_distance $distance
     }
   }
-  set x [expr {$row_x + (($port_x - $row_x) / $site_width) * $site_width}]
+  if {$best eq {}} {
+    error "cts: no free row near $port_name for [$gate getName]"
+  }
+  lassign $best row x y orient
+  dict incr used_rows [$row getName]
   $gate setOrient $orient
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  if {$enable_flop ne {} && [$enable_flop findITerm CLK] ne "NULL"} {
+  if {$enable_flop ne {}} {
     set flop_x [expr {$x - [[$enable_flop getMaster] getWidth] - 2 * $site_width}]
     $enable_flop setOrient $orient
     $enable_flop setLocation $flop_x $y
     $enable_flop setPlacementStatus PLACED
   }
   lappend entry_cells $gate $enable_flop
-  puts "cts: [$gate getName] and its enable register placed at the core_clk entry"
-  incr row_index
+  puts [format "cts: %s and its enable register placed %.0f um from %s" \
+    [$gate getName] [micron $best_distance] $port_name]
 }
 detailed_placement
 
@@ -65,16 +76,38 @@ foreach inst $entry_cells {
 }
 
 # SRAM CLOCK PINS
-# The SRAMs leave the tree while it is built. They are hung on an early tap
-# afterwards, so their input hold is met by clock skew and not by delay cells.
+# The SRAMs' clock gates, with their enable registers and the lockup latches that
+# follow those in the scan chains, leave the tree while it is built. They are hung
+# on an early tap afterwards, so the SRAM input hold is met by clock skew and not
+# by delay cells. The SRAM's own clock pin stays on its gate.
 set sram_clock [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+set tap_sinks [dict create]
+foreach entry [sram_tap_gates] {
+  lassign $entry macro tap_gate tap_register
+  set sinks [list [$tap_gate findITerm CLK] [$tap_register findITerm CLK]]
+  foreach latch [$block getInsts] {
+    if {[string match scan_lockup_tap_* [$latch getName]] && [[$latch getMaster] getName] eq $lockup_latch} {
+      set source [driver_of [[$latch findITerm D] getNet]]
+      while {$source ne {} && [string match sg13g2_buf_* [[$source getMaster] getName]]} {
+        set source [driver_of [[$source findITerm A] getNet]]
+      }
+      if {$source eq $tap_register} {
+        lappend sinks [$latch findITerm GATE_N]
+      }
+    }
   }
-  set pin [$inst findITerm A_CLK]
-  dict set sram_clock [$inst getName] [[$pin getNet] getName]
-  $pin disconnect
+  dict set sram_clock [$macro getName] [[[$tap_gate findITerm CLK] getNet] getName]
+  dict set tap_sinks [$macro getName] [list $tap_gate $tap_register $sinks]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+}
+set macros [llength [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set inst
+}]]
+if {[dict size $sram_clock] != $macros} {
+  error "cts: [dict size $sram_clock] of $macros SRAMs have their own clock gate"
 }
 
 # INPUT PORT REGISTERS
@@ -145,8 +178,8 @@ proc output_pin {inst} {
 }
 
 # Tree nets below a net, through buffers and inverters, that carry the clock in its
-# own polarity and have room for one more load: {net driver arrival x y}.
-proc tree_taps {source} {
+# own polarity and have room for more loads: {net driver arrival x y}.
+proc tree_taps {source {room 1}} {
   set found {}
   set queue [list $source 0]
   while {$queue ne {}} {
@@ -173,7 +206,7 @@ proc tree_taps {source} {
       if {![$iterm isOutputSignal]} { continue }
       $iterm getInst
     }] 0]
-    if {!$inverted && $driver ne {} && $loads < 8} {
+    if {!$inverted && $driver ne {} && $loads + $room <= 8} {
       lassign [$driver getLocation] x y
       lappend found [list $net $driver [rise_arrival [output_pin $driver]] $x $y]
     }
@@ -201,23 +234,16 @@ set register_mean [mean_clock_arrival core_clk]
 # The lead is set a little over 1 ns, because routed long taps come out faster
 # than their placement estimate and the fast corner keeps only about 40% of it.
 set sram_lead 1.1
-set target [expr {$register_mean - $sram_lead}]
-puts [format "cts: core_clk registers' mean latency %.3f ns, SRAM target %.3f ns" $register_mean $target]
 
 # CLOCK BALANCE
-# In shift mode the three clocks come from one source, so every crossing and every
-# scan link between domains is an ordinary path. The pixel and fabric trees are
-# shorter than the core tree, and a buffer chain ahead of each root brings their
-# registers to the core mean, which spares hold repair on those paths.
-foreach clock {pix_clk fab_clk} {
+# A buffer chain between a clock port and its tree delays every register of
+# that clock, while the chain's own nets stay early and serve as SRAM taps.
+proc delay_clock_root {clock amount} {
+  set block [ord::get_db_block]
   set port_net [[$block findBTerm $clock] getNet]
-  set shortfall [expr {$register_mean - [mean_clock_arrival $clock]}]
-  if {$shortfall < 0.1} {
-    continue
-  }
   set roots [lmap iterm [$port_net getITerms] { set iterm }]
   set root_pin "[[[lindex $roots 0] getInst] getName]/[[[lindex $roots 0] getMTerm] getName]"
-  set wanted [expr {[rise_arrival $root_pin] + $shortfall}]
+  set wanted [expr {[rise_arrival $root_pin] + $amount}]
   set root [[lindex $roots 0] getInst]
   lassign [$root getLocation] root_x root_y
   set delayed [odb::dbNet_create $block clock_balance_${clock}]
@@ -246,68 +272,77 @@ foreach clock {pix_clk fab_clk} {
     $clock [expr {$stage + 1}] [mean_clock_arrival $clock]]
 }
 
-# BLEND GATE
-# The tile SRAMs hang on u_cg_blend, which the tree clocks late to balance the
-# blender's registers. The gate takes an earlier tree net instead, and a buffer
-# chain behind it gives those registers the time back.
-set gate [$block findInst u_cg_blend.u_cell]
-set gate_output [[$gate findITerm GCLK] getNet]
-set gate_arrival [rise_arrival u_cg_blend.u_cell/GCLK]
-# The two tap buffers and their wire to the tile SRAMs take about 0.5 ns.
-set advance [expr {$gate_arrival - ($target - 0.5)}]
-if {$advance > 0.05} {
-  set clock_input [$gate findITerm CLK]
-  set old_input [rise_arrival u_cg_blend.u_cell/CLK]
-  lassign [$gate getLocation] gate_x gate_y
-  set tap [nearest_tap [tree_taps [[$block findBTerm core_clk] getNet]] $gate_x $gate_y [expr {$old_input - $advance}] 0.0002]
-  $clock_input disconnect
-  $clock_input connect [lindex $tap 0]
+# The farthest SRAM lies about 1.8 mm from the core clock's root, and its tap with
+# the gate and two buffers adds about 1.05 ns to the earliest tree net (about
+# 0.15 ns). With a lead of 1.1 ns the core registers need a mean latency of 2.3 ns.
+# The root gates keep most registers off the ungated tree, which then comes out
+# shallower than that, so the chain makes up the difference.
+set core_mean_floor 2.3
+if {$register_mean < $core_mean_floor - 0.05} {
+  delay_clock_root core_clk [expr {$core_mean_floor - $register_mean}]
+  set register_mean [mean_clock_arrival core_clk]
+}
+set target [expr {$register_mean - $sram_lead}]
+puts [format "cts: core_clk registers' mean latency %.3f ns, SRAM target %.3f ns" $register_mean $target]
 
-  set loads [lmap iterm [$gate_output getITerms] {
-    if {[$iterm isOutputSignal]} { continue }
-    set iterm
-  }]
-  set delayed [odb::dbNet_create $block sram_clock_blend_delayed]
-  $delayed setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
+# In shift mode the three clocks come from one source, so every crossing and every
+# scan link between domains is an ordinary path. The pixel and fabric trees are
+# shorter than the core tree, and a chain brings their registers to the core mean,
+# which spares hold repair on those paths.
+foreach clock {pix_clk fab_clk} {
+  set shortfall [expr {$register_mean - [mean_clock_arrival $clock]}]
+  if {$shortfall >= 0.1} {
+    delay_clock_root $clock $shortfall
   }
-  set chain_input $gate_output
-  for {set stage 0} {$stage < 12} {incr stage} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_clock_blend_delay_$stage]
-    $buffer setLocation $gate_x $gate_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $chain_input
-    [$buffer findITerm X] connect $delayed
-    estimate_parasitics -placement
-    set regained [rise_arrival sram_clock_blend_delay_$stage/X]
-    if {$regained >= $gate_arrival - 0.05 || $stage == 11} {
-      break
-    }
-    [$buffer findITerm X] disconnect
-    set chain_input [odb::dbNet_create $block sram_clock_blend_chain_$stage]
-    $chain_input setSigType CLOCK
-    [$buffer findITerm X] connect $chain_input
-  }
-  puts [format "cts: u_cg_blend clocked %.3f ns earlier, %d buffers behind it give %.3f ns back" \
-    [expr {$gate_arrival - [rise_arrival u_cg_blend.u_cell/GCLK]}] [expr {$stage + 1}] \
-    [expr {$regained - [rise_arrival u_cg_blend.u_cell/GCLK]}]]
 }
 
+# BLEND GATE COPY
+# The tile SRAMs hang on u_cg_blend, which the tree clocks late to balance the
+# blender's registers. A copy of the gate with the same enable and test enable
+# takes the earliest tree net instead and clocks only the tile SRAM taps, so the
+# blender's registers keep their balanced tree. A buffer chain behind the moved
+# gate would track the tree at one corner only and cost hold repair at the other.
+set gate [$block findInst u_cg_blend.u_cell]
+set gate_output [[$gate findITerm GCLK] getNet]
+lassign [$gate getLocation] gate_x gate_y
+set blend_copy [odb::dbInst_create $block [$gate getMaster] sram_clock_blend_gate]
+foreach pin {GATE SCE} {
+  [$blend_copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+}
+set blend_copy_output [odb::dbNet_create $block sram_clock_blend_gated]
+$blend_copy_output setSigType CLOCK
+[$blend_copy findITerm GCLK] connect $blend_copy_output
+$blend_copy setOrient [$gate getOrient]
+$blend_copy setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+$blend_copy setPlacementStatus PLACED
+# The tap to the tile SRAMs, about 2 mm with two buffers and each SRAM's own
+# gate, takes about 1 ns, and the copy itself about 0.15 ns.
+set tap [nearest_tap [tree_taps [[$block findBTerm core_clk] getNet]] $gate_x $gate_y [expr {$target - 1.15}] 0.0002]
+[$blend_copy findITerm CLK] connect [lindex $tap 0]
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: copy of u_cg_blend on %s (%.3f ns), clock out %.3f ns, u_cg_blend clock out %.3f ns" \
+  [[lindex $tap 0] getName] [lindex $tap 2] [rise_arrival sram_clock_blend_gate/GCLK] \
+  [rise_arrival u_cg_blend.u_cell/GCLK]]
+
 # EARLY SRAM TAPS
-# Each SRAM gets a buffer on the tree net whose arrival, plus two buffers and
-# their wire, lands nearest to the registers' mean latency less the SRAM lead. The
-# second buffer sits halfway to the SRAM, so a long tap keeps a sharp edge. The
-# tap is measured and the wire estimate corrected until the same tap comes back.
+# Each SRAM gets a buffer on the tree net whose arrival, plus two buffers, their
+# wire and the SRAM's clock gate, lands nearest to the registers' mean latency less
+# the SRAM lead, so the lead is kept at the macro pin. The second buffer sits
+# halfway to the SRAM, so a long tap keeps a sharp edge. The gate, its enable
+# register and that register's lockup latch sit at the SRAM's clock pin, where the
+# enable's logic is. The tap is measured and the wire estimate corrected until the
+# same tap comes back.
 set tap_index 0
 dict for {name source_name} $sram_clock {
   set macro [$block findInst $name]
   set clock_pin [$macro findITerm A_CLK]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set taps [tree_taps [$block findNet $source_name]]
+  lassign [dict get $tap_sinks $name] tap_gate tap_register sinks
   if {$source_name eq [$gate_output getName]} {
-    lappend taps [list $gate_output $gate [rise_arrival u_cg_blend.u_cell/GCLK] {*}[$gate getLocation]]
+    set taps [list [list $blend_copy_output $blend_copy [rise_arrival sram_clock_blend_gate/GCLK] {*}[$blend_copy getLocation]]]
+  } else {
+    set taps [tree_taps [$block findNet $source_name]]
   }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_tap_$tap_index]
@@ -319,9 +354,15 @@ dict for {name source_name} $sram_clock {
   [$buffer findITerm X] connect $middle_net
   [$repeater findITerm A] connect $middle_net
   [$repeater findITerm X] connect $tap_net
-  $clock_pin connect $tap_net
+  set cell_x [expr {int($pin_x)}]
+  foreach iterm $sinks {
+    $iterm connect $tap_net
+    [$iterm getInst] setLocation $cell_x [expr {int($pin_y)}]
+    [$iterm getInst] setPlacementStatus PLACED
+    set cell_x [expr {$cell_x + [[[$iterm getInst] getMaster] getWidth]}]
+  }
   set per_micron 0.0003
-  set offset 0.3
+  set offset 0.45
   set chosen {}
   for {set try 0} {$try < 5} {incr try} {
     set tap [nearest_tap $taps $pin_x $pin_y [expr {$target - $offset}] $per_micron]
@@ -357,6 +398,11 @@ dict for {name source_name} $sram_clock {
 foreach inst [$block getInsts] {
   if {[regexp {^(sram_clock|clock_balance)_} [$inst getName]]} {
     $inst setDoNotTouch 1
+  }
+}
+dict for {name entry} $tap_sinks {
+  foreach iterm [lindex $entry 2] {
+    [$iterm getInst] setDoNotTouch 1
   }
 }
 global_connect

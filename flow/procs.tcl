@@ -29,6 +29,71 @@ proc port_names {patterns} {
   return $names
 }
 
+# CLOCK QUERIES
+# The clock port that a clock net traces back to, through buffers, inverters and
+# clock gates.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set input [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+    set iterm [$driver findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$iterm getNet]
+  }
+  return {}
+}
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# Each SRAM's clock gate, and the register that drives its enable: {macro gate register}.
+proc sram_tap_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set gate [driver_of [[$inst findITerm A_CLK] getNet]]
+    if {$gate eq {} || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    # Repair may have put buffers on the enable.
+    set register [driver_of [[$gate findITerm GATE] getNet]]
+    for {set depth 0} {$depth < 8 && $register ne {} && [string match sg13g2_buf_* [[$register getMaster] getName]]} {incr depth} {
+      set register [driver_of [[$register findITerm A] getNet]]
+    }
+    if {$register eq {} || [$register findITerm CLK] eq "NULL"} {
+      error "[$gate getName]: its enable does not come straight from a register"
+    }
+    lappend found [list $inst $gate $register]
+  }
+  return $found
+}
+
 # CONSTRAINT CHECKS
 # While the constraints are read, a query that matches nothing is an error rather
 # than a warning, so a stale name can't drop a constraint silently.

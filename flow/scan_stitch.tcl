@@ -4,32 +4,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {}} {
-      return {}
-    }
-    set input [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
-    set iterm [$driver findITerm $input]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      return {}
-    }
-    set net [$iterm getNet]
-  }
-  return {}
-}
-
 set scan_masters [dict values $scan_flop_map]
 set flops {}
 foreach inst [$block getInsts] {
@@ -68,9 +42,44 @@ foreach {inst domain} $flops {
   }
 }
 
+# EARLY REGISTERS
+# The enable registers of the SRAM clock gates are clocked from the early SRAM taps,
+# about 1 ns ahead of the other flops. Each is followed by a lockup latch on its own
+# clock, so the next flop in shift mode needs no hold repair.
+set early [dict create]
+foreach entry [sram_tap_gates] {
+  dict set early [[lindex $entry 2] getName] 1
+}
+puts "scan: [dict size $early] SRAM clock gate enable registers get a lockup latch"
+
+# ROOT GATE GROUPS
+# The root gates' trees are balanced each on its own, so two flops behind
+# different root gates can be apart in shift mode by more than a hold time. Flops
+# are therefore chained group by group, and the chains cross between groups only
+# a few times.
+proc root_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[string match u_cg_*.u_cell [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+    set iterm [$driver findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$iterm getNet]
+  }
+  return {}
+}
+
 # ORDER
 # Domains follow each other so that only the chains that straddle a change need a
-# lockup latch. Inside a domain the flops snake through 40 um bands of the core.
+# lockup latch. Inside a domain the flops of each root gate group snake through
+# 40 um bands of the core.
 set band 40.0
 set order {}
 foreach domain {core_clk fab_clk pix_clk} {
@@ -82,10 +91,10 @@ foreach domain {core_clk fab_clk pix_clk} {
     lassign [$inst getLocation] x y
     set row [expr {int([micron $y] / $band)}]
     set along [expr {$row % 2 ? -[micron $x] : [micron $x]}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row $along $inst [root_gate [[$inst findITerm CLK] getNet]]]
   }
   set domain_order {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+  foreach item [lsort -index 3 [lsort -integer -index 0 [lsort -real -index 1 $keyed]]] {
     lappend domain_order [lindex $item 2]
   }
 
@@ -147,10 +156,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set link $input
     if {$previous ne {}} {
       set link [output_net $previous scan_link_[$previous getId]]
-      if {[dict get $domain_of [$previous getName]] ne [dict get $domain_of [$inst getName]]} {
+      set is_early [dict exists $early [$previous getName]]
+      if {$is_early || [dict get $domain_of [$previous getName]] ne [dict get $domain_of [$inst getName]]} {
         # The latch holds the last bit of the old domain for half a cycle, so a
         # later clock on the new side can't take the next one.
-        set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] scan_lockup_${chain}_$latches]
+        set latch_name scan_lockup_[expr {$is_early ? "tap_" : ""}]${chain}_$latches
+        set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] $latch_name]
         lassign [$previous getLocation] x y
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED

@@ -51,6 +51,52 @@ if {$placed == 0} {
   error "banned cells: the design has no standard cells"
 }
 
+# WHERE THE DELAY CELLS SIT
+# A delay cell whose output reaches an SRAM pin through buffers and other delay
+# cells holds an SRAM input, and one that reaches a scan input or a lockup latch
+# holds a shift path. Both kinds become ECO work, so they are counted apart.
+proc delay_cell_loads {inst delay_masters} {
+  set kinds {}
+  set queue [list $inst]
+  for {set step 0} {$queue ne {} && $step < 64} {incr step} {
+    set queue [lassign $queue current]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set load_master [[$load_inst getMaster] getName]
+        if {[[$load_inst getMaster] isBlock]} {
+          lappend kinds macro
+        } elseif {[[$load getMTerm] getName] eq "SCD" || [string match scan_lockup_* [$load_inst getName]]} {
+          lappend kinds scan
+        } elseif {$load_master in $delay_masters || [string match sg13g2_buf_* $load_master]} {
+          lappend queue $load_inst
+        }
+      }
+    }
+  }
+  return $kinds
+}
+set on_macro_inputs 0
+set on_scan_paths 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $delay_masters} {
+    continue
+  }
+  set kinds [delay_cell_loads $inst $delay_masters]
+  if {"macro" in $kinds} {
+    incr on_macro_inputs
+  }
+  if {"scan" in $kinds} {
+    incr on_scan_paths
+  }
+}
+
 # A four-input mux is replaced by three two-input muxes (four changes), and a
 # delay gate by a chain of buffers (about five).
 set changes [expr {4 * $muxes + 5 * $delays}]
@@ -59,6 +105,8 @@ set figures [list \
   "banned mux4_masters [join $mux4_masters ,]" \
   "banned delay_cells $delays" \
   "banned mux4_cells $muxes" \
+  "banned delay_on_macro_inputs $on_macro_inputs" \
+  "banned delay_on_scan_paths $on_scan_paths" \
   "banned cells_as_placed $placed" \
   "banned eco_changes $changes" \
   [format "banned eco_change_pct %.2f" [expr {100.0 * $changes / $placed}]]]

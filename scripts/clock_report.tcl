@@ -104,13 +104,13 @@ banned_figures [file dirname [info script]]/banned_cells.tcl $banned_path
 set banned_file [open $banned_path]
 set found 0
 foreach line [split [read $banned_file] \n] {
-  if {[regexp {^banned (delay_cells|mux4_cells|eco_changes|eco_change_pct) (\S+)$} $line -> name value]} {
+  if {[regexp {^banned (delay_cells|mux4_cells|delay_on_macro_inputs|delay_on_scan_paths|eco_changes|eco_change_pct) (\S+)$} $line -> name value]} {
     figure banned_$name $value
     incr found
   }
 }
 close $banned_file
-if {$found != 4} {
-  error "the banned-cell script gave $found of 4 figures"
+if {$found != 6} {
+  error "the banned-cell script gave $found of 6 figures"
 }
 close $report
