@@ -3,6 +3,7 @@ module async_fifo_tb;
 
   localparam int WIDTH  = 32;
   localparam int PHASES = 60;
+  localparam int SWEEP_STEPS = 16;
 
   // CLOCKS AND RESETS
 
@@ -215,12 +216,31 @@ module async_fifo_tb;
     endcase
   endtask
 
+  // A write reset while the reader drains a full FIFO, at one point of a sweep
+  // across the write period. The reader takes every beat it is offered, so a
+  // read past the cleared write pointer would show as a replayed or skipped beat.
+  task automatic write_reset_while_reading(input int step, input int steps);
+    traffic = 1'b1;
+    wr_percent = 100;
+    rd_percent = 0;
+    repeat (40) @(posedge rd_clk);
+    rd_percent = 100;
+    repeat (2) @(posedge rd_clk);
+    @(posedge wr_clk);
+    #(2.0 * wr_half * step / steps);
+    wr_rst_raw_n = 1'b0;
+    #(reset_min);
+    wr_rst_raw_n = 1'b1;
+    repeat (80) @(posedge rd_clk);
+  endtask
+
   initial begin
     int seed;
     int kind;
     int wr_resets;
     int rd_resets;
     int both_resets;
+    int sweep_rounds;
 
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -238,6 +258,7 @@ module async_fifo_tb;
     wr_resets = 0;
     rd_resets = 0;
     both_resets = 0;
+    sweep_rounds = 0;
 
     #(reset_min);
     #(1ps * $urandom_range(20000));
@@ -262,13 +283,36 @@ module async_fifo_tb;
       end
     end
 
+    // Write resets swept across the write period, with the read clock at each end
+    // of the range the FIFO supports and near the design's own ratios.
+    begin
+      realtime wr_saved;
+      realtime rd_saved;
+      realtime read_halves [4];
+      wr_saved = wr_half;
+      rd_saved = rd_half;
+      read_halves = '{wr_saved / 2.0, wr_saved * 0.8, wr_saved * 1.15, wr_saved * 2.0};
+      foreach (read_halves[ratio]) begin
+        rd_half = read_halves[ratio];
+        for (int step = 0; step < SWEEP_STEPS; step++) begin
+          write_reset_while_reading(step, SWEEP_STEPS);
+          wr_resets++;
+          sweep_rounds++;
+        end
+        check_drained($sformatf("write reset sweep, read half period %0.3f ns", rd_half / 1ns));
+      end
+      rd_half = rd_saved;
+      wr_half = wr_saved;
+    end
+
     traffic = 1'b1;
     rd_percent = 100;
     repeat (200) @(posedge rd_clk);
     check_drained("end");
 
     $display("FIGURE fifo_beats %0d", rd_received);
-    $display("resets: write %0d, read %0d, both %0d", wr_resets, rd_resets, both_resets);
+    $display("resets: write %0d, read %0d, both %0d, sweep rounds %0d", wr_resets, rd_resets,
+             both_resets, sweep_rounds);
     if (errors == 0 && rd_received > 1000) begin
       $display("BENCH PASS");
     end else begin

@@ -290,6 +290,105 @@ module lane_fetch_tb;
     end
   end
 
+  // CURRENT-IMAGE READ RULE
+  // A current-image word is read for an in-window lane of the head beat, or as a
+  // prefetch: the leading lane's word and the next one along its row, the rows
+  // ahead of it in its bank, and the two words at the start of the next row. Every
+  // prefetch therefore lies within two words and three rows of the leading lane or
+  // of the next row's start, which the warp step predicts as twice the current row
+  // start less the previous one. Any other read is counted, and a pass must have none.
+  lane_point_t [LANES-1:0] head_point;
+  bit                      head_present = 1'b0;
+  longint                  row_start_x [2];
+  longint                  row_start_y [2];
+  int                      row_starts = 0;
+  int                      current_reads = 0;
+  int                      reference_reads = 0;
+  int                      stray_reads = 0;
+
+  function automatic bit near_word(int row, int word, longint x, longint y);
+    longint word_distance;
+    longint row_distance;
+    word_distance = longint'(word) - (x >>> 3);
+    row_distance = longint'(row) - y;
+    return word_distance >= -2 && word_distance <= 2 && row_distance >= -3 && row_distance <= 3;
+  endfunction
+
+  function automatic bit read_allowed(int bank_index, int address);
+    int level;
+    int width;
+    int height;
+    int row;
+    int word;
+    level = pass_blend_now ? 2 : pass_level_now;
+    width = level_width(level);
+    height = level_height(level);
+    if (level == 2) begin
+      row = 2 * (address / 16) + bank_index % 2;
+      word = address % 16;
+    end else if (level == 1) begin
+      row = 2 * (address / 8) + bank_index % 2;
+      word = address % 8;
+    end else begin
+      row = 2 * ((address - 128) / 4) + bank_index % 2;
+      word = address % 4;
+    end
+    if (!head_present) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      longint ix;
+      longint iy;
+      ix = longint'(head_point[k].qx) >>> 14;
+      iy = longint'(head_point[k].qy) >>> 14;
+      if (head_point[k].en && ix >= 0 && ix <= width - 2 && iy >= 0 && iy <= height - 2
+          && (row == iy || row == iy + 1) && (word == ix / 8 || word == (ix + 1) / 8)) begin
+        return 1'b1;
+      end
+    end
+    if (near_word(row, word, longint'(head_point[LANES-1].qx) >>> 14,
+                  longint'(head_point[LANES-1].qy) >>> 14)) begin
+      return 1'b1;
+    end
+    if (row_starts == 2 && near_word(row, word, (2 * row_start_x[1] - row_start_x[0]) >>> 14,
+                                     (2 * row_start_y[1] - row_start_y[0]) >>> 14)) begin
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Reads at an edge come from the head accepted at an earlier edge.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        if (lf_en[i]) begin
+          if (i / 4 == (pass_blend_now ? int'(blend_set) : 1 - int'(ref_set))) begin
+            current_reads++;
+            if (!read_allowed(i, int'(lf_addr[i]))) begin
+              stray_reads++;
+              if (stray_reads <= 5) begin
+                $display("stray read of bank %0d word %0d", i, lf_addr[i]);
+              end
+            end
+          end else begin
+            reference_reads++;
+          end
+        end
+      end
+      if (pt_valid && pt_ready) begin
+        head_point = pt;
+        head_present = 1'b1;
+        if (pt[0].x == 7'd0) begin
+          row_start_x[0] = row_start_x[1];
+          row_start_y[0] = row_start_y[1];
+          row_start_x[1] = longint'(pt[0].qx);
+          row_start_y[1] = longint'(pt[0].qy);
+          row_starts = (row_starts < 2) ? row_starts + 1 : 2;
+        end
+      end
+    end
+  end
+
   // READ MARKERS
   int marker_start = 0;
   int pass_cycles = 0;
@@ -335,6 +434,11 @@ module lane_fetch_tb;
       reg_start = 1'b1;
     end
     start_cycle = cycle;
+    head_present = 1'b0;
+    row_starts = 0;
+    current_reads = 0;
+    reference_reads = 0;
+    stray_reads = 0;
     @(negedge clk);
     reg_start = 1'b0;
     blend_start = 1'b0;
@@ -352,6 +456,17 @@ module lane_fetch_tb;
       queue.delete();
       queue_last.delete();
     end
+    // Each reference row stream reads every word of its rows exactly once.
+    if (reference_reads != (blend ? 0 : 3 * level_height(level) * level_width(level) / 8)) begin
+      $error("%s: %0d reference reads, expected %0d", name, reference_reads,
+             blend ? 0 : 3 * level_height(level) * level_width(level) / 8);
+      errors++;
+    end
+    if (stray_reads != 0) begin
+      $error("%s: %0d of %0d current-image reads serve no lane and no prefetch", name, stray_reads,
+             current_reads);
+      errors++;
+    end
     if (!blend && markers_seen != markers_before + 1) begin
       $error("%s: read markers missing", name);
       errors++;
@@ -359,7 +474,8 @@ module lane_fetch_tb;
     if (blend) begin
       $display("%s: %0d beats, %0d cycles from start to last beat", name, beats_out, cycle - start_cycle - 40);
     end else begin
-      $display("%s: %0d beats, %0d cycles from first to last read", name, beats_out, pass_cycles);
+      $display("%s: %0d beats, %0d cycles from first to last read, %0d current-image reads", name,
+               beats_out, pass_cycles, current_reads);
       if (level == 2 && longint'(pass_cycles) * LANES > 8600 && cos_value > 16000) begin
         $display("%s: over the full-level budget of %0d cycles", name, 8600 / LANES);
       end

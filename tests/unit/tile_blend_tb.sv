@@ -439,6 +439,70 @@ module tile_blend_tb;
     end
   end
 
+  // IDLE OUTPUT
+  // idle closes the blender's clock gate, so it must rise once the blender has
+  // nothing left to do, and it must be low in every cycle before an edge that has
+  // to load a register. The blender is quiet when no frame is blended, no fabric
+  // reset is seen, the tile input is at a packet boundary with nothing offered,
+  // every packet it took has left on the output, and no sample or warp run is
+  // under way. Within IDLE_LATENCY quiet cycles idle must be high. Registers must
+  // load while a tile beat or sample beat is offered, an output beat waits, a
+  // fabric reset is seen, a start or end pulse is out, and in the first cycle
+  // without blend_active after an end pulse, which clears the frame's end flag.
+  localparam int IDLE_LATENCY = 2;
+
+  logic input_boundary = 1'b1;
+  logic end_flag = 1'b0;
+  logic quiet = 1'b0;
+  logic must_load;
+  int   quiet_stretches = 0;
+  int   load_checks = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || fab_in_reset) begin
+      input_boundary <= 1'b1;
+    end else if (tr_valid && tr_ready) begin
+      input_boundary <= tr_last;
+    end
+    if (!rst_n) begin
+      end_flag <= 1'b0;
+    end else if (blend_end) begin
+      end_flag <= 1'b1;
+    end else if (!blend_active) begin
+      end_flag <= 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    quiet <= rst_n && !blend_active && !fab_in_reset && !tr_valid && input_beats.size() == 0
+             && input_boundary && !tt_valid && expect_header.size() == 0 && out_packet_beat == 0
+             && !bs_valid && !warp_busy;
+  end
+
+  assign must_load = tr_valid || bs_valid || tt_valid || fab_in_reset || blend_start || blend_end
+                     || (end_flag && !blend_active);
+
+  assert property (@(posedge clk) disable iff (!rst_n) quiet [* IDLE_LATENCY] |-> idle)
+  else fail($sformatf("idle low after %0d quiet cycles", IDLE_LATENCY));
+
+  assert property (@(posedge clk) disable iff (!rst_n) must_load |-> !idle)
+  else fail("idle high in a cycle whose edge must load a register");
+
+  // Cycles in which each check had something to test
+  int quiet_run = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      quiet_run = quiet ? quiet_run + 1 : 0;
+      if (quiet_run == IDLE_LATENCY) begin
+        quiet_stretches++;
+      end
+      if (must_load) begin
+        load_checks++;
+      end
+    end
+  end
+
   // END PULSES
   always @(posedge clk) begin
     if (rst_n && blend_end) begin
@@ -659,6 +723,10 @@ module tile_blend_tb;
     end
     $display("packets checked %0d, blended %0d, end pulses %0d", packets_checked,
              blended_packets, end_pulses);
+    $display("idle checks: %0d quiet stretches, %0d loading cycles", quiet_stretches, load_checks);
+    if (quiet_stretches < 5 || load_checks < 1000) begin
+      fail("too few cycles exercised the idle checks");
+    end
     if (errors == 0 && blended_packets >= 8) begin
       $display("BENCH PASS");
     end else begin
