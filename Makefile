@@ -29,7 +29,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute pictures equivalence early check ci sim signoff clean FORCE
+.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -129,6 +129,21 @@ TEST ?= workload
 SEED ?= 1
 sim:
 	$(call simulate,$(BENCH_LIST),efov_tb,$(SEED),+test=$(TEST))
+
+# UNIT TESTBENCHES
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.f)))
+
+unit:
+	@mkdir -p build/unit
+	status=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  if $(call simulate,tests/unit/$$bench.f,$$bench,1,) > build/unit/$$bench.log 2>&1; then \
+	    echo "$$bench: pass"; \
+	  else \
+	    echo "$$bench: FAIL, see build/unit/$$bench.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # SIGN-OFF
 # The whole command on the routed layout, then the project's own checks of what

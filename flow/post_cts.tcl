@@ -21,7 +21,7 @@ set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_pattern
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -20,9 +20,11 @@ set_extraction_rules_file $rcx_rules
 
 # TIMING REPAIR
 # The router's extraction is nominal, while sign-off reads 12% more wire
-# capacitance at the slow corner and 12% less at the fast one. The margins cover
-# that difference.
-repair_routed_timing -setup_margin 0.1 -hold_margin 0.03 \
+# capacitance at the slow corner and 12% less at the fast one. The hold margin
+# covers that difference. The setup margin also keeps room for the kit update,
+# whose heavier wires cost the long paths into the SRAMs about 0.6 ns, and which
+# the ECO must absorb without moving cells.
+repair_routed_timing -setup_margin 0.6 -hold_margin 0.03 \
   -extract_args [list -ext_model_file $rcx_rules] \
   -route_args [list -output_drc $run_dir/post_route_drc.rpt]
 
