@@ -74,3 +74,14 @@ eco-check-idle-power: $(CHECKS)/cells.v $(ECO_DIR)/7_eco.def $(ECO_DIR)/timing_a
 # The idle window is taken over the whole workload. This must fail.
 eco-check-idle-power-bad: $(CHECKS)/cells.v $(ECO_DIR)/7_eco.def $(ECO_DIR)/timing_after.rpt
 	$(call idle_power,$(ECO_DIR)/7_eco.def,$(ECO_CHECKS)/power_bad,workload_start_ns workload_end_ns,$(ECO_CHECKS)/power_bad/report.txt)
+
+# HAND-OFF VIEWS
+# The ECO's views come from its database, which holds the updated technology
+# LEF, and from the updated extraction rules. It keeps every pin, so both pin
+# orders must be the same file.
+$(eval $(call handoff_views,eco,$(ECO_DIR)/7_eco.odb,$(ECO_DIR)/7_eco.gds,$(UPDATED_TECH_LEF),$(UPDATED_RULES)))
+
+handoff: $(HANDOFF_DIR)/eco/check.log $(HANDOFF_DIR)/pins.cmp
+
+$(HANDOFF_DIR)/pins.cmp: $(HANDOFF_DIR)/frozen/efov.pins $(HANDOFF_DIR)/eco/efov.pins
+	cmp $^ > $@ || { echo "handoff: the ECO's pin order differs from the frozen design's"; diff $^ | head; exit 1; }

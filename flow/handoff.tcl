@@ -67,9 +67,11 @@ close $pin_file
 puts "handoff: [llength $shapes] pin shapes of [llength [$block getBTerms]] pins"
 
 # PARASITICS
-# One extraction with the kit's rules. The slow and fast views scale its
-# capacitance by 1.12 and 0.88, as the sign-off derives its max and min RC.
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# One extraction with the design's own nominal rules, the kit's or the kit
+# update's. The slow and fast views scale its capacitance by 1.12 and 0.88, as
+# the sign-off derives its max and min RC.
+set rcx_rules $::env(HANDOFF_RULES)
+puts "handoff: extraction rules $rcx_rules"
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $handoff_dir/nominal.spef

@@ -25,6 +25,9 @@ proc compare {view found expected} {
 }
 
 # NETLIST
+if {[info exists ::env(HANDOFF_TECH_LEF)]} {
+  set tech_lef $::env(HANDOFF_TECH_LEF)
+}
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {
