@@ -305,11 +305,11 @@ foreach clock {pix_clk fab_clk} {
 set gate [$block findInst u_cg_blend.u_cell]
 set gate_output [[$gate findITerm GCLK] getNet]
 lassign [$gate getLocation] gate_x gate_y
-set blend_copy [odb::dbInst_create $block [$gate getMaster] sram_clock_blend_gate]
+set blend_copy [odb::dbInst_create $block [$gate getMaster] blend_tap_gate]
 foreach pin {GATE SCE} {
   [$blend_copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
 }
-set blend_copy_output [odb::dbNet_create $block sram_clock_blend_gated]
+set blend_copy_output [odb::dbNet_create $block blend_tap_clock]
 $blend_copy_output setSigType CLOCK
 [$blend_copy findITerm GCLK] connect $blend_copy_output
 $blend_copy setOrient [$gate getOrient]
@@ -322,7 +322,7 @@ set tap [nearest_tap [tree_taps [[$block findBTerm core_clk] getNet]] $gate_x $g
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: copy of u_cg_blend on %s (%.3f ns), clock out %.3f ns, u_cg_blend clock out %.3f ns" \
-  [[lindex $tap 0] getName] [lindex $tap 2] [rise_arrival sram_clock_blend_gate/GCLK] \
+  [[lindex $tap 0] getName] [lindex $tap 2] [rise_arrival blend_tap_gate/GCLK] \
   [rise_arrival u_cg_blend.u_cell/GCLK]]
 
 # EARLY SRAM TAPS
@@ -340,7 +340,7 @@ dict for {name source_name} $sram_clock {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   lassign [dict get $tap_sinks $name] tap_gate tap_register sinks
   if {$source_name eq [$gate_output getName]} {
-    set taps [list [list $blend_copy_output $blend_copy [rise_arrival sram_clock_blend_gate/GCLK] {*}[$blend_copy getLocation]]]
+    set taps [list [list $blend_copy_output $blend_copy [rise_arrival blend_tap_gate/GCLK] {*}[$blend_copy getLocation]]]
   } else {
     set taps [tree_taps [$block findNet $source_name]]
   }
@@ -394,7 +394,9 @@ dict for {name source_name} $sram_clock {
 }
 
 # HAND-BUILT CLOCK CELLS
-# Later repairs keep these as built, so the leads and balances above hold.
+# Later repairs keep these as built, so the leads and balances above hold. The
+# blend gate's copy is left to them, because its test enable shares a long
+# scan_en net that repair must be free to buffer.
 foreach inst [$block getInsts] {
   if {[regexp {^(sram_clock|clock_balance)_} [$inst getName]]} {
     $inst setDoNotTouch 1
