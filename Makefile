@@ -119,6 +119,7 @@ check: $(BUILD)/3_place.def
 # CI
 ci:
 	signoff run signoff/efov.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -158,7 +158,7 @@ def unit_of(cell):
     if named in units:
         unit = named
     elif is_gate(master):
-        behind = [name_unit(register) for register in gated.get(cell, [])]
+        behind = [name_unit(register) or "top level" for register in gated.get(cell, [])]
         unit = Counter(behind).most_common(1)[0][0] if behind else "unloaded"
     else:
         unit_memo[cell] = "unloaded"
