@@ -147,11 +147,30 @@ unit:
 	exit $$status
 
 # SIGN-OFF
-# The whole command on the routed layout, then the project's own checks of what
-# it does not measure. Both run even when the first fails, and either fails make.
-signoff: signoff-ready handoff
-	signoff run signoff/efov.toml -D run=$(RUN) --out build/signoff/efov; status=$$?; \
-	  $(MAKE) checks || status=1; exit $$status
+# Each design's whole sign-off on its own kit setup, the frozen one on the kit as
+# installed and the ECO on the kit update, with the project's own checks of what
+# the command does not measure running beside it. The two sign-offs run one after
+# the other. Everything runs even when something fails, and any miss fails make.
+# SIGNOFF_FLAGS takes --release and --record for a release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff
+
+# $(call signoff_pair,CONFIG,NAME,CHECKS_TARGET,EXTRA_DEFINES)
+define signoff_pair
+{ signoff run $(1) -D run=$(RUN) $(4) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/$(2) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
+  echo $$? > $(SIGNOFF_LOGS)/$(2).status; } & \
+$(MAKE) --no-print-directory $(3) > $(SIGNOFF_LOGS)/$(2)_checks.log 2>&1 || status=1; \
+wait; \
+cat $(SIGNOFF_LOGS)/$(2).log $(SIGNOFF_LOGS)/$(2)_checks.log; \
+[ "$$(cat $(SIGNOFF_LOGS)/$(2).status)" = 0 ] || status=1
+endef
+
+signoff: signoff-ready signoff-eco-ready handoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(call signoff_pair,signoff/efov.toml,efov,checks,); \
+	$(call signoff_pair,signoff/efov_eco.toml,efov_eco,eco-checks,-D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE)); \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -162,3 +181,4 @@ FORCE:
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/signoff.mk
