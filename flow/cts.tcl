@@ -272,12 +272,13 @@ proc delay_clock_root {clock amount} {
     $clock [expr {$stage + 1}] [mean_clock_arrival $clock]]
 }
 
-# The farthest SRAM lies about 1.8 mm from the core clock's root, and its tap with
-# the gate and two buffers adds about 1.05 ns to the earliest tree net (about
-# 0.15 ns). With a lead of 1.1 ns the core registers need a mean latency of 2.3 ns.
-# The root gates keep most registers off the ungated tree, which then comes out
-# shallower than that, so the chain makes up the difference.
-set core_mean_floor 2.3
+# The farthest SRAM lies about 1.9 mm from the core clock's root, and its tap with
+# the gate and three buffers adds about 1.2 ns to the earliest tree net (about
+# 0.15 ns). With a lead of 1.1 ns the core registers need a mean latency of about
+# 2.45 ns, and the chain's nets, 0.1 ns apart and each with room for six taps, then
+# reach every SRAM. The root gates keep most registers off the ungated tree, which
+# comes out shallower than that, so the chain makes up the difference.
+set core_mean_floor 2.5
 if {$register_mean < $core_mean_floor - 0.05} {
   delay_clock_root core_clk [expr {$core_mean_floor - $register_mean}]
   set register_mean [mean_clock_arrival core_clk]
@@ -326,13 +327,19 @@ puts [format "cts: copy of u_cg_blend on %s (%.3f ns), clock out %.3f ns, u_cg_b
   [rise_arrival u_cg_blend.u_cell/GCLK]]
 
 # EARLY SRAM TAPS
-# Each SRAM gets a buffer on the tree net whose arrival, plus two buffers, their
+# Each SRAM gets a buffer on the tree net whose arrival, plus three buffers, their
 # wire and the SRAM's clock gate, lands nearest to the registers' mean latency less
-# the SRAM lead, so the lead is kept at the macro pin. The second buffer sits
-# halfway to the SRAM, so a long tap keeps a sharp edge. The gate, its enable
+# the SRAM lead, so the lead is kept at the macro pin. Repeaters split the way to
+# the SRAM evenly, two of them or three beyond 1.5 mm, the last one a strong
+# buffer. A tap of 1.9 mm with one repeater halfway left 164 ps of slew at the
+# enable register's lockup latch, and one of 2.2 mm with two left 155 ps, against
+# the 150 ps allowed. The gate, its enable
 # register and that register's lockup latch sit at the SRAM's clock pin, where the
 # enable's logic is. The tap is measured and the wire estimate corrected until the
 # same tap comes back.
+set core_box [[$block findBTerm core_clk] getBBox]
+set core_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set core_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
 set tap_index 0
 dict for {name source_name} $sram_clock {
   set macro [$block findInst $name]
@@ -346,14 +353,22 @@ dict for {name source_name} $sram_clock {
   }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_tap_$tap_index]
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_repeat_$tap_index]
-  set middle_net [odb::dbNet_create $block sram_clock_middle_$tap_index]
-  set tap_net [odb::dbNet_create $block sram_clock_tap_net_$tap_index]
-  $middle_net setSigType CLOCK
-  $tap_net setSigType CLOCK
-  [$buffer findITerm X] connect $middle_net
-  [$repeater findITerm A] connect $middle_net
-  [$repeater findITerm X] connect $tap_net
+  set reach [micron [expr {abs($pin_x - $core_x) + abs($pin_y - $core_y)}]]
+  set stages [expr {$reach > 1500 ? 3 : 2}]
+  set repeaters {}
+  set chain_net [odb::dbNet_create $block sram_clock_middle_$tap_index]
+  $chain_net setSigType CLOCK
+  [$buffer findITerm X] connect $chain_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set master [expr {$stage == $stages ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clock_repeat_${tap_index}_$stage]
+    [$repeater findITerm A] connect $chain_net
+    set chain_net [odb::dbNet_create $block [expr {$stage == $stages ? "sram_clock_tap_net_$tap_index" : "sram_clock_middle_${tap_index}_$stage"}]]
+    $chain_net setSigType CLOCK
+    [$repeater findITerm X] connect $chain_net
+    lappend repeaters $repeater
+  }
+  set tap_net $chain_net
   set cell_x [expr {int($pin_x)}]
   foreach iterm $sinks {
     $iterm connect $tap_net
@@ -362,7 +377,7 @@ dict for {name source_name} $sram_clock {
     set cell_x [expr {$cell_x + [[[$iterm getInst] getMaster] getWidth]}]
   }
   set per_micron 0.0003
-  set offset 0.45
+  set offset 0.5
   set chosen {}
   for {set try 0} {$try < 5} {incr try} {
     set tap [nearest_tap $taps $pin_x $pin_y [expr {$target - $offset}] $per_micron]
@@ -375,8 +390,12 @@ dict for {name source_name} $sram_clock {
     [$buffer findITerm A] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $repeater setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-    $repeater setPlacementStatus PLACED
+    set stage 0
+    foreach repeater $repeaters {
+      set fraction [expr {double([incr stage]) / ($stages + 1)}]
+      $repeater setLocation [expr {int($x + $fraction * ($pin_x - $x))}] [expr {int($y + $fraction * ($pin_y - $y))}]
+      $repeater setPlacementStatus PLACED
+    }
     detailed_placement
     estimate_parasitics -placement
     set latency [rise_arrival $name/A_CLK]
