@@ -5,7 +5,8 @@ The plan was reviewed before the RTL by readers who had only the requirements an
 plan, each working concrete cases through it. Every finding below was fixed in the
 plan or the specification before the affected unit was written. The last column names
 the testbench run (``+test=NAME``) or flow run that covers the case. Cases C1 to C5
-come from a second review of the plan. Cases S1 and S2 come from our own check of the
+come from a second review of the plan, and R11 to R14 from a review of the idle power
+plan. Cases S1 and S2 come from our own check of the
 arithmetic.
 
 .. list-table::
@@ -142,3 +143,45 @@ arithmetic.
      - The rotation row and column are pre-scaled by 2^-k per level before the common
        exponent.
      - model self-test; ``texture``
+   * - R11
+     - A port register behind a root gate, whose enable is registered a cycle
+       ahead, gets no edge in the cycle that the first frame start, tile header or
+       ready after idle or after a reset arrives, so that beat is lost or replaced.
+     - high
+     - Port registers sit outside every root gate, each under its own gate enabled
+       straight from the port handshake. Root gates cover only what follows the
+       port register.
+     - ``workload`` (a sixth frame and its tiles after the idle window, each output
+       ready held low for 4 us), ``resets_alone`` (a frame start and a
+       configuration offered in the first cycle after a pixel and a core reset, a
+       tile offered again at once after a fabric reset)
+   * - R12
+     - A clock gate in series on an SRAM's early tap adds about 0.3 ns, which the
+       hold margin of the SRAM inputs (about 0.3 ns) cannot spare, so hold repair
+       would put delay cells on up to 1,366 SRAM input pins.
+     - high
+     - The lead is defined at the macro clock pin, after the gate, and the tree
+       takes the tap one gate delay earlier. Delay cells on SRAM input nets are
+       counted in every run and may not rise.
+     - the clock check (SRAM lead and delay cells on SRAM inputs, sign-off run of
+       the final layout), the lead of each SRAM in the post-route report at both
+       corners
+   * - R13
+     - The corrected size looks like a relaxed target, since the requirements ask
+       for about 32,000 cells as placed and the design has about 79,000.
+     - answered
+     - The requirements' figure is an estimate and the design is off it with its
+       sizing parameter at the minimum. The planned size is corrected to the
+       measured one, no function is cut or padded, and the locked cell figure is
+       not raised (plan, Size).
+     - the size check of every sign-off run, record R01
+   * - R14
+     - Enable registers clocked early from the SRAM taps are followed, when chains
+       are stitched by location, by a leaf flop whose scan input then changes about
+       1.6 ns before it samples, so shift hold needs delay cells.
+     - low
+     - Each SRAM gate's enable register is followed in its chain by a lockup latch on
+       its own clock. The root gates' enable registers hang on the balanced tree and
+       need none.
+     - shift-mode hold at both corners and the delay cells on scan paths (clock
+       check), the scan flush through all eight chains

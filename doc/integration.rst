@@ -12,10 +12,12 @@ describe that database and will change with the next routed run.
 Views
 -----
 
-``make handoff`` builds every view from the run's final database into
-``build/flow/$(RUN)/handoff/``. It then reads the netlist back with Yosys, and the
-abstract, each timing model and the pin order back in OpenROAD, and fails unless all of
-them carry exactly the netlist's ports with the same directions.
+``make handoff`` builds the frozen design's views from the run's final database into
+``build/flow/$(RUN)/handoff/frozen/``, and the ECO's from its database and the kit
+update's extraction rules into ``build/flow/$(RUN)/handoff/eco/``. It then reads each
+netlist back with Yosys, and each abstract, timing model and pin order back in
+OpenROAD, and fails unless all of them carry exactly the netlist's ports with the same
+directions. The ECO's pin order must equal the frozen one.
 
 .. list-table::
    :header-rows: 1

@@ -325,21 +325,72 @@ TopMetal2 straps cross ours (integration notes).
 Clock gating and idle power
 ---------------------------
 
-Synthesis infers a clock gate (sg13g2_slgcp_1, test enable on ``scan_en``) for every
-enabled register group. Four root gates near the ``core_clk`` root stop the lanes and
-fetch, the solver, the pyramid builder and the blender when they are idle. Their
-enables come from registers in the sequencer, computed a cycle ahead and placed beside
-the gates on the ungated trunk, because the gates receive their clock early. The SRAMs
-are deselected when not accessed.
-
 Idle means clocks running and no frame. Standard-cell power there must be at most 15%
-of full load, measured from the testbench's idle and workload windows.
+of full load, measured from the testbench's idle and workload windows on the routed
+netlist.
+
+Synthesis infers a clock gate (sg13g2_slgcp_1, test enable on ``scan_en``) for every
+enabled register group. It infers none where the enable reads a register with an
+asynchronous reset, so such enables read a copy of the register without reset
+(``ready_copy``, ``valid_copy``, ``pending_copy``). Explicit gates, each a
+``clock_gate`` instance, cover the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers behind it
+   * - ``u_cg_lanes``, ``u_cg_solver``, ``u_cg_pyr``, ``u_cg_blend``
+     - ``core_clk``
+     - lanes and fetch, solver, pyramid builder and configuration, blender and the
+       tile output FIFO words
+   * - ``u_cg_seq``
+     - ``core_clk``
+     - the sequencer's bookkeeping and the result FIFO words
+   * - ``u_cg_banks``
+     - ``core_clk``
+     - the frame banks' read registers
+   * - ``u_cg_pix``
+     - ``pix_clk``
+     - the frame input skid slots and the frame FIFO words
+   * - ``u_cg_fab``
+     - ``fab_clk``
+     - the tile input skid entries and the tile FIFO words
+   * - ``u_tap_gate`` in each SRAM wrapper
+     - the SRAM's clock
+     - the SRAM, enabled by ``tap_enable`` from the next cycle's select
+
+The root gates sit at their clock's entry, so the ungated tree above them is a few
+buffers. Each root gate's enable is a register on the gate's own ungated clock,
+computed a cycle ahead. The port registers (input beat registers, and output data
+registers that load on a ready) sit outside every root gate, under their own inferred
+gates whose enables come straight from the port handshake, because a root gate's
+registered enable would miss the first beat after idle or after a reset.
+
+Only these stay clocked in idle: reset and domain-state synchronisers, FIFO pointers,
+their one-hot read selects and synchronisers, the port valid flops and readies, the
+gate enable registers and the sequencer's state. Every gate passes the clock with
+``scan_en`` high, and no synchroniser or reset stage is behind a gate.
+
+Each SRAM's gate, its ``tap_enable`` register and that register's lockup latch sit at
+the SRAM's clock pin and are clocked from the early SRAM tap. The lead of about 1.1 ns
+is defined at the macro pin, after the gate, so the gate costs none of the hold
+margin of the SRAM inputs. ``tap_enable`` takes its setup about 1.1 ns early, so the
+select logic in front of it is kept shallow. The core clock's registers need a mean
+latency of about 2.3 ns for the farthest SRAM, 1.8 mm from the root, to get its lead.
+Most registers now hang behind root gates, so the ungated tree comes out shallower,
+and a buffer chain ahead of the core tree's root makes up the difference. Its nets
+serve as the SRAM taps.
 
 Test
 ----
 
 Full scan runs in eight chains balanced within 10%. A chain that changes clock domain
 gets a lockup latch (sg13g2_dllrq_1), and no chain ends on a synchroniser's first stage.
+Each SRAM gate's ``tap_enable`` register is clocked about 1 ns ahead of the other
+flops, so it is followed by a lockup latch on its own clock, and the next flop needs no
+hold repair in shift mode.
 The scan ports stand in the RTL with outputs tied low, and the flow swaps flops for
 scan flops after the floorplan and stitches the chains by location after global
 placement.
