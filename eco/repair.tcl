@@ -4,6 +4,9 @@
 # about 20 ps on hold in the frozen run. Repairs move no existing cell.
 set setup_margin 0.05
 set hold_margin 0.02
-repair_design
+# Slew and capacitance are repaired with 20% to spare, because the rerouted nets
+# are longer than their placement estimate. Without it one net of layout idle2
+# was over its capacitance limit once routed.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
