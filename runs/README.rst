@@ -157,9 +157,100 @@ between runs; ``final`` is the committed flow at the commit named.
      - 35
      - 0
      - 0.22%
+   * - ``trial1`` (e)
+     - GDS
+     - 1
+     - +0.311
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 79,055
+     - 207
+     - 0
+     - 1.31%
+   * - ``trial1`` (f)
+     - GDS
+     - 1
+     - +0.393
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - not run
+     - 1.442
+     - 78,689
+     - 95
+     - 0
+     - 0.60%
+   * - ``idle1``
+     - GDS
+     - 1
+     - +0.686
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - 0 (sign-off of ``idle1``)
+     - 1.444
+     - 78,935
+     - 96
+     - 0
+     - 0.61%
+   * - ``idle1`` ECO
+     - ECO
+     - 1
+     - +0.310
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - not run
+     - 1.446
+     - 0.43% changed
+     - 0
+     - 0
+     - 0.43%
+   * - ``idle2``
+     - GDS
+     - 1
+     - +0.525
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - not run
+     - 1.447
+     - 78,993
+     - 178
+     - 0
+     - 1.13%
+   * - ``idle2`` ECO
+     - ECO
+     - 1
+     - +0.182
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - not run
+     - 1.449
+     - 0.94% changed
+     - 0
+     - 0
+     - 0.94%
 
 Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
 of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
+The runs from ``trial1`` on carry the idle power gating of record R06: ``trial1`` (e)
+and (f) are its fifth and sixth tries, ``idle1`` is commit 89e6f55 with the setup
+margins of dfd3139, and ``idle2`` adds the repairs of 2bc682b and 19d5cda. An ECO row
+gives the kit update's figures after the ECO stage on that layout, slack from the
+ECO's own timing with the updated extraction, and the share of cells it changed in
+the Cells column. The ``idle2`` ECO row was made with the repair margins of 081ce12,
+which the clean sign-off's ECO uses as well.
 
 Records:
 
@@ -167,3 +258,5 @@ Records:
 - R02 input ports during a core reset
 - R03 tile channel and fabric-side rows
 - R04 sign-off of the final layout
+- R05 idle and busy power by group
+- R06 idle power gating after the RTL freeze
