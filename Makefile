@@ -29,7 +29,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit signoff clean FORCE
+.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit extra-drc-frozen extra-drc-eco signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -131,6 +131,28 @@ SEED ?= 1
 sim:
 	$(call simulate,$(BENCH_LIST),efov_tb,$(SEED),+test=$(TEST))
 
+# EXTRA DRC RULES
+# The kit's whole deck with its extra rules, once on each release layout. It runs
+# for over an hour, so it stays outside make signoff, whose deck check leaves the
+# extra rules out.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+EXTRA_DRC_DIR := $(BUILD)/extra_drc
+
+# $(call extra_drc,GDS,NAME)
+define extra_drc
+rm -rf $(EXTRA_DRC_DIR)/$(2)
+mkdir -p $(EXTRA_DRC_DIR)/$(2)
+$(PYTHON_EXE) $(KIT_DRC) --path=$(1) --topcell=efov --run_dir=$(EXTRA_DRC_DIR)/$(2) --mp=2 --no_density \
+  > $(EXTRA_DRC_DIR)/$(2).log 2>&1 || { tail -20 $(EXTRA_DRC_DIR)/$(2).log; exit 1; }
+python3 scripts/drc_markers.py $$(find $(EXTRA_DRC_DIR)/$(2) -name '*.lyrdb') | tee $(EXTRA_DRC_DIR)/$(2).rpt
+endef
+
+extra-drc-frozen: $(BUILD)/6_final.gds
+	$(call extra_drc,$<,frozen)
+
+extra-drc-eco: $(BUILD)/eco/7_eco.gds
+	$(call extra_drc,$<,eco)
+
 # UNIT TESTBENCHES
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.f)))
 
@@ -165,7 +187,7 @@ cat $(SIGNOFF_LOGS)/$(2).log $(SIGNOFF_LOGS)/$(2)_checks.log; \
 [ "$$(cat $(SIGNOFF_LOGS)/$(2).status)" = 0 ] || status=1
 endef
 
-signoff: signoff-ready signoff-eco-ready handoff
+signoff: signoff-ready signoff-eco-ready eco handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(call signoff_pair,signoff/efov.toml,efov,checks,); \
