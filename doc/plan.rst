@@ -407,7 +407,11 @@ hold repair in both modes, with the change count they project, and keeps it unde
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9402fab, the last change to ``rtl/``. From here an RTL
-change needs a reason from a report, a review or a failing test, and is recorded in
-runs/. The die outline is fixed with it: 2,630.88 x 1,753.92 um, a core of 2,610.7 x
-1,731.2 um, and a starting utilization of 52.9% (flow run ``final``).
+The RTL first froze at commit 9402fab. From there an RTL change needs a reason from a
+report, a review or a failing test, recorded in runs/. The idle power check's failure
+in the clean sign-off (record R04), split by group in record R05, was such a reason:
+the gating of record R06 (commits 6728af8, 428599d and 89e6f55) is the last change to
+``rtl/``, and the design that the kit-update ECO starts from froze with it. The die
+outline stays fixed at 2,630.88 x 1,753.92 um with a core of 2,610.7 x 1,731.2 um, and
+the starting utilization is 52.9% (flow run ``main`` of the clean sign-off, record
+R07).
