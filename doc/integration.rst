@@ -6,8 +6,29 @@ its ten SRAMs, runs on three mutually asynchronous clocks with a reset each, and
 to the chip over four AXI4-Stream ports and the scan ports. The chip feeds it from
 TopMetal2, which the block leaves free, and routes no signal over it below TopMetal2.
 
-We took the figures on this page from the hand-off views of routed run r5. They
-describe that database and will change with the next routed run.
+Two designs are handed off, with the same outline, pins, macros and supply grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Kit setup
+     - Views
+   * - frozen
+     - the kit as installed
+     - ``handoff/frozen/``
+   * - ECO
+     - the kit update: no delay-gate or four-input mux cell, and 12% more
+       capacitance on Metal1 to Metal5 in the technology LEF and the extraction
+       rules
+     - ``handoff/eco/``
+
+The ECO is the frozen database with every delay cell replaced by buffers and its
+timing repaired under the updated views, so it differs from the frozen design only in
+buffers, their sizes and the wires of the nets they touch. Each design passes
+sign-off on its own kit setup (README). The figures on this page come from the
+hand-off views of flow run ``main`` in the clean checkout of commit 081ce12 (record
+R07), unless a figure names another run.
 
 Views
 -----
@@ -70,12 +91,12 @@ is a 0.20 um wide shape that reaches 0.72 um into the die, on the die edge.
    * - west
      - Metal3
      - 71
-     - y 672.84 to 899.64
+     - y 629.16 to 908.88
      - frame stream, ``pix_clk``, ``pix_rst_n``
    * - east
      - Metal3
      - 173
-     - y 442.68 to 1285.20
+     - y 442.68 to 1313.76
      - tile output, tile input, results, ``fab_clk``, ``fab_rst_n``
    * - south
      - Metal2
@@ -107,7 +128,7 @@ them related. There are no generated clocks. In scan shift the tester drives all
 ports from one 25 MHz source.
 
 The latency from each clock pin to the block's registers, with parasitics and the 5%
-derates, is:
+derates, is (mean, then earliest to latest, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -115,62 +136,83 @@ derates, is:
    * - Clock
      - Period
      - Corner
-     - Registers' mean (ns)
-     - Earliest to latest (ns)
+     - Frozen mean
+     - Frozen range
+     - ECO mean
+     - ECO range
    * - ``core_clk``
      - 8.695 ns
      - slow
-     - 2.025
-     - 0.63 to 2.56
+     - 2.759
+     - 0.98 to 3.12
+     - 2.848
+     - 1.00 to 3.24
    * -
      -
      - typical
-     - 1.276
-     - 0.40 to 1.58
+     - 1.735
+     - 0.61 to 1.96
+     - 1.787
+     - 0.62 to 2.02
    * -
      -
      - fast
-     - 0.855
-     - 0.27 to 1.03
+     - 1.143
+     - 0.39 to 1.28
+     - 1.172
+     - 0.41 to 1.31
    * - ``pix_clk``
      - 12.5 ns
      - slow
-     - 2.053
-     - 1.74 to 2.23
+     - 2.496
+     - 2.19 to 2.70
+     - 2.532
+     - 2.22 to 2.74
    * -
      -
      - typical
-     - 1.284
-     - 1.08 to 1.40
+     - 1.559
+     - 1.36 to 1.69
+     - 1.580
+     - 1.37 to 1.71
    * -
      -
      - fast
-     - 0.860
-     - 0.73 to 0.94
+     - 1.050
+     - 0.91 to 1.14
+     - 1.061
+     - 0.92 to 1.15
    * - ``fab_clk``
      - 10.0 ns
      - slow
-     - 2.033
-     - 1.73 to 2.21
+     - 2.298
+     - 1.97 to 2.53
+     - 2.344
+     - 2.02 to 2.56
    * -
      -
      - typical
-     - 1.273
-     - 1.09 to 1.39
+     - 1.438
+     - 1.23 to 1.58
+     - 1.465
+     - 1.26 to 1.61
    * -
      -
      - fast
-     - 0.864
-     - 0.74 to 0.94
+     - 0.967
+     - 0.82 to 1.07
+     - 0.982
+     - 0.84 to 1.08
 
-The earliest ``core_clk`` arrivals are the SRAMs' clock pins, which the tree feeds
-about 1 ns ahead of the registers to meet the SRAMs' input hold times. The timing
-models already hold these latencies in their arcs, so the chip must not add a latency
+The earliest ``core_clk`` arrivals are the SRAMs' gate enable registers and clock pins,
+which the tree feeds 1.31 to 1.55 ns ahead of the registers' mean at the slow corner
+(post-route report of the frozen design) to meet the SRAMs' input hold times. Each
+SRAM's clock passes its own clock gate, which is shut while the SRAM is not selected.
+The timing models already hold these latencies in their arcs, so the chip must not add a latency
 of its own for the block's clock pins. A chip register that talks to a stream port
 should be clocked near the block's mean for that clock, because the port budgets
 below count from it. Note that the inputs' hold times at the pins follow the latency.
-In the models they reach 2.17 ns at the slow corner and 0.96 ns at the fast one
-(``s_frame_tdata``, largest over the tables).
+Their values per pin are in each model's tables.
 
 Resets
 ------
@@ -265,29 +307,19 @@ chip's straps must cross at that pitch or closer:
 - ``VSS`` at y = 164.46 + 150 k um, for k = 0 to 10
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from
-those crossings. The chip's own drop from its pads to the crossings adds to it, so
-the chip must share its limit out between its grid and the block's 3%.
+those crossings. The sign-off of record R07 measured 0.081% on VDD and 0.134% on VSS
+for the frozen design, and 0.081% and 0.140% for the ECO. The chip's own drop from its
+pads to the crossings adds to it, so the chip must share its limit out between its
+grid and the block's 3%.
 
 What is not signed off
 ----------------------
 
-The sign-off command passes on the final layout (commit 75c4c44, SIGNOFF PASS), but
-the block is not signed off, because two of the requirements' targets that the
-command does not measure are missed. ``signoff/pending`` lists them with their
-figures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State
-   * - ``limits-cells``
-     - the locked planned size is twice the requirements' figure of about 32,000
-       cells
-   * - ``cells-as-placed``
-     - 78,738 cells as placed at one lane against about 32,000
-   * - ``idle-power``
-     - standard-cell power in idle is about twice the 15% of full load allowed
+The frozen design is signed off (``SIGNOFF PASS efov``, record R07). The ECO's
+release run passed every check on the kit update but ``record``, which failed because
+the ECO's change goal had not been recorded before the run, so the ECO is not signed
+off until a whole record run and a new release run have passed. ``signoff/pending`` lists it. Both designs pass the
+project's own checks, idle power included (10.1% and 10.3% of full load).
 
 The hand-off has its own limits:
 
@@ -296,7 +328,6 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- The figures on this page come from run r5. The final layout (flow run ``final``)
-  has the same floorplan, pins and grid, and its own views are built by
-  ``make handoff``. Its sign-off measured a static drop of 0.068% on VDD and 0.053% on
-  VSS with the feed points above. The chip's own drop is not checked here.
+- The block has no metal fill. The deck's density rules fail on it (107 markers,
+  record R07), so the chip's fill must cover the block's area, TopMetal2 included.
+- The chip's own IR drop up to the feed points is not checked here.

@@ -241,6 +241,34 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0
      - 0
      - 0.94%
+   * - ``main``
+     - GDS
+     - 1
+     - +0.525
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 0 (R07)
+     - 1.447
+     - 78,993
+     - 178
+     - 0
+     - 1.13%
+   * - ``main`` ECO
+     - ECO
+     - 1
+     - +0.182
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 0 (R07)
+     - 1.449
+     - 0.94% changed
+     - 0
+     - 0
+     - 0.94%
 
 Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
 of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
@@ -250,7 +278,8 @@ margins of dfd3139, and ``idle2`` adds the repairs of 2bc682b and 19d5cda. An EC
 gives the kit update's figures after the ECO stage on that layout, slack from the
 ECO's own timing with the updated extraction, and the share of cells it changed in
 the Cells column. The ``idle2`` ECO row was made with the repair margins of 081ce12,
-which the clean sign-off's ECO uses as well.
+which the clean sign-off's ECO uses as well. ``main`` is the clean checkout of commit
+081ce12 that record R07 signs off; its layout equals that of ``idle2``.
 
 Records:
 
@@ -260,3 +289,5 @@ Records:
 - R04 sign-off of the final layout
 - R05 idle and busy power by group
 - R06 idle power gating after the RTL freeze
+- R07 sign-off of both designs for release 1.0
+- R08 kit-update ECO on the frozen database
