@@ -29,7 +29,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit extra-drc-frozen extra-drc-eco signoff clean FORCE
+.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit extra-drc-frozen extra-drc-eco extra-drc-count-frozen extra-drc-count-eco signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -138,13 +138,27 @@ sim:
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 EXTRA_DRC_DIR := $(BUILD)/extra_drc
 
-# $(call extra_drc,GDS,NAME)
+# $(call extra_drc_count,GDS,NAME): markers per rule of a finished run, and how
+# many of them lie inside the SRAMs' own layouts. A deck that did not finish, or
+# that failed without a marker, fails too.
+define extra_drc_count
+$(PYTHON_EXE) scripts/drc_markers.py --gds $(1) $(addprefix --macro ,$(SRAM_MASTERS)) \
+  $$(find $(EXTRA_DRC_DIR)/$(2) -name '*.lyrdb') > $(EXTRA_DRC_DIR)/$(2).rpt; \
+status=$$?; cat $(EXTRA_DRC_DIR)/$(2).rpt; \
+deck=$$(cat $(EXTRA_DRC_DIR)/$(2).deck_status 2>/dev/null); \
+if [ -z "$$deck" ]; then echo "drc: the deck's run has no exit status"; exit 1; fi; \
+if [ "$$deck" != 0 ] && [ $$status = 0 ]; then echo "drc: the deck failed ($$deck) without a marker"; exit 1; fi; \
+exit $$status
+endef
+
+# $(call extra_drc,GDS,NAME): the deck, then the count, which runs even when the
+# deck reports violations
 define extra_drc
-rm -rf $(EXTRA_DRC_DIR)/$(2)
+rm -rf $(EXTRA_DRC_DIR)/$(2) $(EXTRA_DRC_DIR)/$(2).deck_status
 mkdir -p $(EXTRA_DRC_DIR)/$(2)
 $(PYTHON_EXE) $(KIT_DRC) --path=$(1) --topcell=efov --run_dir=$(EXTRA_DRC_DIR)/$(2) --mp=2 --no_density \
-  > $(EXTRA_DRC_DIR)/$(2).log 2>&1 || { tail -20 $(EXTRA_DRC_DIR)/$(2).log; exit 1; }
-python3 scripts/drc_markers.py $$(find $(EXTRA_DRC_DIR)/$(2) -name '*.lyrdb') | tee $(EXTRA_DRC_DIR)/$(2).rpt
+  > $(EXTRA_DRC_DIR)/$(2).log 2>&1; echo $$? > $(EXTRA_DRC_DIR)/$(2).deck_status; tail -20 $(EXTRA_DRC_DIR)/$(2).log
+$(call extra_drc_count,$(1),$(2))
 endef
 
 extra-drc-frozen: $(BUILD)/6_final.gds
@@ -152,6 +166,13 @@ extra-drc-frozen: $(BUILD)/6_final.gds
 
 extra-drc-eco: $(BUILD)/eco/7_eco.gds
 	$(call extra_drc,$<,eco)
+
+# The count again from the last finished runs, without running the deck.
+extra-drc-count-frozen:
+	$(call extra_drc_count,$(BUILD)/6_final.gds,frozen)
+
+extra-drc-count-eco:
+	$(call extra_drc_count,$(BUILD)/eco/7_eco.gds,eco)
 
 # UNIT TESTBENCHES
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.f)))
