@@ -29,7 +29,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit extra-drc-frozen extra-drc-eco extra-drc-count-frozen extra-drc-count-eco signoff clean FORCE
+.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit extra-drc-frozen extra-drc-eco extra-drc-count-frozen extra-drc-count-eco extra-drc-macros signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -173,6 +173,19 @@ extra-drc-count-frozen:
 
 extra-drc-count-eco:
 	$(call extra_drc_count,$(BUILD)/eco/7_eco.gds,eco)
+
+# The off-grid table of the same deck on each SRAM's own layout from the kit, to
+# tell the kit's markers from the block's.
+extra-drc-macros:
+	status=0; \
+	for master in $(SRAM_MASTERS); do \
+	  rm -rf $(EXTRA_DRC_DIR)/macros/$$master; mkdir -p $(EXTRA_DRC_DIR)/macros/$$master; \
+	  $(PYTHON_EXE) $(KIT_DRC) --path=$(KIT)/sg13g2_sram/gds/$$master.gds --topcell=$$master --table=offgrid \
+	    --run_dir=$(EXTRA_DRC_DIR)/macros/$$master > $(EXTRA_DRC_DIR)/macros/$$master.log 2>&1; \
+	  echo "$$master: deck exit $$?"; \
+	  python3 scripts/drc_markers.py $$(find $(EXTRA_DRC_DIR)/macros/$$master -name '*.lyrdb') || status=1; \
+	done; \
+	exit $$status
 
 # UNIT TESTBENCHES
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.f)))
