@@ -27,6 +27,7 @@ efov_eco,bench_workload_start_ns,482.5
 efov_eco,cell_area_um2,1.4493e+06
 efov_eco,core_area_um2,4.51978e+06
 efov_eco,die_area_um2,4.61435e+06
+efov_eco,eco_changed_pct,0.938262
 efov_eco,excepted_endpoints,14766
 efov_eco,exceptions,22
 efov_eco,hold_slack_ns,0.089178
