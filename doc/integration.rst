@@ -27,8 +27,8 @@ The ECO is the frozen database with every delay cell replaced by buffers and its
 timing repaired under the updated views, so it differs from the frozen design only in
 buffers, their sizes and the wires of the nets they touch. Each design passes
 sign-off on its own kit setup (README). The figures on this page come from the
-hand-off views of flow run ``main`` in the clean checkout of commit 081ce12 (record
-R07), unless a figure names another run.
+hand-off views of flow run ``main`` in the clean checkout of commit 081ce12 (records
+R07 and R09, whose runs read the same build), unless a figure names another run.
 
 Views
 -----
@@ -307,7 +307,7 @@ chip's straps must cross at that pitch or closer:
 - ``VSS`` at y = 164.46 + 150 k um, for k = 0 to 10
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from
-those crossings. The sign-off of record R07 measured 0.081% on VDD and 0.134% on VSS
+those crossings. The release sign-off of record R09 measured 0.081% on VDD and 0.134% on VSS
 for the frozen design, and 0.081% and 0.140% for the ECO. The chip's own drop from its
 pads to the crossings adds to it, so the chip must share its limit out between its
 grid and the block's 3%.
@@ -315,11 +315,11 @@ grid and the block's 3%.
 What is not signed off
 ----------------------
 
-The frozen design is signed off (``SIGNOFF PASS efov``, record R07). The ECO's
-release run passed every check on the kit update but ``record``, which failed because
-the ECO's change goal had not been recorded before the run, so the ECO is not signed
-off until a whole record run and a new release run have passed. ``signoff/pending`` lists it. Both designs pass the
-project's own checks, idle power included (10.1% and 10.3% of full load).
+Both designs are signed off on their own kit setups by one clean ``make signoff`` with
+``--release`` at commit 42bec0d (record R09): ``SIGNOFF PASS efov`` on the kit as
+installed and ``SIGNOFF PASS efov_eco`` on the kit update, with ``signoff/pending``
+empty. Both pass the project's own checks, idle power included (10.1% and 10.3% of
+full load).
 
 The hand-off has its own limits:
 
@@ -330,4 +330,8 @@ The hand-off has its own limits:
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
 - The block has no metal fill. The deck's density rules fail on it (107 markers,
   record R07), so the chip's fill must cover the block's area, TopMetal2 included.
+- The deck's extra rules, which the sign-off leaves out, fail on both layouts with
+  10,240 ``metal1_pin_Offgrid`` markers each, all of them on Metal1 pin shapes inside
+  the kit's own SRAM layouts (record R09). The chip's DRC will show the same markers
+  in every instance of these SRAMs.
 - The chip's own IR drop up to the feed points is not checked here.

@@ -289,5 +289,6 @@ Records:
 - R04 sign-off of the final layout
 - R05 idle and busy power by group
 - R06 idle power gating after the RTL freeze
-- R07 sign-off of both designs for release 1.0
+- R07 first release sign-off of both designs (the ECO one record short)
 - R08 kit-update ECO on the frozen database
+- R09 release 1.0 sign-off of both designs, and the deck's extra rules

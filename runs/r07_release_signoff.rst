@@ -41,7 +41,7 @@ ECO, on the kit update (``build/signoff/efov_eco``)::
 The record run had left out the goals group, so the goal figure of the ECO was
 never written. A second partial run, ``--only bench,frozen,goals --record``, failed
 its goals check, which needs the figures of the whole run, and wrote no goal
-figure. A whole ECO run with ``--record``, then a new release run, are still to do.
+figure. A whole ECO run with ``--record``, then a new release run, are still to do. Record R09 did both, and the ECO is signed off there.
 
 Figures
 -------
@@ -91,7 +91,7 @@ Outside make signoff
 --------------------
 
 - The kit deck's extra rules, once on each release layout (``make extra-drc-frozen``
-  and ``extra-drc-eco``, the kit's ``run_drc.py`` without density): started on both layouts at 07:26 and still running when this record was written, so not finished and not judged.
+  and ``extra-drc-eco``, the kit's ``run_drc.py`` without density): started on both layouts at 07:26 and still running when this record was written, so not judged here. Both runs finished later; record R09 gives their result.
 - The deck's density rules, on layout ``idle2``, whose DEF equals this run's frozen
   one: 107 markers, the minimum metal density of Metal1 to TopMetal2 (``M1.j`` to
   ``TM2.c``) and the fill-window rules (``M1Fil.h`` to ``M5Fil.h``, ``AFil.g``). The
