@@ -2,6 +2,7 @@ RUN ?= main
 LANES ?= 1
 THREADS ?= 8
 BUILD := build/flow/$(RUN)
+SIGNOFF_LOGS := build/signoff
 
 RTL_LIST := rtl/efov.f
 BENCH_LIST := tb/efov_tb.f
@@ -29,7 +30,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit extra-drc-frozen extra-drc-eco extra-drc-count-frozen extra-drc-count-eco extra-drc-macros signoff clean FORCE
+.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -132,60 +133,17 @@ sim:
 	$(call simulate,$(BENCH_LIST),efov_tb,$(SEED),+test=$(TEST))
 
 # EXTRA DRC RULES
-# The kit's whole deck with its extra rules, once on each release layout. It runs
-# for over an hour, so it stays outside make signoff, whose deck check leaves the
-# extra rules out.
-KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-EXTRA_DRC_DIR := $(BUILD)/extra_drc
+# The sign-off command's drc check with the deck's extra rules kept, once on each
+# release layout. It runs for over an hour, so it stays outside make signoff,
+# whose release runs leave the extra rules out, and each run has its own folder.
+signoff-extra-frozen:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/efov_extra.toml --only drc -D run=$(RUN) --out $(SIGNOFF_LOGS)/efov_extra
 
-# $(call extra_drc_count,GDS,NAME): markers per rule of a finished run, and how
-# many of them lie inside the SRAMs' own layouts. A deck that did not finish, or
-# that failed without a marker, fails too.
-define extra_drc_count
-$(PYTHON_EXE) scripts/drc_markers.py --gds $(1) $(addprefix --macro ,$(SRAM_MASTERS)) \
-  $$(find $(EXTRA_DRC_DIR)/$(2) -name '*.lyrdb') > $(EXTRA_DRC_DIR)/$(2).rpt; \
-status=$$?; cat $(EXTRA_DRC_DIR)/$(2).rpt; \
-deck=$$(cat $(EXTRA_DRC_DIR)/$(2).deck_status 2>/dev/null); \
-if [ -z "$$deck" ]; then echo "drc: the deck's run has no exit status"; exit 1; fi; \
-if [ "$$deck" != 0 ] && [ $$status = 0 ]; then echo "drc: the deck failed ($$deck) without a marker"; exit 1; fi; \
-exit $$status
-endef
-
-# $(call extra_drc,GDS,NAME): the deck, then the count, which runs even when the
-# deck reports violations
-define extra_drc
-rm -rf $(EXTRA_DRC_DIR)/$(2) $(EXTRA_DRC_DIR)/$(2).deck_status
-mkdir -p $(EXTRA_DRC_DIR)/$(2)
-$(PYTHON_EXE) $(KIT_DRC) --path=$(1) --topcell=efov --run_dir=$(EXTRA_DRC_DIR)/$(2) --mp=2 --no_density \
-  > $(EXTRA_DRC_DIR)/$(2).log 2>&1; echo $$? > $(EXTRA_DRC_DIR)/$(2).deck_status; tail -20 $(EXTRA_DRC_DIR)/$(2).log
-$(call extra_drc_count,$(1),$(2))
-endef
-
-extra-drc-frozen: $(BUILD)/6_final.gds
-	$(call extra_drc,$<,frozen)
-
-extra-drc-eco: $(BUILD)/eco/7_eco.gds
-	$(call extra_drc,$<,eco)
-
-# The count again from the last finished runs, without running the deck.
-extra-drc-count-frozen:
-	$(call extra_drc_count,$(BUILD)/6_final.gds,frozen)
-
-extra-drc-count-eco:
-	$(call extra_drc_count,$(BUILD)/eco/7_eco.gds,eco)
-
-# The off-grid table of the same deck on each SRAM's own layout from the kit, to
-# tell the kit's markers from the block's.
-extra-drc-macros:
-	status=0; \
-	for master in $(SRAM_MASTERS); do \
-	  rm -rf $(EXTRA_DRC_DIR)/macros/$$master; mkdir -p $(EXTRA_DRC_DIR)/macros/$$master; \
-	  $(PYTHON_EXE) $(KIT_DRC) --path=$(KIT)/sg13g2_sram/gds/$$master.gds --topcell=$$master --table=offgrid \
-	    --run_dir=$(EXTRA_DRC_DIR)/macros/$$master > $(EXTRA_DRC_DIR)/macros/$$master.log 2>&1; \
-	  echo "$$master: deck exit $$?"; \
-	  python3 scripts/drc_markers.py $$(find $(EXTRA_DRC_DIR)/macros/$$master -name '*.lyrdb') || status=1; \
-	done; \
-	exit $$status
+signoff-extra-eco:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/efov_eco_extra.toml --only drc -D run=$(RUN) \
+	  -D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_LOGS)/efov_eco_extra
 
 # UNIT TESTBENCHES
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.f)))
@@ -209,7 +167,6 @@ unit:
 # the other. Everything runs even when something fails, and any miss fails make.
 # SIGNOFF_FLAGS takes --release and --record for a release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LOGS := build/signoff
 
 # $(call signoff_pair,CONFIG,NAME,CHECKS_TARGET,EXTRA_DEFINES)
 define signoff_pair

@@ -1,19 +1,9 @@
-include = ["signoff/efov.limits.toml", "signoff/efov_power.toml", "signoff/efov_common.toml"]
-design = "$design"
+include = ["signoff/efov.limits.toml", "signoff/efov_power.toml", "signoff/efov_common.toml", "signoff/efov_design.toml"]
 
-[vars]
-design = "design.json"
-run = "main"
-
-[files]
-synth = "build/flow/$run/1_synth.v"
-def = "build/flow/$run/6_final.def"
-gds = "build/flow/$run/6_final.gds"
-
-# The layout is made with the kit's own technology and cell LEFs, whose top via
-# rules (viaTop1Array, viaTop2Array) the flow's copy of the platform names otherwise.
-[platform]
-lef = [
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-]
+# DECKS
+# Above 10,000 cells a release runs the main deck alone, and the extra rules take
+# over an hour here, so routine runs skip them as well. They run through
+# signoff/efov_extra.toml, which is this configuration without this section, with its own
+# output folder and outside a release.
+[decks]
+extra_rules = false
