@@ -21,3 +21,10 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
 # $(call equivalence,NETLIST,STAGES,WORK_DIR)
 equivalence = tools/equivalence.sh $(RTL_LIST) $(1) $(2) $(3) $(LANES) $(THREADS)
 
+
+# SIZE REPORT
+# $(call size_synthesize,SOURCE_DIR,OUT_DIR): synthesis with every module kept, from the
+# rtl/ and constraints/ folders of SOURCE_DIR, for the size report
+size_synthesize = cd $(1) && gatesyn --run-record $(abspath $(2))/size.record.json $(abspath tools/size_report.tcl) \
+  rtl/efov.f constraints/efov_func.sdc $(LANES) $(THREADS) $(abspath $(2)) > $(abspath $(2))/size.log 2>&1 \
+  || { tail -20 $(abspath $(2))/size.log; exit 1; }
