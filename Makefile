@@ -30,7 +30,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff clean FORCE
+.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff size-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -184,6 +184,26 @@ signoff: signoff-ready signoff-eco-ready eco handoff
 	$(call signoff_pair,signoff/efov.toml,efov,checks,); \
 	$(call signoff_pair,signoff/efov_eco.toml,efov_eco,eco-checks,-D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE)); \
 	exit $$status
+
+# SIZE REPORT
+# Cells and registers by unit, kind and structure of the RTL of SIZE_COMMIT, from a
+# synthesis that keeps every module. SIZE_REFERENCE names a flow folder whose flat
+# synthesis of the same commit the report is reconciled with.
+SIZE_COMMIT ?= 42bec0d
+SIZE_REFERENCE ?=
+SIZE_DIR := build/size/$(SIZE_COMMIT)
+SIZE_LIBS := $(STD_LIB) $(SRAM_LIBS)
+
+size-report:
+	rm -rf $(SIZE_DIR)/src
+	mkdir -p $(SIZE_DIR)/src
+	git archive $(SIZE_COMMIT) rtl constraints | tar -x -C $(SIZE_DIR)/src
+	$(call size_synthesize,$(SIZE_DIR)/src,$(SIZE_DIR))
+	python3 scripts/size_report.py --netlist $(SIZE_DIR)/size_flat.v --registers $(SIZE_DIR)/size_registers.tsv \
+	  --liberty $(SIZE_LIBS) --json $(SIZE_DIR)/size.json --groups $(SIZE_DIR)/size_groups.tsv \
+	  $(if $(SIZE_REFERENCE),--reference $(SIZE_REFERENCE)/1_synth.v --reference-registers $(SIZE_REFERENCE)/registers.tsv) \
+	  > $(SIZE_DIR)/size_report.rst
+	@echo "size report in $(SIZE_DIR)/size_report.rst"
 
 clean:
 	rm -rf $(BUILD)
