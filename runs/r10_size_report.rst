@@ -585,7 +585,7 @@ their margin. The last column says which changes keep every cycle.
      - Fetch word caches: six tagged 64-bit words per current-image bank, each of the
        nine candidate addresses compared with every tag each cycle, data chosen by an OR
        of matches
-     - 4,814, with its share of the bank selects and taps about 8,000
+     - 4,814, with the bank selects and tap selection about 7,700
      - four entries a bank
      - 1,870 (measured)
      - no, the victim and stall pattern changes
