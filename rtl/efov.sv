@@ -69,23 +69,24 @@ module efov
     .rst_n_out (fab_reset_n)
   );
 
-  // The core reset also clears the input readies on their own clocks, so neither
-  // input port takes a beat while the core is in reset.
-  logic core_reset_pix_n;
-  logic core_reset_fab_n;
+  // The input readies clear on the core reset too, so neither input port takes a
+  // beat while the core is in reset. The two raw resets are combined ahead of one
+  // synchroniser, so that each ready's reset net has a single register as driver.
+  logic pix_ready_reset_n;
+  logic fab_ready_reset_n;
 
-  reset_sync u_rst_core_pix (
+  reset_sync u_rst_ready_pix (
     .clk       (pix_clk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_n & pix_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_reset_pix_n)
+    .rst_n_out (pix_ready_reset_n)
   );
 
-  reset_sync u_rst_core_fab (
+  reset_sync u_rst_ready_fab (
     .clk       (fab_clk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_n & fab_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_reset_fab_n)
+    .rst_n_out (fab_ready_reset_n)
   );
 
   // ROOT CLOCK GATES
@@ -180,7 +181,7 @@ module efov
     .pix_clk        (pix_clk),
     .pix_gated_clk  (pix_gated_clk),
     .pix_rst_n      (pix_reset_n),
-    .core_rst_pix_n (core_reset_pix_n),
+    .ready_rst_n    (pix_ready_reset_n),
     .s_frame_tdata  (s_frame_tdata),
     .s_frame_tuser  (s_frame_tuser),
     .s_frame_tlast  (s_frame_tlast),
@@ -559,7 +560,7 @@ module efov
     .fab_clk       (fab_clk),
     .fab_gated_clk (fab_gated_clk),
     .fab_rst_n     (fab_reset_n),
-    .core_rst_fab_n (core_reset_fab_n),
+    .ready_rst_n    (fab_ready_reset_n),
     .s_tile_tdata  (s_tile_tdata),
     .s_tile_tuser  (s_tile_tuser),
     .s_tile_tlast  (s_tile_tlast),

@@ -3,7 +3,7 @@ module frame_rx (
   input  logic        pix_clk,
   input  logic        pix_gated_clk,    // pix_clk through the domain's root gate
   input  logic        pix_rst_n,
-  input  logic        core_rst_pix_n,   // core reset, released on pix_clk
+  input  logic        ready_rst_n,      // core or pixel reset, released on pix_clk
   input  logic [63:0] s_frame_tdata,
   input  logic [1:0]  s_frame_tuser,
   input  logic        s_frame_tlast,
@@ -154,9 +154,6 @@ module frame_rx (
   // captured now and one more after it.
   // A core reset lowers ready at once, because the port must not take a beat
   // while the logic behind the FIFO is in reset.
-  logic ready_rst_n;
-
-  assign ready_rst_n = pix_rst_n & core_rst_pix_n;
   assign ready_next  = ~flush & (link_up | push_ready) & ((held_next + {2'b0, accepted}) < 3'(SKID));
 
   always_ff @(posedge pix_clk or negedge ready_rst_n) begin

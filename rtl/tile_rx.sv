@@ -3,7 +3,7 @@ module tile_rx (
   input  logic        fab_clk,
   input  logic        fab_gated_clk,    // fab_clk through the domain's root gate
   input  logic        fab_rst_n,
-  input  logic        core_rst_fab_n,   // core reset, released on fab_clk
+  input  logic        ready_rst_n,      // core or fabric reset, released on fab_clk
   input  logic [63:0] s_tile_tdata,
   input  logic        s_tile_tuser,
   input  logic        s_tile_tlast,
@@ -151,9 +151,6 @@ module tile_rx (
   // A beat may already be on its way when tready is lowered, so room for it is kept.
   // A core reset lowers ready at once, because the port must not take a beat
   // while the logic behind the FIFO is in reset.
-  logic ready_rst_n;
-
-  assign ready_rst_n = fab_rst_n & core_rst_fab_n;
   assign ready_next  = accept_fab && !core_in_reset
                        && ({1'b0, hold_count_next} + {2'b00, s_tile_tready} < 3'd2);
 

@@ -33,13 +33,13 @@ module pyr_build_tb;
     .rst_n_out (core_rst_n)
   );
 
-  logic core_rst_pix_n;
+  logic ready_rst_n;
 
-  reset_sync u_core_reset_pix (
+  reset_sync u_ready_reset (
     .clk       (pix_clk),
-    .rst_n_in  (core_rst_raw),
+    .rst_n_in  (core_rst_raw & pix_rst_raw),
     .test_mode (1'b0),
-    .rst_n_out (core_rst_pix_n)
+    .rst_n_out (ready_rst_n)
   );
 
   // UNITS UNDER TEST
@@ -89,7 +89,7 @@ module pyr_build_tb;
     .pix_clk        (pix_clk),
     .pix_gated_clk  (pix_gated_clk),
     .pix_rst_n      (pix_rst_n),
-    .core_rst_pix_n (core_rst_pix_n),
+    .ready_rst_n    (ready_rst_n),
     .s_frame_tdata  (s_tdata),
     .s_frame_tuser  (s_tuser),
     .s_frame_tlast  (s_tlast),

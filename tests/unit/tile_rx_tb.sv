@@ -26,13 +26,13 @@ module tile_rx_tb;
     .rst_n_out (fab_rst_n)
   );
 
-  logic core_rst_fab_n;
+  logic ready_rst_n;
 
-  reset_sync u_core_reset_fab (
+  reset_sync u_ready_reset (
     .clk       (fab_clk),
-    .rst_n_in  (core_rst_port),
+    .rst_n_in  (core_rst_port & fab_rst_port),
     .test_mode (1'b0),
-    .rst_n_out (core_rst_fab_n)
+    .rst_n_out (ready_rst_n)
   );
 
   // DUT
@@ -63,7 +63,7 @@ module tile_rx_tb;
     .fab_clk       (fab_clk),
     .fab_gated_clk (fab_gated_clk),
     .fab_rst_n      (fab_rst_n),
-    .core_rst_fab_n (core_rst_fab_n),
+    .ready_rst_n    (ready_rst_n),
     .s_tile_tdata  (s_tile_tdata),
     .s_tile_tuser  (s_tile_tuser),
     .s_tile_tlast  (s_tile_tlast),
