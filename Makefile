@@ -30,7 +30,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff size-report clean FORCE
+.PHONY: cases all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff size-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -144,6 +144,22 @@ signoff-extra-eco:
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/efov_eco_extra.toml --only drc -D run=$(RUN) \
 	  -D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_LOGS)/efov_eco_extra
+
+# LOCKED CASES
+# Every run of the design's bench list in the simulator, side by side, and the
+# same runs through the capture margin probe with MARGINS=1.
+CASES := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
+CASE_JOBS ?= 4
+CASE_LIST := $(if $(MARGINS),tests/unit/capture_margin_tb.f,$(BENCH_LIST))
+CASE_TOP := $(if $(MARGINS),capture_margin_tb,efov_tb)
+CASE_DIR := build/cases$(if $(MARGINS),_margin)
+
+cases:
+	@mkdir -p $(CASE_DIR)
+	@printf '%s\n' $(CASES) | xargs -P $(CASE_JOBS) -I{} sh -c \
+	  'name=$$(echo {} | tr -c "a-z0-9_\n" _); \
+	   if $(call simulate,$(CASE_LIST),$(CASE_TOP),1,$$(echo {} | tr , " ")) > $(CASE_DIR)/$$name.log 2>&1; \
+	   then echo "{}: pass"; else echo "{}: FAIL, see $(CASE_DIR)/$$name.log"; exit 1; fi'
 
 # UNIT TESTBENCHES
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.f)))
