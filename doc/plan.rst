@@ -269,7 +269,168 @@ No function is cut and no cell is added to reach a size. The locked cell figure
 (64,000) is not a statement of the planned size and is not raised. R01 traces the
 excess by unit: the fetch unit's word windows and byte selection, the solver's
 normalisation of 48-bit sums, the stream ends' FIFOs and skid registers, and the warp
-generator. Area recovery is later work on the released design.
+generator. Release 1.1 recovers that area, as the next section plans.
+
+Area recovery (release 1.1)
+---------------------------
+
+Release 1.0 placed 78,993 cells (86,543 by the sign-off's own count, which also takes
+tie cells) from 68,113 synthesized, 11,912 of them registers. Record R10 splits that
+synthesis by unit, kind and structure. Registers are half the cell area. The fetch unit
+holds 15,189 cells against its estimate of 3,000, the solver 11,375 against 4,000, and
+the stream ends' FIFOs hold 2,912 registers. The 115 MHz clock costs little: with the
+core period doubled the design came out only 507 cells smaller, so the size follows
+from the structure and not from timing.
+
+Release 1.1 recovers area on the same function. The target is at most 63,000 cells as
+placed (20% under release 1.0), with an aim of 55,000, at ``LANES`` = 1. The sign-off
+configuration holds the same cut on its own count as a goal (``placed_cells`` at most
+69,200).
+
+Rules
+^^^^^
+
+- The function stays bit for bit. The top-level testbench and its cases are locked, so
+  every result word and tile beat they check is unchanged. The ports and their timing,
+  clocks, modes, resets, the ten SRAMs and their roles, scan and clock gating stay.
+- Each FIFO or skid depth is derived from its clock ratio, its synchroniser latency and
+  the back-pressure that the interface allows, and an assertion at that bound runs in
+  the unit bench or the testbench.
+- Arithmetic is shared in time only where the schedule has room, word windows and
+  byte selection are restructured, and registers that duplicate state are removed.
+- Nothing is cut from the function, no test is weakened, and no cell is added to reach
+  a figure.
+
+Cycle budgets
+^^^^^^^^^^^^^
+
+The iteration (at most 8,600 lane cycles, now 8,186 to 8,198) and the turnaround (at
+most 128 cycles, now 96) keep their limits. A tighter bound comes from the capture
+decisions. A window is dropped whole if its frame starts while its target set is still
+needed, so a change that moves the end of a registration or blend, or the start of a
+frame, can turn a capture into a drop or back. The capture margin probe
+(``make cases MARGINS=1``) runs every locked case and prints, for each frame start, the
+distance in core cycles to the nearest change of the target set's need. In release 1.0
+the smallest distances are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Nearest edge
+     - Smallest distance (core cycles)
+     - Case
+   * - capture
+     - after the set is released
+     - 42
+     - ``sweep``
+   * - drop
+     - after the set is needed
+     - 23
+     - ``drop``
+   * - capture
+     - before the set is needed
+     - 1,593
+     - ``notiles``
+
+Registration or blending that gets faster moves a release earlier and only widens the
+first margin. A change that adds cycles may add at most 15 core cycles a frame in any
+locked case, so that all changes together stay below the 42, and a change to the frame
+path (frame FIFO, pyramid builder) may move a frame start or the end of a capture by at
+most 15 cycles, below the 23. Each unit step runs the probe, and its record gives the
+margins before and after. The cycle counts in result words 6 and 7 are outside the
+compared bits, so they may change within their limits.
+
+Planned changes
+^^^^^^^^^^^^^^^
+
+In order of the saving that R10 estimates or measured. Cells are synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Saving (R10)
+     - Cycles
+   * - fetch
+     - reference row streams as rings of three words, each read given its slot when
+       it issues, in place of words that shift on a pop
+     - about 1,200
+     - kept
+   * - fetch
+     - current-image words held in a window sized from the raster's bound (how many
+       rows a run of rotated samples can cross), in place of six tagged words a bank
+       compared with every candidate each cycle
+     - 1,870 at four entries, more with the tags gone
+     - no slower in total
+   * - stream ends
+     - tile input, tile output and result FIFOs at the depth their rates need, skid
+       slots folded into the FIFOs' free entries, the FIFOs' quiet shift registers as
+       small counts
+     - up to 2,000
+     - tile fill and drain, within 15 a frame
+   * - frame input, pyramid builder
+     - frame FIFO at 8 entries once the pyramid builder's pause at a frame start is
+       bounded at five cycles, one write register for both full-resolution ports, a
+       narrower odd-row delay line
+     - about 1,500
+     - frame path, within 15
+   * - blender
+     - output and old-word queues at the depth that the tile SRAM's read latency and
+       the output's back-pressure need
+     - up to 1,100
+     - within 15 a frame
+   * - warp generator
+     - row start terms by addition, the blend setup product made narrower or serial
+       over its eight cycles
+     - 300 to 1,300
+     - kept, or within 15 a frame
+   * - lane, lane tree
+     - squares formed in the last stage, the tree's second copy of the products removed
+       at one lane
+     - about 1,000
+     - kept
+   * - solver
+     - operators shared only across cycles in which the present schedule leaves one
+       idle
+     - up to 900
+     - kept
+
+These add up to about 11,000 to 13,000 synthesized cells, about 55,000 synthesized and
+64,000 as placed at release 1.0's ratio of 1.16. The fetch unit's window is the change
+that decides whether the target is met, so it is done and measured first. If three
+well-founded attempts miss the target, the best figure stays open with what limits it.
+
+Idle power
+^^^^^^^^^^
+
+Most of what is removed is gated in idle, so full load falls faster than idle power
+and the ratio can rise (design review R16). Idle and full-load power are measured on
+each layout of the job beside the cell count, and the always-on set shrinks with the
+depths: narrower FIFO pointers, one-hot selects and their synchronisers. The limit
+stays 15%, with an aim of 11% before the ECO.
+
+Outline
+^^^^^^^
+
+Once the RTL freezes for 1.1, the outline is derived again at 53% starting
+utilization and 3:2 from the new synthesized area, with the macros' 1.273 mm2 kept.
+Each strip with its halo is about 450 um tall and the tile stack about 543 um, so the
+band between the strips loses height first, and the placeable gap between the stack
+and each strip shrinks (about 20 um at 63,000 cells, none at 55,000). Before the outline
+is fixed, the gap is computed from it and a global route of the floorplan must show no
+overflow around the tile pair, the pyramid read buses and the inner macros' first
+registers. Where the present arrangement does not fit, the floorplan is redesigned
+from the data flow, and the tile channel is narrowed only as far as that global route
+allows. Pin sides and order stay.
+
+Kit-update ECO
+^^^^^^^^^^^^^^
+
+The ECO runs again on the new frozen database with the same scripts and configuration.
+The configuration names no instance of release 1.0 and computes its change figure from
+the database that it checks, so the 8% is counted against the new frozen cells.
 
 Floorplan
 ---------
@@ -330,7 +491,12 @@ of full load, measured from the testbench's idle and workload windows on the rou
 netlist.
 
 Synthesis infers a clock gate (sg13g2_slgcp_1, test enable on ``scan_en``) for every
-enabled register group. It infers none where the enable reads a register with an
+enabled register group. The kit's Liberty does not mark this cell don't-use, but
+the flow platform's default settings list it, with sg13g2_lgcp_1, among the cells
+that its own flow may not use, because that flow inserts no clock gates. We use it
+because it is the kit's only clock gate with a test enable, it is characterized at
+every corner with setup and hold on its enable pins, and the sign-off times those
+checks. It infers none where the enable reads a register with an
 asynchronous reset, so such enables read a copy of the register without reset
 (``ready_copy``, ``valid_copy``, ``pending_copy``). Explicit gates, each a
 ``clock_gate`` instance, cover the rest:
