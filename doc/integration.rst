@@ -127,8 +127,23 @@ The three clocks are asynchronous to each other, and no path inside the block ne
 them related. There are no generated clocks. In scan shift the tester drives all three
 ports from one 25 MHz source.
 
-The latency from each clock pin to the block's registers, with parasitics and the 5%
-derates, is (mean, then earliest to latest, in ns):
+We give the insertion delay from each clock pin to the block's registers at the slow
+and fast corners. The figures come from the project's clock report (the script
+behind ``make check-clocks``) run on the release 1.0 layouts, flow run ``main`` of
+the clean build at commit 42bec0d, with the parasitics that the sign-off extracted
+from those layouts (the ECO's with the kit update's rules). The report measures them
+as follows:
+
+- A register's insertion is the middle of its early and late arrival of the rising
+  clock edge, with the clock ports driven as the constraints say. This takes the 5%
+  derates out again. At the slow corner the late arrival of ``core_clk`` lies about
+  0.22 ns above it and the early one as far below.
+- Leaf registers are all flip-flops and latches on the clock except the enable
+  registers of the RTL's own clock gates (root gates and SRAM tap gates) and the
+  lockup latches that follow them in a scan chain.
+- Skew is the latest leaf insertion less the earliest.
+- The sign-off mean is the sign-off's own mean arrival of that clock at that corner
+  (its ``clock_arrival`` figures), taken over the pins that are described below.
 
 .. list-table::
    :header-rows: 1
@@ -136,83 +151,158 @@ derates, is (mean, then earliest to latest, in ns):
    * - Clock
      - Period
      - Corner
-     - Frozen mean
-     - Frozen range
-     - ECO mean
-     - ECO range
+     - Leaf registers
+     - Frozen min, mean, max (ns)
+     - Frozen skew (ns)
+     - Frozen sign-off mean (ns)
+     - ECO min, mean, max (ns)
+     - ECO skew (ns)
+     - ECO sign-off mean (ns)
    * - ``core_clk``
      - 8.695 ns
      - slow
-     - 2.759
-     - 0.98 to 3.12
-     - 2.848
-     - 1.00 to 3.24
-   * -
-     -
-     - typical
-     - 1.735
-     - 0.61 to 1.96
-     - 1.787
-     - 0.62 to 2.02
+     - 9,609
+     - 2.711, 2.974, 3.097
+     - 0.386
+     - 2.973
+     - 2.799, 3.079, 3.240
+     - 0.441
+     - 3.078
    * -
      -
      - fast
-     - 1.143
-     - 0.39 to 1.28
-     - 1.172
-     - 0.41 to 1.31
+     -
+     - 1.145, 1.278, 1.315
+     - 0.171
+     - 1.275
+     - 1.181, 1.317, 1.353
+     - 0.172
+     - 1.314
    * - ``pix_clk``
      - 12.5 ns
      - slow
-     - 2.496
-     - 2.19 to 2.70
-     - 2.532
-     - 2.22 to 2.74
-   * -
-     -
-     - typical
-     - 1.559
-     - 1.36 to 1.69
-     - 1.580
-     - 1.37 to 1.71
+     - 1,324
+     - 2.350, 2.519, 2.560
+     - 0.211
+     - 2.518
+     - 2.380, 2.553, 2.593
+     - 0.213
+     - 2.553
    * -
      -
      - fast
-     - 1.050
-     - 0.91 to 1.14
-     - 1.061
-     - 0.92 to 1.15
+     -
+     - 0.988, 1.075, 1.089
+     - 0.101
+     - 1.070
+     - 0.998, 1.085, 1.100
+     - 0.102
+     - 1.081
    * - ``fab_clk``
      - 10.0 ns
      - slow
-     - 2.298
-     - 1.97 to 2.53
-     - 2.344
-     - 2.02 to 2.56
-   * -
-     -
-     - typical
-     - 1.438
-     - 1.23 to 1.58
-     - 1.465
-     - 1.26 to 1.61
+     - 963
+     - 2.241, 2.428, 2.492
+     - 0.251
+     - 2.428
+     - 2.298, 2.484, 2.537
+     - 0.239
+     - 2.484
    * -
      -
      - fast
-     - 0.967
-     - 0.82 to 1.07
-     - 0.982
-     - 0.84 to 1.08
+     -
+     - 0.957, 1.037, 1.062
+     - 0.105
+     - 1.034
+     - 0.977, 1.057, 1.091
+     - 0.114
+     - 1.054
 
-The earliest ``core_clk`` arrivals are the SRAMs' gate enable registers and clock pins,
-which the tree feeds 1.31 to 1.55 ns ahead of the registers' mean at the slow corner
-(post-route report of the frozen design) to meet the SRAMs' input hold times. Each
-SRAM's clock passes its own clock gate, which is shut while the SRAM is not selected.
-The timing models already hold these latencies in their arcs, so the chip must not add a latency
-of its own for the block's clock pins. A chip register that talks to a stream port
-should be clocked near the block's mean for that clock, because the port budgets
-below count from it. Note that the inputs' hold times at the pins follow the latency.
-Their values per pin are in each model's tables.
+The tree feeds each SRAM's clock pin and the enable register of its tap gate from an
+early tap, so that the SRAMs' input hold times are met without delay cells. Each
+SRAM's clock passes its own gate, which is shut while the SRAM is not selected. The
+lead is the ``core_clk`` leaf mean less the insertion at the SRAM's clock pin. The
+root gates' enable registers sit on the trunk at about the leaf mean and are listed
+apart only because they feed a gate. The pixel and fabric clocks' root gate enable
+registers (one each) lie inside their leaf ranges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` sinks
+     - Count
+     - Frozen slow (ns)
+     - Frozen fast (ns)
+     - ECO slow (ns)
+     - ECO fast (ns)
+   * - SRAM clock pins
+     - 10
+     - 1.351 to 1.608
+     - 0.548 to 0.654
+     - 1.387 to 1.677
+     - 0.559 to 0.678
+   * - SRAM lead
+     - 10
+     - 1.366 to 1.623
+     - 0.624 to 0.730
+     - 1.401 to 1.692
+     - 0.638 to 0.757
+   * - tap gate enable registers and their lockup latches
+     - 20
+     - 1.191 to 1.441
+     - 0.481 to 0.584
+     - 1.224 to 1.506
+     - 0.492 to 0.607
+   * - root gate enable registers
+     - 6
+     - 2.959 to 2.978
+     - 1.247 to 1.250
+     - 3.082 to 3.097
+     - 1.293 to 1.297
+
+The sign-off's clock check reports two figures of its own for each design. Both are
+for ``core_clk`` at the slow corner in functional mode, from the same parasitics as
+our table, and both cover every register clock pin on the clock (9,635 pins, the
+enable registers and their lockup latches included, the SRAM pins left out). It takes
+each pin at the middle of its early and late arrival, as we do, but a lockup latch at
+the falling edge that opens it.
+
+- ``clock_latency_ns`` is their mean: 2.973 ns for the frozen design and 3.078 ns for
+  the ECO. The 26 enable sinks move the mean by less than 0.005 ns, so it agrees with
+  our leaf mean. Over our 9,609 leaf registers the sign-off's own arrivals give a
+  mean of 2.976 ns and a maximum of 3.099 ns, and every leaf flip-flop agrees with
+  our figure within 0.006 ns.
+- ``clock_skew_ns`` is the latest pin less the earliest: 1.962 ns and 2.077 ns. The
+  earliest pin is a lockup latch behind a tap gate enable register
+  (``scan_lockup_tap_0_1``, at 1.137 ns and 1.165 ns at its falling edge). This
+  figure is therefore the SRAM tap's lead plus the leaf spread. It is not a leaf
+  skew, and the skew column above is the one to use for the chip's clock.
+
+Earlier figures of release 1.0 measured other things:
+
+- The hand-off's ``core_clk`` mean of 2.759 ns, with a range of 0.98 to 3.12 ns at the
+  slow corner, comes from the session that writes the timing models. That session
+  reads the flow's own extraction and the constraints without their driving cells,
+  so the clock ports switch ideally. Our report on that input gives a leaf mean of
+  2.762 ns, so the clock driver of the constraints adds 0.133 ns to the ``core_clk``
+  mean (0.026 ns on ``pix_clk`` and 0.107 ns on ``fab_clk``). The range runs from the
+  earliest early arrival (a tap gate enable register) to the latest late arrival
+  over all clock pins.
+- The clock check beside the release sign-off printed a ``core_clk`` mean of 3.103 ns
+  and a skew of 2.016 ns. Those were the late arrivals of every flip-flop on the
+  clock, tap gate enable registers included, with the flow's own extraction. That
+  skew, too, was the tap's lead plus the leaf spread.
+- With the flow's own extraction, which ``make check-clocks`` reads, the ``core_clk``
+  leaf mean of the frozen design is 2.895 ns at the slow corner, 0.079 ns below the
+  table, and its SRAM lead is 1.315 to 1.550 ns.
+
+The timing models hold the latencies of their own session in their arcs, so the chip
+must not add a latency of its own for the block's clock pins, and its own clock driver
+adds to them in flat timing. A chip register that talks to a stream port should be
+clocked near the block's mean for that clock, because the port budgets below count
+from it. Note that the inputs' hold times at the pins follow the latency. Their
+values per pin are in each model's tables.
 
 Resets
 ------
