@@ -292,3 +292,5 @@ Records:
 - R07 first release sign-off of both designs (the ECO one record short)
 - R08 kit-update ECO on the frozen database
 - R09 release 1.0 sign-off of both designs, and the deck's extra rules
+- R10 size of release 1.0 by unit, kind and structure
+- R11 the deck's extra rules through the sign-off command on the release 1.0 layouts

@@ -145,3 +145,6 @@ CI
 
 ``.ci/run`` passed in a fresh clone of commit 42bec0d with an empty HOME, in 7 min
 10 s.
+
+The own deck targets and the marker counter named above were removed later; record
+R11 runs the extra rules through the sign-off command on the same two layouts.
