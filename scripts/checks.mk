@@ -150,7 +150,7 @@ check-idle-power-bad: $(CHECKS)/cells.v
 	$(call idle_power,$(CHECK_DEF),$(CHECKS)/power_bad,workload_start_ns workload_end_ns,$(CHECKS)/power_bad/report.txt)
 
 # CLOCKS AND BANNED CELLS
-ECO_CHANGE_LIMIT_PCT := 5
+BANNED_CHANGE_LIMIT_PCT := 5
 # Delay cells on SRAM input nets and scan paths in the first full pass (record R04)
 HELD_DELAY_CELL_LIMIT := 35
 
@@ -161,7 +161,7 @@ mkdir -p $(4)
 CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(FUNC_SDC) CHECK_REPORT=$(4)/figures.txt \
   $(OPENROAD_BATCH) scripts/clock_report.tcl > $(4)/clocks.log 2>&1 \
   || { grep -E "Error|ERROR" $(4)/clocks.log | head -10; exit 1; }
-awk -v limit=$(ECO_CHANGE_LIMIT_PCT) -v delay_limit=$(HELD_DELAY_CELL_LIMIT) -f scripts/clock_report.awk $(4)/figures.txt > $(5) \
+awk -v limit=$(BANNED_CHANGE_LIMIT_PCT) -v delay_limit=$(HELD_DELAY_CELL_LIMIT) -f scripts/clock_report.awk $(4)/figures.txt > $(5) \
   || { cat $(5); exit 1; }
 cat $(5)
 endef
