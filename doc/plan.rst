@@ -491,12 +491,11 @@ of full load, measured from the testbench's idle and workload windows on the rou
 netlist.
 
 Synthesis infers a clock gate (sg13g2_slgcp_1, test enable on ``scan_en``) for every
-enabled register group. The kit's Liberty does not mark this cell don't-use, but
-the flow platform's default settings list it, with sg13g2_lgcp_1, among the cells
-that its own flow may not use, because that flow inserts no clock gates. We use it
-because it is the kit's only clock gate with a test enable, it is characterized at
-every corner with setup and hold on its enable pins, and the sign-off times those
-checks. It infers none where the enable reads a register with an
+enabled register group. The kit's Liberty marks this cell don't-use, as the
+flow platform's default settings do, so that synthesis never maps logic onto it. We
+use it because it is the kit's only clock gate with a test enable, it is characterized
+at every corner with setup and hold on both enable pins, and the sign-off times those
+checks, and synthesis warns of each use. It infers none where the enable reads a register with an
 asynchronous reset, so such enables read a copy of the register without reset
 (``ready_copy``, ``valid_copy``, ``pending_copy``). Explicit gates, each a
 ``clock_gate`` instance, cover the rest:
