@@ -6,7 +6,10 @@ plan, each working concrete cases through it. Every finding below was fixed in t
 plan or the specification before the affected unit was written. The last column names
 the testbench run (``+test=NAME``) or flow run that covers the case. Cases C1 to C5
 come from a second review of the plan, and R11 to R14 from a review of the idle power
-plan. Cases S1 and S2 come from our own check of the
+plan. R15 to R18 come from the review of the area recovery plan of release 1.1, and R19
+to R26 from a review of the same plan by a reader who had only the requirements and
+the plan; where a finding is still being worked, its last column says what will cover
+it. Cases S1 and S2 come from our own check of the
 arithmetic.
 
 .. list-table::
@@ -185,3 +188,106 @@ arithmetic.
        need none.
      - shift-mode hold at both corners and the delay cells on scan paths (clock
        check), the scan flush through all eight chains
+   * - R15
+     - A 3:2 outline at 53% from a 20% smaller netlist loses height in the band between
+       the strips: the placeable gap between the tile stack (about 543 um) and each
+       strip (about 450 um with its halo) falls from about 65 um to about 20 um at
+       63,000 cells and to none at 55,000, under the pyramid read buses.
+     - high at the aim, medium at the target
+     - The gap is computed from the new outline and a global route of the floorplan
+       must show no overflow around the stack before the outline is fixed; otherwise
+       the floorplan is redesigned from the data flow (plan, Area recovery, Outline).
+     - the floorplan's global-route run and gap figure, recorded before the outline
+       is fixed (open)
+   * - R16
+     - What the recovery removes is mostly gated in idle, so full load falls faster
+       than idle power: with idle near 6 mW and full load down to about 40 mW the
+       ratio reaches 15%.
+     - medium
+     - Idle and full-load power recorded with each layout of the job, the always-on
+       set shrunk with the depths, aim 11% before the ECO.
+     - the idle power check on each layout of the job and on the ECO (open)
+   * - R17
+     - Sharing the solver's normalisation over the nine sums adds 9 cycles a turn,
+       about 108 a frame, and a window that arrives in those cycles is dropped where
+       release 1.0 captured it, so the results differ from the locked vectors.
+     - medium
+     - A change that alters registration or blend cycle counts states them against
+       the measured capture margins (plan, Cycle budgets); otherwise sharing uses only
+       idle slots.
+     - the capture margin probe (``make cases MARGINS=1``) and the locked cases on
+       each step
+   * - R18
+     - A frozen table that names release 1.0's cells, or an 8% written as a count of
+       its cells, would fail or loosen on the new database.
+     - checked, no fault
+     - The ECO configuration names no instance and computes its change figure from
+       the database it checks.
+     - the ECO sign-off on the new frozen database (open)
+   * - R19
+     - The planned savings add up to 9,870 to 10,870 synthesized cells, about 66,400
+       to 67,600 as placed at release 1.0's ratio of 1.16, which misses 63,000.
+       Placement adds about 3,760 cells that no change addresses.
+     - high
+     - The fetch unit is rebuilt around the raster's bound rather than trimmed, which
+       R10 puts at 7,000 cells or more, and every step records synthesized and placed
+       counts.
+     - synthesized count of each step, cells as placed of the 1.1 layout (open)
+   * - R20
+     - Budgets of 15 cycles given to each unit add up: stream ends, blender and warp
+       generator together move a release by 45 cycles, past the 42 of ``sweep``, and
+       a release that moves more than 23 cycles earlier is not shown safe for the one
+       dropped frame.
+     - high
+     - One cumulative, two-sided budget against release 1.0 on the merged design:
+       every decision of every locked case unchanged, and each decision's distance to
+       its nearest edge compared with release 1.0 (plan, Cycle budgets).
+     - the capture margin probe on the merged RTL, against release 1.0's logs (open)
+   * - R21
+     - At a pose near 90 degrees each bank changes row every two samples and, with
+       three cycles from issue to data, four current-image words a bank give only 0.8
+       samples a cycle, about 770 cycles a frame more in blending. The locked cases
+       may not reach it.
+     - medium
+     - The current-image storage is derived from the worst angle and sub-word offset,
+       with an assertion at the bound.
+     - a fetch unit bench over poses 0 to 360 degrees, including 90 and 180, at
+       every sub-word offset, comparing cycles with release 1.0 (open)
+   * - R22
+     - A tile input FIFO shallower than its round trip (about 7.5 to 9.5 beats at 100
+       MHz) slows the tile fill, and a shallow tile output FIFO passes a long fabric
+       stall back to the blender, moving the end of blending.
+     - medium
+     - Depths at least the round trip where the full rate is needed, and a written
+       cost for any shallower output FIFO.
+     - the FIFO unit benches at 100 and 115 MHz with swept phases and long stalls,
+       and the margin probe (open)
+   * - R23
+     - Eight frame FIFO entries against 5 to 7 beats in flight plus a five-cycle pause
+       (3.5 beats) can lower tready within a frame, against the rule that the frame
+       stream is never stalled.
+     - medium
+     - A written worst-case derivation of the frame FIFO depth, with an assertion.
+     - the frame input unit bench with swept phases and the pause at its bound (open)
+   * - R24
+     - Removing registers that duplicate state would remove ``ready_copy``,
+       ``valid_copy`` and ``pending_copy``, which exist only so that synthesis can
+       gate the groups behind them, and idle power would rise.
+     - medium
+     - Those copies are not duplicates in the sense of the plan and stay.
+     - the clock gate count of each synthesis and the idle power check (open)
+   * - R25
+     - With full load falling by a fifth and idle by little, the limit of 15% holds
+       only if release 1.0's ratio was at most about 12.6%.
+     - medium
+     - Release 1.0 measured 10.1% and 10.3% (record R09). Idle and full load are
+       recorded with each layout.
+     - the idle power check on each layout of the job (open)
+   * - R26
+     - The ECO's 8% falls with the cell count (6,319 to 5,040 changes at 63,000) while
+       delay and mux4 cells do not scale, and shared operators can add four-input
+       selects.
+     - medium
+     - Each step records delay and mux4 cells and the change they project against
+       the new count, kept under 5%.
+     - the clock check's projected change on the 1.1 layout (open)

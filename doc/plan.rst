@@ -333,12 +333,15 @@ the smallest distances are:
      - 1,593
      - ``notiles``
 
-Registration or blending that gets faster moves a release earlier and only widens the
-first margin. A change that adds cycles may add at most 15 core cycles a frame in any
-locked case, so that all changes together stay below the 42, and a change to the frame
-path (frame FIFO, pyramid builder) may move a frame start or the end of a capture by at
-most 15 cycles, below the 23. Each unit step runs the probe, and its record gives the
-margins before and after. The cycle counts in result words 6 and 7 are outside the
+Registration or blending that gets faster moves a release earlier and widens the
+first margin, but a release that moves more than 23 cycles earlier could reach the
+dropped frame of ``drop``, whose frame starts 11,001 cycles before its set's release,
+so that case is far from it. The budget is one for all changes together and holds in
+both directions: on the merged RTL, every decision of every locked case must be the
+same as in release 1.0, and the probe's distances are compared with release 1.0's
+logs. Each unit's own change may move an edge by at most 15 cycles a frame, and the
+merged design is judged as a whole (design review R20). Each unit step runs the probe,
+and its record gives the margins before and after. The cycle counts in result words 6 and 7 are outside the
 compared bits, so they may change within their limits.
 
 Planned changes
