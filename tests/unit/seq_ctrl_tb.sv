@@ -904,6 +904,31 @@ module seq_ctrl_tb #(
     end
   end
 
+  // BLEND SET
+  // blend_set names the set of the frame being blended. It moves only on the edge
+  // that starts a blend, never while a result waits for the queue, nor for a result
+  // that a fabric reset sends back to IDLE without a blend.
+  logic blend_set_q    = 1'b0;
+  logic blend_active_q = 1'b0;
+  int   result_waits   = 0;
+  int   set_changes    = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (blend_set !== blend_set_q) begin
+        set_changes++;
+        if (!blend_active || blend_active_q) begin
+          fail("blend_set changed outside the start of a blend");
+        end
+      end
+      if (res_valid && !res_ready) begin
+        result_waits++;
+      end
+    end
+    blend_set_q    <= blend_set;
+    blend_active_q <= blend_active;
+  end
+
   // SCENARIOS
   task automatic wait_quiet(input int limit);
     int waited;
@@ -1026,6 +1051,11 @@ module seq_ctrl_tb #(
         seen_singular == 0 || seen_converged_full == 0 || seen_fab_end == 0 ||
         seen_back_to_back == 0 || seen_fab_result == 0) begin
       fail("random traffic missed a case");
+    end
+    $display("seq_ctrl_tb: %0d blend set changes, %0d cycles of a waiting result", set_changes,
+             result_waits);
+    if (set_changes < 10 || result_waits < 10) begin
+      fail("too few blends and waiting results for the blend set check");
     end
     if (errors == 0) begin
       $display("seq_ctrl_tb: PASS");

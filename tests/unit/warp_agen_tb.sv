@@ -231,6 +231,29 @@ module warp_agen_tb;
       $display("pass %0d %s: cycles %0d %0d %0d for %0d %0d %0d beats", pass, pass_blend ? "blend" : "registration",
                cycles_taken[0], cycles_taken[1], cycles_taken[2], beats_seen[0], beats_seen[1], beats_seen[2]);
     end
+    // RESET OF THE OUTPUT BEAT
+    // The output beat is cleared by a reset and reads zero until the next pass,
+    // in every cycle and not only while it is valid. The last pass left a beat.
+    @(negedge clk);
+    if (pt_one == '0 || pt_two == '0 || pt_three == '0) begin
+      $error("the last pass left a zero beat, so the reset check sees nothing");
+      errors++;
+    end
+    rst_n = 1'b0;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      @(negedge clk);
+      if (cycle == 2) begin
+        rst_n = 1'b1;
+      end
+      if (pt_one !== '0 || pt_two !== '0 || pt_three !== '0 || pt_valid !== 3'b000 || busy !== 3'b000) begin
+        $error("output beat not clear %0d cycles into a reset", cycle + 1);
+        errors++;
+      end
+    end
+    run_pass(1'b0, 2);
+    $display("pass after reset: cycles %0d %0d %0d for %0d %0d %0d beats", cycles_taken[0],
+             cycles_taken[1], cycles_taken[2], beats_seen[0], beats_seen[1], beats_seen[2]);
+
     $display("warp_agen_tb: %0d passes, %0d errors", PASSES, errors);
     if (errors == 0) begin
       $display("UNIT PASS");
