@@ -1,4 +1,4 @@
-CTS_STEPS := cts post_cts
+CTS_STEPS := cts reset_tree post_cts
 ROUTE_STEPS := route
 POST_ROUTE_STEPS := post_route
 FINAL_STEPS := fill final

@@ -414,8 +414,8 @@ dict for {name source_name} $sram_clock {
 
 # HAND-BUILT CLOCK CELLS
 # Later repairs keep these as built, so the leads and balances above hold. The
-# blend gate's copy is left to them, because its test enable shares a long
-# scan_en net that repair must be free to buffer.
+# blend gate's copy is left to them, and its test enable joins the scan_en tree
+# that the next step builds.
 foreach inst [$block getInsts] {
   if {[regexp {^(sram_clock|clock_balance)_} [$inst getName]]} {
     $inst setDoNotTouch 1

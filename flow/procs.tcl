@@ -157,3 +157,150 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# FANOUT TREE QUERIES
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# The net that drives a net through repeaters, and whether it arrives inverted: {net inverted}.
+proc through_repeaters_back {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq {} || ![is_repeater $driver]} {
+      return [list $net $inverted]
+    }
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no end to the repeaters ahead of [$net getName]"
+}
+
+# What a net reaches through repeaters: {sinks repeaters levels}, each sink as
+# {iterm depth inverted}, where depth counts the repeaters ahead of it.
+proc tree_below {net} {
+  set sinks {}
+  set repeaters {}
+  set levels 0
+  set queue [list $net 0 0]
+  while {$queue ne {}} {
+    set queue [lassign $queue net depth inverted]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend repeaters $inst
+        set output [output_of $inst]
+        if {$output ne {} && [$output getNet] ne "NULL"} {
+          set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+          lappend queue [$output getNet] [expr {$depth + 1}] [expr {$inverted ^ $flip}]
+        }
+        continue
+      }
+      lappend sinks [list $iterm $depth $inverted]
+      set levels [expr {max($levels, $depth)}]
+    }
+  }
+  return [list $sinks $repeaters $levels]
+}
+
+# Whether a net comes from input ports alone, through repeaters and a few
+# gates (a reset may be the AND of two ports).
+proc from_input_ports {net {depth 0}} {
+  lassign [through_repeaters_back $net] net
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver eq {} || $depth >= 3 || [$driver findITerm CLK] ne "NULL" || [[$driver getMaster] isBlock]} {
+    return 0
+  }
+  set inputs 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {![from_input_ports [$iterm getNet] [expr {$depth + 1}]]} {
+        return 0
+      }
+      incr inputs
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+# RESET QUERIES
+# A reset synchroniser's second stage takes the first stage's output, the first
+# stage takes a tie-high, and both are reset from input ports. Its reset net
+# starts at each gate that joins that output with test_mode, which is the
+# bypass. Result: {net_name {synchroniser ...}}.
+proc reset_roots {} {
+  set block [ord::get_db_block]
+  set test_mode_nets {}
+  set queue [list [[$block findBTerm test_mode] getNet]]
+  while {$queue ne {}} {
+    set queue [lassign $queue net]
+    lappend test_mode_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend queue [[output_of [$iterm getInst]] getNet]
+      }
+    }
+  }
+
+  set stages {}
+  foreach inst [$block getInsts] {
+    set data [$inst findITerm D]
+    set reset [$inst findITerm RESET_B]
+    if {$data eq "NULL" || $reset eq "NULL" || [$data getNet] eq "NULL" || [$reset getNet] eq "NULL"} {
+      continue
+    }
+    set first [driver_of [lindex [through_repeaters_back [$data getNet]] 0]]
+    if {$first eq {} || [$first findITerm D] eq "NULL" || [[$first findITerm D] getNet] eq "NULL"} {
+      continue
+    }
+    set constant [driver_of [lindex [through_repeaters_back [[$first findITerm D] getNet]] 0]]
+    if {$constant eq {} || [[$constant getMaster] getName] ne "sg13g2_tiehi"} {
+      continue
+    }
+    if {[from_input_ports [$reset getNet]] && [from_input_ports [[$first findITerm RESET_B] getNet]]} {
+      lappend stages $inst
+    }
+  }
+  if {$stages eq {}} {
+    error "no reset synchroniser found"
+  }
+
+  set roots [dict create]
+  foreach stage $stages {
+    set synchroniser [regsub {\.[^.]*$} [$stage getName] {}]
+    foreach sink [lindex [tree_below [[$stage findITerm Q] getNet]] 0] {
+      set gate [[lindex $sink 0] getInst]
+      set output [output_of $gate]
+      if {$output eq {} || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [$gate getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm getNet] in $test_mode_nets} {
+          dict lappend roots [[$output getNet] getName] $synchroniser
+          break
+        }
+      }
+    }
+  }
+  return $roots
+}

@@ -172,3 +172,32 @@ check-clocks:
 # A routed layout given without its parasitics can't be timed. This must fail.
 check-clocks-bad:
 	$(call clock_report,$(CHECK_DEF),routed,,$(CHECKS)/clocks_bad,$(CHECKS)/clocks_bad/report.txt)
+
+# RESET AND TEST NET TREES
+# Shape, insertion delay and slack of each reset net and of scan_en and
+# test_mode, one session for each mode and corner. The resets are timed in
+# functional mode, the test ports in shift mode. Another layout can be given
+# with RESET_DEF and its parasitics with RESET_SPEF_SLOW and RESET_SPEF_FAST.
+RESET_WORK ?= $(CHECKS)/reset
+RESET_DEF ?= $(CHECK_DIR)/6_final.def
+RESET_SPEF_SLOW ?= $(CHECK_DIR)/post_route_slow.spef
+RESET_SPEF_FAST ?= $(CHECK_DIR)/post_route_fast.spef
+
+.PHONY: reset-report
+reset-report:
+	rm -rf $(RESET_WORK)
+	mkdir -p $(RESET_WORK)
+	status=0; jobs=; \
+	for session in "func slow_1p08V_125C $(RESET_SPEF_SLOW)" "func fast_1p32V_m40C $(RESET_SPEF_FAST)" \
+	    "shift slow_1p08V_125C $(RESET_SPEF_SLOW)" "shift fast_1p32V_m40C $(RESET_SPEF_FAST)"; do \
+	  set -- $$session; \
+	  CHECK_MODE=$$1 CHECK_CORNER=$$2 CHECK_SPEF=$$3 CHECK_DEF=$(RESET_DEF) CHECK_SDC=constraints/efov_$$1.sdc \
+	    CHECK_REPORT=$(RESET_WORK)/$$1_$$2.txt $(OPENROAD_BATCH) scripts/reset_report.tcl > $(RESET_WORK)/$$1_$$2.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	[ $$status = 0 ] || { grep -h -E "Error|ERROR" $(RESET_WORK)/*.log | head -10; exit 1; }
+	awk -f scripts/reset_report.awk $(RESET_WORK)/func_slow_1p08V_125C.txt $(RESET_WORK)/func_fast_1p32V_m40C.txt \
+	  $(RESET_WORK)/shift_slow_1p08V_125C.txt $(RESET_WORK)/shift_fast_1p32V_m40C.txt > $(RESET_WORK)/reset.rpt \
+	  || { cat $(RESET_WORK)/reset.rpt; exit 1; }
+	cat $(RESET_WORK)/reset.rpt
