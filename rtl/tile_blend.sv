@@ -44,7 +44,6 @@ module tile_blend
   typedef enum logic [2:0] {
     P_IDLE,
     P_LOAD,
-    P_CHECK,
     P_HEAD,
     P_PASS,
     P_PRIME,
@@ -52,7 +51,13 @@ module tile_blend
     P_END
   } proc_state_t;
 
-  localparam int QUEUE_SIZE = 4;
+  // Old words read ahead. A freed entry is refilled at the earliest one cycle after
+  // the pop, or two when a write-back takes that slot, and its word is usable four
+  // cycles after the read issues, six in all. The samples of the words still held
+  // must cover those six cycles: at one lane the next word alone gives eight, at
+  // two and three lanes three words give eight. The entry is the word's low bits.
+  localparam int OLD_DEPTH = (LANES == 1) ? 2 : 4;
+  localparam int OLD_BITS  = $clog2(OLD_DEPTH);
 
   // A fabric reset empties every queue and ends the blend of the frame.
   logic abort;
@@ -110,6 +115,8 @@ module tile_blend
   end
 
   // PACKET SEQUENCE
+  // The fill side writes a slot's header only while the slot is empty, so the
+  // header of the job stays in its slot until the job is done.
   proc_state_t state;
   logic        proc_slot;
   header_t     job;
@@ -120,37 +127,35 @@ module tile_blend
   logic        ended;              // end of this frame's blend already signalled
   logic        fab_reset_seen;
   logic        tile_in_flight;     // blend_start given, last sample not yet seen
-  logic [9:0]  send_index;
-  logic [9:0]  write_count;
-  logic [9:0]  prefetch_index;
   logic        header_push;
-  logic        reads_in_flight;
-  logic [2:0]  send_count;
   logic        queue_primed;
+  logic        out_free;
+  logic        last_take;
   logic        s0_valid;
   logic        s0_last;
 
-  // Tile reach against the frame position
-  logic signed [24:0] reach_x;
-  logic signed [24:0] reach_y;
+  assign job = slot_header[proc_slot];
+
+  // Tile origin against the frame position, in Q8 pixels. The tile is near when
+  // its first pixel lies within 4096 pixels, ceil(dx / 256) in [-4096, 4096].
+  logic signed [32:0] origin_dx;
+  logic signed [32:0] origin_dy;
   logic               near;
 
-  assign near = (reach_x <= 25'sd4096) && (reach_x >= -25'sd4096)
-                && (reach_y <= 25'sd4096) && (reach_y >= -25'sd4096);
+  assign origin_dx = {{3{job.tile_x[15]}}, job.tile_x, 14'd0} - {pose.ox[31], pose.ox};
+  assign origin_dy = {{3{job.tile_y[15]}}, job.tile_y, 14'd0} - {pose.oy[31], pose.oy};
+  assign near      = (origin_dx <= 33'sd1048576) && (origin_dx >= -33'sd1048831)
+                     && (origin_dy <= 33'sd1048576) && (origin_dy >= -33'sd1048831);
 
-  assign header_push = (state == P_HEAD) && !abort && !reads_in_flight
-                       && (send_count < 3'(QUEUE_SIZE));
+  assign header_push = (state == P_HEAD) && !abort && out_free;
   assign job_done    = !abort
-                       && (((state == P_PASS || state == P_BLEND) && send_index[9])
-                           || (state == P_END && send_count == 3'd0));
+                       && (((state == P_PASS || state == P_BLEND) && last_take)
+                           || (state == P_END && !tt_valid));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= P_IDLE;
       proc_slot      <= 1'b0;
-      job            <= '0;
-      reach_x        <= '0;
-      reach_y        <= '0;
       job_blend      <= 1'b0;
       job_match      <= 1'b0;
       job_feather    <= 3'd0;
@@ -190,24 +195,17 @@ module tile_blend
               fab_reset_seen <= 1'b0;
             end else if (slot_full[proc_slot] && blend_active && !ended && !fab_reset_seen
                          && !tile_in_flight) begin
-              job   <= slot_header[proc_slot];
               state <= P_LOAD;
             end
           end
 
           P_LOAD: begin
             job_match   <= (job.frame == frame_number);
+            job_blend   <= !job.finish && (job.frame == frame_number) && near;
             job_feather <= (feather_log2 > 3'd4) ? 3'd4 : feather_log2;
-            reach_x     <= 25'(job.tile_x) * 25'sd64 - 25'(pose.ox >>> 8);
-            reach_y     <= 25'(job.tile_y) * 25'sd64 - 25'(pose.oy >>> 8);
-            blend_dx0   <= (32'(job.tile_x) <<< 14) - pose.ox;
-            blend_dy0   <= (32'(job.tile_y) <<< 14) - pose.oy;
-            state       <= P_CHECK;
-          end
-
-          P_CHECK: begin
-            job_blend <= !job.finish && job_match && near;
-            state     <= P_HEAD;
+            blend_dx0   <= origin_dx[31:0];
+            blend_dy0   <= origin_dy[31:0];
+            state       <= P_HEAD;
           end
 
           P_HEAD: begin
@@ -266,23 +264,25 @@ module tile_blend
     end
   end
 
-  // OLD WORD QUEUE
-  // The old words of the tile are read ahead in raster order. A beat of samples
-  // touches at most the head word and the one after it.
-  logic [63:0] old_word [QUEUE_SIZE];
-  logic [QUEUE_SIZE-1:0] old_valid;
-  logic [1:0]  old_head;
-  logic [1:0]  old_tail;
-  logic [2:0]  old_reserved;
-  logic [8:0]  head_word;
-  logic        prefetch_want;
-  logic        head_pop;
+  // OLD WORDS
+  logic [63:0]          old_word [OLD_DEPTH];
+  logic [OLD_DEPTH-1:0] old_valid;
+  logic [OLD_BITS-1:0]  old_fill;  // entry of the next word to arrive
+  logic [8:0]           head_word;
+  logic [9:0]           prefetch_index;
+  logic [OLD_BITS:0]    old_ahead;
+  logic                 prefetch_want;
+  logic                 head_pop;
 
   assign queue_primed  = old_valid[0] && old_valid[1];
+  assign old_ahead     = prefetch_index[OLD_BITS:0] - head_word[OLD_BITS:0];
   assign prefetch_want = (state == P_PRIME || state == P_BLEND) && !prefetch_index[9]
-                         && (old_reserved < 3'(QUEUE_SIZE));
+                         && (old_ahead < (OLD_BITS + 1)'(OLD_DEPTH));
 
   // SAMPLE PIPELINE
+  // Samples come in raster order, each enabled lane on the pixel after the one
+  // before it. A beat therefore touches the head word and at most the one after,
+  // and the lane that takes byte 7 completes the word being assembled.
   blend_sample_t [LANES-1:0] s0_lane;
   logic                      sample_use;
   logic [4:0]                feather_full;
@@ -305,46 +305,49 @@ module tile_blend
     end
   end
 
-  // Stage 1: value, weight and old pixel
+  // Stage 1: old pixel, difference and weight
   logic                  s1_valid;
   logic [LANES-1:0]      s1_en;
   logic [LANES-1:0]      s1_in_window;
-  logic [LANES-1:0][8:0] s1_value;
+  logic [LANES-1:0][9:0] s1_difference;
   logic [LANES-1:0][4:0] s1_weight;
   logic [LANES-1:0][7:0] s1_old;
-  logic [LANES-1:0][8:0] s1_word;
   logic [LANES-1:0][2:0] s1_byte;
 
   logic [LANES-1:0][8:0] lane_word;
   logic [LANES-1:0][2:0] lane_byte;
-  logic [LANES-1:0][1:0] lane_entry;
-  logic [LANES-1:0][8:0] lane_value;
-  logic [LANES-1:0][4:0] lane_weight;
   logic [LANES-1:0][7:0] lane_old;
+  logic [LANES-1:0][9:0] lane_difference;
+  logic [LANES-1:0][4:0] lane_weight;
   logic [LANES-1:0]      lane_closes_head;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic [8:0] value;
       logic [6:0] edge_x;
       logic [5:0] edge_y;
       logic [6:0] border;
 
-      lane_word[lane]  = {s0_lane[lane].y, s0_lane[lane].x[5:3]};
-      lane_byte[lane]  = s0_lane[lane].x[2:0];
-      lane_entry[lane] = old_head + {1'b0, lane_word[lane] != head_word};
-      lane_old[lane]   = old_word[lane_entry[lane]][8 * lane_byte[lane] +: 8];
+      lane_word[lane] = {s0_lane[lane].y, s0_lane[lane].x[5:3]};
+      lane_byte[lane] = s0_lane[lane].x[2:0];
+      lane_old[lane]  = old_word[lane_word[lane][OLD_BITS-1:0]][8 * lane_byte[lane] +: 8];
 
-      lane_value[lane] = 9'(({1'b0, s0_lane[lane].s} + 13'd8) >> 4);
+      value                 = 9'(({1'b0, s0_lane[lane].s} + 13'd8) >> 4);
+      lane_difference[lane] = {1'b0, value} - {2'b00, lane_old[lane]};
 
+      // A pixel never written gets the full weight, which gives out = v exactly.
       edge_x = (s0_lane[lane].ix < 7'd126 - s0_lane[lane].ix)
                ? s0_lane[lane].ix : 7'd126 - s0_lane[lane].ix;
       edge_y = (s0_lane[lane].iy < 6'd62 - s0_lane[lane].iy)
                ? s0_lane[lane].iy : 6'd62 - s0_lane[lane].iy;
-      border            = (edge_x < {1'b0, edge_y}) ? edge_x : {1'b0, edge_y};
-      lane_weight[lane] = (border > {2'b00, feather_full}) ? feather_full : border[4:0];
+      border = (edge_x < {1'b0, edge_y}) ? edge_x : {1'b0, edge_y};
+      if (lane_old[lane] == 8'd0 || border > {2'b00, feather_full}) begin
+        lane_weight[lane] = feather_full;
+      end else begin
+        lane_weight[lane] = border[4:0];
+      end
 
-      lane_closes_head[lane] = s0_lane[lane].en && lane_word[lane] == head_word
-                               && lane_byte[lane] == 3'd7;
+      lane_closes_head[lane] = s0_lane[lane].en && lane_byte[lane] == 3'd7;
     end
   end
 
@@ -352,200 +355,125 @@ module tile_blend
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid     <= 1'b0;
-      s1_en        <= '0;
-      s1_in_window <= '0;
-      s1_value     <= '0;
-      s1_weight    <= '0;
-      s1_old       <= '0;
-      s1_word      <= '0;
-      s1_byte      <= '0;
+      s1_valid      <= 1'b0;
+      s1_en         <= '0;
+      s1_in_window  <= '0;
+      s1_difference <= '0;
+      s1_weight     <= '0;
+      s1_old        <= '0;
+      s1_byte       <= '0;
     end else begin
       s1_valid <= sample_use;
       if (sample_use) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          s1_en[lane]        <= s0_lane[lane].en;
-          s1_in_window[lane] <= s0_lane[lane].in_window;
-          s1_value[lane]     <= lane_value[lane];
-          s1_weight[lane]    <= lane_weight[lane];
-          s1_old[lane]       <= lane_old[lane];
-          s1_word[lane]      <= lane_word[lane];
-          s1_byte[lane]      <= lane_byte[lane];
+          s1_en[lane]         <= s0_lane[lane].en;
+          s1_in_window[lane]  <= s0_lane[lane].in_window;
+          s1_difference[lane] <= lane_difference[lane];
+          s1_weight[lane]     <= lane_weight[lane];
+          s1_old[lane]        <= lane_old[lane];
+          s1_byte[lane]       <= lane_byte[lane];
         end
       end
     end
   end
 
-  // Stage 2: difference to the old pixel
+  // Stage 2: weighted step, ((v - p) * w + F / 2) >> f
+  // With w at most F the step lies in [-255, 256], so ten bits hold it.
   logic                  s2_valid;
   logic [LANES-1:0]      s2_en;
   logic [LANES-1:0]      s2_in_window;
-  logic [LANES-1:0][8:0] s2_value;
+  logic [LANES-1:0][9:0] s2_step;
   logic [LANES-1:0][7:0] s2_old;
-  logic [LANES-1:0][9:0] s2_difference;
-  logic [LANES-1:0][4:0] s2_weight;
-  logic [LANES-1:0][8:0] s2_word;
   logic [LANES-1:0][2:0] s2_byte;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_valid      <= 1'b0;
-      s2_en         <= '0;
-      s2_in_window  <= '0;
-      s2_value      <= '0;
-      s2_old        <= '0;
-      s2_difference <= '0;
-      s2_weight     <= '0;
-      s2_word       <= '0;
-      s2_byte       <= '0;
-    end else begin
-      s2_valid <= s1_valid && !abort;
-      if (s1_valid) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          s2_difference[lane] <= {1'b0, s1_value[lane]} - {2'b00, s1_old[lane]};
-        end
-        s2_en        <= s1_en;
-        s2_in_window <= s1_in_window;
-        s2_value     <= s1_value;
-        s2_old       <= s1_old;
-        s2_weight    <= s1_weight;
-        s2_word      <= s1_word;
-        s2_byte      <= s1_byte;
-      end
-    end
-  end
-
-  // Stage 3: weighted step, out = p + (((v - p) * w + F / 2) >> f)
-  logic                   s3_valid;
-  logic [LANES-1:0]       s3_en;
-  logic [LANES-1:0]       s3_in_window;
-  logic [LANES-1:0][8:0]  s3_value;
-  logic [LANES-1:0][7:0]  s3_old;
-  logic [LANES-1:0][14:0] s3_step;
-  logic [LANES-1:0][8:0]  s3_word;
-  logic [LANES-1:0][2:0]  s3_byte;
-  logic [LANES-1:0][14:0] lane_step;
+  logic [LANES-1:0][9:0] lane_step;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic signed [14:0] rounded;
 
-      rounded = 15'(signed'(s2_difference[lane])) * signed'({10'd0, s2_weight[lane]})
+      rounded = 15'(signed'(s1_difference[lane])) * signed'({10'd0, s1_weight[lane]})
                 + signed'({11'd0, feather_full[4:1]});
-      lane_step[lane] = rounded >>> job_feather;
+      lane_step[lane] = 10'(rounded >>> job_feather);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid     <= 1'b0;
-      s3_en        <= '0;
-      s3_in_window <= '0;
-      s3_value     <= '0;
-      s3_old       <= '0;
-      s3_step      <= '0;
-      s3_word      <= '0;
-      s3_byte      <= '0;
+      s2_valid     <= 1'b0;
+      s2_en        <= '0;
+      s2_in_window <= '0;
+      s2_step      <= '0;
+      s2_old       <= '0;
+      s2_byte      <= '0;
     end else begin
-      s3_valid <= s2_valid && !abort;
-      if (s2_valid) begin
-        s3_en        <= s2_en;
-        s3_in_window <= s2_in_window;
-        s3_value     <= s2_value;
-        s3_old       <= s2_old;
-        s3_step      <= lane_step;
-        s3_word      <= s2_word;
-        s3_byte      <= s2_byte;
+      s2_valid <= s1_valid && !abort;
+      if (s1_valid) begin
+        s2_en        <= s1_en;
+        s2_in_window <= s1_in_window;
+        s2_step      <= lane_step;
+        s2_old       <= s1_old;
+        s2_byte      <= s1_byte;
       end
     end
   end
 
-  // Stage 4: old pixel plus step, clamp and word assembly
+  // Old pixel plus step, clamped, then word assembly
   logic [LANES-1:0][7:0] lane_out;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic signed [14:0] blended;
-      logic [8:0]         chosen;
+      logic signed [10:0] blended;
 
-      blended = signed'(s3_step[lane]) + signed'({7'd0, s3_old[lane]});
-      if (s3_old[lane] == 8'd0) begin
-        chosen = s3_value[lane];
-      end else if (blended < 15'sd0) begin
-        chosen = 9'd0;
-      end else if (blended > 15'sd255) begin
-        chosen = 9'd255;
-      end else begin
-        chosen = blended[8:0];
-      end
-
-      if (!s3_in_window[lane]) begin
-        lane_out[lane] = s3_old[lane];
-      end else if (chosen == 9'd0) begin
+      blended = 11'(signed'(s2_step[lane])) + signed'({3'd0, s2_old[lane]});
+      if (!s2_in_window[lane]) begin
+        lane_out[lane] = s2_old[lane];
+      end else if (blended < 11'sd1) begin
         lane_out[lane] = 8'd1;
-      end else if (chosen > 9'd255) begin
+      end else if (blended > 11'sd255) begin
         lane_out[lane] = 8'd255;
       end else begin
-        lane_out[lane] = chosen[7:0];
+        lane_out[lane] = blended[7:0];
       end
     end
   end
 
-  logic [8:0]  assembly_word;
-  logic [63:0] assembly_now;
-  logic [63:0] assembly_next;
+  logic [63:0] assembly;
   logic [63:0] merged_now;
   logic [63:0] merged_next;
   logic        word_complete;
   logic        write_valid;
-  logic [8:0]  write_address;
-  logic [63:0] write_data;
+  logic [9:0]  write_count;        // words written back, so also the word in assembly
 
+  // Lanes after the one that completes a word start the next word.
   always_comb begin
-    merged_now    = assembly_now;
-    merged_next   = assembly_next;
+    merged_now    = assembly;
+    merged_next   = '0;
     word_complete = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (s3_valid && s3_en[lane]) begin
+      if (s2_valid && s2_en[lane]) begin
         // Bytes are written by constant selects, because the Yosys SystemVerilog
         // reader maps a variable part-select on the left to byte 0 alone.
         for (int b = 0; b < 8; b++) begin
-          if (s3_byte[lane] == 3'(b)) begin
-            if (s3_word[lane] == assembly_word) begin
-              merged_now[8 * b +: 8] = lane_out[lane];
-            end else begin
+          if (s2_byte[lane] == 3'(b)) begin
+            if (word_complete) begin
               merged_next[8 * b +: 8] = lane_out[lane];
+            end else begin
+              merged_now[8 * b +: 8] = lane_out[lane];
             end
           end
         end
-        if (s3_word[lane] == assembly_word && s3_byte[lane] == 3'd7) begin
+        if (s2_byte[lane] == 3'd7) begin
           word_complete = 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      assembly_word <= 9'd0;
-      assembly_now  <= '0;
-      assembly_next <= '0;
-      write_valid   <= 1'b0;
-      write_address <= 9'd0;
-      write_data    <= '0;
-    end else begin
-      write_valid <= word_complete && !abort;
-      if (state == P_LOAD) begin
-        assembly_word <= 9'd0;
-      end else if (word_complete) begin
-        write_address <= assembly_word;
-        write_data    <= merged_now;
-        assembly_now  <= merged_next;
-        assembly_word <= assembly_word + 9'd1;
-      end else if (s3_valid) begin
-        assembly_now  <= merged_now;
-        assembly_next <= merged_next;
-      end
+  assign write_valid = word_complete && !abort;
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      assembly <= word_complete ? merged_next : merged_now;
     end
   end
 
@@ -553,29 +481,25 @@ module tile_blend
   // Write-back of blended words comes first because samples can't be held back,
   // then the read-ahead of old words, then reads for the output.
   logic       send_want;
+  logic       send_hold;           // a read for the output was dropped, wait for a pop
   logic       prefetch_issue;
   logic       send_issue;
   logic       proc_en;
   logic [8:0] proc_address;
-  logic [2:0] send_pending;        // send reads in flight
-  logic [2:0] read_valid;          // read tags, one stage per cycle of latency
+  logic [9:0] send_index;
+  logic       reads_in_flight;
+  logic [2:0] read_old;            // read tags, one stage per cycle of latency
   logic [2:0] read_send;
-  logic [2:0] read_last;
-  logic [2:0] read_bank;
-  logic [2:0][1:0] read_entry;
 
   assign send_want = (state == P_PASS || state == P_BLEND) && !abort && !send_index[9]
-                     && (state == P_PASS || send_index < write_count)
-                     && (send_count + send_pending < 3'(QUEUE_SIZE));
+                     && !send_hold && (state == P_PASS || send_index < write_count);
 
   assign prefetch_issue  = prefetch_want && !abort && !write_valid;
   assign send_issue      = send_want && !write_valid && !prefetch_want;
   assign proc_en         = write_valid || prefetch_issue || send_issue;
-  assign proc_address    = write_valid ? write_address
+  assign proc_address    = write_valid ? write_count[8:0]
                          : prefetch_issue ? prefetch_index[8:0] : send_index[8:0];
-  assign reads_in_flight = |read_valid;
-  assign send_pending    = 3'(read_valid[0] && read_send[0]) + 3'(read_valid[1] && read_send[1])
-                           + 3'(read_valid[2] && read_send[2]);
+  assign reads_in_flight = (|read_old) || (|read_send);
 
   // Bank input registers, driven straight onto the macro pins
   logic [1:0]       bank_en;
@@ -605,7 +529,7 @@ module tile_blend
           bank_we[bank]      <= write_valid;
           bank_address[bank] <= proc_address;
           if (write_valid) begin
-            bank_wdata[bank] <= write_data;
+            bank_wdata[bank] <= merged_now;
           end
         end else if (take_data && fill_slot == bank[0]) begin
           bank_en[bank]      <= 1'b1;
@@ -648,42 +572,66 @@ module tile_blend
     .rdata     (bank_rdata[1])
   );
 
-  // Read tags: issue, macro edge, read register, then the data are taken here
+  // Read tags: issue, macro edge, read register, then the data are taken here.
+  // No tagged read is in flight when the job changes, so the data come from the
+  // bank of the job.
   logic [63:0] read_data;
+  logic        send_arrive;
+  logic        send_take;
+  logic        send_drop;
 
-  assign read_data = bank_rdata[read_bank[2]];
+  assign read_data   = bank_rdata[proc_slot];
+  assign send_arrive = read_send[2] && !abort;
+  assign send_take   = send_arrive && out_free;
+  assign send_drop   = send_arrive && !out_free;
 
+  // A read that finds the output register full is dropped with the reads behind
+  // it, and the output is read again from that word once the register moves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= '0;
-      read_send  <= '0;
-      read_last  <= '0;
-      read_bank  <= '0;
-      read_entry <= '0;
+      read_old  <= '0;
+      read_send <= '0;
     end else if (abort) begin
-      read_valid <= '0;
+      read_old  <= '0;
+      read_send <= '0;
     end else begin
-      read_valid <= {read_valid[1:0], prefetch_issue || send_issue};
-      read_send  <= {read_send[1:0], send_issue};
-      read_last  <= {read_last[1:0], send_index[8:0] == 9'd511};
-      read_bank  <= {read_bank[1:0], proc_slot};
-      read_entry <= {read_entry[1:0], old_tail};
+      read_old  <= {read_old[1:0], prefetch_issue};
+      read_send <= send_drop ? 3'd0 : {read_send[1:0], send_issue};
     end
   end
 
   // Counters of the job
+  logic [9:0] out_index;           // data beats taken into the output register
+
+  assign last_take = send_take && out_index[8:0] == 9'd511;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_index     <= 10'd0;
+      out_index      <= 10'd0;
+      send_hold      <= 1'b0;
       write_count    <= 10'd0;
       prefetch_index <= 10'd0;
-    end else if (state == P_LOAD) begin
+    end else if (abort || state == P_LOAD) begin
       send_index     <= 10'd0;
+      out_index      <= 10'd0;
+      send_hold      <= 1'b0;
       write_count    <= 10'd0;
       prefetch_index <= 10'd0;
     end else begin
-      if (send_issue) begin
-        send_index <= send_index + 10'd1;
+      if (send_drop) begin
+        send_index <= out_index;
+        send_hold  <= 1'b1;
+      end else begin
+        if (send_issue) begin
+          send_index <= send_index + 10'd1;
+        end
+        if (tt_valid && tt_ready) begin
+          send_hold <= 1'b0;
+        end
+      end
+      if (send_take) begin
+        out_index <= out_index + 10'd1;
       end
       if (write_valid) begin
         write_count <= write_count + 10'd1;
@@ -694,104 +642,119 @@ module tile_blend
     end
   end
 
-  // Old word queue
+  // Old word entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      old_valid    <= '0;
-      old_head     <= 2'd0;
-      old_tail     <= 2'd0;
-      old_reserved <= 3'd0;
-      head_word    <= 9'd0;
+      old_valid <= '0;
+      old_fill  <= '0;
+      head_word <= 9'd0;
     end else if (abort || state == P_LOAD) begin
-      old_valid    <= '0;
-      old_head     <= 2'd0;
-      old_tail     <= 2'd0;
-      old_reserved <= 3'd0;
-      head_word    <= 9'd0;
+      old_valid <= '0;
+      old_fill  <= '0;
+      head_word <= 9'd0;
     end else begin
-      if (prefetch_issue) begin
-        old_tail <= old_tail + 2'd1;
-      end
-      old_reserved <= old_reserved + 3'(prefetch_issue) - 3'(head_pop);
-      if (read_valid[2] && !read_send[2]) begin
-        old_valid[read_entry[2]] <= 1'b1;
+      if (read_old[2]) begin
+        old_valid[old_fill] <= 1'b1;
+        old_fill            <= old_fill + 1'b1;
       end
       if (head_pop) begin
-        old_valid[old_head] <= 1'b0;
-        old_head            <= old_head + 2'd1;
-        head_word           <= head_word + 9'd1;
+        old_valid[head_word[OLD_BITS-1:0]] <= 1'b0;
+        head_word                          <= head_word + 9'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid[2] && !read_send[2]) begin
-      old_word[read_entry[2]] <= read_data;
+    if (read_old[2]) begin
+      old_word[old_fill] <= read_data;
     end
   end
 
-  // OUTPUT QUEUE
-  logic [65:0] send_beat [QUEUE_SIZE];
-  logic [1:0]  send_head;
-  logic [1:0]  send_tail;
-  logic        send_push;
-  logic        send_pop;
-  logic [65:0] send_in;
+  // OUTPUT REGISTER
+  logic        out_valid;
+  logic [65:0] out_beat;
 
-  assign send_push = header_push || (read_valid[2] && read_send[2] && !abort);
-  assign send_pop  = tt_valid && tt_ready;
-  assign send_in   = header_push ? {job.finish, 1'b1, 15'd0, job} : {read_last[2], 1'b0, read_data};
+  assign out_free = !out_valid || tt_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      send_head  <= 2'd0;
-      send_tail  <= 2'd0;
-      send_count <= 3'd0;
+      out_valid <= 1'b0;
     end else if (abort) begin
-      send_head  <= 2'd0;
-      send_tail  <= 2'd0;
-      send_count <= 3'd0;
-    end else begin
-      if (send_push) begin
-        send_tail <= send_tail + 2'd1;
-      end
-      if (send_pop) begin
-        send_head <= send_head + 2'd1;
-      end
-      send_count <= send_count + 3'(send_push) - 3'(send_pop);
+      out_valid <= 1'b0;
+    end else if (header_push || send_take) begin
+      out_valid <= 1'b1;
+    end else if (tt_ready) begin
+      out_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_push) begin
-      send_beat[send_tail] <= send_in;
+    if (header_push) begin
+      out_beat <= {job.finish, 1'b1, 15'd0, job};
+    end else if (send_take) begin
+      out_beat <= {out_index[8:0] == 9'd511, 1'b0, read_data};
     end
   end
 
-  assign tt_valid = (send_count != 3'd0);
-  assign tt_last  = send_beat[send_head][65];
-  assign tt_user  = send_beat[send_head][64];
-  assign tt_data  = send_beat[send_head][63:0];
+  assign tt_valid = out_valid;
+  assign tt_last  = out_beat[65];
+  assign tt_user  = out_beat[64];
+  assign tt_data  = out_beat[63:0];
 
   // IDLE
   assign idle = (state == P_IDLE) && !fill_busy && (slot_full == 2'b00) && !tr_valid
-                && !abort && (send_count == 3'd0) && !tile_in_flight && !fab_reset_seen
-                && !(ended && !blend_active) && !s0_valid && !s1_valid && !s2_valid && !s3_valid
-                && !write_valid && !reads_in_flight && (bank_en == 2'b00)
-                && !blend_start && !blend_end;
+                && !abort && !out_valid && !tile_in_flight && !fab_reset_seen
+                && !(ended && !blend_active) && !s0_valid && !s1_valid && !s2_valid
+                && !reads_in_flight && (bank_en == 2'b00) && !blend_start && !blend_end;
 
   // CHECKS
   // The two sides never address one bank in the same cycle.
   assert property (@(posedge clk) disable iff (!rst_n)
     !(proc_en && take_data && proc_slot == fill_slot));
 
-  // Samples arrive in raster order, so the old words they need are present.
+  // The old words read ahead never exceed their entries.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    old_ahead <= (OLD_BITS + 1)'(OLD_DEPTH));
+
+  // No tagged read crosses a change of job, whose bank then changes.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !job_done || (read_old == 3'd0 && (read_send == 3'd0 || (read_send == 3'b100 && send_take))));
+
+  // Each word is written back once, after its last pixel.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !write_valid || !write_count[9]);
+
+  // Raster order: every enabled lane takes the pixel after the one before it.
+  logic [11:0] next_pixel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_pixel <= '0;
+    end else if (state == P_LOAD) begin
+      next_pixel <= '0;
+    end else if (sample_use) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (s0_lane[lane].en) begin
+          next_pixel <= {s0_lane[lane].y, s0_lane[lane].x[5:0]} + 12'd1;
+        end
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_checks
+    // The old word of every sample is present.
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(sample_use && s0_lane[lane].en) || old_valid[lane_entry[lane]]);
+      !(sample_use && s0_lane[lane].en) || old_valid[lane_word[lane][OLD_BITS-1:0]]);
     assert property (@(posedge clk) disable iff (!rst_n)
       !(sample_use && s0_lane[lane].en)
       || (lane_word[lane] == head_word) || (lane_word[lane] == head_word + 9'd1));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(sample_use && s0_lane[lane].en)
+      || {s0_lane[lane].y, s0_lane[lane].x[5:0]} == next_pixel + 12'(lane));
+    if (lane > 0) begin : gen_prefix
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(sample_use && s0_lane[lane].en) || s0_lane[lane - 1].en);
+    end
   end
 
 endmodule
