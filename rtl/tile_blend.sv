@@ -51,11 +51,13 @@ module tile_blend
     P_END
   } proc_state_t;
 
-  // Old words read ahead. A freed entry is refilled at the earliest one cycle after
-  // the pop, or two when a write-back takes that slot, and its word is usable four
-  // cycles after the read issues, six in all. The samples of the words still held
-  // must cover those six cycles: at one lane the next word alone gives eight, at
-  // two and three lanes three words give eight. The entry is the word's low bits.
+  // Old words read ahead. A popped entry is read again one cycle later, or two
+  // when a write-back takes the bank, and its word is usable four cycles after
+  // the read, six at most. The words held in the other entries must last that
+  // long, after the popping beat has taken up to LANES - 1 bytes of them. At one
+  // lane the one other word lasts eight cycles. At two and three lanes three
+  // words last at least eight, so four entries serve both, and the entry is the
+  // word's low bits.
   localparam int OLD_DEPTH = (LANES == 1) ? 2 : 4;
   localparam int OLD_BITS  = $clog2(OLD_DEPTH);
 
@@ -138,12 +140,16 @@ module tile_blend
 
   // Tile origin against the frame position, in Q8 pixels. The tile is near when
   // its first pixel lies within 4096 pixels, ceil(dx / 256) in [-4096, 4096].
+  // The warp generator takes the origin with blend_start, while the job's header
+  // and the frame's pose are still held, so it needs no register here.
   logic signed [32:0] origin_dx;
   logic signed [32:0] origin_dy;
   logic               near;
 
   assign origin_dx = {{3{job.tile_x[15]}}, job.tile_x, 14'd0} - {pose.ox[31], pose.ox};
   assign origin_dy = {{3{job.tile_y[15]}}, job.tile_y, 14'd0} - {pose.oy[31], pose.oy};
+  assign blend_dx0 = origin_dx[31:0];
+  assign blend_dy0 = origin_dy[31:0];
   assign near      = (origin_dx <= 33'sd1048576) && (origin_dx >= -33'sd1048831)
                      && (origin_dy <= 33'sd1048576) && (origin_dy >= -33'sd1048831);
 
@@ -164,8 +170,6 @@ module tile_blend
       tile_in_flight <= 1'b0;
       blend_start    <= 1'b0;
       blend_end      <= 1'b0;
-      blend_dx0      <= '0;
-      blend_dy0      <= '0;
     end else begin
       blend_start <= 1'b0;
       blend_end   <= 1'b0;
@@ -203,8 +207,6 @@ module tile_blend
             job_match   <= (job.frame == frame_number);
             job_blend   <= !job.finish && (job.frame == frame_number) && near;
             job_feather <= (feather_log2 > 3'd4) ? 3'd4 : feather_log2;
-            blend_dx0   <= origin_dx[31:0];
-            blend_dy0   <= origin_dy[31:0];
             state       <= P_HEAD;
           end
 

@@ -1,8 +1,11 @@
 // Unit testbench of the tile blender against the feathered blend formula.
-module tile_blend_tb;
+module tile_blend_check #(
+  parameter int LANES = 2
+) (
+  output bit done,
+  output int error_count
+);
   import efov_pkg::*;
-
-  parameter int LANES = 2;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -76,9 +79,25 @@ module tile_blend_tb;
   int gap_percent = 20;
   int sample_gap_percent = 0;
 
+  // Cycles from driving the last sample to taking the tile's last beat: the
+  // input register, two blend stages, the write-back, the read, the macro edge,
+  // R1, the output register and the take. At three lanes a word lasts less than
+  // its write, read-ahead and output read of the bank, so the output falls
+  // behind during the blend and the tail is not bounded.
+  localparam int BLEND_TAIL = 9;
+  int ready_period = 0;               // ready one cycle in this many, 0 for random
+  longint cycle = 0;
+  longint last_sample_cycle = 0;
+  longint last_beat_cycle = 0;
+  int pass_rate_packets = 0;          // pass tiles checked for one beat a cycle
+  int blend_tails = 0;                // blended tiles checked for their tail latency
+  bit check_rates = 1'b0;
+  int drops = 0;
+  int bound_reached = 0;
+
   task automatic fail(input string message);
     errors++;
-    $display("ERROR %0t: %s", $time, message);
+    $display("ERROR %0t, %0d lanes: %s", $time, LANES, message);
   endtask
 
   function automatic int pick(int low, int high);
@@ -258,7 +277,12 @@ module tile_blend_tb;
 
   // OUTPUT READY
   always @(posedge clk) begin
-    tt_ready <= (pick(0, 99) < ready_percent);
+    cycle <= cycle + 1;
+    if (ready_period > 0) begin
+      tt_ready <= (cycle % ready_period) == 0;
+    end else begin
+      tt_ready <= (pick(0, 99) < ready_percent);
+    end
   end
 
   // SAMPLE SOURCE
@@ -301,6 +325,9 @@ module tile_blend_tb;
         bs       <= beat;
         bs_valid <= 1'b1;
         bs_last  <= (produced == 4096);
+        if (produced == 4096) begin
+          last_sample_cycle = cycle;
+        end
       end
       if (4096 - produced < 3 * LANES) begin
         warp_busy <= 1'b0;
@@ -424,6 +451,25 @@ module tile_blend_tb;
                                                           int'(old_word[8 * byte_index +: 8])));
             end
           end
+          // With ready held high a tile leaves at one beat a cycle, and a blended
+          // tile's last beat follows its last sample by the pipeline, the bank and
+          // the output register alone.
+          if (check_rates && out_kind == 0 && out_packet_beat > 1 && cycle != last_beat_cycle + 1) begin
+            fail($sformatf("beat %0d of a tile %0d cycles after the one before", out_packet_beat,
+                           cycle - last_beat_cycle));
+          end
+          if (check_rates && out_packet_beat == 512) begin
+            if (out_kind == 0) begin
+              pass_rate_packets++;
+            end else if (LANES < 3) begin
+              blend_tails++;
+              if (cycle - last_sample_cycle > BLEND_TAIL) begin
+                fail($sformatf("last beat of a blended tile %0d cycles after its last sample",
+                               cycle - last_sample_cycle));
+              end
+            end
+          end
+          last_beat_cycle = cycle;
           if (beat !== {out_packet_beat == 512, 1'b0, want}) begin
             fail($sformatf("packet %0d beat %0d kind %0d: %h, expected %h", packets_checked,
                            out_packet_beat, out_kind, beat, {out_packet_beat == 512, 1'b0, want}));
@@ -436,6 +482,18 @@ module tile_blend_tb;
           end
         end
       end
+    end
+  end
+
+  // DEPTH BOUNDS AND REPLAY
+  // The old words read ahead reach their bound, and reads for the output are
+  // dropped and replayed under back-pressure.
+  always @(posedge clk) begin
+    if (rst_n && dut.send_drop) begin
+      drops++;
+    end
+    if (rst_n && dut.old_ahead == dut.OLD_DEPTH) begin
+      bound_reached++;
     end
   end
 
@@ -595,7 +653,7 @@ module tile_blend_tb;
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
     end
-    void'($urandom(seed));
+    void'($urandom(seed + 1000 * LANES));
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
@@ -714,6 +772,42 @@ module tile_blend_tb;
     drain_outputs("frame 10");
     stop_frame();
 
+    // Frame 11: output rates with ready held high
+    ready_percent = 100;
+    gap_percent = 0;
+    sample_gap_percent = 0;
+    check_rates = 1'b1;
+    start_frame(11);
+    origin_tile_x = int'(pose.ox >>> 8);
+    origin_tile_y = int'(pose.oy >>> 8);
+    send_tile(near_tile(origin_tile_x), near_tile(origin_tile_y), 3, 11, 1'b0);
+    send_tile(near_tile(origin_tile_x), near_tile(origin_tile_y), 11, 11, 1'b0);
+    send_tile(near_tile(origin_tile_x), near_tile(origin_tile_y), 11, 11, 1'b0);
+    send_tile(near_tile(origin_tile_x), near_tile(origin_tile_y), 2, 11, 1'b0);
+    send_end(11);
+    wait_end(++pulses, "frame 11");
+    drain_outputs("frame 11");
+    stop_frame();
+    check_rates = 1'b0;
+
+    // Frame 12: ready in one cycle of every two to five, so output reads are
+    // dropped and replayed at every phase of the read pipeline
+    gap_percent = 10;
+    start_frame(12);
+    origin_tile_x = int'(pose.ox >>> 8);
+    origin_tile_y = int'(pose.oy >>> 8);
+    for (int period = 2; period <= 5; period++) begin
+      ready_period = period;
+      send_tile(near_tile(origin_tile_x), near_tile(origin_tile_y), 12, 12, 1'b0);
+      send_tile(near_tile(origin_tile_x), near_tile(origin_tile_y), 7, 12, 1'b0);
+      drain_outputs($sformatf("frame 12, ready every %0d cycles", period));
+    end
+    send_end(12);
+    wait_end(++pulses, "frame 12");
+    drain_outputs("frame 12");
+    ready_period = 0;
+    stop_frame();
+
     repeat (20) @(posedge clk);
     if (!idle) begin
       fail("not idle at the end");
@@ -721,24 +815,51 @@ module tile_blend_tb;
     if (sample_s.size() != 0) begin
       fail($sformatf("%0d samples left unchecked", sample_s.size()));
     end
-    $display("packets checked %0d, blended %0d, end pulses %0d", packets_checked,
+    $display("%0d lanes: packets checked %0d, blended %0d, end pulses %0d", LANES, packets_checked,
              blended_packets, end_pulses);
     $display("idle checks: %0d quiet stretches, %0d loading cycles", quiet_stretches, load_checks);
     if (quiet_stretches < 5 || load_checks < 1000) begin
       fail("too few cycles exercised the idle checks");
     end
-    if (errors == 0 && blended_packets >= 8) begin
+    $display("rates: %0d pass tiles at one beat a cycle, %0d blended tails; %0d dropped reads, %0d cycles at the read-ahead bound",
+             pass_rate_packets, blend_tails, drops, bound_reached);
+    if (pass_rate_packets < 2 || (LANES < 3 && blend_tails < 2) || drops < 100 || bound_reached < 100) begin
+      fail("too few cycles exercised the rates, the replay or the read-ahead bound");
+    end
+    if (blended_packets < 12) begin
+      fail($sformatf("only %0d blended packets", blended_packets));
+    end
+    error_count = errors;
+    done = 1'b1;
+  end
+
+endmodule
+
+// Every lane count the design accepts, side by side.
+module tile_blend_tb;
+
+  bit done [3];
+  int errors [3];
+
+  tile_blend_check #(.LANES(1)) u_lanes1 (.done(done[0]), .error_count(errors[0]));
+  tile_blend_check #(.LANES(2)) u_lanes2 (.done(done[1]), .error_count(errors[1]));
+  tile_blend_check #(.LANES(3)) u_lanes3 (.done(done[2]), .error_count(errors[2]));
+
+  initial begin
+    wait (done[0] && done[1] && done[2]);
+    if (errors[0] + errors[1] + errors[2] == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("tile_blend_tb: %0d errors", errors);
+      $error("tile_blend_tb: %0d, %0d and %0d errors at one, two and three lanes", errors[0], errors[1],
+             errors[2]);
     end
     $finish;
   end
 
   // WATCHDOG
   initial begin
-    #20ms;
+    #40ms;
     $display("BENCH FAIL");
     $error("tile_blend_tb: watchdog");
     $finish;
