@@ -145,12 +145,21 @@ module pyr_build
   // arrives registered (R2) at stage 4, where the half pixels are formed. On rows
   // 3 mod 4 the half row above is read back from pyr_even at stage 2 and arrives
   // at stage 5, where the quarter pixels are formed. A failed capture empties it.
+  // The odd row waits for its row above as four sums of pixel pairs, which is all
+  // that the half pixels take from it, and its row number drops bit 0.
 
-  logic        flush;
-  logic [5:1]  stage_valid;
-  logic [5:0]  stage_row [1:5];
-  logic [3:0]  stage_word [1:5];
-  logic [63:0] stage_data [1:4];
+  logic            flush;
+  logic [5:1]      stage_valid;
+  logic [5:1]      stage_row [1:5];
+  logic [3:0]      stage_word [1:5];
+  logic [3:0][8:0] stage_sums [1:4];
+  logic [3:0][8:0] beat_sums;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      beat_sums[j] = {1'b0, fr_data[16*j +: 8]} + {1'b0, fr_data[16*j+8 +: 8]};
+    end
+  end
 
   assign flush = cap_fail;
 
@@ -166,9 +175,9 @@ module pyr_build
 
   always_ff @(posedge clk) begin
     if (window_beat && at_row[0]) begin
-      stage_row[1]  <= at_row;
+      stage_row[1]  <= at_row[5:1];
       stage_word[1] <= at_word[3:0];
-      stage_data[1] <= fr_data;
+      stage_sums[1] <= beat_sums;
     end
     for (int s = 2; s <= 5; s++) begin
       if (stage_valid[s-1]) begin
@@ -178,7 +187,7 @@ module pyr_build
     end
     for (int s = 2; s <= 4; s++) begin
       if (stage_valid[s-1]) begin
-        stage_data[s] <= stage_data[s-1];
+        stage_sums[s] <= stage_sums[s-1];
       end
     end
   end
@@ -210,8 +219,7 @@ module pyr_build
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       half_now[j] = 8'(({2'b0, above_full[16*j +: 8]} + {2'b0, above_full[16*j+8 +: 8]}
-                      + {2'b0, stage_data[4][16*j +: 8]} + {2'b0, stage_data[4][16*j+8 +: 8]}
-                      + 10'd2) >> 2);
+                      + {1'b0, stage_sums[4][j]} + 10'd2) >> 2);
     end
   end
 
@@ -235,7 +243,6 @@ module pyr_build
   logic [47:0]     quarter_low;
   logic [31:0]     above_pair;
   logic            quarter_new;
-  logic [63:0]     quarter_data;
   logic [7:0]      quarter_addr;
   logic            quarter_bank;
 
@@ -250,7 +257,6 @@ module pyr_build
   end
 
   assign quarter_new  = stage_valid[5] & stage_row[5][1] & (stage_word[5][1:0] == 2'b11);
-  assign quarter_data = {quarter_now, quarter_low};
   assign quarter_bank = stage_row[5][2];
   assign quarter_addr = {1'b1, 2'b00, stage_row[5][5:3], stage_word[5][3:2]};
 
@@ -267,12 +273,14 @@ module pyr_build
 
   // BANK REQUESTS
   // pyr_even serves the half readback first; a quarter word that meets it
-  // waits one cycle in quarter_held. No other pair of requests can meet.
+  // waits one cycle in quarter_held. No other pair of requests can meet. Only
+  // the word's two new pixels are held, because quarter_low changes no earlier
+  // than the edge that ends the wait.
 
   logic        readback;
   logic [7:0]  readback_addr;
   logic        quarter_held;
-  logic [63:0] held_data;
+  logic [15:0] held_pixels;
   logic [7:0]  held_addr;
   logic        held_bank;
   logic        quarter_go;
@@ -285,7 +293,7 @@ module pyr_build
   assign readback_addr = {1'b0, stage_row[1][5:2], stage_word[1][3:1]};
 
   assign quarter_go      = quarter_held | quarter_new;
-  assign quarter_go_data = quarter_held ? held_data : quarter_data;
+  assign quarter_go_data = {quarter_held ? held_pixels : quarter_now, quarter_low};
   assign quarter_go_addr = quarter_held ? held_addr : quarter_addr;
   assign quarter_go_bank = quarter_held ? held_bank : quarter_bank;
   assign quarter_blocked = quarter_go_bank ? half_write & half_bank
@@ -303,20 +311,25 @@ module pyr_build
 
   always_ff @(posedge clk) begin
     if (quarter_go && quarter_blocked) begin
-      held_data <= quarter_go_data;
+      held_pixels <= quarter_now;
       held_addr <= quarter_go_addr;
       held_bank <= quarter_go_bank;
     end
   end
 
   // BANK PORT REGISTERS
+  // Both full-resolution banks take the beat's address and word from one pair of
+  // registers. An even row writes full_even, and an odd row writes full_odd and
+  // reads its row above from full_even at the same address.
 
   logic [3:0]       port_en;
-  logic [3:0]       port_we;
-  logic [3:0][8:0]  port_addr;
-  logic [3:0][63:0] port_wdata;
-
   logic [3:0]       port_en_next;
+  logic             full_even_we;
+  logic [8:0]       full_addr;
+  logic [63:0]      full_wdata;
+  logic [3:2]       pyr_we;
+  logic [3:2][7:0]  pyr_addr;
+  logic [3:2][63:0] pyr_wdata;
 
   assign port_en_next[FULL_EVEN] = window_beat & ~flush;
   assign port_en_next[FULL_ODD]  = window_beat & at_row[0] & ~flush;
@@ -335,43 +348,40 @@ module pyr_build
 
   always_ff @(posedge clk) begin
     if (window_beat) begin
-      port_we[FULL_EVEN]    <= ~at_row[0];
-      port_addr[FULL_EVEN]  <= {at_row[5:1], at_word[3:0]};
-      port_wdata[FULL_EVEN] <= fr_data;
-      port_we[FULL_ODD]     <= 1'b1;
-      port_addr[FULL_ODD]   <= {at_row[5:1], at_word[3:0]};
-      port_wdata[FULL_ODD]  <= fr_data;
+      full_even_we <= ~at_row[0];
+      full_addr    <= {at_row[5:1], at_word[3:0]};
+      full_wdata   <= fr_data;
     end
 
     if (readback) begin
-      port_we[PYR_EVEN]    <= 1'b0;
-      port_addr[PYR_EVEN]  <= {1'b0, readback_addr};
+      pyr_we[PYR_EVEN]    <= 1'b0;
+      pyr_addr[PYR_EVEN]  <= readback_addr;
     end else if (half_write && !half_bank) begin
-      port_we[PYR_EVEN]    <= 1'b1;
-      port_addr[PYR_EVEN]  <= {1'b0, half_addr};
-      port_wdata[PYR_EVEN] <= {half_now, half_low};
+      pyr_we[PYR_EVEN]    <= 1'b1;
+      pyr_addr[PYR_EVEN]  <= half_addr;
+      pyr_wdata[PYR_EVEN] <= {half_now, half_low};
     end else if (quarter_go && !quarter_go_bank) begin
-      port_we[PYR_EVEN]    <= 1'b1;
-      port_addr[PYR_EVEN]  <= {1'b0, quarter_go_addr};
-      port_wdata[PYR_EVEN] <= quarter_go_data;
+      pyr_we[PYR_EVEN]    <= 1'b1;
+      pyr_addr[PYR_EVEN]  <= quarter_go_addr;
+      pyr_wdata[PYR_EVEN] <= quarter_go_data;
     end
 
     if (half_write && half_bank) begin
-      port_we[PYR_ODD]    <= 1'b1;
-      port_addr[PYR_ODD]  <= {1'b0, half_addr};
-      port_wdata[PYR_ODD] <= {half_now, half_low};
+      pyr_we[PYR_ODD]    <= 1'b1;
+      pyr_addr[PYR_ODD]  <= half_addr;
+      pyr_wdata[PYR_ODD] <= {half_now, half_low};
     end else if (quarter_go && quarter_go_bank) begin
-      port_we[PYR_ODD]    <= 1'b1;
-      port_addr[PYR_ODD]  <= {1'b0, quarter_go_addr};
-      port_wdata[PYR_ODD] <= quarter_go_data;
+      pyr_we[PYR_ODD]    <= 1'b1;
+      pyr_addr[PYR_ODD]  <= quarter_go_addr;
+      pyr_wdata[PYR_ODD] <= quarter_go_data;
     end
   end
 
-  assign pb_en    = port_en;
+  assign pb_en      = port_en;
   assign pb_en_next = port_en_next | port_en;   // also right when this clock is gated off
-  assign pb_we    = port_we;
-  assign pb_addr  = port_addr;
-  assign pb_wdata = port_wdata;
+  assign pb_we      = {pyr_we[PYR_ODD], pyr_we[PYR_EVEN], 1'b1, full_even_we};
+  assign pb_addr    = {{1'b0, pyr_addr[PYR_ODD]}, {1'b0, pyr_addr[PYR_EVEN]}, full_addr, full_addr};
+  assign pb_wdata   = {pyr_wdata[PYR_ODD], pyr_wdata[PYR_EVEN], full_wdata, full_wdata};
 
   // The capture ends in the cycle its last write is presented to the banks
   assign pipeline_busy = (stage_valid != '0) | quarter_held;
