@@ -3,19 +3,20 @@ module async_fifo #(
   parameter int WIDTH      = 64,
   parameter int DEPTH_LOG2 = 3
 ) (
-  input  logic             wr_clk,
-  input  logic             wr_data_clk,       // wr_clk, or a gated copy open on every push
-  input  logic             wr_rst_n,
-  input  logic             wr_valid,
-  output logic             wr_ready,
-  input  logic [WIDTH-1:0] wr_data,
-  output logic             wr_peer_in_reset,
-  input  logic             rd_clk,
-  input  logic             rd_rst_n,
-  output logic             rd_valid,
-  input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data,
-  output logic             rd_peer_in_reset
+  input  logic                  wr_clk,
+  input  logic                  wr_data_clk,    // wr_clk, or a gated copy open on every push
+  input  logic                  wr_rst_n,
+  input  logic                  wr_valid,
+  output logic                  wr_ready,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic                  wr_peer_in_reset,
+  output logic [DEPTH_LOG2:0]   wr_free,        // free entries as the write side sees them
+  input  logic                  rd_clk,
+  input  logic                  rd_rst_n,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [WIDTH-1:0]      rd_data,
+  output logic                  rd_peer_in_reset
 );
 
   localparam int DEPTH   = 1 << DEPTH_LOG2;
@@ -105,6 +106,7 @@ module async_fifo #(
   assign wr_run     = wr_alive & wr_peer_alive;
   assign wr_full    = wr_gray == {~wr_peer_gray[POINTER-1:POINTER-2], wr_peer_gray[POINTER-3:0]};
   assign wr_ready   = wr_run & ~wr_full;
+  assign wr_free    = wr_run ? POINTER'(DEPTH) - (gray_to_binary(wr_gray) - gray_to_binary(wr_peer_gray)) : '0;
   assign wr_push    = wr_valid & wr_ready;
   assign wr_address = DEPTH_LOG2'(gray_to_binary(wr_gray));
 

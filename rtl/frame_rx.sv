@@ -199,6 +199,7 @@ module frame_rx (
     .wr_ready         (push_ready),
     .wr_data          (push_beat),
     .wr_peer_in_reset (peer_in_reset),
+    .wr_free          (),
     .rd_clk           (core_clk),
     .rd_rst_n         (core_rst_n),
     .rd_valid         (fr_valid),

@@ -50,6 +50,7 @@ module result_tx (
     .wr_ready         (fifo_wr_ready),
     .wr_data          ({word_index == 3'd7, res_words[word_index]}),
     .wr_peer_in_reset (fab_in_reset),
+    .wr_free          (),
     .rd_clk           (fab_clk),
     .rd_rst_n         (fab_rst_n),
     .rd_valid         (fifo_rd_valid),

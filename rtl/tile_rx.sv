@@ -89,70 +89,34 @@ module tile_rx (
     end
   end
 
-  // SKID BUFFER
-  // Two entries cover the beat that arrives in the cycle after tready falls, because
-  // tready is a flop and the port data are registered before they are seen here.
-  logic [65:0] hold [2];
-  logic [1:0]  hold_count;
-  logic [1:0]  hold_count_next;
-  logic        fifo_wr_valid;
-  logic        fifo_wr_ready;
-  logic [65:0] fifo_wr_data;
-  logic        bypass;
-  logic        pop;
-  logic        enqueue;
-
-  assign fifo_wr_valid   = (hold_count != 2'd0) || push;
-  assign fifo_wr_data    = (hold_count != 2'd0) ? hold[0] : in_beat;
-  assign bypass          = (hold_count == 2'd0) && push && fifo_wr_ready;
-  assign pop             = (hold_count != 2'd0) && fifo_wr_ready;
-  assign enqueue         = push && !bypass;
-  assign hold_count_next = hold_count + {1'b0, enqueue} - {1'b0, pop};
-
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
-      hold_count <= 2'd0;
-    end else if (core_in_reset) begin
-      hold_count <= 2'd0;
-    end else begin
-      hold_count <= hold_count_next;
-    end
-  end
-
-  // The entries are read only below hold_count, so they need no reset.
-  always_ff @(posedge fab_gated_clk) begin
-    if (!core_in_reset) begin
-      if (pop) begin
-        hold[0] <= hold[1];
-      end
-      if (enqueue && (hold_count - {1'b0, pop} == 2'd0)) begin
-        hold[0] <= in_beat;
-      end else if (enqueue) begin
-        hold[1] <= in_beat;
-      end
-    end
-  end
-
   // ROOT GATE ENABLE
-  // The skid entries and the FIFO words load only in a cycle that holds a
-  // registered beat or a held one, and both are known a cycle ahead.
+  // A FIFO word loads only in the cycle after a beat is accepted, which is known
+  // a cycle ahead.
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       gate_enable <= 1'b1;
     end else begin
-      gate_enable <= accepted || (hold_count_next != 2'd0);
+      gate_enable <= accepted;
     end
   end
 
   a_gate_open: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
-    !(in_valid || hold_count != 2'd0) || gate_enable);
+    !in_valid || gate_enable);
 
   // TREADY
-  // A beat may already be on its way when tready is lowered, so room for it is kept.
+  // Beats go from the port register straight into the FIFO, so ready for the
+  // next cycle keeps a free entry for the registered beat, the beat accepted now
+  // and the beat that ready may let in. At the fabric clock's rate the write side
+  // sees an entry free again at most five cycles after its push (two stages each
+  // way and a read in between), so eight entries leave three free for them and
+  // the stream runs at full rate while the core side reads.
   // A core reset lowers ready at once, because the port must not take a beat
   // while the logic behind the FIFO is in reset.
-  assign ready_next  = accept_fab && !core_in_reset
-                       && ({1'b0, hold_count_next} + {2'b00, s_tile_tready} < 3'd2);
+  logic [3:0] fifo_free;
+  logic       fifo_wr_ready;
+
+  assign ready_next = accept_fab && !core_in_reset
+                      && (fifo_free > {3'd0, push} + {3'd0, s_tile_tready});
 
   always_ff @(posedge fab_clk) begin
     ready_copy <= ready_rst_n && ready_next;
@@ -166,6 +130,9 @@ module tile_rx (
     end
   end
 
+  a_beat_fits: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+    !push || fifo_wr_ready);
+
   // CLOCK CROSSING
   logic [65:0] fifo_rd_data;
 
@@ -176,10 +143,11 @@ module tile_rx (
     .wr_clk           (fab_clk),
     .wr_data_clk      (fab_gated_clk),
     .wr_rst_n         (fab_rst_n),
-    .wr_valid         (fifo_wr_valid),
+    .wr_valid         (push),
     .wr_ready         (fifo_wr_ready),
-    .wr_data          (fifo_wr_data),
+    .wr_data          (in_beat),
     .wr_peer_in_reset (core_in_reset),
+    .wr_free          (fifo_free),
     .rd_clk           (core_clk),
     .rd_rst_n         (core_rst_n),
     .rd_valid         (tr_valid),

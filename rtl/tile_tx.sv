@@ -37,6 +37,7 @@ module tile_tx (
     .wr_ready         (tt_ready),
     .wr_data          ({tt_last, tt_user, tt_data}),
     .wr_peer_in_reset (),
+    .wr_free          (),
     .rd_clk           (fab_clk),
     .rd_rst_n         (fab_rst_n),
     .rd_valid         (fifo_valid),

@@ -1,4 +1,4 @@
-// Unit testbench of the tile input port: skid buffer, accept, resets and discard.
+// Unit testbench of the tile input port: FIFO room, accept, resets and discard.
 module tile_rx_tb;
 
   // CLOCKS AND RESETS
@@ -179,6 +179,22 @@ module tile_rx_tb;
     end
   end
 
+  // FULL RATE
+  // While rate_check is set, ready must stay high under an offered beat once
+  // the first beat of the run has been taken.
+  bit rate_check = 1'b0;
+  bit rate_started = 1'b0;
+  int rate_stalls = 0;
+
+  always @(posedge fab_clk) begin
+    if (rate_check && rate_started && s_tile_tvalid && !s_tile_tready) begin
+      rate_stalls++;
+    end
+    if (rate_check && s_tile_tvalid && s_tile_tready) begin
+      rate_started = 1'b1;
+    end
+  end
+
   task automatic wait_drained(string what);
     int waited;
     waited = 0;
@@ -240,6 +256,22 @@ module tile_rx_tb;
     end
     wait_drained("back-pressure");
 
+    // Two tiles at the full fabric rate with the core side always ready: the
+    // FIFO's eight entries must never hold the stream back
+    ready_percent = 100;
+    gap_percent = 0;
+    repeat (40) @(posedge fab_clk);
+    rate_started = 1'b0;
+    rate_stalls = 0;
+    rate_check = 1'b1;
+    queue_packet(513, 1'b1);
+    queue_packet(513, 1'b1);
+    wait_drained("full rate");
+    rate_check = 1'b0;
+    if (rate_stalls != 0) begin
+      fail($sformatf("full rate: ready low under %0d offered beats", rate_stalls));
+    end
+
     // Accept falls in mid-packet: input stops, then resumes whole
     ready_percent = 70;
     gap_percent = 10;
@@ -257,7 +289,7 @@ module tile_rx_tb;
     accept = 1'b1;
     wait_drained("accept");
 
-    // Core reset in mid-packet with the FIFO and skid buffer full: the packet's rest
+    // Core reset in mid-packet with the FIFO full: the packet's rest
     // and every queued beat are dropped
     queue_packet(300, 1'b1);
     repeat (pick(20, 60)) @(posedge fab_clk);
