@@ -224,6 +224,7 @@ module efov
   logic             cap_fail;
   logic             cap_drop;
   logic             cap_active;
+  logic             bank_set;
   logic [3:0]       pb_en;
   logic [3:0]       pb_en_next;
   logic [3:0]       pb_we;
@@ -253,6 +254,7 @@ module efov
     .cap_fail     (cap_fail),
     .cap_drop     (cap_drop),
     .cap_active   (cap_active),
+    .bank_set     (bank_set),
     .pb_en        (pb_en),
     .pb_en_next   (pb_en_next),
     .pb_we        (pb_we),
@@ -269,7 +271,7 @@ module efov
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .cap_active (cap_active),
-    .cap_set    (cap_set),
+    .cap_set    (bank_set),
     .pb_en      (pb_en),
     .pb_en_next (pb_en_next),
     .pb_we      (pb_we),

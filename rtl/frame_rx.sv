@@ -184,14 +184,18 @@ module frame_rx (
   a_gate_open: assert property (@(posedge pix_clk) disable iff (!pix_rst_n)
     !(port_valid || held != 3'd0) || gate_enable);
 
+  // The stream is never stalled once the link is up
+  a_never_stalled: assert property (@(posedge pix_clk) disable iff (!pix_rst_n)
+    !(link_up && !flush) || ready_next);
+
   // FIFO TO THE CORE CLOCK
-  // Sixteen entries, because the pyramid builder pauses for up to six core
-  // cycles when a frame starts right after a finished window, and eight entries
-  // ride out only five.
+  // Eight entries and the two skid slots ride out the pyramid builder's longest
+  // pause, five core cycles when a frame or packet starts right after a finished
+  // window, at the full pixel rate. The check below holds the stream to it.
 
   logic [BEAT-1:0] core_beat;
 
-  async_fifo #(.WIDTH(BEAT), .DEPTH_LOG2(4)) u_fifo (
+  async_fifo #(.WIDTH(BEAT), .DEPTH_LOG2(3)) u_fifo (
     .wr_clk           (pix_clk),
     .wr_data_clk      (pix_gated_clk),
     .wr_rst_n         (pix_rst_n),

@@ -18,6 +18,7 @@ module pyr_build
   output logic             cap_fail,
   output logic             cap_drop,
   output logic             cap_active,
+  output logic             bank_set,        // set whose banks cap_active claims
   output logic [3:0]       pb_en,
   output logic [3:0]       pb_en_next,      // pb_en may be set in the next cycle
   output logic [3:0]       pb_we,
@@ -41,6 +42,7 @@ module pyr_build
   logic [5:0]  row;                      // window row of the current line
   logic [4:0]  word;                     // window words taken in this line, 16 when done
   logic [7:0]  crop_x;
+  logic        capture_set;              // set under capture, kept to its last write
 
   logic        fire;
   logic        frame_start;
@@ -58,6 +60,7 @@ module pyr_build
   logic        short_line;
   logic        last_beat;
   logic        pipeline_busy;
+  logic        writes_left;
 
   // A beat that opens a frame or packet waits while a capture is open, so a
   // truncated capture fails first and the next one starts a cycle later.
@@ -88,14 +91,17 @@ module pyr_build
   assign cap_fail  = short_line
                    | (capturing & fr_valid & fr_user[0])
                    | (capturing & pix_in_reset);
-  assign cap_done  = draining & ~pipeline_busy;
-  assign cap_active = capturing | draining;
+  assign cap_done  = draining & ~writes_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capturing <= 1'b0;
-      draining  <= 1'b0;
+      capturing   <= 1'b0;
+      draining    <= 1'b0;
+      capture_set <= 1'b0;
     end else begin
+      if (cap_start) begin
+        capture_set <= cap_set;
+      end
       if (cap_fail || last_beat) begin
         capturing <= 1'b0;
       end else if (cap_start) begin
@@ -383,19 +389,19 @@ module pyr_build
   assign pb_addr    = {{1'b0, pyr_addr[PYR_ODD]}, {1'b0, pyr_addr[PYR_EVEN]}, full_addr, full_addr};
   assign pb_wdata   = {pyr_wdata[PYR_ODD], pyr_wdata[PYR_EVEN], full_wdata, full_wdata};
 
-  // The capture ends in the cycle its last write is presented to the banks
+  // CAPTURE END
+  // The capture ends in the cycle that forms its last write, because a frame or
+  // packet start waits for the end, and the frame FIFO is sized for that wait.
+  // The banks of the set stay claimed while that write sits in the port
+  // registers, so the claim follows the set kept here rather than the target,
+  // which moves on at the end.
+  assign writes_left   = stage_valid[4:1] != '0;
   assign pipeline_busy = (stage_valid != '0) | quarter_held;
   assign idle          = ~draining & ~pipeline_busy & (port_en == 4'd0);
+  assign cap_active    = capturing | draining | (port_en != 4'd0);
+  assign bank_set      = capture_set;
 
   // CHECKS
-
-  logic capture_set;
-
-  always_ff @(posedge clk) begin
-    if (cap_start) begin
-      capture_set <= cap_set;
-    end
-  end
 
   a_set_steady: assert property (@(posedge clk) disable iff (!rst_n)
     !(capturing && !cap_start && cap_set != capture_set));
@@ -406,6 +412,8 @@ module pyr_build
   a_quarter_one_wait: assert property (@(posedge clk) disable iff (!rst_n)
     !(quarter_held && quarter_blocked));
   a_start_clean: assert property (@(posedge clk) disable iff (!rst_n)
-    !(cap_start && cap_active));
+    !(cap_start && (capturing || draining)));
+  a_last_write_out: assert property (@(posedge clk) disable iff (!rst_n)
+    !(cap_done && quarter_go && quarter_blocked));
 
 endmodule

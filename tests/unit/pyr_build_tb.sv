@@ -63,6 +63,7 @@ module pyr_build_tb;
   logic             cap_fail;
   logic             cap_drop;
   logic             cap_active;
+  logic             bank_set;
   logic [3:0]       pb_en;
   logic [3:0]       pb_en_next;
   logic [3:0]       pb_we;
@@ -133,6 +134,7 @@ module pyr_build_tb;
     .cap_fail     (cap_fail),
     .cap_drop     (cap_drop),
     .cap_active   (cap_active),
+    .bank_set     (bank_set),
     .pb_en        (pb_en),
     .pb_en_next   (pb_en_next),
     .pb_we        (pb_we),
@@ -149,7 +151,7 @@ module pyr_build_tb;
     .test_mode  (1'b0),
     .scan_en    (1'b0),
     .cap_active (cap_active),
-    .cap_set    (cap_set),
+    .cap_set    (bank_set),
     .pb_en      (pb_en),
     .pb_en_next (pb_en_next),
     .pb_we      (pb_we),
@@ -576,6 +578,11 @@ module pyr_build_tb;
     end
 
     $display("words checked %0d, longest pause of the frame stream %0d core cycles", checked_words, longest_hold);
+    if (longest_hold > 5) begin
+      $error("the pyramid builder paused the frame stream for %0d core cycles, over the 5 the frame FIFO rides out",
+             longest_hold);
+      errors++;
+    end
     if (errors == 0 && checked_words >= 11 * 1344) begin
       $display("BENCH PASS");
     end else begin
