@@ -200,15 +200,19 @@ module pyr_build
 
   // R2 REGISTERS
 
+  // A read-back half word stays in R1 until the next read-back, which reaches
+  // R1 only after the odd beat of its pair has left stage 4, so each beat of the
+  // pair takes its own four half pixels from it.
+
   logic [63:0] above_full;               // full row above, for stage 4
-  logic [63:0] above_half;               // half row above, for stage 5
+  logic [31:0] above_pair;               // half row above this beat, for stage 5
 
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
       above_full <= pb_rdata[FULL_EVEN];
     end
-    if (stage_valid[4] && stage_row[4][1] && !stage_word[4][0]) begin
-      above_half <= pb_rdata[PYR_EVEN];
+    if (stage_valid[4] && stage_row[4][1]) begin
+      above_pair <= stage_word[4][0] ? pb_rdata[PYR_EVEN][63:32] : pb_rdata[PYR_EVEN][31:0];
     end
   end
 
@@ -217,7 +221,7 @@ module pyr_build
 
   logic [3:0][7:0] half_now;
   logic [31:0]     half_low;
-  logic [31:0]     half_current;
+  logic [1:0][8:0] half_sums;              // pairs of this beat's half pixels
   logic            half_write;
   logic [7:0]      half_addr;
   logic            half_bank;              // 0 pyr_even, 1 pyr_odd
@@ -238,7 +242,8 @@ module pyr_build
       half_low <= half_now;
     end
     if (stage_valid[4]) begin
-      half_current <= half_now;
+      half_sums[0] <= {1'b0, half_now[0]} + {1'b0, half_now[1]};
+      half_sums[1] <= {1'b0, half_now[2]} + {1'b0, half_now[3]};
     end
   end
 
@@ -247,16 +252,13 @@ module pyr_build
 
   logic [1:0][7:0] quarter_now;
   logic [47:0]     quarter_low;
-  logic [31:0]     above_pair;
   logic            quarter_new;
   logic [7:0]      quarter_addr;
   logic            quarter_bank;
 
-  assign above_pair = stage_word[5][0] ? above_half[63:32] : above_half[31:0];
-
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      quarter_now[j] = 8'(({2'b0, half_current[16*j +: 8]} + {2'b0, half_current[16*j+8 +: 8]}
+      quarter_now[j] = 8'(({1'b0, half_sums[j]}
                          + {2'b0, above_pair[16*j +: 8]} + {2'b0, above_pair[16*j+8 +: 8]}
                          + 10'd2) >> 2);
     end
