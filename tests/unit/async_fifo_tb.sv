@@ -41,6 +41,7 @@ module async_fifo_tb;
   logic             wr_ready;
   logic [WIDTH-1:0] wr_data  = '0;
   logic             wr_peer_in_reset;
+  logic [3:0]       wr_free;
   logic             rd_valid;
   logic             rd_ready;
   logic             rd_willing = 1'b0;
@@ -55,6 +56,7 @@ module async_fifo_tb;
     .wr_ready         (wr_ready),
     .wr_data          (wr_data),
     .wr_peer_in_reset (wr_peer_in_reset),
+    .wr_free          (wr_free),
     .rd_clk           (rd_clk),
     .rd_rst_n         (rd_rst_n),
     .rd_valid         (rd_valid),
@@ -172,6 +174,26 @@ module async_fifo_tb;
     rd_willing <= $urandom_range(99) < rd_percent;
   end
 
+  // FREE COUNT
+  // The write side's free count may lag the reads but never runs ahead of them,
+  // it is zero exactly when the writer is not ready, and it comes back to the
+  // whole depth once the FIFO is drained. It is sampled between write edges, when
+  // the write side's counts have settled.
+  always @(negedge wr_clk) begin
+    int held;
+    if (wr_rst_n && !wr_peer_in_reset && !wr_boundary && rd_epoch == wr_epoch) begin
+      held = wr_seq - (rd_seq + 1);
+      if (int'(wr_free) > 8 - held) begin
+        $error("wr_free %0d with %0d beats in the FIFO", wr_free, held);
+        errors++;
+      end
+    end
+    if ((wr_free != 0) !== wr_ready) begin
+      $error("wr_free %0d while wr_ready is %b", wr_free, wr_ready);
+      errors++;
+    end
+  end
+
   // A reader in reset takes nothing
   assign rd_ready = rd_willing & rd_rst_n;
 
@@ -183,6 +205,10 @@ module async_fifo_tb;
     repeat (60) @(posedge rd_clk);
     if (wr_seq > 0 && (rd_epoch != wr_epoch || rd_seq != wr_seq - 1)) begin
       $error("%s: last beat read %0d.%0d, last written %0d.%0d", where, rd_epoch, rd_seq, wr_epoch, wr_seq - 1);
+      errors++;
+    end
+    if (wr_rst_n && !wr_peer_in_reset && wr_free != 4'd8) begin
+      $error("%s: %0d entries free after the drain", where, wr_free);
       errors++;
     end
   endtask
