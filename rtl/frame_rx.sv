@@ -189,9 +189,9 @@ module frame_rx (
     !(link_up && !flush) || ready_next);
 
   // FIFO TO THE CORE CLOCK
-  // Eight entries and the two skid slots ride out the pyramid builder's longest
-  // pause, five core cycles when a frame or packet starts right after a finished
-  // window, at the full pixel rate. The check below holds the stream to it.
+  // At the full pixel rate, eight entries and the two skid slots ride out six
+  // core cycles without a read. The pyramid builder's longest pause is five, when
+  // a frame or packet starts right after a finished window.
 
   logic [BEAT-1:0] core_beat;
 

@@ -199,7 +199,6 @@ module pyr_build
   end
 
   // R2 REGISTERS
-
   // A read-back half word stays in R1 until the next read-back, which reaches
   // R1 only after the odd beat of its pair has left stage 4, so each beat of the
   // pair takes its own four half pixels from it.
@@ -320,8 +319,8 @@ module pyr_build
   always_ff @(posedge clk) begin
     if (quarter_go && quarter_blocked) begin
       held_pixels <= quarter_now;
-      held_addr <= quarter_go_addr;
-      held_bank <= quarter_go_bank;
+      held_addr   <= quarter_go_addr;
+      held_bank   <= quarter_go_bank;
     end
   end
 
