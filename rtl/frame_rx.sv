@@ -184,14 +184,18 @@ module frame_rx (
   a_gate_open: assert property (@(posedge pix_clk) disable iff (!pix_rst_n)
     !(port_valid || held != 3'd0) || gate_enable);
 
+  // The stream is never stalled once the link is up
+  a_never_stalled: assert property (@(posedge pix_clk) disable iff (!pix_rst_n)
+    !(link_up && !flush) || ready_next);
+
   // FIFO TO THE CORE CLOCK
-  // Sixteen entries, because the pyramid builder pauses for up to six core
-  // cycles when a frame starts right after a finished window, and eight entries
-  // ride out only five.
+  // At the full pixel rate, eight entries and the two skid slots ride out six
+  // core cycles without a read. The pyramid builder's longest pause is five, when
+  // a frame or packet starts right after a finished window.
 
   logic [BEAT-1:0] core_beat;
 
-  async_fifo #(.WIDTH(BEAT), .DEPTH_LOG2(4)) u_fifo (
+  async_fifo #(.WIDTH(BEAT), .DEPTH_LOG2(3)) u_fifo (
     .wr_clk           (pix_clk),
     .wr_data_clk      (pix_gated_clk),
     .wr_rst_n         (pix_rst_n),
@@ -199,6 +203,7 @@ module frame_rx (
     .wr_ready         (push_ready),
     .wr_data          (push_beat),
     .wr_peer_in_reset (peer_in_reset),
+    .wr_free          (),
     .rd_clk           (core_clk),
     .rd_rst_n         (core_rst_n),
     .rd_valid         (fr_valid),
