@@ -60,7 +60,7 @@ Units
    * - frame receiver
      - ``frame_rx``
      - pix, core
-     - port registers, discard after reset, 16-deep FIFO to the core
+     - port registers, discard after reset, 8-deep FIFO to the core
    * - configuration
      - ``cfg_regs``
      - core
@@ -405,6 +405,40 @@ These add up to about 11,000 to 13,000 synthesized cells, about 55,000 synthesiz
 that decides whether the target is met, so it is done and measured first. If three
 well-founded attempts miss the target, the best figure stays open with what limits it.
 
+Changes made
+^^^^^^^^^^^^
+
+Each unit step passed its unit bench, the locked cases and the capture margin probe
+before it was merged. Record R13 gives the counts and margins of each step.
+
+- Blender. The output queue is gone. Reads for the tile output issue up to one a cycle
+  into a single output register, and a read that arrives while that register waits on
+  ``tt_ready`` is dropped with the reads behind it. Reading restarts from that word once
+  the register moves, since the words are final in the bank. Old words are read ahead
+  into two entries at one lane and four at two or three lanes. A freed entry is filled
+  again within six cycles (one or two to issue, four to arrive), and the words held
+  cover at least eight. Assertions check the old word of every sample and the
+  read-ahead bound. The blend takes two stages with a 10-bit step, and an unwritten
+  pixel gets the full weight. Write-back goes straight from the assembly register.
+- Frame input. A capture ends in the cycle that forms its last write, so a frame or
+  packet start after a finished window waits at most five core cycles. At 80 MHz in
+  against 115 MHz out, with two-stage Gray pointer synchronisers, eight FIFO entries and
+  the two skid slots ride out six cycles without a read, one cycle of margin (unit
+  bench ``frame_rx_tb``, which fails at seven). An assertion checks that ready never
+  falls once the link is up.
+- Tile input. Beats go from the port register straight into the 8-entry FIFO, and
+  ready keeps a free entry for each beat in flight from the free count of the FIFO's
+  write side. A freed entry is seen there within five fabric cycles, so a 513-beat tile
+  streams at the full fabric rate. An assertion checks that every push fits.
+- Tile output and result FIFOs keep eight entries. At four, a decision of
+  ``resets_alone`` moved by 52 cycles (tile output), and the result packet arrived late
+  enough to change a locked reset case (result).
+- Each FIFO side counts its quiet time in a 5-bit counter instead of a 16-bit shift
+  register, with the same thresholds.
+- Pyramid builder. One write register serves both full-resolution banks, the read-back
+  wait carries pixel-pair sums rather than words, and each beat keeps only the half of
+  the read-back word that it uses.
+
 Idle power
 ^^^^^^^^^^
 
@@ -524,7 +558,7 @@ asynchronous reset, so such enables read a copy of the register without reset
      - the frame input skid slots and the frame FIFO words
    * - ``u_cg_fab``
      - ``fab_clk``
-     - the tile input skid entries and the tile FIFO words
+     - the tile FIFO words
    * - ``u_tap_gate`` in each SRAM wrapper
      - the SRAM's clock
      - the SRAM, enabled by ``tap_enable`` from the next cycle's select
