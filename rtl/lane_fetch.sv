@@ -32,13 +32,19 @@ module lane_fetch
   output logic                    last_read
 );
 
-  localparam int ENTRIES = 6;                // words held per current-image bank
-  localparam int DEPTH = 3;                  // words held per reference row stream
-  localparam int MARK_DELAY = 16;            // delay of the read markers
-  localparam int START_BEATS = 5;            // row-start prefetch opens this many beats before the row end
-  localparam int CANDIDATES = 2 * LANES + 7;   // demand words, then prefetches
+  // A beat waits STAGES cycles between acceptance and its output register, which
+  // covers a read issued in the cycle of acceptance or the one after it (three
+  // cycles to the fetch registers). SLOTS and DEPTH are derived in the plan from
+  // the words that the beats in flight can touch.
+  localparam int STAGES = 4;
+  localparam int SLOTS = (LANES <= 2) ? 4 : 8;         // current-image words per bank
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int FRESH = 2 * LANES;                    // new words a beat may need per bank
+  localparam int DEPTH = (LANES == 1) ? 2 : 4;         // words per reference row stream
+  localparam int DEPTH_BITS = $clog2(DEPTH);
+  localparam int MARK_DELAY = 16;                      // delay of the read markers
 
-  // SAMPLE OF ONE LANE IN THE HEAD
+  // SAMPLE OF ONE LANE
   typedef struct packed {
     logic       en;
     logic       in_window;
@@ -49,6 +55,19 @@ module lane_fetch
     logic [6:0] x;
     logic [5:0] y;
   } sample_t;
+
+  // Ring slots of a lane's two current-image words in one bank.
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] low;
+    logic [SLOT_BITS-1:0] high;
+  } slots_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic                    last;
+    sample_t [LANES-1:0]     sample;
+    slots_t [1:0][LANES-1:0] slot;                    // bank, lane
+  } beat_t;
 
   // Bank address of a word, from the row pair (row / 2) and the word in the row.
   function automatic logic [8:0] bank_address(logic [1:0] level, logic [4:0] pair, logic [3:0] word);
@@ -65,19 +84,20 @@ module lane_fetch
   logic [1:0] pass_level;
   logic       pass_ref_set;
   logic       pass_cur_set;
+  logic       last_taken;                    // the pass's last beat is accepted
   logic [6:0] last_column;                   // window W - 1
   logic [5:0] last_row;                      // window H - 1
-  logic [5:0] beat_rows;                     // beat rows, less one
   logic [3:0] last_word;
-  logic [2:0] word_shift;                    // log2 of the words per row
 
   logic       accept;
   logic       pass_start;
+  logic       pass_end;
   logic       emit;
-  logic       head_valid;
-  logic       head_last;
+  logic       advance;
+  logic [1:0] accept_level;
 
-  assign pass_start = accept && (!pass_active || (emit && head_last));
+  assign pass_start = accept && !pass_active;
+  assign accept_level = (pt_blend || pt_level == LEVEL_FULL) ? LEVEL_FULL : pt_level;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,41 +106,42 @@ module lane_fetch
       pass_level <= '0;
       pass_ref_set <= 1'b0;
       pass_cur_set <= 1'b0;
+      last_taken <= 1'b0;
       last_column <= '0;
       last_row <= '0;
-      beat_rows <= '0;
       last_word <= '0;
-      word_shift <= '0;
     end else begin
       if (pass_start) begin
         pass_active <= 1'b1;
         pass_blend <= pt_blend;
-        pass_level <= pt_blend ? LEVEL_FULL : pt_level;
+        pass_level <= accept_level;
         pass_ref_set <= ref_set;
         pass_cur_set <= pt_blend ? blend_set : ~ref_set;
-        case (pt_blend ? LEVEL_FULL : pt_level)
+        case (accept_level)
           LEVEL_QUARTER: begin
             last_column <= 7'd31;
             last_row <= 6'd15;
             last_word <= 4'd3;
-            word_shift <= 3'd2;
           end
           LEVEL_HALF: begin
             last_column <= 7'd63;
             last_row <= 6'd31;
             last_word <= 4'd7;
-            word_shift <= 3'd3;
           end
           default: begin
             last_column <= 7'd127;
             last_row <= 6'd63;
             last_word <= 4'd15;
-            word_shift <= 3'd4;
           end
         endcase
-        beat_rows <= pt_blend ? 6'd63 : (pt_level == LEVEL_QUARTER) ? 6'd15 : (pt_level == LEVEL_HALF) ? 6'd31 : 6'd63;
-      end else if (emit && head_last) begin
+      end else if (pass_end) begin
         pass_active <= 1'b0;
+      end
+
+      if (pass_end) begin
+        last_taken <= 1'b0;
+      end else if (accept && pt_last) begin
+        last_taken <= 1'b1;
       end
     end
   end
@@ -128,20 +149,15 @@ module lane_fetch
   // ACCEPT AND SPLIT
   // The integer part is tested on the full coordinate, so a coordinate far
   // outside the window can never alias back into it.
-  logic [6:0]              accept_last_column;
-  logic [5:0]              accept_last_row;
-  sample_t [LANES-1:0]     split;
-  logic                    accept_right;
-  logic                    accept_down;
+  logic [6:0]          accept_last_column;
+  logic [5:0]          accept_last_row;
+  logic signed [17:0]  limit_x;
+  logic signed [17:0]  limit_y;
+  sample_t [LANES-1:0] split;
+  logic [1:0]          room;
 
-  assign pt_ready = !head_valid || emit;
-  assign accept = pt_valid && pt_ready;
-  assign accept_last_column = (pt_blend || pt_level == LEVEL_FULL) ? 7'd127 : (pt_level == LEVEL_HALF) ? 7'd63 : 7'd31;
-  assign accept_last_row = (pt_blend || pt_level == LEVEL_FULL) ? 6'd63 : (pt_level == LEVEL_HALF) ? 6'd31 : 6'd15;
-
-  logic signed [17:0]      limit_x;
-  logic signed [17:0]      limit_y;
-
+  assign accept_last_column = (accept_level == LEVEL_FULL) ? 7'd127 : (accept_level == LEVEL_HALF) ? 7'd63 : 7'd31;
+  assign accept_last_row = (accept_level == LEVEL_FULL) ? 6'd63 : (accept_level == LEVEL_HALF) ? 6'd31 : 6'd15;
   assign limit_x = {11'd0, accept_last_column};
   assign limit_y = {12'd0, accept_last_row};
 
@@ -162,224 +178,375 @@ module lane_fetch
     assign split[k].y = pt[k].y;
   end
 
-  // The leading lane steers the prefetch even outside the window, so its
-  // position is kept to a few words beyond the border.
-  logic signed [17:0]      lead_whole_x;
-  logic signed [17:0]      lead_whole_y;
-  logic signed [8:0]       accept_lead_column;
-  logic signed [7:0]       accept_lead_row;
+  // A new pass waits until the last beat of the one before has left.
+  assign pt_ready = advance && !(pass_active && last_taken) && (&room);
+  assign accept = pt_valid && pt_ready;
 
-  assign lead_whole_x = 18'(pt[LANES-1].qx >>> 14);
-  assign lead_whole_y = 18'(pt[LANES-1].qy >>> 14);
-  assign accept_lead_column = (lead_whole_x < -18'sd16) ? -9'sd16 : (lead_whole_x > 18'sd143) ? 9'sd143 : 9'(lead_whole_x);
-  assign accept_lead_row = (lead_whole_y < -18'sd8) ? -8'sd8 : (lead_whole_y > 18'sd71) ? 8'sd71 : 8'(lead_whole_y);
+  // BEATS IN FLIGHT
+  beat_t [STAGES-1:0] line;                  // line[STAGES-1] is the oldest
+  beat_t              entering;
+  beat_t              oldest;
+  logic               current_ok;
+  logic               reference_ok;
 
-  // Direction of travel, from the lane spread or, with one lane, from the beat before.
-  if (LANES > 1) begin : g_spread
-    assign accept_right = pt[LANES-1].qx >= pt[0].qx;
-    assign accept_down = pt[LANES-1].qy >= pt[0].qy;
-  end else begin : g_single
-    logic signed [31:0] previous_x;
-    logic signed [31:0] previous_y;
-
-    assign accept_right = pt[0].qx >= previous_x;
-    assign accept_down = pt[0].qy >= previous_y;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        previous_x <= '0;
-        previous_y <= '0;
-      end else if (accept) begin
-        previous_x <= pt[0].qx;
-        previous_y <= pt[0].qy;
-      end
-    end
-  end
-
-  // HEAD BEAT
-  sample_t [LANES-1:0] head;
-  logic [LANES-1:0]    captured;
-  logic [LANES-1:0]    lane_done;
-  logic                head_blend;
-
-  assign emit = head_valid && (&lane_done);
+  assign oldest = line[STAGES-1];
+  assign emit = oldest.valid && current_ok && reference_ok;
+  assign advance = !oldest.valid || emit;
+  assign pass_end = emit && oldest.last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_last <= 1'b0;
-      head_blend <= 1'b0;
-      head <= '0;
-      captured <= '0;
-    end else begin
-      if (accept) begin
-        head_valid <= 1'b1;
-        head_last <= pt_last;
-        head_blend <= pt_blend;
-        head <= split;
-        captured <= '0;
-      end else if (emit) begin
-        head_valid <= 1'b0;
-        captured <= '0;
-      end else if (head_valid) begin
-        captured <= lane_done;
+      line <= '0;
+    end else if (advance) begin
+      line[0] <= entering;
+      for (int i = 1; i < STAGES; i++) begin
+        line[i] <= line[i - 1];
       end
     end
   end
 
-  // HEAD GEOMETRY
-  logic [6:0] head_x0;
-  logic [6:0] head_x_last;
-  logic [5:0] head_y;
+  // CURRENT-IMAGE WORDS
+  // Each bank of the current image keeps a ring of SLOTS words in the order the
+  // samples first need them. Along a row of samples the warped position moves
+  // monotonically, so a lane's two words are always among the two newest words
+  // of the ring or are new, and only those two are compared. A word is placed in
+  // the next slot when its beat is accepted and read in the same cycle, or from
+  // the slot's recorded address in a later one. A slot is never reused while a
+  // beat in flight still points at it.
+  logic [1:0]                   cur_issue;
+  logic [1:0][8:0]              cur_address;
+  logic [1:0][63:0]             cur_data;
+  logic [1:0][LANES-1:0][7:0]   pixel_low;
+  logic [1:0][LANES-1:0][7:0]   pixel_high;
+  logic [1:0][LANES-1:0]        lane_present;
+  slots_t [1:0][LANES-1:0]      entering_slot;
 
-  assign head_x0 = head[0].x;
-  assign head_y = head[0].y;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [SLOTS-1:0][8:0]        tag;               // bank address of each slot
+    logic [SLOTS-1:0][63:0]       word;
+    logic [SLOTS-1:0]             present;           // data has arrived
+    logic [SLOTS-1:0]             owed;              // read not issued yet
+    logic [SLOTS-1:0]             held;              // a beat in flight points at it
+    logic [SLOT_BITS-1:0]         write_slot;        // next slot to fill
+    logic [SLOT_BITS-1:0]         issue_slot;        // oldest slot whose read is owed
+    logic [1:0]                   filled;            // slots filled in this pass, up to two
+    logic [LANES-1:0][8:0]        low_address;
+    logic [LANES-1:0][8:0]        high_address;
+    logic [$clog2(FRESH+1)-1:0]   fresh_count;
+    logic [FRESH-1:0][8:0]        fresh_address;
+    logic                         bypass;
+    logic                         bank_room;
+    slots_t [LANES-1:0]           bank_slot;
+    logic                         stage1;
+    logic [SLOT_BITS-1:0]         stage1_slot;
+    logic                         stage2;
+    logic [SLOT_BITS-1:0]         stage2_slot;
 
-  always_comb begin
-    head_x_last = head[0].x;
-    for (int k = 1; k < LANES; k++) begin
-      if (head[k].en) begin
-        head_x_last = head[k].x;
-      end
+    // WORDS OF THE OFFERED BEAT
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      logic [4:0] pair;
+
+      assign pair = 5'(((split[k].iy[0] == 1'(b)) ? split[k].iy : split[k].iy + 6'd1) >> 1);
+      assign low_address[k] = bank_address(accept_level, pair, 4'(split[k].ix >> 3));
+      assign high_address[k] = bank_address(accept_level, pair, 4'((split[k].ix + 7'd1) >> 3));
     end
-  end
-
-  // REFERENCE ROW STREAMS
-  // Stream 0 reads the centre row y, stream 1 the row above and stream 2 the row
-  // below, each with border replication. A stream walks the words of its rows in
-  // beat order and holds up to three of them. At two lanes the centre row pops and
-  // refills a word every four beats, and the outer rows share the other bank.
-  localparam int STREAMS = 3;
-
-  logic [3:0]                centre_low_word;
-  logic [3:0]                centre_high_word;
-  logic [3:0]                outer_low_word;
-  logic [3:0]                outer_high_word;
-  logic [6:0]                centre_low_column;
-  logic [6:0]                centre_high_column;
-  logic [10:0]               row_index;
-  logic [10:0]               end_index;
-  logic                      reference_wanted;
-
-  assign reference_wanted = head_valid && !head_blend;
-  assign centre_low_column = (head_x0 == 7'd0) ? 7'd0 : head_x0 - 7'd1;
-  assign centre_high_column = (head_x_last >= last_column) ? last_column : head_x_last + 7'd1;
-  assign centre_low_word = 4'(centre_low_column >> 3);
-  assign centre_high_word = 4'(centre_high_column >> 3);
-  assign outer_low_word = 4'(head_x0 >> 3);
-  assign outer_high_word = 4'(head_x_last >> 3);
-  assign row_index = 11'(head_y) << word_shift;
-  assign end_index = (11'(beat_rows) + 11'd1) << word_shift;
-
-  logic [STREAMS-1:0]        stream_wants;
-  logic [STREAMS-1:0]        stream_parity;
-  logic [STREAMS-1:0][8:0]   stream_address;
-  logic [3:0][10:0]          stream_fetch;          // entry 3 is unused
-  logic [STREAMS-1:0]        stream_grant;
-  logic [STREAMS-1:0]        stream_ok;
-  logic [STREAMS-1:0][127:0] stream_window;
-
-  logic [1:0]                ref_issue;
-  logic [1:0][1:0]           ref_stream;
-  logic [1:0][8:0]           ref_address;
-  logic [1:0]                ref_stage1;
-  logic [1:0][1:0]           ref_stage1_stream;
-  logic [1:0][10:0]          ref_stage1_index;
-  logic [1:0]                ref_stage2;
-  logic [1:0][1:0]           ref_stage2_stream;
-  logic [1:0][10:0]          ref_stage2_index;
-  logic [1:0][63:0]          ref_data;
-
-  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    logic [10:0]          head_index;            // beat-order index of word 0
-    logic [10:0]          fetch_index;
-    logic [1:0]           count;                 // words fetched and not yet popped
-    logic [DEPTH-1:0]     valid;
-    logic [DEPTH-1:0]     valid_next;
-    logic [DEPTH-1:0][63:0] word;
-    logic [DEPTH-1:0][63:0] word_next;
-    logic [10:0]          need_low;
-    logic [10:0]          need_high;
-    logic [5:0]           fetch_beat_row;
-    logic [5:0]           fetch_row;
-    logic [3:0]           fetch_word;
-    logic                 pop;
-
-    assign need_low = row_index + 11'((s == 0) ? centre_low_word : outer_low_word);
-    assign need_high = row_index + 11'((s == 0) ? centre_high_word : outer_high_word);
-    assign fetch_beat_row = 6'(fetch_index >> word_shift);
-    assign fetch_word = 4'(fetch_index) & last_word;
-
-    if (s == 0) begin : g_centre
-      assign fetch_row = fetch_beat_row;
-    end else if (s == 1) begin : g_above
-      assign fetch_row = (fetch_beat_row == 6'd0) ? 6'd0 : fetch_beat_row - 6'd1;
-    end else begin : g_below
-      assign fetch_row = (fetch_beat_row == last_row) ? last_row : fetch_beat_row + 6'd1;
-    end
-
-    assign stream_wants[s] = pass_active && !pass_blend && (count != 2'(DEPTH)) && (fetch_index != end_index);
-    assign stream_parity[s] = fetch_row[0];
-    assign stream_address[s] = bank_address(pass_level, fetch_row[5:1], fetch_word);
-    assign stream_fetch[s] = fetch_index;
-
-    // The taps may lie one word past the head of the stream for the cycle in
-    // which it pops, so the window is taken from words 1 and 2 then.
-    assign pop = reference_wanted && (count != 2'd0) && (head_index < need_low);
-    assign stream_ok[s] = (need_low == head_index) ? valid[0] && ((need_high == need_low) || valid[1]) :
-                          (need_low == head_index + 11'd1) ? valid[1] && ((need_high == need_low) || valid[2]) :
-                          1'b0;
-    assign stream_window[s] = (need_low == head_index) ? {word[1], word[0]} : {word[2], word[1]};
 
     always_comb begin
-      for (int d = 0; d < DEPTH; d++) begin
-        if (pop) begin
-          word_next[d] = (d == DEPTH - 1) ? word[d] : word[d + 1];
-          valid_next[d] = (d == DEPTH - 1) ? 1'b0 : valid[d + 1];
-        end else begin
-          word_next[d] = word[d];
-          valid_next[d] = valid[d];
-        end
-      end
-      for (int q = 0; q < 2; q++) begin
-        if (ref_stage2[q] && (ref_stage2_stream[q] == 2'(s))) begin
-          for (int d = 0; d < DEPTH; d++) begin
-            if (ref_stage2_index[q] - head_index - 11'(pop) == 11'(d)) begin
-              word_next[d] = ref_data[q];
-              valid_next[d] = 1'b1;
+      logic [8:0]           newest;
+      logic [8:0]           second;
+      logic                 newest_on;
+      logic                 second_on;
+      logic [SLOT_BITS-1:0] newest_slot;
+      logic [SLOT_BITS-1:0] second_slot;
+      logic [8:0]           address;
+      logic [SLOT_BITS-1:0] slot;
+
+      newest = tag[SLOT_BITS'(write_slot - 1'b1)];
+      second = tag[SLOT_BITS'(write_slot - 2'd2)];
+      newest_on = pass_active && (filled != 2'd0);
+      second_on = pass_active && (filled == 2'd2);
+      newest_slot = SLOT_BITS'(write_slot - 1'b1);
+      second_slot = SLOT_BITS'(write_slot - 2'd2);
+      fresh_count = '0;
+      fresh_address = '0;
+      bank_slot = '0;
+
+      for (int k = 0; k < LANES; k++) begin
+        for (int part = 0; part < 2; part++) begin
+          address = (part == 0) ? low_address[k] : high_address[k];
+          if (newest_on && (address == newest)) begin
+            slot = newest_slot;
+          end else if (second_on && (address == second)) begin
+            slot = second_slot;
+          end else begin
+            slot = SLOT_BITS'(write_slot + fresh_count);
+            if (split[k].in_window) begin
+              fresh_address[fresh_count] = address;
+              fresh_count = fresh_count + 1'b1;
+              second = newest;
+              second_on = newest_on;
+              second_slot = newest_slot;
+              newest = address;
+              newest_on = 1'b1;
+              newest_slot = slot;
             end
+          end
+          if (part == 0) begin
+            bank_slot[k].low = slot;
+          end else begin
+            bank_slot[k].high = slot;
           end
         end
       end
     end
 
+    // The oldest beat leaves in any cycle that accepts one, so its slots may be
+    // refilled then.
+    always_comb begin
+      held = '0;
+      for (int i = 0; i < STAGES - 1; i++) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (line[i].valid && line[i].sample[k].in_window) begin
+            held[line[i].slot[b][k].low] = 1'b1;
+            held[line[i].slot[b][k].high] = 1'b1;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      bank_room = 1'b1;
+      for (int i = 0; i < FRESH; i++) begin
+        if ((i < fresh_count) && held[SLOT_BITS'(write_slot + i)]) begin
+          bank_room = 1'b0;
+        end
+      end
+    end
+
+    assign room[b] = bank_room;
+    assign entering_slot[b] = bank_slot;
+
+    // READS
+    // The first read of a pass waits a cycle, because the tap gate of its bank
+    // is only known to be open once the pass is under way.
+    assign bypass = accept && pass_active && !owed[issue_slot] && (fresh_count != 0);
+    assign cur_issue[b] = owed[issue_slot] || bypass;
+    assign cur_address[b] = owed[issue_slot] ? tag[issue_slot] : fresh_address[0];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_index <= '0;
-        fetch_index <= '0;
-        count <= '0;
-        valid <= '0;
+        tag <= '0;
         word <= '0;
-      end else if (pass_start) begin
-        head_index <= '0;
-        fetch_index <= '0;
-        count <= '0;
-        valid <= '0;
+        present <= '0;
+        owed <= '0;
+        write_slot <= '0;
+        issue_slot <= '0;
+        filled <= '0;
+        stage1 <= 1'b0;
+        stage1_slot <= '0;
+        stage2 <= 1'b0;
+        stage2_slot <= '0;
+      end else if (pass_end) begin
+        present <= '0;
+        owed <= '0;
+        write_slot <= '0;
+        issue_slot <= '0;
+        filled <= '0;
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
       end else begin
-        if (stream_grant[s]) begin
-          fetch_index <= fetch_index + 11'd1;
+        if (accept) begin
+          for (int i = 0; i < FRESH; i++) begin
+            if (i < fresh_count) begin
+              tag[SLOT_BITS'(write_slot + i)] <= fresh_address[i];
+              present[SLOT_BITS'(write_slot + i)] <= 1'b0;
+              owed[SLOT_BITS'(write_slot + i)] <= !(bypass && (i == 0));
+            end
+          end
+          write_slot <= SLOT_BITS'(write_slot + fresh_count);
+          filled <= ((filled + fresh_count) >= 2) ? 2'd2 : 2'(filled + fresh_count);
         end
-        if (pop) begin
-          head_index <= head_index + 11'd1;
+        if (cur_issue[b]) begin
+          issue_slot <= issue_slot + 1'b1;
+          if (owed[issue_slot]) begin
+            owed[issue_slot] <= 1'b0;
+          end
         end
-        count <= count + 2'(stream_grant[s]) - 2'(pop);
-        valid <= valid_next;
-        word <= word_next;
+        stage1 <= cur_issue[b];
+        stage1_slot <= issue_slot;
+        stage2 <= stage1;
+        stage2_slot <= stage1_slot;
+        if (stage2) begin
+          word[stage2_slot] <= cur_data[b];
+          present[stage2_slot] <= 1'b1;
+        end
+      end
+    end
+
+    // TAPS OF THE OLDEST BEAT
+    for (genvar k = 0; k < LANES; k++) begin : g_tap
+      logic [63:0] low_word;
+      logic [63:0] high_word;
+      logic [2:0]  offset;
+
+      assign low_word = word[oldest.slot[b][k].low];
+      assign high_word = word[oldest.slot[b][k].high];
+      assign offset = oldest.sample[k].ix[2:0];
+      assign pixel_low[b][k] = low_word[8 * offset +: 8];
+      assign pixel_high[b][k] = (offset == 3'd7) ? high_word[7:0] : low_word[8 * 3'(offset + 3'd1) +: 8];
+      assign lane_present[b][k] = present[oldest.slot[b][k].low] && present[oldest.slot[b][k].high];
+    end
+  end
+
+  always_comb begin
+    entering = '0;
+    entering.valid = accept;
+    entering.last = pt_last;
+    entering.sample = split;
+    entering.slot = entering_slot;
+  end
+
+  always_comb begin
+    current_ok = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      if (oldest.sample[k].in_window && !(lane_present[0][k] && lane_present[1][k])) begin
+        current_ok = 1'b0;
       end
     end
   end
 
-  assign stream_fetch[3] = '0;
+  // REFERENCE ROW STREAMS
+  // Stream 0 reads the centre rows 0 to H-1, stream 1 the rows above (0 to H-2)
+  // for beat rows 1 to H-1, and stream 2 the rows below (1 to H-1) for beat rows 0
+  // to H-2. The replicated border rows come from the centre stream. Each stream
+  // keeps a ring of DEPTH words, word w of a row in slot w mod DEPTH, and drops
+  // its oldest word once the oldest beat has passed it.
+  localparam int STREAMS = 3;
+
+  logic [6:0]                oldest_first_x;
+  logic [6:0]                oldest_end_x;
+  logic [5:0]                oldest_y;
+  logic [6:0]                centre_low_column;
+  logic [6:0]                centre_high_column;
+  logic                      reference_wanted;
+  logic [STREAMS-1:0]        stream_wants;
+  logic [STREAMS-1:0]        stream_parity;
+  logic [STREAMS-1:0][8:0]   stream_address;
+  logic [STREAMS-1:0][DEPTH_BITS-1:0] stream_slot;
+  logic [STREAMS-1:0]        stream_grant;
+  logic [STREAMS-1:0]        stream_ok;
+  logic [STREAMS-1:0][DEPTH-1:0][63:0] stream_word;
+
+  logic [1:0]                ref_issue;
+  logic [1:0][1:0]           ref_stream;
+  logic [1:0][8:0]           ref_address;
+  logic [1:0][DEPTH_BITS-1:0] ref_slot;
+  logic [1:0]                ref_stage1;
+  logic [1:0][1:0]           ref_stage1_stream;
+  logic [1:0][DEPTH_BITS-1:0] ref_stage1_slot;
+  logic [1:0]                ref_stage2;
+  logic [1:0][1:0]           ref_stage2_stream;
+  logic [1:0][DEPTH_BITS-1:0] ref_stage2_slot;
+  logic [1:0][63:0]          ref_data;
+
+  assign oldest_first_x = oldest.sample[0].x;
+  assign oldest_y = oldest.sample[0].y;
+  assign reference_wanted = oldest.valid && !pass_blend;
+
+  always_comb begin
+    oldest_end_x = oldest.sample[0].x;
+    for (int k = 1; k < LANES; k++) begin
+      if (oldest.sample[k].en) begin
+        oldest_end_x = oldest.sample[k].x;
+      end
+    end
+  end
+
+  assign centre_low_column = (oldest_first_x == 7'd0) ? 7'd0 : oldest_first_x - 7'd1;
+  assign centre_high_column = (oldest_end_x >= last_column) ? last_column : oldest_end_x + 7'd1;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    logic [5:0]                  fetch_row;
+    logic [3:0]                  fetch_word;
+    logic                        fetch_done;
+    logic [5:0]                  final_row;
+    logic [DEPTH_BITS-1:0]       head_slot;
+    logic [DEPTH_BITS:0]         count;          // words fetched and not yet dropped
+    logic [DEPTH-1:0]            present;
+    logic [DEPTH-1:0][63:0]      word;
+    logic                        needed;
+    logic [DEPTH_BITS-1:0]       low_slot;
+    logic [DEPTH_BITS-1:0]       high_slot;
+    logic                        pop;
+
+    if (s == 0) begin : g_centre
+      assign needed = 1'b1;
+      assign final_row = last_row;
+      assign low_slot = centre_low_column[3 +: DEPTH_BITS];
+      assign high_slot = centre_high_column[3 +: DEPTH_BITS];
+    end else if (s == 1) begin : g_above
+      assign needed = (oldest_y != 6'd0);
+      assign final_row = last_row - 6'd1;
+      assign low_slot = oldest_first_x[3 +: DEPTH_BITS];
+      assign high_slot = oldest_end_x[3 +: DEPTH_BITS];
+    end else begin : g_below
+      assign needed = (oldest_y != last_row);
+      assign final_row = last_row;
+      assign low_slot = oldest_first_x[3 +: DEPTH_BITS];
+      assign high_slot = oldest_end_x[3 +: DEPTH_BITS];
+    end
+
+    assign stream_wants[s] = pass_active && !pass_blend && !fetch_done && (count != (DEPTH_BITS+1)'(DEPTH));
+    assign stream_parity[s] = fetch_row[0];
+    assign stream_address[s] = bank_address(pass_level, fetch_row[5:1], fetch_word);
+    assign stream_slot[s] = fetch_word[DEPTH_BITS-1:0];
+    assign stream_word[s] = word;
+
+    // The oldest beat's first word is the stream's oldest word or the one after
+    // it, so comparing slots tells whether the oldest word is still needed.
+    assign pop = reference_wanted && needed && (count != '0) && (low_slot != head_slot);
+    assign stream_ok[s] = !needed || (present[low_slot] && present[high_slot]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_row <= '0;
+        fetch_word <= '0;
+        fetch_done <= 1'b0;
+        head_slot <= '0;
+        count <= '0;
+        present <= '0;
+        word <= '0;
+      end else if (pass_start) begin
+        fetch_row <= (s == 2) ? 6'd1 : 6'd0;
+        fetch_word <= '0;
+        fetch_done <= 1'b0;
+        head_slot <= '0;
+        count <= '0;
+        present <= '0;
+      end else begin
+        if (stream_grant[s]) begin
+          if (fetch_word == last_word) begin
+            fetch_word <= '0;
+            fetch_row <= fetch_row + 6'd1;
+            fetch_done <= (fetch_row == final_row);
+          end else begin
+            fetch_word <= fetch_word + 4'd1;
+          end
+        end
+        if (pop) begin
+          head_slot <= head_slot + 1'b1;
+          present[head_slot] <= 1'b0;
+        end
+        count <= count + (DEPTH_BITS+1)'(stream_grant[s]) - (DEPTH_BITS+1)'(pop);
+        for (int q = 0; q < 2; q++) begin
+          if (ref_stage2[q] && (ref_stage2_stream[q] == 2'(s))) begin
+            word[ref_stage2_slot[q]] <= ref_data[q];
+            present[ref_stage2_slot[q]] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   // One read a bank and cycle, the centre row first.
   always_comb begin
@@ -387,12 +554,14 @@ module lane_fetch
     ref_issue = '0;
     ref_stream = '0;
     ref_address = '0;
+    ref_slot = '0;
     for (int q = 0; q < 2; q++) begin
       for (int s = 0; s < STREAMS; s++) begin
         if (!ref_issue[q] && stream_wants[s] && (stream_parity[s] == 1'(q))) begin
           ref_issue[q] = 1'b1;
           ref_stream[q] = 2'(s);
           ref_address[q] = stream_address[s];
+          ref_slot[q] = stream_slot[s];
           stream_grant[s] = 1'b1;
         end
       end
@@ -403,360 +572,27 @@ module lane_fetch
     if (!rst_n) begin
       ref_stage1 <= '0;
       ref_stage1_stream <= '0;
-      ref_stage1_index <= '0;
+      ref_stage1_slot <= '0;
       ref_stage2 <= '0;
       ref_stage2_stream <= '0;
-      ref_stage2_index <= '0;
+      ref_stage2_slot <= '0;
     end else begin
-      ref_stage1 <= pass_start ? 2'b00 : ref_issue;
-      ref_stage2 <= pass_start ? 2'b00 : ref_stage1;
+      ref_stage1 <= ref_issue;
+      ref_stage2 <= ref_stage1;
       for (int q = 0; q < 2; q++) begin
         if (ref_issue[q]) begin
           ref_stage1_stream[q] <= ref_stream[q];
-          ref_stage1_index[q] <= stream_fetch[ref_stream[q]];
+          ref_stage1_slot[q] <= ref_slot[q];
         end
         if (ref_stage1[q]) begin
           ref_stage2_stream[q] <= ref_stage1_stream[q];
-          ref_stage2_index[q] <= ref_stage1_index[q];
+          ref_stage2_slot[q] <= ref_stage1_slot[q];
         end
       end
     end
   end
 
-  // ROW START PREDICTION
-  // Row starts step by a constant vector, so the start of the next row is twice
-  // the current start less the previous one. It is fetched near the end of a row.
-  logic signed [31:0] start_x [2];
-  logic signed [31:0] start_y [2];
-  logic [1:0]         starts_seen;
-  logic signed [31:0] predict_x;
-  logic signed [31:0] predict_y;
-  logic               predict_valid;
-  logic signed [8:0]  predict_column;
-  logic signed [7:0]  predict_row;
-  logic signed [17:0] predict_whole_x;
-  logic signed [17:0] predict_whole_y;
-
-  assign predict_x = (start_x[1] <<< 1) - start_x[0];
-  assign predict_y = (start_y[1] <<< 1) - start_y[0];
-  assign predict_whole_x = 18'(predict_x >>> 14);
-  assign predict_whole_y = 18'(predict_y >>> 14);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_x[0] <= '0;
-      start_x[1] <= '0;
-      start_y[0] <= '0;
-      start_y[1] <= '0;
-      starts_seen <= '0;
-      predict_valid <= 1'b0;
-      predict_column <= '0;
-      predict_row <= '0;
-    end else begin
-      if (accept && (pt[0].x == 7'd0)) begin
-        start_x[0] <= start_x[1];
-        start_y[0] <= start_y[1];
-        start_x[1] <= pt[0].qx;
-        start_y[1] <= pt[0].qy;
-        starts_seen <= pass_start ? 2'd1 : (starts_seen == 2'd2) ? 2'd2 : starts_seen + 2'd1;
-      end else if (pass_start) begin
-        starts_seen <= '0;
-      end
-      predict_valid <= (starts_seen == 2'd2) && (predict_whole_x >= -18'sd8) && (predict_whole_x <= 18'sd135) &&
-                       (predict_whole_y >= -18'sd2) && (predict_whole_y <= 18'sd65);
-      predict_column <= 9'(predict_whole_x);
-      predict_row <= 8'(predict_whole_y);
-    end
-  end
-
-  // CURRENT-IMAGE WORDS
-  // Each bank of the current image keeps six tagged words. A read goes to the
-  // first word the head lacks, else to a prefetch: the next word along the
-  // leading lane's row, the next row of the bank in the direction of travel,
-  // then the start of the next row. A word the head needs, or one still in
-  // flight, is never replaced.
-  localparam int LEAD = LANES - 1;
-  localparam int PREFETCHES = 7;
-
-  // CANDIDATE ADDRESSES
-  // Every address a beat may ask for is formed as the beat is accepted, so the
-  // bank ports are driven from registers through the tag compares and one
-  // selection only.
-  logic [1:0]                      accept_level;
-  logic [3:0]                      accept_last_word;
-  logic [6:0]                      accept_beat_columns;
-  logic [5:0]                      accept_beat_rows;
-  logic signed [7:0]               accept_row_limit;
-  logic signed [8:0]               accept_word_limit;
-  logic signed [8:0]               accept_word_low;
-  logic signed [8:0]               accept_word_high;
-  logic signed [8:0]               accept_ahead_word;
-  logic signed [8:0]               accept_level_word;
-  logic signed [8:0]               accept_level_next;
-  logic                            accept_start_open;
-  logic signed [8:0]               start_word;
-  logic [1:0][LANES-1:0][8:0]      accept_low_address;
-  logic [1:0][LANES-1:0][8:0]      accept_high_address;
-  logic [1:0][PREFETCHES-1:0][8:0] accept_prefetch_address;
-  logic [1:0][PREFETCHES-1:0]      accept_prefetch_on;
-  logic [1:0][LANES-1:0][8:0]      head_low_address;
-  logic [1:0][LANES-1:0][8:0]      head_high_address;
-  logic [1:0][PREFETCHES-1:0][8:0] head_prefetch_address;
-  logic [1:0][PREFETCHES-1:0]      head_prefetch_on;
-
-  assign accept_level = (pt_blend || pt_level == LEVEL_FULL) ? LEVEL_FULL : pt_level;
-  assign accept_last_word = (accept_level == LEVEL_QUARTER) ? 4'd3 : (accept_level == LEVEL_HALF) ? 4'd7 : 4'd15;
-  assign accept_beat_columns = pt_blend ? 7'd63 : accept_last_column;
-  assign accept_beat_rows = pt_blend ? 6'd63 : accept_last_row;
-  assign accept_row_limit = {2'b00, accept_last_row};
-  assign accept_word_limit = {5'b00000, accept_last_word};
-  assign accept_word_low = accept_lead_column >>> 3;
-  assign accept_word_high = (accept_lead_column + 9'sd1) >>> 3;
-  assign accept_ahead_word = accept_right ? accept_word_high + 9'sd1 : accept_word_low - 9'sd1;
-  assign accept_level_word = accept_right ? accept_word_high : accept_word_low;
-  assign accept_level_next = accept_right ? accept_level_word + 9'sd1 : accept_level_word - 9'sd1;
-  assign accept_start_open = predict_valid && (8'(pt[0].x) + 8'(START_BEATS * LANES) > 8'(accept_beat_columns)) &&
-                             (pt[0].y != accept_beat_rows);
-  assign start_word = predict_column >>> 3;
-
-  for (genvar b = 0; b < 2; b++) begin : g_address
-    logic signed [7:0] lead_row;
-    logic signed [7:0] ahead_row;
-    logic signed [7:0] start_row;
-    logic signed [7:0] start_ahead_row;
-    logic signed [7:0] prefetch_row [PREFETCHES];
-    logic signed [8:0] prefetch_word [PREFETCHES];
-    logic              prefetch_base [PREFETCHES];
-
-    for (genvar k = 0; k < LANES; k++) begin : g_lane
-      logic [4:0] pair;
-
-      assign pair = 5'(((split[k].iy[0] == 1'(b)) ? split[k].iy : split[k].iy + 6'd1) >> 1);
-      assign accept_low_address[b][k] = bank_address(accept_level, pair, 4'(split[k].ix >> 3));
-      assign accept_high_address[b][k] = bank_address(accept_level, pair, 4'((split[k].ix + 7'd1) >> 3));
-    end
-
-    assign lead_row = (accept_lead_row[0] == 1'(b)) ? accept_lead_row : accept_lead_row + 8'sd1;
-    assign ahead_row = accept_down ? lead_row + 8'sd2 : lead_row - 8'sd2;
-    assign start_row = (predict_row[0] == 1'(b)) ? predict_row : predict_row + 8'sd1;
-    assign start_ahead_row = accept_down ? predict_row + 8'sd2 : predict_row - 8'sd1;
-
-    // Next word along the row, next row at the lead and one word on, start of the next row.
-    assign prefetch_row[0] = lead_row;
-    assign prefetch_word[0] = accept_ahead_word;
-    assign prefetch_base[0] = pt[LEAD].en;
-    assign prefetch_row[1] = ahead_row;
-    assign prefetch_word[1] = accept_level_word;
-    assign prefetch_base[1] = pt[LEAD].en;
-    assign prefetch_row[2] = ahead_row;
-    assign prefetch_word[2] = accept_level_next;
-    assign prefetch_base[2] = pt[LEAD].en;
-    assign prefetch_row[3] = start_row;
-    assign prefetch_word[3] = start_word;
-    assign prefetch_base[3] = accept_start_open;
-    assign prefetch_row[4] = start_row;
-    assign prefetch_word[4] = start_word + 9'sd1;
-    assign prefetch_base[4] = accept_start_open;
-    assign prefetch_row[5] = start_ahead_row;
-    assign prefetch_word[5] = start_word;
-    assign prefetch_base[5] = accept_start_open && (start_ahead_row[0] == 1'(b));
-    assign prefetch_row[6] = start_ahead_row;
-    assign prefetch_word[6] = start_word + 9'sd1;
-    assign prefetch_base[6] = accept_start_open && (start_ahead_row[0] == 1'(b));
-
-    for (genvar n = 0; n < PREFETCHES; n++) begin : g_prefetch
-      assign accept_prefetch_on[b][n] = prefetch_base[n] && (prefetch_row[n] >= 8'sd0) &&
-                                        (prefetch_row[n] <= accept_row_limit) &&
-                                        (prefetch_word[n] >= 9'sd0) && (prefetch_word[n] <= accept_word_limit);
-      assign accept_prefetch_address[b][n] = bank_address(accept_level, prefetch_row[n][5:1], prefetch_word[n][3:0]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_low_address <= '0;
-      head_high_address <= '0;
-      head_prefetch_address <= '0;
-      head_prefetch_on <= '0;
-    end else if (accept) begin
-      head_low_address <= accept_low_address;
-      head_high_address <= accept_high_address;
-      head_prefetch_address <= accept_prefetch_address;
-      head_prefetch_on <= accept_prefetch_on;
-    end
-  end
-
-  logic [LANES-1:0]             lane_active;
-  logic [1:0][LANES-1:0]        lane_present;
-  logic [1:0][LANES-1:0][7:0]   pixel_low;
-  logic [1:0][LANES-1:0][7:0]   pixel_high;
-  logic [1:0]                   cache_issue;
-  logic [1:0][8:0]              cache_address;
-  logic [1:0][63:0]             cache_data;
-
-  for (genvar k = 0; k < LANES; k++) begin : g_need
-    assign lane_active[k] = head_valid && head[k].en && head[k].in_window && !captured[k];
-  end
-
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [ENTRIES-1:0][8:0]         tag;
-    logic [ENTRIES-1:0]              valid;
-    logic [ENTRIES-1:0]              pending;
-    logic [ENTRIES-1:0][63:0]        data;
-    logic [2:0]                      pointer;
-    logic [LANES-1:0][ENTRIES-1:0]   low_match;
-    logic [LANES-1:0][ENTRIES-1:0]   high_match;
-    logic [ENTRIES-1:0]              needed;
-    logic [ENTRIES-1:0]              free;
-    logic [7:0]                      free_slot;      // entries 6 and 7 are never free
-    logic [CANDIDATES-1:0]           candidate_on;
-    logic [CANDIDATES-1:0][8:0]      candidate_address;
-    logic [CANDIDATES-1:0]           candidate_wanted;
-    logic                            victim_found;
-    logic [2:0]                      victim;
-    logic                            stage1;
-    logic [2:0]                      stage1_entry;
-    logic                            stage2;
-    logic [2:0]                      stage2_entry;
-
-    // NEEDS OF THE HEAD
-    for (genvar k = 0; k < LANES; k++) begin : g_lane
-      logic [63:0] low_word;
-      logic [7:0]  high_byte;
-      logic [2:0]  offset;
-
-      for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-        assign low_match[k][e] = (tag[e] == head_low_address[b][k]) && (valid[e] || pending[e]);
-        assign high_match[k][e] = (tag[e] == head_high_address[b][k]) && (valid[e] || pending[e]);
-      end
-
-      assign lane_present[b][k] = |(low_match[k] & valid) && |(high_match[k] & valid);
-
-      always_comb begin
-        low_word = '0;
-        high_byte = '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (low_match[k][e]) begin
-            low_word = low_word | data[e];
-          end
-          if (high_match[k][e]) begin
-            high_byte = high_byte | data[e][7:0];
-          end
-        end
-      end
-
-      assign offset = head[k].ix[2:0];
-      assign pixel_low[b][k] = low_word[8 * offset +: 8];
-      assign pixel_high[b][k] = (offset == 3'd7) ? high_byte : low_word[8 * 3'(offset + 3'd1) +: 8];
-    end
-
-    always_comb begin
-      needed = '0;
-      for (int k = 0; k < LANES; k++) begin
-        if (lane_active[k]) begin
-          needed = needed | low_match[k] | high_match[k];
-        end
-      end
-    end
-
-    // CANDIDATE WORDS, MOST URGENT FIRST
-    always_comb begin
-      for (int k = 0; k < LANES; k++) begin
-        candidate_on[2 * k] = lane_active[k];
-        candidate_address[2 * k] = head_low_address[b][k];
-        candidate_on[2 * k + 1] = lane_active[k];
-        candidate_address[2 * k + 1] = head_high_address[b][k];
-      end
-      for (int n = 0; n < PREFETCHES; n++) begin
-        candidate_on[2 * LANES + n] = head_valid && head_prefetch_on[b][n];
-        candidate_address[2 * LANES + n] = head_prefetch_address[b][n];
-      end
-    end
-
-    for (genvar n = 0; n < CANDIDATES; n++) begin : g_candidate
-      logic known;
-
-      always_comb begin
-        known = 1'b0;
-        for (int e = 0; e < ENTRIES; e++) begin
-          if ((tag[e] == candidate_address[n]) && (valid[e] || pending[e])) begin
-            known = 1'b1;
-          end
-        end
-      end
-
-      assign candidate_wanted[n] = candidate_on[n] && !known;
-    end
-
-    // VICTIM, ROUND ROBIN FROM THE POINTER
-    assign free = ~pending & ~needed;
-    assign free_slot = 8'(free);
-
-    always_comb begin
-      victim_found = 1'b0;
-      victim = '0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        logic [3:0] wide_slot;
-        logic [2:0] slot;
-        wide_slot = 4'(pointer) + 4'(j);
-        slot = (wide_slot >= 4'(ENTRIES)) ? 3'(wide_slot - 4'(ENTRIES)) : 3'(wide_slot);
-        if (!victim_found && free_slot[slot]) begin
-          victim_found = 1'b1;
-          victim = slot;
-        end
-      end
-    end
-
-    always_comb begin
-      cache_issue[b] = 1'b0;
-      cache_address[b] = '0;
-      for (int n = 0; n < CANDIDATES; n++) begin
-        if (!cache_issue[b] && candidate_wanted[n]) begin
-          cache_issue[b] = 1'b1;
-          cache_address[b] = candidate_address[n];
-        end
-      end
-      cache_issue[b] = cache_issue[b] && victim_found && pass_active;
-    end
-
-    // ENTRIES AND READS IN FLIGHT
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        tag <= '0;
-        valid <= '0;
-        pending <= '0;
-        data <= '0;
-        pointer <= '0;
-        stage1 <= 1'b0;
-        stage1_entry <= '0;
-        stage2 <= 1'b0;
-        stage2_entry <= '0;
-      end else if (pass_start) begin
-        valid <= '0;
-        pending <= '0;
-        stage1 <= 1'b0;
-        stage2 <= 1'b0;
-      end else begin
-        stage1 <= cache_issue[b];
-        stage2 <= stage1;
-        if (cache_issue[b]) begin
-          tag[victim] <= cache_address[b];
-          valid[victim] <= 1'b0;
-          pending[victim] <= 1'b1;
-          pointer <= (victim == 3'(ENTRIES - 1)) ? 3'd0 : victim + 3'd1;
-          stage1_entry <= victim;
-        end
-        if (stage1) begin
-          stage2_entry <= stage1_entry;
-        end
-        if (stage2) begin
-          data[stage2_entry] <= cache_data[b];
-          valid[stage2_entry] <= 1'b1;
-          pending[stage2_entry] <= 1'b0;
-        end
-      end
-    end
-  end
+  assign reference_ok = pass_blend || (&stream_ok);
 
   // BANK PORTS
   // The reference and current images lie in different sets, so no bank is
@@ -777,12 +613,12 @@ module lane_fetch
         lf_en[{reference_base, 1'(q)}] = 1'b1;
         lf_addr[{reference_base, 1'(q)}] = ref_address[q];
       end
-      if (cache_issue[q]) begin
+      if (cur_issue[q]) begin
         lf_en[{current_base, 1'(q)}] = 1'b1;
-        lf_addr[{current_base, 1'(q)}] = cache_address[q];
+        lf_addr[{current_base, 1'(q)}] = cur_address[q];
       end
       ref_data[q] = lf_rdata[{reference_base, 1'(q)}];
-      cache_data[q] = lf_rdata[{current_base, 1'(q)}];
+      cur_data[q] = lf_rdata[{current_base, 1'(q)}];
     end
   end
 
@@ -816,61 +652,59 @@ module lane_fetch
 
   assign lf_en_next = pass_banks | offer_banks;
 
-  // TAPS OF EACH LANE
-  logic                       reference_ok;
-  lane_input_t [LANES-1:0]    gathered;
-
-  assign reference_ok = head_blend || (&stream_ok);
-
-  for (genvar k = 0; k < LANES; k++) begin : g_taps
-    logic [3:0] centre_offset;
-    logic [3:0] left_offset;
-    logic [3:0] right_offset;
-    logic [3:0] outer_offset;
-    logic [6:0] left_column;
-    logic [6:0] right_column;
-    logic       top_bank;
-    logic       current_ok;
-
-    assign left_column = (head[k].x == 7'd0) ? 7'd0 : head[k].x - 7'd1;
-    assign right_column = (head[k].x >= last_column) ? last_column : head[k].x + 7'd1;
-    assign centre_offset = 4'(head[k].x - {centre_low_word, 3'd0});
-    assign left_offset = 4'(left_column - {centre_low_word, 3'd0});
-    assign right_offset = 4'(right_column - {centre_low_word, 3'd0});
-    assign outer_offset = 4'(head[k].x - {outer_low_word, 3'd0});
-    assign top_bank = head[k].iy[0];
-
-    assign gathered[k].en = head[k].en;
-    assign gathered[k].in_window = head[k].in_window;
-    assign gathered[k].t_c = stream_window[0][8 * centre_offset +: 8];
-    assign gathered[k].t_xm = stream_window[0][8 * left_offset +: 8];
-    assign gathered[k].t_xp = stream_window[0][8 * right_offset +: 8];
-    assign gathered[k].t_ym = stream_window[1][8 * outer_offset +: 8];
-    assign gathered[k].t_yp = stream_window[2][8 * outer_offset +: 8];
-    assign gathered[k].i00 = pixel_low[top_bank][k];
-    assign gathered[k].i10 = pixel_high[top_bank][k];
-    assign gathered[k].i01 = pixel_low[!top_bank][k];
-    assign gathered[k].i11 = pixel_high[!top_bank][k];
-    assign gathered[k].fx = head[k].fx;
-    assign gathered[k].fy = head[k].fy;
-    assign gathered[k].ix = head[k].ix;
-    assign gathered[k].iy = head[k].iy;
-    assign gathered[k].x = head[k].x;
-    assign gathered[k].y = head[k].y;
-
-    assign current_ok = !(head[k].en && head[k].in_window) || (lane_present[0][k] && lane_present[1][k]);
-    assign lane_done[k] = captured[k] || (head_valid && reference_ok && current_ok);
-  end
-
   // OUTPUT BEAT
-  // A lane whose taps are all present is captured at once, and the beat leaves
-  // when the last lane is captured. Lanes far apart at steep poses thereby never
-  // need their taps in the window together.
   logic                    li_valid_q;
   logic                    li_blend_q;
   logic [1:0]              li_level_q;
   logic                    li_last_q;
   lane_input_t [LANES-1:0] li_q;
+  lane_input_t [LANES-1:0] gathered;
+
+  logic [DEPTH*64-1:0]     centre_bytes;
+  logic [DEPTH*64-1:0]     above_bytes;
+  logic [DEPTH*64-1:0]     below_bytes;
+
+  assign centre_bytes = stream_word[0];
+  assign above_bytes = stream_word[1];
+  assign below_bytes = stream_word[2];
+
+  for (genvar k = 0; k < LANES; k++) begin : g_gather
+    sample_t                  sample;
+    logic [6:0]               left_column;
+    logic [6:0]               right_column;
+    logic [DEPTH_BITS+2:0]    centre_index;
+    logic [DEPTH_BITS+2:0]    left_index;
+    logic [DEPTH_BITS+2:0]    right_index;
+    logic [7:0]               centre_tap;
+    logic                     top_bank;
+
+    assign sample = oldest.sample[k];
+    assign left_column = (sample.x == 7'd0) ? 7'd0 : sample.x - 7'd1;
+    assign right_column = (sample.x >= last_column) ? last_column : sample.x + 7'd1;
+    assign centre_index = sample.x[DEPTH_BITS+2:0];
+    assign left_index = left_column[DEPTH_BITS+2:0];
+    assign right_index = right_column[DEPTH_BITS+2:0];
+    assign centre_tap = centre_bytes[8 * centre_index +: 8];
+    assign top_bank = sample.iy[0];
+
+    assign gathered[k].en = sample.en;
+    assign gathered[k].in_window = sample.in_window;
+    assign gathered[k].t_c = centre_tap;
+    assign gathered[k].t_xm = centre_bytes[8 * left_index +: 8];
+    assign gathered[k].t_xp = centre_bytes[8 * right_index +: 8];
+    assign gathered[k].t_ym = (sample.y == 6'd0) ? centre_tap : above_bytes[8 * centre_index +: 8];
+    assign gathered[k].t_yp = (sample.y == last_row) ? centre_tap : below_bytes[8 * centre_index +: 8];
+    assign gathered[k].i00 = pixel_low[top_bank][k];
+    assign gathered[k].i10 = pixel_high[top_bank][k];
+    assign gathered[k].i01 = pixel_low[!top_bank][k];
+    assign gathered[k].i11 = pixel_high[!top_bank][k];
+    assign gathered[k].fx = sample.fx;
+    assign gathered[k].fy = sample.fy;
+    assign gathered[k].ix = sample.ix;
+    assign gathered[k].iy = sample.iy;
+    assign gathered[k].x = sample.x;
+    assign gathered[k].y = sample.y;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -882,14 +716,10 @@ module lane_fetch
     end else begin
       li_valid_q <= emit;
       if (emit) begin
-        li_blend_q <= head_blend;
+        li_blend_q <= pass_blend;
         li_level_q <= pass_level;
-        li_last_q <= head_last;
-      end
-      for (int k = 0; k < LANES; k++) begin
-        if (head_valid && !captured[k] && lane_done[k]) begin
-          li_q[k] <= gathered[k];
-        end
+        li_last_q <= oldest.last;
+        li_q <= gathered;
       end
     end
   end
@@ -938,7 +768,7 @@ module lane_fetch
         since_read <= since_read + 5'd1;
       end
 
-      if (emit && head_last && !head_blend) begin
+      if (pass_end && !pass_blend) begin
         last_armed <= 1'b1;
         last_wait <= 5'(MARK_DELAY - 1) - gap;
       end else if (last_armed && (last_wait == 5'd0)) begin
@@ -951,5 +781,20 @@ module lane_fetch
 
   assign first_read = first_delay[MARK_DELAY-1];
   assign last_read = last_armed && (last_wait == 5'd0);
+
+  // CHECKS
+  // Nothing may be in flight when a pass ends, because the rings start empty.
+  a_pass_end_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    pass_end |-> (g_bank[0].owed == '0) && (g_bank[1].owed == '0) && !g_bank[0].stage1 && !g_bank[1].stage1 &&
+                 (ref_stage1 == '0) && (ref_stage2 == '0));
+  // In registration a row of samples climbs at most 1/8 row a sample, so the
+  // words of the beats that a slot must outlive fit in the ring everywhere but
+  // in the first beats of a row (the bound of SLOTS).
+  a_ring_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    (pt_valid && advance && !(&room) && !pt_blend) |-> (pt[0].x < 7'(STAGES * LANES)));
+  for (genvar i = 0; i < STAGES; i++) begin : g_check
+    a_one_pass_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+      pass_start |-> !line[i].valid);
+  end
 
 endmodule
