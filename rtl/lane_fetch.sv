@@ -63,7 +63,6 @@ module lane_fetch
   } slots_t;
 
   typedef struct packed {
-    logic                    valid;
     logic                    last;
     sample_t [LANES-1:0]     sample;
     slots_t [1:0][LANES-1:0] slot;                    // bank, lane
@@ -183,25 +182,34 @@ module lane_fetch
   assign accept = pt_valid && pt_ready;
 
   // BEATS IN FLIGHT
+  // Only the valid bits have a reset. A beat's fields are read only while its
+  // valid bit is set, and registers without a reset take a clock gate in
+  // synthesis instead of a multiplexer that holds them.
+  logic [STAGES-1:0]  line_valid;
   beat_t [STAGES-1:0] line;                  // line[STAGES-1] is the oldest
   beat_t              entering;
   beat_t              oldest;
+  logic               oldest_valid;
   logic               current_ok;
   logic               reference_ok;
 
   assign oldest = line[STAGES-1];
-  assign emit = oldest.valid && current_ok && reference_ok;
-  assign advance = !oldest.valid || emit;
+  assign oldest_valid = line_valid[STAGES-1];
+  assign emit = oldest_valid && current_ok && reference_ok;
+  assign advance = !oldest_valid || emit;
   assign pass_end = emit && oldest.last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line <= '0;
+      line_valid <= '0;
     end else if (advance) begin
-      line[0] <= entering;
-      for (int i = 1; i < STAGES; i++) begin
-        line[i] <= line[i - 1];
-      end
+      line_valid <= {line_valid[STAGES-2:0], accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      line <= {line[STAGES-2:0], entering};
     end
   end
 
@@ -306,7 +314,7 @@ module lane_fetch
       held = '0;
       for (int i = 0; i < STAGES - 1; i++) begin
         for (int k = 0; k < LANES; k++) begin
-          if (line[i].valid && line[i].sample[k].in_window) begin
+          if (line_valid[i] && line[i].sample[k].in_window) begin
             held[line[i].slot[b][k].low] = 1'b1;
             held[line[i].slot[b][k].high] = 1'b1;
           end
@@ -335,30 +343,21 @@ module lane_fetch
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        tag <= '0;
-        word <= '0;
         present <= '0;
         owed <= '0;
         write_slot <= '0;
         issue_slot <= '0;
         filled <= '0;
-        stage1 <= 1'b0;
-        stage1_slot <= '0;
-        stage2 <= 1'b0;
-        stage2_slot <= '0;
       end else if (pass_end) begin
         present <= '0;
         owed <= '0;
         write_slot <= '0;
         issue_slot <= '0;
         filled <= '0;
-        stage1 <= 1'b0;
-        stage2 <= 1'b0;
       end else begin
         if (accept) begin
           for (int i = 0; i < FRESH; i++) begin
             if (i < fresh_count) begin
-              tag[SLOT_BITS'(write_slot + i)] <= fresh_address[i];
               present[SLOT_BITS'(write_slot + i)] <= 1'b0;
               owed[SLOT_BITS'(write_slot + i)] <= !(bypass && (i == 0));
             end
@@ -372,35 +371,49 @@ module lane_fetch
             owed[issue_slot] <= 1'b0;
           end
         end
-        stage1 <= cur_issue[b];
-        stage1_slot <= issue_slot;
-        stage2 <= stage1;
-        stage2_slot <= stage1_slot;
         if (stage2) begin
-          word[stage2_slot] <= cur_data[b];
           present[stage2_slot] <= 1'b1;
         end
+      end
+    end
+
+    // Slots are read only once present or owed, so they need no reset. The
+    // read stages need none either, because no read is issued in reset and
+    // they are clear two edges into it, and without one their enable of the
+    // slots gets a clock gate in synthesis.
+    always_ff @(posedge clk) begin
+      stage1 <= cur_issue[b];
+      stage1_slot <= issue_slot;
+      stage2 <= stage1;
+      stage2_slot <= stage1_slot;
+      if (accept) begin
+        for (int i = 0; i < FRESH; i++) begin
+          if (i < fresh_count) begin
+            tag[SLOT_BITS'(write_slot + i)] <= fresh_address[i];
+          end
+        end
+      end
+      if (stage2) begin
+        word[stage2_slot] <= cur_data[b];
       end
     end
 
     // TAPS OF THE OLDEST BEAT
     for (genvar k = 0; k < LANES; k++) begin : g_tap
       logic [63:0] low_word;
-      logic [63:0] high_word;
+      logic [7:0]  high_first;
       logic [2:0]  offset;
 
       assign low_word = word[oldest.slot[b][k].low];
-      assign high_word = word[oldest.slot[b][k].high];
+      assign high_first = word[oldest.slot[b][k].high][7:0];
       assign offset = oldest.sample[k].ix[2:0];
       assign pixel_low[b][k] = low_word[8 * offset +: 8];
-      assign pixel_high[b][k] = (offset == 3'd7) ? high_word[7:0] : low_word[8 * 3'(offset + 3'd1) +: 8];
+      assign pixel_high[b][k] = (offset == 3'd7) ? high_first : low_word[8 * 3'(offset + 3'd1) +: 8];
       assign lane_present[b][k] = present[oldest.slot[b][k].low] && present[oldest.slot[b][k].high];
     end
   end
 
   always_comb begin
-    entering = '0;
-    entering.valid = accept;
     entering.last = pt_last;
     entering.sample = split;
     entering.slot = entering_slot;
@@ -451,7 +464,7 @@ module lane_fetch
 
   assign oldest_first_x = oldest.sample[0].x;
   assign oldest_y = oldest.sample[0].y;
-  assign reference_wanted = oldest.valid && !pass_blend;
+  assign reference_wanted = oldest_valid && !pass_blend;
 
   always_comb begin
     oldest_end_x = oldest.sample[0].x;
@@ -515,7 +528,6 @@ module lane_fetch
         head_slot <= '0;
         count <= '0;
         present <= '0;
-        word <= '0;
       end else if (pass_start) begin
         fetch_row <= (s == 2) ? 6'd1 : 6'd0;
         fetch_word <= '0;
@@ -540,9 +552,16 @@ module lane_fetch
         count <= count + (DEPTH_BITS+1)'(stream_grant[s]) - (DEPTH_BITS+1)'(pop);
         for (int q = 0; q < 2; q++) begin
           if (ref_stage2[q] && (ref_stage2_stream[q] == 2'(s))) begin
-            word[ref_stage2_slot[q]] <= ref_data[q];
             present[ref_stage2_slot[q]] <= 1'b1;
           end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 2; q++) begin
+        if (ref_stage2[q] && (ref_stage2_stream[q] == 2'(s))) begin
+          word[ref_stage2_slot[q]] <= ref_data[q];
         end
       end
     end
@@ -568,28 +587,13 @@ module lane_fetch
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ref_stage1 <= '0;
-      ref_stage1_stream <= '0;
-      ref_stage1_slot <= '0;
-      ref_stage2 <= '0;
-      ref_stage2_stream <= '0;
-      ref_stage2_slot <= '0;
-    end else begin
-      ref_stage1 <= ref_issue;
-      ref_stage2 <= ref_stage1;
-      for (int q = 0; q < 2; q++) begin
-        if (ref_issue[q]) begin
-          ref_stage1_stream[q] <= ref_stream[q];
-          ref_stage1_slot[q] <= ref_slot[q];
-        end
-        if (ref_stage1[q]) begin
-          ref_stage2_stream[q] <= ref_stage1_stream[q];
-          ref_stage2_slot[q] <= ref_stage1_slot[q];
-        end
-      end
-    end
+  always_ff @(posedge clk) begin
+    ref_stage1 <= ref_issue;
+    ref_stage1_stream <= ref_stream;
+    ref_stage1_slot <= ref_slot;
+    ref_stage2 <= ref_stage1;
+    ref_stage2_stream <= ref_stage1_stream;
+    ref_stage2_slot <= ref_stage1_slot;
   end
 
   assign reference_ok = pass_blend || (&stream_ok);
@@ -677,6 +681,8 @@ module lane_fetch
     logic [DEPTH_BITS+2:0]    right_index;
     logic [7:0]               centre_tap;
     logic                     top_bank;
+    logic                     reference_on;
+    logic                     current_on;
 
     assign sample = oldest.sample[k];
     assign left_column = (sample.x == 7'd0) ? 7'd0 : sample.x - 7'd1;
@@ -687,17 +693,21 @@ module lane_fetch
     assign centre_tap = centre_bytes[8 * centre_index +: 8];
     assign top_bank = sample.iy[0];
 
+    // Taps that no slot or stream word holds read as zero, so a word that was
+    // never written since reset cannot reach a lane.
+    assign reference_on = !pass_blend;
+    assign current_on = sample.in_window;
     assign gathered[k].en = sample.en;
     assign gathered[k].in_window = sample.in_window;
-    assign gathered[k].t_c = centre_tap;
-    assign gathered[k].t_xm = centre_bytes[8 * left_index +: 8];
-    assign gathered[k].t_xp = centre_bytes[8 * right_index +: 8];
-    assign gathered[k].t_ym = (sample.y == 6'd0) ? centre_tap : above_bytes[8 * centre_index +: 8];
-    assign gathered[k].t_yp = (sample.y == last_row) ? centre_tap : below_bytes[8 * centre_index +: 8];
-    assign gathered[k].i00 = pixel_low[top_bank][k];
-    assign gathered[k].i10 = pixel_high[top_bank][k];
-    assign gathered[k].i01 = pixel_low[!top_bank][k];
-    assign gathered[k].i11 = pixel_high[!top_bank][k];
+    assign gathered[k].t_c = reference_on ? centre_tap : 8'd0;
+    assign gathered[k].t_xm = reference_on ? centre_bytes[8 * left_index +: 8] : 8'd0;
+    assign gathered[k].t_xp = reference_on ? centre_bytes[8 * right_index +: 8] : 8'd0;
+    assign gathered[k].t_ym = !reference_on ? 8'd0 : (sample.y == 6'd0) ? centre_tap : above_bytes[8 * centre_index +: 8];
+    assign gathered[k].t_yp = !reference_on ? 8'd0 : (sample.y == last_row) ? centre_tap : below_bytes[8 * centre_index +: 8];
+    assign gathered[k].i00 = current_on ? pixel_low[top_bank][k] : 8'd0;
+    assign gathered[k].i10 = current_on ? pixel_high[top_bank][k] : 8'd0;
+    assign gathered[k].i01 = current_on ? pixel_low[!top_bank][k] : 8'd0;
+    assign gathered[k].i11 = current_on ? pixel_high[!top_bank][k] : 8'd0;
     assign gathered[k].fx = sample.fx;
     assign gathered[k].fy = sample.fy;
     assign gathered[k].ix = sample.ix;
@@ -712,16 +722,20 @@ module lane_fetch
       li_blend_q <= 1'b0;
       li_level_q <= '0;
       li_last_q <= 1'b0;
-      li_q <= '0;
     end else begin
       li_valid_q <= emit;
       if (emit) begin
         li_blend_q <= pass_blend;
         li_level_q <= pass_level;
         li_last_q <= oldest.last;
-        li_q <= gathered;
       end
     end
+  end
+
+  // The lanes read the taps only with li_valid, so they load in every cycle
+  // and need no reset.
+  always_ff @(posedge clk) begin
+    li_q <= gathered;
   end
 
   assign li_valid = li_valid_q;
@@ -786,7 +800,7 @@ module lane_fetch
   // Nothing may be in flight when a pass ends, because the rings start empty.
   a_pass_end_quiet: assert property (@(posedge clk) disable iff (!rst_n)
     pass_end |-> (g_bank[0].owed == '0) && (g_bank[1].owed == '0) && !g_bank[0].stage1 && !g_bank[1].stage1 &&
-                 (ref_stage1 == '0) && (ref_stage2 == '0));
+                 !g_bank[0].stage2 && !g_bank[1].stage2 && (ref_stage1 == '0) && (ref_stage2 == '0));
   // In registration a row of samples climbs at most 1/8 row a sample, so the
   // words of the beats that a slot must outlive fit in the ring everywhere but
   // in the first beats of a row (the bound of SLOTS).
@@ -794,7 +808,7 @@ module lane_fetch
     (pt_valid && advance && !(&room) && !pt_blend) |-> (pt[0].x < 7'(STAGES * LANES)));
   for (genvar i = 0; i < STAGES; i++) begin : g_check
     a_one_pass_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
-      pass_start |-> !line[i].valid);
+      pass_start |-> !line_valid[i]);
   end
 
 endmodule

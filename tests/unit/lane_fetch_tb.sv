@@ -401,7 +401,7 @@ module lane_fetch_bench #(
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (dut.oldest.valid && !dut.emit) begin
+      if (dut.oldest_valid && !dut.emit) begin
         waits++;
       end
       if (pt_valid && dut.advance && !(&dut.room) && !(dut.pass_active && dut.last_taken)) begin
