@@ -42,6 +42,7 @@ module lane_fetch
   localparam int FRESH = 2 * LANES;                    // new words a beat may need per bank
   localparam int DEPTH = (LANES == 1) ? 2 : 4;         // words per reference row stream
   localparam int DEPTH_BITS = $clog2(DEPTH);
+  localparam int PORTS = (LANES <= 2) ? 1 : 2;         // reference reads a cycle
   localparam int MARK_DELAY = 16;                      // delay of the read markers
 
   // SAMPLE OF ONE LANE
@@ -443,6 +444,7 @@ module lane_fetch
   logic [6:0]                centre_high_column;
   logic                      reference_wanted;
   logic [STREAMS-1:0]        stream_wants;
+  logic [STREAMS-1:0]        stream_empty;
   logic [STREAMS-1:0]        stream_parity;
   logic [STREAMS-1:0][8:0]   stream_address;
   logic [STREAMS-1:0][DEPTH_BITS-1:0] stream_slot;
@@ -450,17 +452,20 @@ module lane_fetch
   logic [STREAMS-1:0]        stream_ok;
   logic [STREAMS-1:0][DEPTH-1:0][63:0] stream_word;
 
-  logic [1:0]                ref_issue;
-  logic [1:0][1:0]           ref_stream;
-  logic [1:0][8:0]           ref_address;
-  logic [1:0][DEPTH_BITS-1:0] ref_slot;
-  logic [1:0]                ref_stage1;
-  logic [1:0][1:0]           ref_stage1_stream;
-  logic [1:0][DEPTH_BITS-1:0] ref_stage1_slot;
-  logic [1:0]                ref_stage2;
-  logic [1:0][1:0]           ref_stage2_stream;
-  logic [1:0][DEPTH_BITS-1:0] ref_stage2_slot;
-  logic [1:0][63:0]          ref_data;
+  logic [PORTS-1:0]                 ref_issue;
+  logic [PORTS-1:0]                 ref_parity;
+  logic [PORTS-1:0][1:0]            ref_stream;
+  logic [PORTS-1:0][8:0]            ref_address;
+  logic [PORTS-1:0][DEPTH_BITS-1:0] ref_slot;
+  logic [PORTS-1:0]                 ref_stage1;
+  logic [PORTS-1:0]                 ref_stage1_parity;
+  logic [PORTS-1:0][1:0]            ref_stage1_stream;
+  logic [PORTS-1:0][DEPTH_BITS-1:0] ref_stage1_slot;
+  logic [PORTS-1:0]                 ref_stage2;
+  logic [PORTS-1:0]                 ref_stage2_parity;
+  logic [PORTS-1:0][1:0]            ref_stage2_stream;
+  logic [PORTS-1:0][DEPTH_BITS-1:0] ref_stage2_slot;
+  logic [PORTS-1:0][63:0]           ref_data;
 
   assign oldest_first_x = oldest.sample[0].x;
   assign oldest_y = oldest.sample[0].y;
@@ -510,6 +515,7 @@ module lane_fetch
     end
 
     assign stream_wants[s] = pass_active && !pass_blend && !fetch_done && (count != (DEPTH_BITS+1)'(DEPTH));
+    assign stream_empty[s] = (count == '0);
     assign stream_parity[s] = fetch_row[0];
     assign stream_address[s] = bank_address(pass_level, fetch_row[5:1], fetch_word);
     assign stream_slot[s] = fetch_word[DEPTH_BITS-1:0];
@@ -550,7 +556,7 @@ module lane_fetch
           present[head_slot] <= 1'b0;
         end
         count <= count + (DEPTH_BITS+1)'(stream_grant[s]) - (DEPTH_BITS+1)'(pop);
-        for (int q = 0; q < 2; q++) begin
+        for (int q = 0; q < PORTS; q++) begin
           if (ref_stage2[q] && (ref_stage2_stream[q] == 2'(s))) begin
             present[ref_stage2_slot[q]] <= 1'b1;
           end
@@ -559,7 +565,7 @@ module lane_fetch
     end
 
     always_ff @(posedge clk) begin
-      for (int q = 0; q < 2; q++) begin
+      for (int q = 0; q < PORTS; q++) begin
         if (ref_stage2[q] && (ref_stage2_stream[q] == 2'(s))) begin
           word[ref_stage2_slot[q]] <= ref_data[q];
         end
@@ -567,17 +573,26 @@ module lane_fetch
     end
   end
 
-  // One read a bank and cycle, the centre row first.
+  // The streams need three words in eight samples a lane, so up to two lanes
+  // one reference read a cycle serves them, over a single data bus that the
+  // stream words load without a choice of bank. More lanes get a read in each
+  // bank. A stream that holds no word goes first, and among equals the centre
+  // row, then the row below, because the first row of a pass needs no row above.
   always_comb begin
     stream_grant = '0;
     ref_issue = '0;
+    ref_parity = '0;
     ref_stream = '0;
     ref_address = '0;
     ref_slot = '0;
-    for (int q = 0; q < 2; q++) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        if (!ref_issue[q] && stream_wants[s] && (stream_parity[s] == 1'(q))) begin
+    for (int q = 0; q < PORTS; q++) begin
+      for (int order = 0; order < 2 * STREAMS; order++) begin
+        int s;
+        s = (order % STREAMS == 0) ? 0 : (order % STREAMS == 1) ? 2 : 1;
+        if (!ref_issue[q] && stream_wants[s] && ((order >= STREAMS) || stream_empty[s]) &&
+            ((PORTS == 1) || (stream_parity[s] == 1'(q)))) begin
           ref_issue[q] = 1'b1;
+          ref_parity[q] = stream_parity[s];
           ref_stream[q] = 2'(s);
           ref_address[q] = stream_address[s];
           ref_slot[q] = stream_slot[s];
@@ -589,9 +604,11 @@ module lane_fetch
 
   always_ff @(posedge clk) begin
     ref_stage1 <= ref_issue;
+    ref_stage1_parity <= ref_parity;
     ref_stage1_stream <= ref_stream;
     ref_stage1_slot <= ref_slot;
     ref_stage2 <= ref_stage1;
+    ref_stage2_parity <= ref_stage1_parity;
     ref_stage2_stream <= ref_stage1_stream;
     ref_stage2_slot <= ref_stage1_slot;
   end
@@ -612,16 +629,18 @@ module lane_fetch
   always_comb begin
     lf_en = '0;
     lf_addr = '0;
-    for (int q = 0; q < 2; q++) begin
+    for (int q = 0; q < PORTS; q++) begin
       if (ref_issue[q]) begin
-        lf_en[{reference_base, 1'(q)}] = 1'b1;
-        lf_addr[{reference_base, 1'(q)}] = ref_address[q];
+        lf_en[{reference_base, ref_parity[q]}] = 1'b1;
+        lf_addr[{reference_base, ref_parity[q]}] = ref_address[q];
       end
+      ref_data[q] = lf_rdata[{reference_base, ref_stage2_parity[q]}];
+    end
+    for (int q = 0; q < 2; q++) begin
       if (cur_issue[q]) begin
         lf_en[{current_base, 1'(q)}] = 1'b1;
         lf_addr[{current_base, 1'(q)}] = cur_address[q];
       end
-      ref_data[q] = lf_rdata[{reference_base, 1'(q)}];
       cur_data[q] = lf_rdata[{current_base, 1'(q)}];
     end
   end
