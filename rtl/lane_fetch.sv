@@ -34,8 +34,18 @@ module lane_fetch
 
   // A beat waits STAGES cycles between acceptance and its output register, which
   // covers a read issued in the cycle of acceptance or the one after it (three
-  // cycles to the fetch registers). SLOTS and DEPTH are derived in the plan from
-  // the words that the beats in flight can touch.
+  // cycles to the fetch registers).
+  //
+  // A slot refilled for an offered beat must not be held by the three beats
+  // behind the oldest. In registration (|th| at most 0.125 rad) those and the
+  // offered beat are four samples of one row at one lane, or eight at two, which
+  // climb less than one row and span at most two words a row, so a bank needs at
+  // most four words. Only the first beats of a row, which jump, may wait for a
+  // slot. At three lanes one beat can need six new words.
+  //
+  // The centre stream needs the words of x - 1 to x + LANES. At one lane two
+  // words do, because the next word is read as the oldest is dropped, six samples
+  // before it is first needed. More lanes leave too little time and need four.
   localparam int STAGES = 4;
   localparam int SLOTS = (LANES <= 2) ? 4 : 8;         // current-image words per bank
   localparam int SLOT_BITS = $clog2(SLOTS);
