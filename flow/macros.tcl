@@ -44,11 +44,6 @@ set tile_x [expr {$core_x1 - $fabric_margin - $full_width}]
 lappend placement *tile_p* $tile_x [expr {$band_middle + $tile_channel / 2.0}] R0
 lappend placement *tile_q* $tile_x [expr {$band_middle - $tile_channel / 2.0 - $full_height}] MX
 
-set tile_gap [expr {($band_y1 - $band_y0 - 2 * $full_height - $tile_channel) / 2.0}]
-if {$tile_gap < 2 * $macro_halo} {
-  error [format "macros: the tile pair leaves %.1f um to the strips, under two halos" $tile_gap]
-}
-
 foreach {pattern x y orientation} $placement {
   set inst [find_macro $pattern]
   set x [snap $x 0.48 0]
@@ -61,6 +56,20 @@ foreach {pattern x y orientation} $placement {
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+}
+
+# GAPS BESIDE THE TILE PAIR
+# Rows left between the halos of the tile pair and of each strip's inner bank.
+# They hold the east strip's read registers and carry its read buses west.
+set tile_p_box [[find_macro *tile_p*] getBBox]
+set tile_q_box [[find_macro *tile_q*] getBBox]
+set north_gap [expr {[micron [[[find_macro *full_b_even*] getBBox] yMin]] - [micron [$tile_p_box yMax]] - 2 * $macro_halo}]
+set south_gap [expr {[micron [$tile_q_box yMin]] - [micron [[[find_macro *full_b_odd*] getBBox] yMax]] - 2 * $macro_halo}]
+set under_strip [expr {[micron [[[find_macro *full_b_even*] getBBox] xMax]] - [micron [$tile_p_box xMin]]}]
+puts [format "macros: placeable gap %.2f um north and %.2f um south of the tile pair, which reaches %.2f um under the east strip" \
+  $north_gap $south_gap $under_strip]
+if {min($north_gap, $south_gap) < 0} {
+  error "macros: the tile pair overlaps the halos of the strips"
 }
 
 # HALOS
