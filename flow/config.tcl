@@ -14,10 +14,10 @@ set die_aspect         1.5
 set floorplan_die      {}                  ;# width and height in um once the outline is fixed, else derived
 set core_margin        {10.08 11.34}      ;# x and y, whole tracks and rows
 set macro_halo         40.0
-set strip_gap          80.0                ;# between the two macro columns of a strip
+set strip_gap          120.0               ;# between the two macro columns of a strip, the pyramid buses' way out
 set pyramid_channel    100.0               ;# pyramid bank to full-resolution bank
 set tile_channel       160.0               ;# between tile_p and tile_q
-set fabric_margin      150.0               ;# east of the tile pair, for the fabric-side logic
+set fabric_margin      250.0               ;# east of the tile pair, for the fabric-side and blender logic
 
 # PINS
 set pin_layer_hor Metal3

@@ -60,7 +60,8 @@ foreach {pattern x y orientation} $placement {
 
 # GAPS BESIDE THE TILE PAIR
 # Rows left between the halos of the tile pair and of each strip's inner bank.
-# They hold the east strip's read registers and carry its read buses west.
+# Where the pair reaches under the east strip, they hold that strip's read
+# registers and carry its read buses west.
 set tile_p_box [[find_macro *tile_p*] getBBox]
 set tile_q_box [[find_macro *tile_q*] getBBox]
 set north_gap [expr {[micron [[[find_macro *full_b_even*] getBBox] yMin]] - [micron [$tile_p_box yMax]] - 2 * $macro_halo}]
@@ -83,6 +84,11 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # CHANNEL BLOCKAGES
 # Soft blockages keep unrelated logic out of the channels that carry the read
 # buses, while repair buffers and the banks' own read registers may still go there.
+# The pyramid banks' buses leave their channels through the gap between the
+# strip columns, which is wider than two halos and so gets a blockage of its own.
+# Beside the tile pair only the part under the east strip is kept clear. East of
+# the strip those rows take blender and fabric-side logic next to the tile pins,
+# which would otherwise crowd into the margin east of the pair.
 proc soft_blockage {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set blockage [odb::dbBlockage_create $block \
@@ -94,10 +100,15 @@ proc soft_blockage {x0 y0 x1 y1} {
 set strip_x1 [expr {[lindex $column_x 1] + $full_width}]
 soft_blockage $core_x0 [expr {$north_full_y + $full_height}] $strip_x1 $north_pyramid_y
 soft_blockage $core_x0 [expr {$south_pyramid_y + $pyramid_height}] $strip_x1 $south_full_y
+set gap_x0 [expr {$core_x0 + $full_width}]
+set gap_x1 [lindex $column_x 1]
+soft_blockage $gap_x0 $north_full_y $gap_x1 $core_y1
+soft_blockage $gap_x0 $core_y0 $gap_x1 [expr {$south_full_y + $full_height}]
 set tile_x1 [expr {$tile_x + $full_width + $macro_halo}]
 soft_blockage [expr {$tile_x - $macro_halo}] [expr {$band_middle - $tile_channel / 2.0}] $tile_x1 [expr {$band_middle + $tile_channel / 2.0}]
-soft_blockage [expr {$tile_x - $macro_halo}] [expr {$band_middle + $tile_channel / 2.0 + $full_height}] $tile_x1 $band_y1
-soft_blockage [expr {$tile_x - $macro_halo}] $band_y0 $tile_x1 [expr {$band_middle - $tile_channel / 2.0 - $full_height}]
+set under_x1 [expr {min($tile_x1, $strip_x1 + $macro_halo)}]
+soft_blockage [expr {$tile_x - $macro_halo}] [expr {$band_middle + $tile_channel / 2.0 + $full_height}] $under_x1 $band_y1
+soft_blockage [expr {$tile_x - $macro_halo}] $band_y0 $under_x1 [expr {$band_middle - $tile_channel / 2.0 - $full_height}]
 
 # MACRO CHECKS
 set boxes {}
