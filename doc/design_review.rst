@@ -197,8 +197,9 @@ arithmetic.
      - The gap is computed from the new outline and a global route of the floorplan
        must show no overflow around the stack before the outline is fixed; otherwise
        the floorplan is redesigned from the data flow (plan, Area recovery, Outline).
-     - the floorplan's global-route run and gap figure, recorded before the outline
-       is fixed (open)
+     - the floorplan's global-route runs and gap figures (record R14); measured
+       on the derived outlines, the rows beside the stack are 65 um at 63,000 cells
+       and 39 um at 55,000, about 40 um more than this finding estimates
    * - R16
      - What the recovery removes is mostly gated in idle, so full load falls faster
        than idle power: with idle near 6 mW and full load down to about 40 mW the

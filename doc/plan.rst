@@ -478,7 +478,7 @@ Macro sizes come from the kit's abstracts: 784.48 x 191.34 um for the 512x64 mac
 - Two macro strips run along the north and south edges, two macros wide. The inner
   row holds the full-resolution banks with their pins facing the central band. The
   outer row holds the pyramid banks of the same set and parity, with pins facing the
-  inner row across a channel of at least 80 um that holds only their R1 registers
+  inner row across a channel of at least 100 um that holds only their R1 registers
   and repeaters.
 - The central band holds the fetch unit at the centroid of the four full-resolution
   pin edges, the lanes just above and below it, then the tree, accumulators, solver
@@ -495,17 +495,49 @@ Macro sizes come from the kit's abstracts: 784.48 x 191.34 um for the 512x64 mac
   south edge.
 
 The die is a 3:2 rectangle. Utilization, counted as standard-cell plus macro area over
-core area, starts at 53%. The plan's first estimate of 0.66 mm2 of standard cells gave a
-core of about 2,340 x 1,560 um. At one lane synthesis measured 1.11 mm2, which set the
-die to 2,630.88 x 1,753.92 um (4.614 mm2) at 52.9% starting utilization when the RTL
-froze. That outline is now fixed, and the floorplan script states it rather than
-deriving it from the cell area, so later netlist changes move no pin, macro or strap.
-Utilization then follows from the cells, and each run's figure is in the run table. The pyramid channels are 100 um and the tile channel 160 um,
-and 150 um of rows are kept east of the tile pair for the fabric-side logic, because a
-100 um tile channel with the pair flush east peaked at 215% of global-route capacity at
-the channel mouth (record R03). ``core_clk``, ``core_rst_n`` and the test pins sit in the
-80 um gap between the south strip's two columns (x about 834 um), because the strip
-covers the middle of the south edge.
+core area, starts at 53%. The floorplan script derives the core from the synthesized
+standard-cell area ``A`` (before scan) and the macros' 1,273,337 um2: the core height
+``h`` solves 1.5 h2 + (3 x 11.34 - 2 x 10.08) h = (A + 1,273,337) / 0.53, rounded up to
+whole rows of 3.78 um, the die is ``h`` + 22.68 um tall and 1.5 times as wide, rounded
+to whole sites. Release 1.0's netlist (1,117,155 um2) gives its die of 2,630.88 x
+1,753.92 um. When the RTL freezes, the derived die is written into the settings
+(``floorplan_die``) and then fixed, so later netlist changes move no pin, macro or strap.
+
+Each strip with its halos is about 450 um tall and the tile stack about 543 um, so a
+smaller outline narrows the rows between the stack and the inner strip banks, and the
+stack slides west under the east column of the strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Die (um)
+     - Rows beside the stack, north / south (um)
+     - Stack under the east strip column (um)
+   * - release 1.0
+     - 2,630.88 x 1,753.92
+     - 106.66 / 102.88
+     - 112.5
+   * - 63,000 cells as placed (estimate)
+     - 2,506.08 x 1,670.76
+     - 65.08 / 61.30
+     - 237.3
+   * - 55,000 cells as placed (estimate)
+     - 2,437.92 x 1,625.40
+     - 42.40 / 38.62
+     - 305.4
+
+Global routes of release 1.0's netlist in these outlines (denser than the 1.1 netlist
+will be) showed that the pyramid read and write buses leave through the gap between
+the strip's two columns, not the channels' east ends, and that the rows east of the
+tile pair carry the blender's bank writes and job buses. The floorplan therefore widens
+the column gap from 80 to 120 um under its own soft blockage, keeps 250 um of rows
+east of the tile pair, and limits the soft blockages beside the pair to the part under
+the east strip column. The pyramid channels stay 100 um and the tile channel 160 um,
+because a 100 um tile channel with the pair flush east peaked at 215% of global-route
+capacity at the channel mouth (record R03). ``core_clk``, ``core_rst_n`` and the test
+pins sit in the gap between the south strip's two columns, because the strip covers
+the middle of the south edge. Record R14 gives the floorplan runs.
 
 Power grid
 ----------
