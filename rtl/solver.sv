@@ -57,35 +57,48 @@ module solver
   logic signed [48:0] c11;                    // then n1
   logic signed [48:0] c12;                    // then n2
   logic signed [48:0] c13;                    // then n3
-  logic signed [47:0] c22;
-  logic signed [47:0] c23;
-  logic signed [47:0] c33;
-  logic [10:0]        t2;
+  logic signed [47:0] c22;                    // also C1 of the pose, then th th
+  logic signed [47:0] c23;                    // also S1 of the pose
+  logic signed [47:0] c33;                    // also C1 C1 + S1 S1 of the pose
+
+  // Outside a registration the cofactor registers are free, so the pose
+  // composition and the cos chain keep their raw sums there.
   logic signed [17:0] pose_c1;
   logic signed [17:0] pose_s1;
   logic signed [17:0] pose_f;
+  logic [10:0]        t2;
+
+  assign pose_c1 = c22[31:14];
+  assign pose_s1 = c23[31:14];
+  assign pose_f = 18'((33'(52'sd3 <<< 28) - 33'(c33)) >> 15);
+  assign t2 = 11'(c22 >>> 16);
 
   // MULTIPLIER
+  // Operand A is 26 bits because it takes the reciprocal, operand B 24 bits.
   typedef enum logic [4:0] {
-    A_NONE, A_H11, A_H12, A_H13, A_H22, A_H23,
-    A_C11, A_C12, A_C13, A_C22, A_C23, A_C33,
-    A_N1, A_N2, A_N3,
-    A_PD, A_TH, A_SUM, A_POSE_C, A_POSE_S, A_C1, A_S1
+    N_NONE, N_H11, N_H12, N_H13, N_H22, N_H23,
+    N_C11, N_C12, N_C13, N_C22, N_C23, N_C33,
+    N_N1, N_N2, N_N3, N_DIVISOR, N_SCALE
+  } normal_source_t;
+
+  typedef enum logic [3:0] {
+    A_NORMAL, A_PD, A_TH, A_SUM, A_POSE_C, A_POSE_S, A_C1, A_S1, A_RECIPROCAL
   } source_a_t;
 
   typedef enum logic [4:0] {
     B_NONE, B_H11, B_H12, B_H13, B_H22, B_H23, B_H33, B_B1, B_B2, B_B3,
-    B_R, B_TH, B_T2, B_CUBIC, B_COS, B_SIN, B_C1, B_S1, B_F, B_TX, B_TY
+    B_NORMAL_A, B_TH, B_T2, B_CUBIC, B_COS, B_SIN, B_C1, B_S1, B_F, B_TX, B_TY
   } source_b_t;
 
+  normal_source_t     source_normal;
   source_a_t          source_a;
   source_b_t          source_b;
   logic               issue;
   logic               first;
   logic               negate;
   logic signed [25:0] operand_a;
-  logic signed [25:0] operand_b;
-  logic signed [51:0] sum;
+  logic signed [23:0] operand_b;
+  logic signed [48:0] sum;
   logic [24:0]        reciprocal;
 
   solver_mul u_mul (
@@ -104,43 +117,63 @@ module solver
     issue = 1'b0;
     first = 1'b0;
     negate = 1'b0;
-    source_a = A_NONE;
+    source_normal = N_NONE;
+    source_a = A_NORMAL;
     source_b = B_NONE;
     if (busy) begin
       unique case (step)
         // cofactors
-        7'd1:  begin issue = 1'b1; first = 1'b1;  source_a = A_H22; source_b = B_H33; end
-        7'd2:  begin issue = 1'b1; negate = 1'b1; source_a = A_H23; source_b = B_H23; end
-        7'd3:  begin issue = 1'b1; first = 1'b1;  source_a = A_H13; source_b = B_H23; end
-        7'd4:  begin issue = 1'b1; negate = 1'b1; source_a = A_H12; source_b = B_H33; end
-        7'd5:  begin issue = 1'b1; first = 1'b1;  source_a = A_H12; source_b = B_H23; end
-        7'd6:  begin issue = 1'b1; negate = 1'b1; source_a = A_H13; source_b = B_H22; end
-        7'd7:  begin issue = 1'b1; first = 1'b1;  source_a = A_H11; source_b = B_H33; end
-        7'd8:  begin issue = 1'b1; negate = 1'b1; source_a = A_H13; source_b = B_H13; end
-        7'd9:  begin issue = 1'b1; first = 1'b1;  source_a = A_H12; source_b = B_H13; end
-        7'd10: begin issue = 1'b1; negate = 1'b1; source_a = A_H11; source_b = B_H23; end
-        7'd11: begin issue = 1'b1; first = 1'b1;  source_a = A_H11; source_b = B_H22; end
-        7'd12: begin issue = 1'b1; negate = 1'b1; source_a = A_H12; source_b = B_H12; end
-        7'd13: begin issue = 1'b1; first = 1'b1;  source_a = A_H11; source_b = B_H22; end
+        7'd1:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H22; source_b = B_H33; end
+        7'd2:  begin issue = 1'b1; negate = 1'b1; source_normal = N_H23; source_b = B_H23; end
+        7'd3:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H13; source_b = B_H23; end
+        7'd4:  begin issue = 1'b1; negate = 1'b1; source_normal = N_H12; source_b = B_H33; end
+        7'd5:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H12; source_b = B_H23; end
+        7'd6:  begin issue = 1'b1; negate = 1'b1; source_normal = N_H13; source_b = B_H22; end
+        7'd7:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H11; source_b = B_H33; end
+        7'd8:  begin issue = 1'b1; negate = 1'b1; source_normal = N_H13; source_b = B_H13; end
+        7'd9:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H12; source_b = B_H13; end
+        7'd10: begin issue = 1'b1; negate = 1'b1; source_normal = N_H11; source_b = B_H23; end
+        7'd11: begin issue = 1'b1; first = 1'b1;  source_normal = N_H11; source_b = B_H22; end
+        7'd12: begin issue = 1'b1; negate = 1'b1; source_normal = N_H12; source_b = B_H12; end
+        7'd13: begin issue = 1'b1; first = 1'b1;  source_normal = N_H11; source_b = B_H22; end
         // determinant
-        7'd16: begin issue = 1'b1; first = 1'b1;  source_a = A_C11; source_b = B_H11; end
-        7'd17: begin issue = 1'b1;                source_a = A_C12; source_b = B_H12; end
-        7'd18: begin issue = 1'b1;                source_a = A_C13; source_b = B_H13; end
+        7'd16: begin issue = 1'b1; first = 1'b1;  source_normal = N_C11; source_b = B_H11; end
+        7'd17: begin issue = 1'b1;                source_normal = N_C12; source_b = B_H12; end
+        7'd18: begin issue = 1'b1;                source_normal = N_C13; source_b = B_H13; end
+        // The normaliser of operand A aligns the determinant for the divider, so
+        // the product for pd, whose operand A needs no normaliser, is issued here.
+        7'd22: begin
+          issue = 1'b1;
+          first = 1'b1;
+          source_normal = N_DIVISOR;
+          source_a = A_PD;
+          source_b = B_H33;
+        end
         // numerators
-        7'd20: begin issue = 1'b1; first = 1'b1;  source_a = A_C11; source_b = B_B1; end
-        7'd21: begin issue = 1'b1;                source_a = A_C12; source_b = B_B2; end
-        7'd22: begin issue = 1'b1;                source_a = A_C13; source_b = B_B3; end
-        7'd23: begin issue = 1'b1; first = 1'b1;  source_a = A_C12; source_b = B_B1; end
-        7'd24: begin issue = 1'b1;                source_a = A_C22; source_b = B_B2; end
-        7'd25: begin issue = 1'b1;                source_a = A_C23; source_b = B_B3; end
-        7'd26: begin issue = 1'b1; first = 1'b1;  source_a = A_C13; source_b = B_B1; end
-        7'd27: begin issue = 1'b1;                source_a = A_C23; source_b = B_B2; end
-        7'd28: begin issue = 1'b1;                source_a = A_C33; source_b = B_B3; end
-        7'd29: begin issue = 1'b1; first = 1'b1;  source_a = A_PD;  source_b = B_H33; end
-        // scalings by the reciprocal
-        7'd48: begin issue = 1'b1; first = 1'b1;  source_a = A_N3;  source_b = B_R; end
-        7'd49: begin issue = 1'b1; first = 1'b1;  source_a = A_N1;  source_b = B_R; end
-        7'd50: begin issue = 1'b1; first = 1'b1;  source_a = A_N2;  source_b = B_R; end
+        7'd23: begin issue = 1'b1; first = 1'b1;  source_normal = N_C11; source_b = B_B1; end
+        7'd24: begin issue = 1'b1;                source_normal = N_C12; source_b = B_B2; end
+        7'd25: begin issue = 1'b1;                source_normal = N_C13; source_b = B_B3; end
+        7'd26: begin issue = 1'b1; first = 1'b1;  source_normal = N_C12; source_b = B_B1; end
+        7'd27: begin issue = 1'b1;                source_normal = N_C22; source_b = B_B2; end
+        7'd28: begin issue = 1'b1;                source_normal = N_C23; source_b = B_B3; end
+        7'd29: begin issue = 1'b1; first = 1'b1;  source_normal = N_C13; source_b = B_B1; end
+        7'd30: begin issue = 1'b1;                source_normal = N_C23; source_b = B_B2; end
+        7'd31: begin issue = 1'b1;                source_normal = N_C33; source_b = B_B3; end
+        // scalings by the reciprocal, the numerator normalised on side A
+        7'd48: begin
+          issue = 1'b1; first = 1'b1;
+          source_normal = N_N3; source_a = A_RECIPROCAL; source_b = B_NORMAL_A;
+        end
+        7'd49: begin
+          issue = 1'b1; first = 1'b1;
+          source_normal = N_N1; source_a = A_RECIPROCAL; source_b = B_NORMAL_A;
+        end
+        7'd50: begin
+          issue = 1'b1; first = 1'b1;
+          source_normal = N_N2; source_a = A_RECIPROCAL; source_b = B_NORMAL_A;
+        end
+        // scaled updates
+        7'd51, 7'd52, 7'd53: source_normal = N_SCALE;
         // cos and sin of the new angle
         7'd54: begin issue = 1'b1; first = 1'b1;  source_a = A_TH;  source_b = B_TH; end
         7'd57: begin issue = 1'b1; first = 1'b1;  source_a = A_TH;  source_b = B_T2; end
@@ -166,53 +199,92 @@ module solver
     end
   end
 
+  // DIVISOR AND SCALE ALIGNMENT
+  // Both take a window of the sum register that may reach below bit 0, so the
+  // sum is offered twice, as it is and raised by 24 bits.
+  logic signed [48:0] sum_raised;
+  logic [7:0]         right_amount;
+  logic [7:0]         right_plain;
+
+  assign sum_raised = {sum[24:0], 24'b0};
+
+  always_comb begin
+    if (step == 7'd51) begin
+      right_amount = 8'd24 + 8'(shift_k) + 8'(exponent_det) - 8'(exponent_numerators);
+    end else begin
+      right_amount = 8'd33 + 8'(exponent_det) - 8'(exponent_numerators);
+    end
+  end
+
+  assign right_plain = right_amount - 8'd15;
+
   // OPERAND A
   // Sums, cofactors and numerators are normalised on the way in, so no normalised
   // copy of them is stored.
   logic signed [48:0] wide_a;
   logic [5:0]         amount_a;
-  logic signed [25:0] narrow_a;
-  logic               use_wide_a;
   logic signed [23:0] normal_a;
 
   always_comb begin
     wide_a = '0;
     amount_a = '0;
-    narrow_a = '0;
-    use_wide_a = 1'b1;
-    unique case (source_a)
-      A_H11: begin wide_a = 49'(acc.h11); amount_a = 6'(exponent_sums); end
-      A_H12: begin wide_a = 49'(acc.h12); amount_a = 6'(exponent_sums); end
-      A_H13: begin wide_a = 49'(acc.h13); amount_a = 6'(exponent_sums) + 6'(shift_k); end
-      A_H22: begin wide_a = 49'(acc.h22); amount_a = 6'(exponent_sums); end
-      A_H23: begin wide_a = 49'(acc.h23); amount_a = 6'(exponent_sums) + 6'(shift_k); end
-      A_C11: begin wide_a = c11; amount_a = 6'(exponent_cofactors); end
-      A_C12: begin wide_a = c12; amount_a = 6'(exponent_cofactors); end
-      A_C13: begin wide_a = c13; amount_a = 6'(exponent_cofactors); end
-      A_C22: begin wide_a = 49'(c22); amount_a = 6'(exponent_cofactors); end
-      A_C23: begin wide_a = 49'(c23); amount_a = 6'(exponent_cofactors); end
-      A_C33: begin wide_a = 49'(c33); amount_a = 6'(exponent_cofactors); end
-      A_N1:  begin wide_a = c11; amount_a = 6'(exponent_numerators); end
-      A_N2:  begin wide_a = c12; amount_a = 6'(exponent_numerators); end
-      A_N3:  begin wide_a = c13; amount_a = 6'(exponent_numerators); end
-      A_PD:     begin use_wide_a = 1'b0; narrow_a = 26'(pd_high); end
-      A_TH:     begin use_wide_a = 1'b0; narrow_a = 26'(th); end
-      A_SUM:    begin use_wide_a = 1'b0; narrow_a = 26'(sum); end
-      A_POSE_C: begin use_wide_a = 1'b0; narrow_a = 26'(pose.c); end
-      A_POSE_S: begin use_wide_a = 1'b0; narrow_a = 26'(pose.s); end
-      A_C1:     begin use_wide_a = 1'b0; narrow_a = 26'(pose_c1); end
-      A_S1:     begin use_wide_a = 1'b0; narrow_a = 26'(pose_s1); end
-      default:  use_wide_a = 1'b0;
+    unique case (source_normal)
+      N_H11: begin wide_a = 49'(acc.h11); amount_a = 6'(exponent_sums); end
+      N_H12: begin wide_a = 49'(acc.h12); amount_a = 6'(exponent_sums); end
+      N_H13: begin wide_a = 49'(acc.h13); amount_a = 6'(exponent_sums) + 6'(shift_k); end
+      N_H22: begin wide_a = 49'(acc.h22); amount_a = 6'(exponent_sums); end
+      N_H23: begin wide_a = 49'(acc.h23); amount_a = 6'(exponent_sums) + 6'(shift_k); end
+      N_C11: begin wide_a = c11; amount_a = 6'(exponent_cofactors); end
+      N_C12: begin wide_a = c12; amount_a = 6'(exponent_cofactors); end
+      N_C13: begin wide_a = c13; amount_a = 6'(exponent_cofactors); end
+      N_C22: begin wide_a = 49'(c22); amount_a = 6'(exponent_cofactors); end
+      N_C23: begin wide_a = 49'(c23); amount_a = 6'(exponent_cofactors); end
+      N_C33: begin wide_a = 49'(c33); amount_a = 6'(exponent_cofactors); end
+      N_N1:  begin wide_a = c11; amount_a = 6'(exponent_numerators); end
+      N_N2:  begin wide_a = c12; amount_a = 6'(exponent_numerators); end
+      N_N3:  begin wide_a = c13; amount_a = 6'(exponent_numerators); end
+      N_DIVISOR: begin
+        if (exponent_det >= 6'd24) begin
+          wide_a = sum;
+          amount_a = exponent_det - 6'd24;
+        end else begin
+          wide_a = sum_raised;
+          amount_a = exponent_det;
+        end
+      end
+      N_SCALE: begin
+        if (right_amount < 8'd15) begin
+          wide_a = sum_raised;
+          amount_a = 6'(right_amount + 8'd9);
+        end else begin
+          wide_a = sum;
+          amount_a = (right_plain > 8'd63) ? 6'd63 : 6'(right_plain);
+        end
+      end
+      default: ;
     endcase
   end
 
   assign normal_a = 24'(wide_a >>> amount_a);
-  assign operand_a = use_wide_a ? 26'(normal_a) : narrow_a;
+
+  always_comb begin
+    unique case (source_a)
+      A_PD:         operand_a = 26'(pd_high);
+      A_TH:         operand_a = 26'(th);
+      A_SUM:        operand_a = 26'(sum);
+      A_POSE_C:     operand_a = 26'(pose.c);
+      A_POSE_S:     operand_a = 26'(pose.s);
+      A_C1:         operand_a = 26'(pose_c1);
+      A_S1:         operand_a = 26'(pose_s1);
+      A_RECIPROCAL: operand_a = 26'(reciprocal);
+      default:      operand_a = 26'(normal_a);
+    endcase
+  end
 
   // OPERAND B
   logic signed [47:0] wide_b;
   logic [5:0]         amount_b;
-  logic signed [25:0] narrow_b;
+  logic signed [23:0] narrow_b;
   logic               use_wide_b;
   logic signed [23:0] normal_b;
 
@@ -231,50 +303,48 @@ module solver
       B_B1:  begin wide_b = acc.b1; amount_b = 6'(exponent_sums); end
       B_B2:  begin wide_b = acc.b2; amount_b = 6'(exponent_sums); end
       B_B3:  begin wide_b = acc.b3; amount_b = 6'(exponent_sums) + 6'(shift_k); end
-      B_R:     begin use_wide_b = 1'b0; narrow_b = 26'(reciprocal); end
-      B_TH:    begin use_wide_b = 1'b0; narrow_b = 26'(th); end
-      B_T2:    begin use_wide_b = 1'b0; narrow_b = 26'(sum >>> 16); end
-      B_CUBIC: begin use_wide_b = 1'b0; narrow_b = 26'sd43691; end
-      B_COS:   begin use_wide_b = 1'b0; narrow_b = 26'(cosv); end
-      B_SIN:   begin use_wide_b = 1'b0; narrow_b = 26'(sinv); end
-      B_C1:    begin use_wide_b = 1'b0; narrow_b = 26'(pose_c1); end
-      B_S1:    begin use_wide_b = 1'b0; narrow_b = 26'(pose_s1); end
-      B_F:     begin use_wide_b = 1'b0; narrow_b = 26'(pose_f); end
-      B_TX:    begin use_wide_b = 1'b0; narrow_b = 26'(tx); end
-      B_TY:    begin use_wide_b = 1'b0; narrow_b = 26'(ty); end
+      B_NORMAL_A: begin use_wide_b = 1'b0; narrow_b = normal_a; end
+      B_TH:    begin use_wide_b = 1'b0; narrow_b = 24'(th); end
+      B_T2:    begin use_wide_b = 1'b0; narrow_b = 24'(sum >>> 16); end
+      B_CUBIC: begin use_wide_b = 1'b0; narrow_b = 24'sd43691; end
+      B_COS:   begin use_wide_b = 1'b0; narrow_b = 24'(cosv); end
+      B_SIN:   begin use_wide_b = 1'b0; narrow_b = 24'(sinv); end
+      B_C1:    begin use_wide_b = 1'b0; narrow_b = 24'(pose_c1); end
+      B_S1:    begin use_wide_b = 1'b0; narrow_b = 24'(pose_s1); end
+      B_F:     begin use_wide_b = 1'b0; narrow_b = 24'(pose_f); end
+      B_TX:    begin use_wide_b = 1'b0; narrow_b = 24'(tx); end
+      B_TY:    begin use_wide_b = 1'b0; narrow_b = 24'(ty); end
       default: use_wide_b = 1'b0;
     endcase
   end
 
   assign normal_b = 24'(wide_b >>> amount_b);
-  assign operand_b = use_wide_b ? 26'(normal_b) : narrow_b;
+  assign operand_b = use_wide_b ? normal_b : narrow_b;
 
   // COMMON EXPONENT OF THE PRE-SCALED SUMS
   // The largest bit length of a set of values is the bit length of the OR of their
   // magnitudes, and max(0, blen(x) - 23) is blen(x >> 23), so only the bits from 23 up
-  // are looked at.
+  // are looked at. Sums with the same pre-scale are ORed before their one shift.
+  logic [47:0] magnitude_plain;
+  logic [47:0] magnitude_once;
+  logic [47:0] magnitude_twice;
   logic [24:0] magnitude_sums;
   logic [4:0]  length_sums;
   logic [3:0]  input_k;
 
   assign input_k = 4'd4 + 4'(level);
 
-  function automatic logic [24:0] upper_magnitude(input logic signed [47:0] value,
-                                                 input logic [3:0] shift);
-    logic [47:0] magnitude;
-    magnitude = (value ^ {48{value[47]}}) >> shift;
-    return 25'(magnitude >> 23);
+  function automatic logic [47:0] magnitude48(input logic signed [47:0] value);
+    return value ^ {48{value[47]}};
   endfunction
 
-  assign magnitude_sums = upper_magnitude(acc.h11, 4'd0)
-                        | upper_magnitude(acc.h12, 4'd0)
-                        | upper_magnitude(acc.h13, input_k)
-                        | upper_magnitude(acc.h22, 4'd0)
-                        | upper_magnitude(acc.h23, input_k)
-                        | upper_magnitude(acc.h33, {input_k[2:0], 1'b0})
-                        | upper_magnitude(acc.b1, 4'd0)
-                        | upper_magnitude(acc.b2, 4'd0)
-                        | upper_magnitude(acc.b3, input_k);
+  assign magnitude_plain = magnitude48(acc.h11) | magnitude48(acc.h12) | magnitude48(acc.h22)
+                         | magnitude48(acc.b1) | magnitude48(acc.b2);
+  assign magnitude_once = magnitude48(acc.h13) | magnitude48(acc.h23) | magnitude48(acc.b3);
+  assign magnitude_twice = magnitude48(acc.h33);
+  assign magnitude_sums = 25'(magnitude_plain >> 23)
+                        | 25'((magnitude_once >> input_k) >> 23)
+                        | 25'((magnitude_twice >> {input_k[2:0], 1'b0}) >> 23);
 
   solver_blen #(.WIDTH(25)) u_blen_sums (
     .value  (magnitude_sums),
@@ -295,11 +365,11 @@ module solver
     return value ^ {49{value[48]}};
   endfunction
 
-  assign magnitude_sum = magnitude49(49'(sum));
-  assign running_clear = busy && (step == 7'd5 || step == 7'd25);
+  assign magnitude_sum = magnitude49(sum);
+  assign running_clear = busy && (step == 7'd5 || step == 7'd28);
   assign running_keep = busy && (step == 7'd7 || step == 7'd9 || step == 7'd11
-                                 || step == 7'd13 || step == 7'd28);
-  assign running_use = busy && (step == 7'd15 || step == 7'd31);
+                                 || step == 7'd13 || step == 7'd31);
+  assign running_use = busy && (step == 7'd15 || step == 7'd34);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,20 +391,17 @@ module solver
   endfunction
 
   // RECIPROCAL OF THE DETERMINANT
-  logic [23:0] divisor;
-
-  assign divisor = 24'({sum[48:0], 24'b0} >> exponent_det);
-
   solver_recip u_recip (
     .clk      (clk),
     .rst_n    (rst_n),
     .load     (busy && step == 7'd22),
-    .divisor  (divisor),
+    .divisor  (normal_a),
     .advance  (busy && step >= 7'd23 && step <= 7'd47),
     .quotient (reciprocal)
   );
 
   // SINGULAR TEST
+  // Taken when pd lands in cycle 25, acted on in cycle 32 as before.
   logic [7:0] singular_left;
   logic [7:0] singular_right;
   logic       singular_now;
@@ -344,30 +411,18 @@ module solver
   assign singular_now = !det_positive || few_samples || (singular_left < singular_right);
 
   // SCALING
-  // The product is scaled by a left shift of up to 12 or a right shift of up to 67.
-  // Only the low 13 bits are formed, and a result that needs more is flagged as beyond
-  // both clamps.
-  logic [7:0]         right_amount;
-  logic [5:0]         right_limited;
-  logic signed [12:0] scaled_low;
+  // Only the low 13 bits of the scaled product are formed, and a result that needs
+  // more is flagged as beyond both clamps.
   logic               scale_over_now;
   logic signed [12:0] scale_low;
   logic               scale_over;
   logic               scale_negative;
 
-  always_comb begin
-    if (step == 7'd51) begin
-      right_amount = 8'd24 + 8'(shift_k) + 8'(exponent_det) - 8'(exponent_numerators);
-    end else begin
-      right_amount = 8'd33 + 8'(exponent_det) - 8'(exponent_numerators);
-    end
-  end
-
-  assign right_limited = (right_amount > 8'd63) ? 6'd63 : 6'(right_amount);
-  assign scaled_low = 13'($signed({sum[48:0], 15'b0}) >>> right_limited);
-  assign scale_over_now = (sum[48:0] != '0) && (8'(length_sum) + 8'd2 >= right_amount);
+  assign scale_over_now = (sum != '0) && (8'(length_sum) + 8'd2 >= right_amount);
 
   // UPDATE CLAMPS
+  // One clamp for the three steps and one for the three parameters, used in
+  // cycles 52 (angle), 53 (x) and 54 (y).
   function automatic logic [13:0] clamp_step(input logic signed [12:0] low, input logic over,
                                              input logic negative, input logic [11:0] limit);
     logic signed [13:0] step_value;
@@ -389,16 +444,6 @@ module solver
     return {cut, step_value[12:0]};
   endfunction
 
-  logic [13:0]        dth_next;
-  logic [13:0]        translation_next;
-  logic signed [12:0] dth;
-  logic signed [11:0] dx;
-  logic signed [11:0] dy;
-
-  assign dth_next = clamp_step(scale_low, scale_over, scale_negative, 12'd2048);
-  assign translation_next = clamp_step(scale_low, scale_over, scale_negative, 12'd1024);
-
-  // PARAMETER CLAMPS
   function automatic logic [16:0] clamp_parameter(input logic signed [16:0] value,
                                                   input logic [13:0] limit);
     logic signed [16:0] bound;
@@ -420,29 +465,51 @@ module solver
     endcase
   endfunction
 
-  logic [16:0] th_next;
-  logic [16:0] tx_next;
-  logic [16:0] ty_next;
+  logic               update_angle;
+  logic [13:0]        step_next;
+  logic signed [12:0] step_value;
+  logic [12:0]        step_size;
+  logic signed [15:0] parameter_now;
+  logic signed [16:0] parameter_step;
+  logic [13:0]        parameter_limit;
+  logic [16:0]        parameter_next;
+  logic               step_small;
 
-  assign th_next = clamp_parameter(17'(th) + 17'(dth), 14'd8192);
-  assign tx_next = clamp_parameter(17'(tx) + level_step(dx, level_latched), 14'd8192);
-  assign ty_next = clamp_parameter(17'(ty) + level_step(dy, level_latched), 14'd4096);
+  assign update_angle = (step == 7'd52);
+  assign step_next = clamp_step(scale_low, scale_over, scale_negative,
+                                update_angle ? 12'd2048 : 12'd1024);
+  assign step_value = step_next[12:0];
+  assign step_size = step_value[12] ? 13'(-step_value) : 13'(step_value);
+  assign step_small = step_size <= (update_angle ? 13'(conv_theta_latched) : 13'(conv_t_latched));
 
-  // CONVERGENCE
-  logic [12:0] dx_size;
-  logic [12:0] dy_size;
-  logic [12:0] dth_size;
+  always_comb begin
+    unique case (step)
+      7'd52: begin
+        parameter_now = th;
+        parameter_step = 17'(step_value);
+        parameter_limit = 14'd8192;
+      end
+      7'd53: begin
+        parameter_now = tx;
+        parameter_step = level_step(12'(step_value), level_latched);
+        parameter_limit = 14'd8192;
+      end
+      default: begin
+        parameter_now = ty;
+        parameter_step = level_step(12'(step_value), level_latched);
+        parameter_limit = 14'd4096;
+      end
+    endcase
+  end
 
-  assign dx_size = dx[11] ? 13'(-13'(dx)) : 13'(dx);
-  assign dy_size = dy[11] ? 13'(-13'(dy)) : 13'(dy);
-  assign dth_size = dth[12] ? 13'(-dth) : 13'(dth);
+  assign parameter_next = clamp_parameter(17'(parameter_now) + parameter_step, parameter_limit);
 
   // COS AND SIN
   logic signed [15:0] cos_next;
   logic signed [15:0] sin_next;
 
   assign cos_next = 16'sd16384 - 16'((16'(t2) + 16'd4) >> 3);
-  assign sin_next = 16'((17'(th) + 17'sd2) >>> 2) - 16'((sum + (52'sd1 <<< 35)) >>> 36);
+  assign sin_next = 16'((17'(th) + 17'sd2) >>> 2) - 16'((sum + (49'sd1 <<< 35)) >>> 36);
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -463,7 +530,7 @@ module solver
         step <= 7'd1;
       end else if (busy) begin
         step <= step + 7'd1;
-        if ((step == 7'd32 && singular_now) || step == 7'd63) begin
+        if ((step == 7'd32 && singular) || step == 7'd63) begin
           busy <= 1'b0;
           iter_done <= 1'b1;
         end
@@ -493,19 +560,9 @@ module solver
       exponent_det <= '0;
       det_positive <= 1'b0;
       pd_high <= '0;
-      c11 <= '0;
-      c12 <= '0;
-      c13 <= '0;
-      c22 <= '0;
-      c23 <= '0;
-      c33 <= '0;
       scale_low <= '0;
       scale_over <= 1'b0;
       scale_negative <= 1'b0;
-      dth <= '0;
-      dx <= '0;
-      dy <= '0;
-      t2 <= '0;
     end else if (start_iteration) begin
       level_latched <= level;
       singular_log2_latched <= singular_log2;
@@ -515,47 +572,51 @@ module solver
       exponent_sums <= length_sums;
     end else if (busy) begin
       unique case (step)
-        7'd5:  c11 <= 49'(sum);
-        7'd7:  c12 <= 49'(sum);
-        7'd9:  c13 <= 49'(sum);
-        7'd11: c22 <= 48'(sum);
-        7'd13: c23 <= 48'(sum);
-        7'd15: begin
-          c33 <= 48'(sum);
-          exponent_cofactors <= common_exponent(length_sum);
-        end
+        7'd15: exponent_cofactors <= common_exponent(length_sum);
         7'd16: pd_high <= 25'(sum >>> 23);
         7'd21: begin
           exponent_det <= length_sum;
-          det_positive <= sum > 52'sd0;
+          det_positive <= sum > 49'sd0;
         end
-        7'd25: c11 <= 49'(sum);
-        7'd28: c12 <= 49'(sum);
-        7'd31: begin
-          c13 <= 49'(sum);
-          exponent_numerators <= common_exponent(length_sum);
-        end
-        7'd51: begin
-          scale_low <= scaled_low;
+        7'd34: exponent_numerators <= common_exponent(length_sum);
+        7'd51, 7'd52, 7'd53: begin
+          scale_low <= normal_a[12:0];
           scale_over <= scale_over_now;
           scale_negative <= sum[48];
         end
-        7'd52: begin
-          dth <= dth_next[12:0];
-          scale_low <= scaled_low;
-          scale_over <= scale_over_now;
-          scale_negative <= sum[48];
-        end
-        7'd53: begin
-          dx <= 12'(translation_next[12:0]);
-          scale_low <= scaled_low;
-          scale_over <= scale_over_now;
-          scale_negative <= sum[48];
-        end
-        7'd54: dy <= 12'(translation_next[12:0]);
-        7'd57: t2 <= 11'(sum >>> 16);
         default: ;
       endcase
+    end
+  end
+
+  // COFACTORS AND NUMERATORS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c11 <= '0;
+      c12 <= '0;
+      c13 <= '0;
+      c22 <= '0;
+      c23 <= '0;
+      c33 <= '0;
+    end else begin
+      if (busy && (step == 7'd5 || step == 7'd28)) begin
+        c11 <= sum;
+      end
+      if (busy && (step == 7'd7 || step == 7'd31)) begin
+        c12 <= sum;
+      end
+      if (busy && (step == 7'd9 || step == 7'd34)) begin
+        c13 <= sum;
+      end
+      if ((busy && (step == 7'd11 || step == 7'd57)) || (composing && step == 7'd5)) begin
+        c22 <= 48'(sum);
+      end
+      if ((busy && step == 7'd13) || (composing && step == 7'd7)) begin
+        c23 <= 48'(sum);
+      end
+      if ((busy && step == 7'd15) || (composing && step == 7'd11)) begin
+        c33 <= 48'(sum);
+      end
     end
   end
 
@@ -584,22 +645,21 @@ module solver
       converged <= 1'b0;
     end else if (busy) begin
       unique case (step)
-        7'd32: singular <= singular_now;
-        7'd52: clamped <= clamped | dth_next[13];
+        7'd25: singular <= singular_now;
+        7'd52: begin
+          clamped <= clamped | step_next[13] | parameter_next[16];
+          converged <= step_small;
+          th <= parameter_next[15:0];
+        end
         7'd53: begin
-          clamped <= clamped | translation_next[13] | th_next[16];
-          th <= th_next[15:0];
+          clamped <= clamped | step_next[13] | parameter_next[16];
+          converged <= converged & step_small;
+          tx <= parameter_next[15:0];
         end
         7'd54: begin
-          clamped <= clamped | translation_next[13] | tx_next[16];
-          tx <= tx_next[15:0];
-        end
-        7'd55: begin
-          clamped <= clamped | ty_next[16];
-          ty <= ty_next[15:0];
-          converged <= (dx_size <= 13'(conv_t_latched))
-                    && (dy_size <= 13'(conv_t_latched))
-                    && (dth_size <= 13'(conv_theta_latched));
+          clamped <= clamped | step_next[13] | parameter_next[16];
+          converged <= converged & step_small;
+          ty <= parameter_next[15:0];
         end
         7'd63: begin
           cosv <= cos_next;
@@ -611,23 +671,21 @@ module solver
   end
 
   // POSE
+  logic signed [31:0] pose_offset_next;
+
+  assign pose_offset_next = ((step == 7'd20) ? pose.ox : pose.oy) - 32'(sum >>> 14);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pose <= POSE_FIRST;
-      pose_c1 <= '0;
-      pose_s1 <= '0;
-      pose_f <= '0;
     end else if (pose_first) begin
       pose <= POSE_FIRST;
     end else if (composing) begin
       unique case (step)
-        7'd5:  pose_c1 <= 18'(sum >>> 14);
-        7'd7:  pose_s1 <= 18'(sum >>> 14);
-        7'd11: pose_f <= 18'(((52'sd3 <<< 28) - sum) >>> 15);
         7'd15: pose.c <= 16'(sum >>> 14);
         7'd16: pose.s <= 16'(sum >>> 14);
-        7'd20: pose.ox <= pose.ox - 32'(sum >>> 14);
-        7'd22: pose.oy <= pose.oy - 32'(sum >>> 14);
+        7'd20: pose.ox <= pose_offset_next;
+        7'd22: pose.oy <= pose_offset_next;
         default: ;
       endcase
     end

@@ -6,8 +6,8 @@ module solver_mul (
   input  logic               first,        // start a new sum
   input  logic               negate,       // subtract the product
   input  logic signed [25:0] operand_a,
-  input  logic signed [25:0] operand_b,
-  output logic signed [51:0] sum
+  input  logic signed [23:0] operand_b,
+  output logic signed [48:0] sum
 );
 
   // OPERAND STAGE
@@ -15,7 +15,7 @@ module solver_mul (
   logic               operand_first;
   logic               operand_negate;
   logic signed [25:0] a;
-  logic signed [25:0] b;
+  logic signed [23:0] b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -35,45 +35,41 @@ module solver_mul (
     end
   end
 
-  // PARTIAL PRODUCT STAGE
-  // The low half of b is taken unsigned, so the two halves add back to a * b.
-  logic               partial_valid;
-  logic               partial_first;
-  logic               partial_negate;
-  logic signed [39:0] partial_low;
-  logic signed [38:0] partial_high;
+  // PRODUCT STAGE
+  // Every product and every running sum of the schedule stays below 2^48 in
+  // magnitude, so 49 bits hold them exactly.
+  logic               product_valid;
+  logic               product_first;
+  logic               product_negate;
+  logic signed [48:0] product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid <= 1'b0;
-      partial_first <= 1'b0;
-      partial_negate <= 1'b0;
-      partial_low <= '0;
-      partial_high <= '0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_negate <= 1'b0;
+      product <= '0;
     end else begin
-      partial_valid <= operand_valid;
+      product_valid <= operand_valid;
       if (operand_valid) begin
-        partial_first <= operand_first;
-        partial_negate <= operand_negate;
-        partial_low <= a * $signed({1'b0, b[12:0]});
-        partial_high <= a * $signed(b[25:13]);
+        product_first <= operand_first;
+        product_negate <= operand_negate;
+        product <= a * b;
       end
     end
   end
 
   // SUM STAGE
-  logic signed [51:0] product;
-  logic signed [51:0] base;
-  logic signed [51:0] term;
+  logic signed [48:0] base;
+  logic signed [48:0] term;
 
-  assign product = 52'(partial_low) + (52'(partial_high) <<< 13);
-  assign base = partial_first ? '0 : sum;
-  assign term = partial_negate ? -product : product;
+  assign base = product_first ? '0 : sum;
+  assign term = product_negate ? -product : product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
-    end else if (partial_valid) begin
+    end else if (product_valid) begin
       sum <= base + term;
     end
   end
