@@ -52,8 +52,7 @@ module solver
   logic [4:0]         exponent_cofactors;     // s2
   logic [4:0]         exponent_numerators;    // sn
   logic [5:0]         exponent_det;           // e
-  logic               det_positive;
-  logic signed [24:0] pd_high;                // (h11 h22) >> 23
+  logic [5:0]         length_pd;              // blen(pd)
   logic signed [48:0] c11;                    // then n1
   logic signed [48:0] c12;                    // then n2
   logic signed [48:0] c13;                    // then n3
@@ -86,14 +85,13 @@ module solver
   } source_a_t;
 
   typedef enum logic [4:0] {
-    B_NONE, B_H11, B_H12, B_H13, B_H22, B_H23, B_H33, B_B1, B_B2, B_B3,
+    B_NONE, B_H11, B_H12, B_H13, B_H33, B_B1, B_B2, B_B3,
     B_NORMAL_A, B_TH, B_T2, B_CUBIC, B_COS, B_SIN, B_C1, B_S1, B_F, B_TX, B_TY
   } source_b_t;
 
   normal_source_t     source_normal;
   source_a_t          source_a;
   source_b_t          source_b;
-  logic               issue;
   logic               first;
   logic               negate;
   logic signed [25:0] operand_a;
@@ -104,7 +102,6 @@ module solver
   solver_mul u_mul (
     .clk       (clk),
     .rst_n     (rst_n),
-    .issue     (issue),
     .first     (first),
     .negate    (negate),
     .operand_a (operand_a),
@@ -114,7 +111,6 @@ module solver
 
   // ISSUE SCHEDULE
   always_comb begin
-    issue = 1'b0;
     first = 1'b0;
     negate = 1'b0;
     source_normal = N_NONE;
@@ -122,78 +118,72 @@ module solver
     source_b = B_NONE;
     if (busy) begin
       unique case (step)
-        // cofactors
-        7'd1:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H22; source_b = B_H33; end
-        7'd2:  begin issue = 1'b1; negate = 1'b1; source_normal = N_H23; source_b = B_H23; end
-        7'd3:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H13; source_b = B_H23; end
-        7'd4:  begin issue = 1'b1; negate = 1'b1; source_normal = N_H12; source_b = B_H33; end
-        7'd5:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H12; source_b = B_H23; end
-        7'd6:  begin issue = 1'b1; negate = 1'b1; source_normal = N_H13; source_b = B_H22; end
-        7'd7:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H11; source_b = B_H33; end
-        7'd8:  begin issue = 1'b1; negate = 1'b1; source_normal = N_H13; source_b = B_H13; end
-        7'd9:  begin issue = 1'b1; first = 1'b1;  source_normal = N_H12; source_b = B_H13; end
-        7'd10: begin issue = 1'b1; negate = 1'b1; source_normal = N_H11; source_b = B_H23; end
-        7'd11: begin issue = 1'b1; first = 1'b1;  source_normal = N_H11; source_b = B_H22; end
-        7'd12: begin issue = 1'b1; negate = 1'b1; source_normal = N_H12; source_b = B_H12; end
-        7'd13: begin issue = 1'b1; first = 1'b1;  source_normal = N_H11; source_b = B_H22; end
+        // cofactors, with squares taking operand B from the normaliser of A
+        7'd1:  begin first = 1'b1;  source_normal = N_H22; source_b = B_H33; end
+        7'd2:  begin negate = 1'b1; source_normal = N_H23; source_b = B_NORMAL_A; end
+        7'd3:  begin first = 1'b1;  source_normal = N_H23; source_b = B_H13; end
+        7'd4:  begin negate = 1'b1; source_normal = N_H12; source_b = B_H33; end
+        7'd5:  begin first = 1'b1;  source_normal = N_H23; source_b = B_H12; end
+        7'd6:  begin negate = 1'b1; source_normal = N_H22; source_b = B_H13; end
+        7'd7:  begin first = 1'b1;  source_normal = N_H11; source_b = B_H33; end
+        7'd8:  begin negate = 1'b1; source_normal = N_H13; source_b = B_NORMAL_A; end
+        7'd9:  begin first = 1'b1;  source_normal = N_H12; source_b = B_H13; end
+        7'd10: begin negate = 1'b1; source_normal = N_H23; source_b = B_H11; end
+        7'd11: begin first = 1'b1;  source_normal = N_H22; source_b = B_H11; end
+        7'd12: begin negate = 1'b1; source_normal = N_H12; source_b = B_NORMAL_A; end
+        // The sum holds h11 h22, the first product of c33, in cycle 14.
+        7'd14: begin first = 1'b1;  source_a = A_PD; source_b = B_H33; end
         // determinant
-        7'd16: begin issue = 1'b1; first = 1'b1;  source_normal = N_C11; source_b = B_H11; end
-        7'd17: begin issue = 1'b1;                source_normal = N_C12; source_b = B_H12; end
-        7'd18: begin issue = 1'b1;                source_normal = N_C13; source_b = B_H13; end
-        // The normaliser of operand A aligns the determinant for the divider, so
-        // the product for pd, whose operand A needs no normaliser, is issued here.
-        7'd22: begin
-          issue = 1'b1;
-          first = 1'b1;
-          source_normal = N_DIVISOR;
-          source_a = A_PD;
-          source_b = B_H33;
-        end
+        7'd16: begin first = 1'b1;  source_normal = N_C11; source_b = B_H11; end
+        7'd17: begin                source_normal = N_C12; source_b = B_H12; end
+        7'd18: begin                source_normal = N_C13; source_b = B_H13; end
+        // The normaliser of operand A aligns the determinant for the divider.
+        7'd22: source_normal = N_DIVISOR;
         // numerators
-        7'd23: begin issue = 1'b1; first = 1'b1;  source_normal = N_C11; source_b = B_B1; end
-        7'd24: begin issue = 1'b1;                source_normal = N_C12; source_b = B_B2; end
-        7'd25: begin issue = 1'b1;                source_normal = N_C13; source_b = B_B3; end
-        7'd26: begin issue = 1'b1; first = 1'b1;  source_normal = N_C12; source_b = B_B1; end
-        7'd27: begin issue = 1'b1;                source_normal = N_C22; source_b = B_B2; end
-        7'd28: begin issue = 1'b1;                source_normal = N_C23; source_b = B_B3; end
-        7'd29: begin issue = 1'b1; first = 1'b1;  source_normal = N_C13; source_b = B_B1; end
-        7'd30: begin issue = 1'b1;                source_normal = N_C23; source_b = B_B2; end
-        7'd31: begin issue = 1'b1;                source_normal = N_C33; source_b = B_B3; end
+        7'd23: begin first = 1'b1;  source_normal = N_C11; source_b = B_B1; end
+        7'd24: begin                source_normal = N_C12; source_b = B_B2; end
+        7'd25: begin                source_normal = N_C13; source_b = B_B3; end
+        7'd26: begin first = 1'b1;  source_normal = N_C12; source_b = B_B1; end
+        7'd27: begin                source_normal = N_C22; source_b = B_B2; end
+        7'd28: begin                source_normal = N_C23; source_b = B_B3; end
+        7'd29: begin first = 1'b1;  source_normal = N_C13; source_b = B_B1; end
+        7'd30: begin                source_normal = N_C23; source_b = B_B2; end
+        7'd31: begin                source_normal = N_C33; source_b = B_B3; end
         // scalings by the reciprocal, the numerator normalised on side A
         7'd48: begin
-          issue = 1'b1; first = 1'b1;
+          first = 1'b1;
           source_normal = N_N3; source_a = A_RECIPROCAL; source_b = B_NORMAL_A;
         end
         7'd49: begin
-          issue = 1'b1; first = 1'b1;
+          first = 1'b1;
           source_normal = N_N1; source_a = A_RECIPROCAL; source_b = B_NORMAL_A;
         end
         7'd50: begin
-          issue = 1'b1; first = 1'b1;
+          first = 1'b1;
           source_normal = N_N2; source_a = A_RECIPROCAL; source_b = B_NORMAL_A;
         end
         // scaled updates
         7'd51, 7'd52, 7'd53: source_normal = N_SCALE;
         // cos and sin of the new angle
-        7'd54: begin issue = 1'b1; first = 1'b1;  source_a = A_TH;  source_b = B_TH; end
-        7'd57: begin issue = 1'b1; first = 1'b1;  source_a = A_TH;  source_b = B_T2; end
-        7'd60: begin issue = 1'b1; first = 1'b1;  source_a = A_SUM; source_b = B_CUBIC; end
+        7'd54: begin first = 1'b1;  source_a = A_TH;  source_b = B_TH; end
+        7'd57: begin first = 1'b1;  source_a = A_TH;  source_b = B_T2; end
+        7'd60: begin first = 1'b1;  source_a = A_SUM; source_b = B_CUBIC; end
         default: ;
       endcase
     end else if (composing) begin
       unique case (step)
-        7'd1:  begin issue = 1'b1; first = 1'b1;  source_a = A_POSE_C; source_b = B_COS; end
-        7'd2:  begin issue = 1'b1;                source_a = A_POSE_S; source_b = B_SIN; end
-        7'd3:  begin issue = 1'b1; first = 1'b1;  source_a = A_POSE_S; source_b = B_COS; end
-        7'd4:  begin issue = 1'b1; negate = 1'b1; source_a = A_POSE_C; source_b = B_SIN; end
-        7'd6:  begin issue = 1'b1; first = 1'b1;  source_a = A_C1;     source_b = B_C1; end
-        7'd8:  begin issue = 1'b1;                source_a = A_S1;     source_b = B_S1; end
-        7'd12: begin issue = 1'b1; first = 1'b1;  source_a = A_C1;     source_b = B_F; end
-        7'd13: begin issue = 1'b1; first = 1'b1;  source_a = A_S1;     source_b = B_F; end
-        7'd16: begin issue = 1'b1; first = 1'b1;  source_a = A_POSE_C; source_b = B_TX; end
-        7'd17: begin issue = 1'b1; negate = 1'b1; source_a = A_POSE_S; source_b = B_TY; end
-        7'd18: begin issue = 1'b1; first = 1'b1;  source_a = A_POSE_S; source_b = B_TX; end
-        7'd19: begin issue = 1'b1;                source_a = A_POSE_C; source_b = B_TY; end
+        7'd1:  begin first = 1'b1;  source_a = A_POSE_C; source_b = B_COS; end
+        7'd2:  begin                source_a = A_POSE_S; source_b = B_SIN; end
+        7'd3:  begin first = 1'b1;  source_a = A_POSE_S; source_b = B_COS; end
+        7'd4:  begin negate = 1'b1; source_a = A_POSE_C; source_b = B_SIN; end
+        7'd6:  begin first = 1'b1;  source_a = A_C1;     source_b = B_C1; end
+        7'd8:  begin                source_a = A_S1;     source_b = B_S1; end
+        7'd12: begin first = 1'b1;  source_a = A_C1;     source_b = B_F; end
+        7'd13: begin first = 1'b1;  source_a = A_S1;     source_b = B_F; end
+        7'd16: begin first = 1'b1;  source_a = A_POSE_C; source_b = B_TX; end
+        7'd17: begin negate = 1'b1; source_a = A_POSE_S; source_b = B_TY; end
+        7'd18: begin first = 1'b1;  source_a = A_POSE_S; source_b = B_TX; end
+        7'd19: begin                source_a = A_POSE_C; source_b = B_TY; end
         default: ;
       endcase
     end
@@ -269,7 +259,7 @@ module solver
 
   always_comb begin
     unique case (source_a)
-      A_PD:         operand_a = 26'(pd_high);
+      A_PD:         operand_a = 26'(sum >>> 23);
       A_TH:         operand_a = 26'(th);
       A_SUM:        operand_a = 26'(sum);
       A_POSE_C:     operand_a = 26'(pose.c);
@@ -297,8 +287,6 @@ module solver
       B_H11: begin wide_b = acc.h11; amount_b = 6'(exponent_sums); end
       B_H12: begin wide_b = acc.h12; amount_b = 6'(exponent_sums); end
       B_H13: begin wide_b = acc.h13; amount_b = 6'(exponent_sums) + 6'(shift_k); end
-      B_H22: begin wide_b = acc.h22; amount_b = 6'(exponent_sums); end
-      B_H23: begin wide_b = acc.h23; amount_b = 6'(exponent_sums) + 6'(shift_k); end
       B_H33: begin wide_b = acc.h33; amount_b = 6'(exponent_sums) + 6'({shift_k, 1'b0}); end
       B_B1:  begin wide_b = acc.b1; amount_b = 6'(exponent_sums); end
       B_B2:  begin wide_b = acc.b2; amount_b = 6'(exponent_sums); end
@@ -401,14 +389,14 @@ module solver
   );
 
   // SINGULAR TEST
-  // Taken when pd lands in cycle 25, acted on in cycle 32 as before.
+  // Taken when the determinant is complete in cycle 21, acted on in cycle 32.
   logic [7:0] singular_left;
   logic [7:0] singular_right;
   logic       singular_now;
 
-  assign singular_left = 8'(exponent_det) + 8'(exponent_cofactors) + 8'(singular_log2_latched);
-  assign singular_right = 8'(length_sum) + 8'd23;
-  assign singular_now = !det_positive || few_samples || (singular_left < singular_right);
+  assign singular_left = 8'(length_sum) + 8'(exponent_cofactors) + 8'(singular_log2_latched);
+  assign singular_right = 8'(length_pd) + 8'd23;
+  assign singular_now = (sum <= 49'sd0) || few_samples || (singular_left < singular_right);
 
   // SCALING
   // Only the low 13 bits of the scaled product are formed, and a result that needs
@@ -419,6 +407,19 @@ module solver
   logic               scale_negative;
 
   assign scale_over_now = (sum != '0) && (8'(length_sum) + 8'd2 >= right_amount);
+
+  // Loaded in every cycle, read in the cycle after 51, 52 and 53.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_low <= '0;
+      scale_over <= 1'b0;
+      scale_negative <= 1'b0;
+    end else begin
+      scale_low <= normal_a[12:0];
+      scale_over <= scale_over_now;
+      scale_negative <= sum[48];
+    end
+  end
 
   // UPDATE CLAMPS
   // One clamp for the three steps and one for the three parameters, used in
@@ -558,11 +559,7 @@ module solver
       exponent_cofactors <= '0;
       exponent_numerators <= '0;
       exponent_det <= '0;
-      det_positive <= 1'b0;
-      pd_high <= '0;
-      scale_low <= '0;
-      scale_over <= 1'b0;
-      scale_negative <= 1'b0;
+      length_pd <= '0;
     end else if (start_iteration) begin
       level_latched <= level;
       singular_log2_latched <= singular_log2;
@@ -573,17 +570,9 @@ module solver
     end else if (busy) begin
       unique case (step)
         7'd15: exponent_cofactors <= common_exponent(length_sum);
-        7'd16: pd_high <= 25'(sum >>> 23);
-        7'd21: begin
-          exponent_det <= length_sum;
-          det_positive <= sum > 49'sd0;
-        end
+        7'd17: length_pd <= length_sum;
+        7'd21: exponent_det <= length_sum;
         7'd34: exponent_numerators <= common_exponent(length_sum);
-        7'd51, 7'd52, 7'd53: begin
-          scale_low <= normal_a[12:0];
-          scale_over <= scale_over_now;
-          scale_negative <= sum[48];
-        end
         default: ;
       endcase
     end
@@ -645,7 +634,7 @@ module solver
       converged <= 1'b0;
     end else if (busy) begin
       unique case (step)
-        7'd25: singular <= singular_now;
+        7'd21: singular <= singular_now;
         7'd52: begin
           clamped <= clamped | step_next[13] | parameter_next[16];
           converged <= step_small;

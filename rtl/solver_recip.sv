@@ -17,17 +17,25 @@ module solver_recip (
   // at 2^23 and 25 steps give the whole quotient.
   assign {borrow, difference} = {1'b0, remainder} - {2'b00, d};
 
+  // The remainder steps on in every cycle after the load, since only the 25
+  // steps that the quotient takes matter. Those steps replace every quotient bit,
+  // so the quotient needs no clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d <= '0;
       remainder <= '0;
-      quotient <= '0;
     end else if (load) begin
       d <= divisor;
       remainder <= 25'd1 << 23;
+    end else begin
+      remainder <= borrow ? remainder << 1 : difference << 1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       quotient <= '0;
     end else if (advance) begin
-      remainder <= borrow ? remainder << 1 : difference << 1;
       quotient <= {quotient[23:0], !borrow};
     end
   end
