@@ -69,7 +69,7 @@ module solver
 
   assign pose_c1 = c22[31:14];
   assign pose_s1 = c23[31:14];
-  assign pose_f = 18'((33'(52'sd3 <<< 28) - 33'(c33)) >> 15);
+  assign pose_f = c33[32:15];
   assign t2 = 11'(c22 >>> 16);
 
   // MULTIPLIER
@@ -94,6 +94,7 @@ module solver
   source_b_t          source_b;
   logic               first;
   logic               negate;
+  logic signed [48:0] start;
   logic signed [25:0] operand_a;
   logic signed [23:0] operand_b;
   logic signed [48:0] sum;
@@ -104,6 +105,7 @@ module solver
     .rst_n     (rst_n),
     .first     (first),
     .negate    (negate),
+    .start     (start),
     .operand_a (operand_a),
     .operand_b (operand_b),
     .sum       (sum)
@@ -176,16 +178,36 @@ module solver
         7'd2:  begin                source_a = A_POSE_S; source_b = B_SIN; end
         7'd3:  begin first = 1'b1;  source_a = A_POSE_S; source_b = B_COS; end
         7'd4:  begin negate = 1'b1; source_a = A_POSE_C; source_b = B_SIN; end
-        7'd6:  begin first = 1'b1;  source_a = A_C1;     source_b = B_C1; end
-        7'd8:  begin                source_a = A_S1;     source_b = B_S1; end
+        7'd6:  begin first = 1'b1; negate = 1'b1; source_a = A_C1; source_b = B_C1; end
+        7'd8:  begin negate = 1'b1;              source_a = A_S1; source_b = B_S1; end
         7'd12: begin first = 1'b1;  source_a = A_C1;     source_b = B_F; end
         7'd13: begin first = 1'b1;  source_a = A_S1;     source_b = B_F; end
-        7'd16: begin first = 1'b1;  source_a = A_POSE_C; source_b = B_TX; end
-        7'd17: begin negate = 1'b1; source_a = A_POSE_S; source_b = B_TY; end
-        7'd18: begin first = 1'b1;  source_a = A_POSE_S; source_b = B_TX; end
-        7'd19: begin                source_a = A_POSE_C; source_b = B_TY; end
+        7'd16: begin first = 1'b1; negate = 1'b1; source_a = A_POSE_C; source_b = B_TX; end
+        7'd17: begin                              source_a = A_POSE_S; source_b = B_TY; end
+        7'd18: begin first = 1'b1; negate = 1'b1; source_a = A_POSE_S; source_b = B_TX; end
+        7'd19: begin negate = 1'b1;               source_a = A_POSE_C; source_b = B_TY; end
         default: ;
       endcase
+    end
+  end
+
+  // START OF A NEW SUM
+  // A few sums start from a value other than zero, which saves an adder after the
+  // sum register. The value is given in the cycle before the first product lands. The rounding of sin starts at
+  // 2^35. The pose factor f starts at 3 * 2^28 with both squares subtracted. Each
+  // pose offset starts at (o * 2^14 + 2^14 - 1) with its rotated translation
+  // subtracted, so that (sum >> 14) is o - ((C tx - S ty) >> 14) or
+  // o - ((S tx + C ty) >> 14).
+  always_comb begin
+    start = '0;
+    if (busy && step == 7'd62) begin
+      start = 49'sd1 <<< 35;
+    end else if (composing && step == 7'd8) begin
+      start = 49'sd3 <<< 28;
+    end else if (composing && step == 7'd18) begin
+      start = 49'($signed({pose.ox, 14'h3fff}));
+    end else if (composing && step == 7'd20) begin
+      start = 49'($signed({pose.oy, 14'h3fff}));
     end
   end
 
@@ -510,7 +532,7 @@ module solver
   logic signed [15:0] sin_next;
 
   assign cos_next = 16'sd16384 - 16'((16'(t2) + 16'd4) >> 3);
-  assign sin_next = 16'((17'(th) + 17'sd2) >>> 2) - 16'((sum + (49'sd1 <<< 35)) >>> 36);
+  assign sin_next = 16'((17'(th) + 17'sd2) >>> 2) - 16'(sum >>> 36);
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -660,10 +682,6 @@ module solver
   end
 
   // POSE
-  logic signed [31:0] pose_offset_next;
-
-  assign pose_offset_next = ((step == 7'd20) ? pose.ox : pose.oy) - 32'(sum >>> 14);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pose <= POSE_FIRST;
@@ -673,8 +691,8 @@ module solver
       unique case (step)
         7'd15: pose.c <= 16'(sum >>> 14);
         7'd16: pose.s <= 16'(sum >>> 14);
-        7'd20: pose.ox <= pose_offset_next;
-        7'd22: pose.oy <= pose_offset_next;
+        7'd20: pose.ox <= 32'(sum >>> 14);
+        7'd22: pose.oy <= 32'(sum >>> 14);
         default: ;
       endcase
     end

@@ -4,6 +4,7 @@ module solver_mul (
   input  logic               rst_n,
   input  logic               first,        // start a new sum
   input  logic               negate,       // subtract the product
+  input  logic signed [48:0] start,        // start of a new sum, a cycle before it lands
   input  logic signed [25:0] operand_a,
   input  logic signed [23:0] operand_b,
   output logic signed [48:0] sum
@@ -48,7 +49,7 @@ module solver_mul (
   logic signed [48:0] base;
   logic signed [48:0] term;
 
-  assign base = product_first ? '0 : sum;
+  assign base = product_first ? start : sum;
   assign term = product_negate ? -product : product;
 
   always_ff @(posedge clk or negedge rst_n) begin
