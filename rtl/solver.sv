@@ -212,8 +212,11 @@ module solver
   end
 
   // DIVISOR AND SCALE ALIGNMENT
-  // Both take a window of the sum register that may reach below bit 0, so the
-  // sum is offered twice, as it is and raised by 24 bits.
+  // The divisor is a window of the sum register that may reach below bit 0, so
+  // the sum is offered twice, as it is and raised by 24 bits. The scaled update
+  // takes bits from (right_amount - 15) up. A shift below 15 would reach below bit
+  // 0 too, but then every product other than zero has at least 23 bits and is
+  // flagged as beyond both clamps, so the window is never used.
   logic signed [48:0] sum_raised;
   logic [7:0]         right_amount;
   logic [7:0]         right_plain;
@@ -265,12 +268,13 @@ module solver
         end
       end
       N_SCALE: begin
+        wide_a = sum;
         if (right_amount < 8'd15) begin
-          wide_a = sum_raised;
-          amount_a = 6'(right_amount + 8'd9);
+          amount_a = '0;
+        end else if (right_plain > 8'd63) begin
+          amount_a = 6'd63;
         end else begin
-          wide_a = sum;
-          amount_a = (right_plain > 8'd63) ? 6'd63 : 6'(right_plain);
+          amount_a = 6'(right_plain);
         end
       end
       default: ;

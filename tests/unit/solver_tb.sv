@@ -156,6 +156,74 @@ module solver_tb;
     return system;
   endfunction
 
+  // SUM WIDTH
+  // The multiplier keeps its products and sums in 49 bits. A 64-bit copy of its
+  // last two stages shows that no product or sum of any record needs more.
+  longint shadow_product = 0;
+  longint shadow_sum = 0;
+  logic   shadow_first = 1'b0;
+  logic   shadow_negate = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (longint'(dut.u_mul.product) != shadow_product) begin
+        errors++;
+        $error("product %0d does not fit in 49 bits", shadow_product);
+      end
+      if (longint'(dut.sum) != shadow_sum) begin
+        errors++;
+        $error("sum %0d does not fit in 49 bits", shadow_sum);
+      end
+      shadow_sum <= (shadow_first ? longint'(dut.start) : shadow_sum)
+                    + (shadow_negate ? -shadow_product : shadow_product);
+      shadow_product <= longint'(dut.u_mul.a) * longint'(dut.u_mul.b);
+      shadow_first <= dut.u_mul.operand_first;
+      shadow_negate <= dut.u_mul.operand_negate;
+    end
+  end
+
+  // COVERAGE OF THE ARITHMETIC
+  // Each path of the alignment, the reciprocal and the operand ranges must be
+  // taken at least once.
+  typedef enum int {
+    COVER_DIVISOR_RAISED, COVER_DIVISOR_PLAIN, COVER_SCALE_NEAR, COVER_SCALE_PLAIN,
+    COVER_SCALE_BEYOND, COVER_RECIPROCAL_TOP, COVER_PD_TOP, COVER_CUBIC_TOP,
+    COVER_SINGULAR_DET, COVER_SINGULAR_FEW, COVER_SINGULAR_RATIO, COVER_ITEMS
+  } cover_t;
+
+  int covered[COVER_ITEMS];
+
+  function automatic string cover_name(int item);
+    cover_t value;
+    value = cover_t'(item);
+    return value.name();
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && dut.busy) begin
+      unique case (dut.step)
+        7'd14: if (dut.operand_a == 26'sd8388608) covered[COVER_PD_TOP]++;
+        7'd21: begin
+          if (dut.sum <= 0) covered[COVER_SINGULAR_DET]++;
+          else if (dut.few_samples) covered[COVER_SINGULAR_FEW]++;
+          else if (dut.singular_now) covered[COVER_SINGULAR_RATIO]++;
+        end
+        7'd22: begin
+          if (!dut.singular && dut.exponent_det < 6'd24) covered[COVER_DIVISOR_RAISED]++;
+          if (!dut.singular && dut.exponent_det >= 6'd24) covered[COVER_DIVISOR_PLAIN]++;
+        end
+        7'd48: if (dut.reciprocal == 25'd16777216) covered[COVER_RECIPROCAL_TOP]++;
+        7'd51, 7'd52, 7'd53: begin
+          if (dut.right_amount < 8'd15) covered[COVER_SCALE_NEAR]++;
+          else if (dut.right_plain > 8'd63) covered[COVER_SCALE_BEYOND]++;
+          else covered[COVER_SCALE_PLAIN]++;
+        end
+        7'd60: if (dut.operand_a == 26'sd8388608) covered[COVER_CUBIC_TOP]++;
+        default: ;
+      endcase
+    end
+  end
+
   // Inputs are driven and outputs sampled on the falling edge, so cycle n of the
   // schedule is seen at the n-th falling edge after the start pulse was taken.
   task automatic wait_done(input bit for_pose, input int index, output int cycles);
@@ -246,16 +314,11 @@ module solver_tb;
   endtask
 
   // SEQUENCE
-  initial begin
-    string path;
-    int seed;
+  // The model's records come in two files, the general set and the edges of the
+  // arithmetic. The second starts with an init after the first ends with a first
+  // pose, so it needs no reset.
+  task automatic run_file(string path, int first_index);
     int index;
-    if (!$value$plusargs("vectors=%s", path)) begin
-      path = "tests/cases/solver/vectors.hex";
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
     for (int i = 0; i < RECORD_LIMIT; i++) begin
       records[i] = '0;
     end
@@ -263,6 +326,26 @@ module solver_tb;
     if (records[0].kind == KIND_END) begin
       $error("no records read from %s", path);
       $finish;
+    end
+    index = 0;
+    while (index < RECORD_LIMIT && records[index].kind != KIND_END) begin
+      run_record(first_index + index, records[index]);
+      index++;
+    end
+  endtask
+
+  initial begin
+    string path;
+    string edge_path;
+    int seed;
+    if (!$value$plusargs("vectors=%s", path)) begin
+      path = "tests/cases/solver/vectors.hex";
+    end
+    if (!$value$plusargs("edges=%s", edge_path)) begin
+      edge_path = "tests/unit/solver_tb.hex";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
     end
 
     repeat (4) @(negedge clk);
@@ -272,11 +355,8 @@ module solver_tb;
     expect_value("cosv after reset", -1, longint'(cosv), 16384);
     expect_value("pose ox after reset", -1, longint'(pose.ox), longint'(POSE_FIRST.ox));
 
-    index = 0;
-    while (index < RECORD_LIMIT && records[index].kind != KIND_END) begin
-      run_record(index, records[index]);
-      index++;
-    end
+    run_file(path, 0);
+    run_file(edge_path, 10000);
 
     $display("records: %0d init, %0d iterations, %0d pose starts, %0d first poses",
              counted[KIND_INIT], counted[KIND_ITERATE], counted[KIND_POSE_START],
@@ -284,6 +364,12 @@ module solver_tb;
     $display("FIGURE solver_iteration_cycles %0d", longest_iteration);
     $display("FIGURE solver_singular_cycles %0d", longest_singular);
     $display("FIGURE solver_pose_cycles %0d", longest_pose);
+    for (int item = 0; item < COVER_ITEMS; item++) begin
+      $display("covered %s %0d", cover_name(item), covered[item]);
+      if (covered[item] == 0) begin
+        errors++;
+      end
+    end
     if (errors != 0 || counted[KIND_ITERATE] == 0) begin
       $error("%0d mismatches", errors);
       $display("BENCH FAIL");
