@@ -58,7 +58,7 @@ module solver
   logic signed [48:0] c13;                    // then n3
   logic signed [47:0] c22;                    // also C1 of the pose, then th th
   logic signed [47:0] c23;                    // also S1 of the pose
-  logic signed [47:0] c33;                    // also C1 C1 + S1 S1 of the pose
+  logic signed [47:0] c33;                    // also f of the pose, before its shift
 
   // Outside a registration the cofactor registers are free, so the pose
   // composition and the cos chain keep their raw sums there.
@@ -193,11 +193,11 @@ module solver
 
   // START OF A NEW SUM
   // A few sums start from a value other than zero, which saves an adder after the
-  // sum register. The value is given in the cycle before the first product lands. The rounding of sin starts at
-  // 2^35. The pose factor f starts at 3 * 2^28 with both squares subtracted. Each
-  // pose offset starts at (o * 2^14 + 2^14 - 1) with its rotated translation
-  // subtracted, so that (sum >> 14) is o - ((C tx - S ty) >> 14) or
-  // o - ((S tx + C ty) >> 14).
+  // sum register. The value is given in the cycle before the first product lands.
+  // The rounding of sin starts at 2^35. The pose factor f starts at 3 * 2^28 with
+  // both squares subtracted. Each pose offset o starts at (o * 2^14 + 2^14 - 1)
+  // with its rotated translation x subtracted, so that (sum >> 14) is
+  // o - (x >> 14).
   always_comb begin
     start = '0;
     if (busy && step == 7'd62) begin
