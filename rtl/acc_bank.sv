@@ -15,7 +15,9 @@ module acc_bank
 );
 
   // ACCUMULATE
-  // A beat that arrives with the clear starts the new pass.
+  // The lane tree gives a zero sum in every cycle without a registration beat, so
+  // the sums add in every cycle and need no enable. A beat that arrives with the
+  // clear starts the new pass.
   system_t base;
   system_t acc_q;
   system_t acc_next;
@@ -39,10 +41,8 @@ module acc_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_q <= '0;
-    end else if (sum_valid) begin
+    end else begin
       acc_q <= acc_next;
-    end else if (clear) begin
-      acc_q <= '0;
     end
   end
 
@@ -59,5 +59,9 @@ module acc_bank
 
   assign acc = acc_q;
   assign done = done_q;
+
+  // CHECKS
+  a_sum_zero_between_beats: assert property (@(posedge clk) disable iff (!rst_n)
+    !sum_valid |-> (sum == '0));
 
 endmodule

@@ -1,11 +1,13 @@
-// Adds the products of all lanes of one beat, one register stage.
+// Adds the products of all lanes of one beat.
 module lane_tree
   import efov_pkg::*;
 #(
   parameter int LANES = 2
 ) (
-  input  logic                  clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  clk,                   // unused at one lane
   input  logic                  rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                  in_valid,
   input  logic                  in_last,
@@ -19,7 +21,8 @@ module lane_tree
 );
 
   localparam int FIELDS = 9;
-  localparam int GROWTH = 2;                           // bits added by up to three lanes
+  localparam int GROWTH = $clog2(LANES);               // bits added by the lanes
+  localparam bit STAGE = (LANES > 1);                  // register the sum
   localparam int WIDTHS [FIELDS] = '{17, 17, 26, 17, 26, 33, 22, 22, 30};
 
   // PRODUCTS AS AN ARRAY
@@ -42,7 +45,9 @@ module lane_tree
   // SUMS PER FIELD
   // Three lanes first pass a carry-save adder, so each field still needs only one
   // carry-propagate adder ahead of its register (Dadda and Piuri, "Pipelined
-  // Adders", section 4).
+  // Adders", section 4). A single lane's products go straight to the accumulators,
+  // which then add the multipliers' output in the same cycle. Every product of an
+  // empty or masked sample is zero, so the registers need no enable.
   logic [FIELDS-1:0][47:0] total;
 
   for (genvar f = 0; f < FIELDS; f++) begin : g_field
@@ -77,12 +82,16 @@ module lane_tree
       assign sum_next = partial + W'({carry, 1'b0});
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sum_q <= '0;
-      end else if (in_valid) begin
-        sum_q <= sum_next;
+    if (STAGE) begin : g_stage
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_q <= '0;
+        end else begin
+          sum_q <= sum_next;
+        end
       end
+    end else begin : g_direct
+      assign sum_q = sum_next;
     end
 
     assign total[f] = 48'(sum_q);
@@ -106,20 +115,25 @@ module lane_tree
   logic [1:0] valid_count_q;
   logic [1:0] masked_count_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_q <= 1'b0;
-      last_q <= 1'b0;
-      valid_count_q <= '0;
-      masked_count_q <= '0;
-    end else begin
-      valid_q <= in_valid;
-      if (in_valid) begin
+  if (STAGE) begin : g_count_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        last_q <= 1'b0;
+        valid_count_q <= '0;
+        masked_count_q <= '0;
+      end else begin
+        valid_q <= in_valid;
         last_q <= in_last;
         valid_count_q <= valid_count;
         masked_count_q <= masked_count;
       end
     end
+  end else begin : g_count_direct
+    assign valid_q = in_valid;
+    assign last_q = in_last;
+    assign valid_count_q = valid_count;
+    assign masked_count_q = masked_count;
   end
 
   // OUTPUTS

@@ -67,8 +67,9 @@ module acc_bank_tb;
       clear = (beat == 0) || (beat == BEATS - 8000) || (!full_scale && $urandom_range(0, 499) == 0);
       sum_valid = ($urandom_range(0, 4) != 0) || full_scale;
       sum_last = (beat == BEATS - 1) || (!full_scale && $urandom_range(0, 299) == 0);
+      // The lane tree gives zero sums between beats, and the bank adds in every cycle.
       for (int k = 0; k < 9; k++) begin
-        values[k] = draw(full_scale, k);
+        values[k] = sum_valid ? draw(full_scale, k) : 0;
       end
       sum.h11 = 48'(values[0]);
       sum.h12 = 48'(values[1]);
@@ -79,8 +80,8 @@ module acc_bank_tb;
       sum.b1 = 48'(values[6]);
       sum.b2 = 48'(values[7]);
       sum.b3 = 48'(values[8]);
-      sum.nvalid = 14'($urandom_range(0, 3));
-      sum.nmasked = 14'($urandom_range(0, 3));
+      sum.nvalid = sum_valid ? 14'($urandom_range(0, 3)) : 14'd0;
+      sum.nmasked = sum_valid ? 14'($urandom_range(0, 3)) : 14'd0;
       if (clear) begin
         for (int k = 0; k < 9; k++) begin
           model[k] = 0;

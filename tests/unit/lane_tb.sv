@@ -2,7 +2,7 @@
 module lane_tb;
   import efov_pkg::*;
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 2;
   localparam int SAMPLES = 20000;
 
   logic          clk = 1'b0;
@@ -204,7 +204,18 @@ module lane_tb;
   end
 
   // COMPARISON
+  // The lane tree and the accumulators add in every cycle, so every product must be
+  // zero whenever the lane gives no registration sample, beats without valid included.
+  // The sample field counts on blend beats only, the only ones that the blender takes.
   always @(negedge clk) begin
+    if (rst_n && !prod_valid) begin
+      for (int k = 0; k < 9; k++) begin
+        if (field(prod, k) != 0) begin
+          $error("product %0d is %0d without a registration sample", k, field(prod, k));
+          errors++;
+        end
+      end
+    end
     if (rst_n && out_valid !== valid_history[LATENCY-1]) begin
       $error("output valid does not follow the input by %0d cycles", LATENCY);
       errors++;
@@ -232,7 +243,7 @@ module lane_tb;
           $error("sample %0d: blend sample fields differ", checked);
           errors++;
         end
-        if (r.sample.in_window && bs.s !== r.sample.s) begin
+        if (r.blend && r.sample.in_window && bs.s !== r.sample.s) begin
           $error("sample %0d: bilinear value is %0d, expected %0d", checked, bs.s, r.sample.s);
           errors++;
         end

@@ -69,6 +69,7 @@ module lane_tree_tb;
   int     expected_masked [3];
   logic   expected_last;
   logic   pending = 1'b0;
+  logic   previous;
 
   initial begin
     repeat (3) @(posedge clk);
@@ -108,7 +109,20 @@ module lane_tree_tb;
         end
       end
       expected_last = in_last;
+      previous = pending;
       pending = in_valid;
+
+      // One lane adds straight into the accumulators, more lanes take one register.
+      #1;
+      if (sum_valid[0] !== pending || (pending && field(sum[0], 5) != expected[0][5])) begin
+        $error("lanes 1 beat %0d: the sum is not there in the same cycle", beat);
+        errors++;
+      end
+      if (sum_valid[1] !== previous || sum_valid[2] !== previous) begin
+        $error("lanes 2 or 3 beat %0d: the sum changed before the clock edge", beat);
+        errors++;
+      end
+
       @(posedge clk);
       #1;
       for (int n = 0; n < 3; n++) begin
