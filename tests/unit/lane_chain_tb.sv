@@ -2,164 +2,174 @@
 module lane_chain_tb;
   import efov_pkg::*;
 
-  parameter int LANES = 2;
-
   localparam int TIMEOUT = 60000;
+  localparam int CHAINS = 3;                           // one, two and three lanes
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
   always #5 clk = ~clk;
 
-  // DATAPATH
-  logic                    reg_start = 1'b0;
-  logic [1:0]              reg_level = '0;
-  logic signed [15:0]      cosv = 16'sd16384;
-  logic signed [15:0]      sinv = '0;
-  logic signed [15:0]      tx = '0;
-  logic signed [15:0]      ty = '0;
-  logic                    busy;
-  logic                    pt_valid;
-  logic                    pt_ready;
-  logic                    pt_blend;
-  logic [1:0]              pt_level;
-  logic                    pt_last;
-  lane_point_t [LANES-1:0] pt;
-  logic                    ref_set = 1'b0;
-  logic [7:0]              lf_en;
-  logic [7:0]              lf_en_next;
-  logic [7:0][8:0]         lf_addr;
-  logic [7:0][63:0]        lf_rdata;
-  logic                    li_valid;
-  logic                    li_blend;
-  logic [1:0]              li_level;
-  logic                    li_last;
-  lane_input_t [LANES-1:0] li;
-  logic                    first_read;
-  logic                    last_read;
-  logic [LANES-1:0]        out_valid;
-  logic [LANES-1:0]        out_last;
-  products_t [LANES-1:0]   prod;
-  logic [LANES-1:0]        prod_valid;
-  logic [LANES-1:0]        prod_masked;
-  logic                    sum_valid;
-  logic                    sum_last;
-  system_t                 sum;
-  logic                    clear = 1'b0;
-  system_t                 acc;
-  logic                    done;
+  // STIMULUS SHARED BY THE CHAINS
+  logic               reg_start = 1'b0;
+  logic [1:0]         reg_level = '0;
+  logic signed [15:0] cosv = 16'sd16384;
+  logic signed [15:0] sinv = '0;
+  logic signed [15:0] tx = '0;
+  logic signed [15:0] ty = '0;
+  logic               ref_set = 1'b0;
+  logic               clear = 1'b0;
 
-  warp_agen #(
-    .LANES       (LANES)
-  ) u_warp (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .reg_start   (reg_start),
-    .reg_level   (reg_level),
-    .cosv        (cosv),
-    .sinv        (sinv),
-    .tx          (tx),
-    .ty          (ty),
-    .blend_start (1'b0),
-    .pose_c      (16'sd16384),
-    .pose_s      (16'sd0),
-    .blend_dx0   (32'sd0),
-    .blend_dy0   (32'sd0),
-    .busy        (busy),
-    .pt_valid    (pt_valid),
-    .pt_ready    (pt_ready),
-    .pt_blend    (pt_blend),
-    .pt_level    (pt_level),
-    .pt_last     (pt_last),
-    .pt          (pt)
-  );
-
-  lane_fetch #(
-    .LANES      (LANES)
-  ) u_fetch (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .ref_set    (ref_set),
-    .blend_set  (1'b0),
-    .pt_valid   (pt_valid),
-    .pt_ready   (pt_ready),
-    .pt_blend   (pt_blend),
-    .pt_level   (pt_level),
-    .pt_last    (pt_last),
-    .pt         (pt),
-    .lf_en      (lf_en),
-    .lf_en_next (lf_en_next),
-    .lf_addr    (lf_addr),
-    .lf_rdata   (lf_rdata),
-    .li_valid   (li_valid),
-    .li_blend   (li_blend),
-    .li_level   (li_level),
-    .li_last    (li_last),
-    .li         (li),
-    .first_read (first_read),
-    .last_read  (last_read)
-  );
-
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic          out_blend;
-    blend_sample_t bs;
-
-    lane u_lane (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .in_valid    (li_valid),
-      .in_blend    (li_blend),
-      .in_level    (li_level),
-      .in_last     (li_last),
-      .li          (li[k]),
-      .out_valid   (out_valid[k]),
-      .out_blend   (out_blend),
-      .out_last    (out_last[k]),
-      .prod        (prod[k]),
-      .prod_valid  (prod_valid[k]),
-      .prod_masked (prod_masked[k]),
-      .bs          (bs)
-    );
-  end
-
-  lane_tree #(
-    .LANES       (LANES)
-  ) u_tree (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (out_valid[0]),
-    .in_last     (out_last[0]),
-    .prod        (prod),
-    .prod_valid  (prod_valid),
-    .prod_masked (prod_masked),
-    .sum_valid   (sum_valid),
-    .sum_last    (sum_last),
-    .sum         (sum)
-  );
-
-  acc_bank u_acc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .sum_valid (sum_valid),
-    .sum_last  (sum_last),
-    .sum       (sum),
-    .acc       (acc),
-    .done      (done)
-  );
-
-  // IMAGES AND BANK MODELS
+  // IMAGES
   logic [7:0]  image [2][3][64][128];
   logic [63:0] bank [8][512];
-  logic [63:0] macro_out [8];
 
-  always @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (lf_en[i]) begin
-        macro_out[i] <= bank[i][lf_addr[i]];
-      end
-      lf_rdata[i] <= macro_out[i];
+  // ONE DATAPATH PER LANE COUNT
+  logic [CHAINS-1:0]  chain_first_read;
+  logic [CHAINS-1:0]  chain_last_read;
+  logic [CHAINS-1:0]  chain_last_beat;
+  logic [CHAINS-1:0]  chain_done;
+  system_t            chain_acc [CHAINS];
+
+  for (genvar n = 0; n < CHAINS; n++) begin : g_chain
+    localparam int LANES = n + 1;
+
+    logic                    busy;
+    logic                    pt_valid;
+    logic                    pt_ready;
+    logic                    pt_blend;
+    logic [1:0]              pt_level;
+    logic                    pt_last;
+    lane_point_t [LANES-1:0] pt;
+    logic [7:0]              lf_en;
+    logic [7:0]              lf_en_next;
+    logic [7:0][8:0]         lf_addr;
+    logic [7:0][63:0]        lf_rdata;
+    logic [63:0]             macro_out [8];
+    logic                    li_valid;
+    logic                    li_blend;
+    logic [1:0]              li_level;
+    logic                    li_last;
+    lane_input_t [LANES-1:0] li;
+    logic [LANES-1:0]        out_valid;
+    logic [LANES-1:0]        out_last;
+    products_t [LANES-1:0]   prod;
+    logic [LANES-1:0]        prod_valid;
+    logic [LANES-1:0]        prod_masked;
+    logic                    sum_valid;
+    logic                    sum_last;
+    system_t                 sum;
+
+    warp_agen #(
+      .LANES       (LANES)
+    ) u_warp (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .reg_start   (reg_start),
+      .reg_level   (reg_level),
+      .cosv        (cosv),
+      .sinv        (sinv),
+      .tx          (tx),
+      .ty          (ty),
+      .blend_start (1'b0),
+      .pose_c      (16'sd16384),
+      .pose_s      (16'sd0),
+      .blend_dx0   (32'sd0),
+      .blend_dy0   (32'sd0),
+      .busy        (busy),
+      .pt_valid    (pt_valid),
+      .pt_ready    (pt_ready),
+      .pt_blend    (pt_blend),
+      .pt_level    (pt_level),
+      .pt_last     (pt_last),
+      .pt          (pt)
+    );
+
+    lane_fetch #(
+      .LANES      (LANES)
+    ) u_fetch (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .ref_set    (ref_set),
+      .blend_set  (1'b0),
+      .pt_valid   (pt_valid),
+      .pt_ready   (pt_ready),
+      .pt_blend   (pt_blend),
+      .pt_level   (pt_level),
+      .pt_last    (pt_last),
+      .pt         (pt),
+      .lf_en      (lf_en),
+      .lf_en_next (lf_en_next),
+      .lf_addr    (lf_addr),
+      .lf_rdata   (lf_rdata),
+      .li_valid   (li_valid),
+      .li_blend   (li_blend),
+      .li_level   (li_level),
+      .li_last    (li_last),
+      .li         (li),
+      .first_read (chain_first_read[n]),
+      .last_read  (chain_last_read[n])
+    );
+
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      logic          out_blend;
+      blend_sample_t bs;
+
+      lane u_lane (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .in_valid    (li_valid),
+        .in_blend    (li_blend),
+        .in_level    (li_level),
+        .in_last     (li_last),
+        .li          (li[k]),
+        .out_valid   (out_valid[k]),
+        .out_blend   (out_blend),
+        .out_last    (out_last[k]),
+        .prod        (prod[k]),
+        .prod_valid  (prod_valid[k]),
+        .prod_masked (prod_masked[k]),
+        .bs          (bs)
+      );
     end
+
+    lane_tree #(
+      .LANES       (LANES)
+    ) u_tree (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .in_valid    (out_valid[0]),
+      .in_last     (out_last[0]),
+      .prod        (prod),
+      .prod_valid  (prod_valid),
+      .prod_masked (prod_masked),
+      .sum_valid   (sum_valid),
+      .sum_last    (sum_last),
+      .sum         (sum)
+    );
+
+    acc_bank u_acc (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (clear),
+      .sum_valid (sum_valid),
+      .sum_last  (sum_last),
+      .sum       (sum),
+      .acc       (chain_acc[n]),
+      .done      (chain_done[n])
+    );
+
+    // Bank model: read data two cycles after the address, as from the wrappers.
+    always @(posedge clk) begin
+      for (int i = 0; i < 8; i++) begin
+        if (lf_en[i]) begin
+          macro_out[i] <= bank[i][lf_addr[i]];
+        end
+        lf_rdata[i] <= macro_out[i];
+      end
+    end
+
+    assign chain_last_beat[n] = li_valid && li_last;
   end
 
   // Smooth random images, so that the current frame resembles a shifted reference.
@@ -285,31 +295,35 @@ module lane_chain_tb;
 
   // LATENCIES
   int cycle = 0;
-  int first_read_cycle = 0;
-  int last_read_cycle = 0;
-  int last_beat_cycle = 0;
-  int done_cycle = 0;
+  int first_read_cycle [CHAINS];
+  int last_read_cycle [CHAINS];
+  int last_beat_cycle [CHAINS];
+  int done_cycle [CHAINS];
+  logic [CHAINS-1:0] done_seen = '0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (first_read) begin
-      first_read_cycle <= cycle;
-    end
-    if (last_read) begin
-      last_read_cycle <= cycle;
-    end
-    if (li_valid && li_last) begin
-      last_beat_cycle <= cycle;
-    end
-    if (done) begin
-      done_cycle <= cycle;
+    for (int n = 0; n < CHAINS; n++) begin
+      if (chain_first_read[n]) begin
+        first_read_cycle[n] <= cycle;
+      end
+      if (chain_last_read[n]) begin
+        last_read_cycle[n] <= cycle;
+      end
+      if (chain_last_beat[n]) begin
+        last_beat_cycle[n] <= cycle;
+      end
+      if (chain_done[n]) begin
+        done_cycle[n] <= cycle;
+        done_seen[n] <= 1'b1;
+      end
     end
   end
 
   // PASSES
   int errors = 0;
-  int worst_drain = 0;
-  int worst_start = 0;
+  int worst_drain [CHAINS] = '{0, 0, 0};
+  int worst_start [CHAINS] = '{0, 0, 0};
 
   function automatic int cos_of(int th);
     longint t2;
@@ -333,6 +347,7 @@ module lane_chain_tb;
     reference_sums(level);
     @(negedge clk);
     clear = 1'b1;
+    done_seen = '0;
     @(negedge clk);
     clear = 1'b0;
     reg_level = 2'(level);
@@ -341,36 +356,44 @@ module lane_chain_tb;
     @(negedge clk);
     reg_start = 1'b0;
     wait_cycles = 0;
-    while (!done && wait_cycles < TIMEOUT) begin
+    while (done_seen != '1 && wait_cycles < TIMEOUT) begin
       @(negedge clk);
       wait_cycles++;
     end
-    if (!done) begin
+    if (done_seen != '1) begin
       $error("%s: the pass never ended", name);
       errors++;
       return;
     end
-    for (int k = 0; k < 9; k++) begin
-      if (field(acc, k) != expected[k]) begin
-        $error("%s: accumulator %0d is %0d, expected %0d", name, k, field(acc, k), expected[k]);
+    repeat (20) @(negedge clk);
+    for (int n = 0; n < CHAINS; n++) begin
+      for (int k = 0; k < 9; k++) begin
+        if (field(chain_acc[n], k) != expected[k]) begin
+          $error("%s, %0d lanes: accumulator %0d is %0d, expected %0d", name, n + 1, k, field(chain_acc[n], k), expected[k]);
+          errors++;
+        end
+      end
+      if (longint'(chain_acc[n].nvalid) != expected_valid || longint'(chain_acc[n].nmasked) != expected_masked) begin
+        $error("%s, %0d lanes: %0d valid and %0d masked samples, expected %0d and %0d", name, n + 1,
+               chain_acc[n].nvalid, chain_acc[n].nmasked, expected_valid, expected_masked);
         errors++;
       end
-    end
-    if (longint'(acc.nvalid) != expected_valid || longint'(acc.nmasked) != expected_masked) begin
-      $error("%s: %0d valid and %0d masked samples, expected %0d and %0d", name, acc.nvalid, acc.nmasked,
-             expected_valid, expected_masked);
-      errors++;
-    end
-    repeat (20) @(negedge clk);
-    // The read markers trail the reads by a fixed 16 cycles.
-    $display("%s: %0d valid samples, first read %0d cycles after the start, %0d cycles from first to last read, done %0d cycles after the last beat",
-             name, acc.nvalid, first_read_cycle - 16 - start_cycle, last_read_cycle - first_read_cycle + 1,
-             done_cycle - last_beat_cycle);
-    if (done_cycle - last_beat_cycle > worst_drain) begin
-      worst_drain = done_cycle - last_beat_cycle;
-    end
-    if (first_read_cycle - 16 - start_cycle > worst_start) begin
-      worst_start = first_read_cycle - 16 - start_cycle;
+      // The read markers trail the reads by a fixed 16 cycles.
+      $display("%s, %0d lanes: %0d valid samples, first read %0d cycles after the start, %0d cycles from first to last read, done %0d cycles after the last beat",
+               name, n + 1, chain_acc[n].nvalid, first_read_cycle[n] - 16 - start_cycle,
+               last_read_cycle[n] - first_read_cycle[n] + 1, done_cycle[n] - last_beat_cycle[n]);
+      // Two lane stages, the tree register above one lane, and the done pulse.
+      if (done_cycle[n] - last_beat_cycle[n] != ((n == 0) ? 3 : 4)) begin
+        $error("%s, %0d lanes: the accumulators finish %0d cycles after the last beat", name, n + 1,
+               done_cycle[n] - last_beat_cycle[n]);
+        errors++;
+      end
+      if (done_cycle[n] - last_beat_cycle[n] > worst_drain[n]) begin
+        worst_drain[n] = done_cycle[n] - last_beat_cycle[n];
+      end
+      if (first_read_cycle[n] - 16 - start_cycle > worst_start[n]) begin
+        worst_start[n] = first_read_cycle[n] - 16 - start_cycle;
+      end
     end
   endtask
 
@@ -388,8 +411,11 @@ module lane_chain_tb;
     run_pass("full level, extreme image", 2, 0, 0, 0);
     ref_set = 1'b0;
     run_pass("half level, extreme image", 1, -8192, -200, 300);
-    $display("lane_chain_tb: %0d lanes, first read at most %0d cycles after the start, accumulators done at most %0d cycles after the last beat, %0d errors",
-             LANES, worst_start, worst_drain, errors);
+    for (int n = 0; n < CHAINS; n++) begin
+      $display("lane_chain_tb: %0d lanes, first read at most %0d cycles after the start, accumulators done at most %0d cycles after the last beat",
+               n + 1, worst_start[n], worst_drain[n]);
+    end
+    $display("lane_chain_tb: %0d errors", errors);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

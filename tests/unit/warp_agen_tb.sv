@@ -165,6 +165,26 @@ module warp_agen_tb;
     end
   endtask
 
+  // FIRST BEAT
+  // Cycles from the start to the first beat, counted from the edge that takes the
+  // start. A registration pass keeps the figure of the release before the setup
+  // moved onto the multiplier, and a blend gets its first beat four cycles sooner.
+  localparam int REGISTRATION_FIRST_BEAT = 6;
+  localparam int BLEND_FIRST_BEAT = 11;
+
+  task automatic first_beat_time(bit blend);
+    int cycles;
+    cycles = 1;
+    while (pt_valid[0] !== 1'b1 && cycles < 100) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles != (blend ? BLEND_FIRST_BEAT : REGISTRATION_FIRST_BEAT)) begin
+      $error("%s pass: first beat %0d cycles after the start", blend ? "blend" : "registration", cycles);
+      errors++;
+    end
+  endtask
+
   // PASSES
   // The first passes take every beat at once, which shows the generator's own rate.
   task automatic run_pass(bit blend, int level);
@@ -188,6 +208,7 @@ module warp_agen_tb;
       check_pass(0);
       check_pass(1);
       check_pass(2);
+      first_beat_time(blend);
     join
     repeat (2) @(negedge clk);
     if (busy !== 3'b000) begin
@@ -219,7 +240,13 @@ module warp_agen_tb;
         angle = (pass < 9) ? 1.5707963267948966 * (pass / 2) : 6.283185307179586 * $urandom_range(0, 9999) / 10000.0;
         pose_c = 16'($rtoi($floor(16384.0 * $cos(angle) + 0.5)));
         pose_s = 16'($rtoi($floor(16384.0 * $sin(angle) + 0.5)));
-        if (pass % 10 == 9) begin
+        // Two passes take the ends of every input range.
+        if (pass == 19 || pass == 29) begin
+          pose_c = (pass == 19) ? -16'sd32768 : 16'sd32767;
+          pose_s = -16'sd32768;
+          blend_dx0 = (pass == 19) ? 32'h8000_0000 : 32'h7fff_ffff;
+          blend_dy0 = (pass == 19) ? 32'h7fff_ffff : 32'h8000_0000;
+        end else if (pass % 10 == 9) begin
           blend_dx0 = 32'($urandom());
           blend_dy0 = 32'($urandom());
         end else begin
