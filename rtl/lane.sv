@@ -185,7 +185,8 @@ module lane
   end
 
   // PRODUCTS
-  // Formed from the stage 2 registers and registered by the lane tree.
+  // Formed from the stage 2 registers. A single lane's products go straight into
+  // the accumulators, and the lane tree registers the sum of more lanes.
   assign prod.a11 = s2_gx * s2_gx;
   assign prod.a12 = s2_gx * s2_gy;
   assign prod.a13 = s2_gx * s2_j3;

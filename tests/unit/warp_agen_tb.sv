@@ -225,6 +225,15 @@ module warp_agen_tb;
   initial begin
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
+
+    // Every output holds its reset value until the first pass.
+    repeat (2) @(negedge clk);
+    if (pt_valid !== 3'b000 || busy !== 3'b000 || pt_last !== 3'b000 || pt_one !== '0 || pt_two !== '0 ||
+        pt_three !== '0) begin
+      $error("an output is not at its reset value before the first pass");
+      errors++;
+    end
+
     for (int pass = 0; pass < PASSES; pass++) begin
       if (pass % 2 == 0) begin
         longint th;
