@@ -52,6 +52,7 @@ module lane
   assign step_next = step_base + d_cross * fx_s;
 
   logic               s1_valid;
+  logic               s1_sample;
   logic               s1_blend;
   logic               s1_last;
   logic [1:0]         s1_level;
@@ -70,6 +71,7 @@ module lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      s1_sample <= 1'b0;
       s1_blend <= 1'b0;
       s1_last <= 1'b0;
       s1_level <= '0;
@@ -86,6 +88,7 @@ module lane
       s1_y <= '0;
     end else begin
       s1_valid <= in_valid;
+      s1_sample <= sample_on;
       s1_blend <= in_blend;
       s1_last <= in_last;
       s1_level <= in_level;
@@ -139,6 +142,7 @@ module lane
   assign v2 = {s1_y, 1'b0} - {1'b0, half_height};
 
   logic               s2_valid;
+  logic               s2_sample;
   logic               s2_blend;
   logic               s2_last;
   logic signed [12:0] s2_e;
@@ -155,6 +159,7 @@ module lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+      s2_sample <= 1'b0;
       s2_blend <= 1'b0;
       s2_last <= 1'b0;
       s2_e <= '0;
@@ -169,10 +174,11 @@ module lane
       s2_y <= '0;
     end else begin
       s2_valid <= s1_valid;
+      s2_sample <= s1_sample;
       s2_blend <= s1_blend;
       s2_last <= s1_last;
       s2_e <= error_next;
-      s2_j3 <= s1_gy * u2 - s1_gx * v2;
+      s2_j3 <= s1_sample ? s1_gy * u2 - s1_gx * v2 : 17'sd0;
       s2_gx <= s1_gx;
       s2_gy <= s1_gy;
       s2_en <= s1_en;
@@ -186,16 +192,22 @@ module lane
 
   // PRODUCTS
   // Formed from the stage 2 registers. A single lane's products go straight into
-  // the accumulators, and the lane tree registers the sum of more lanes.
+  // the accumulators, and the lane tree registers the sum of more lanes. The taps
+  // and positions of a cycle without a sample hold no reset, so J3 and the error
+  // are cleared for it as well as the gradients, and an unknown never reaches
+  // the accumulators.
+  logic signed [12:0] e_sample;
+
+  assign e_sample = s2_sample ? s2_e : 13'sd0;
   assign prod.a11 = s2_gx * s2_gx;
   assign prod.a12 = s2_gx * s2_gy;
   assign prod.a13 = s2_gx * s2_j3;
   assign prod.a22 = s2_gy * s2_gy;
   assign prod.a23 = s2_gy * s2_j3;
   assign prod.a33 = s2_j3 * s2_j3;
-  assign prod.b1 = s2_gx * s2_e;
-  assign prod.b2 = s2_gy * s2_e;
-  assign prod.b3 = s2_j3 * s2_e;
+  assign prod.b1 = s2_gx * e_sample;
+  assign prod.b2 = s2_gy * e_sample;
+  assign prod.b3 = s2_j3 * e_sample;
 
   // OUTPUTS
   // On a registration beat the sample field carries the error. The blender takes
