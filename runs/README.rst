@@ -296,3 +296,4 @@ Records:
 - R11 the deck's extra rules through the sign-off command on the release 1.0 layouts
 - R12 clock figures of release 1.0 against the sign-off
 - R14 outline and floorplan of release 1.1
+- R13 area recovery by unit
