@@ -65,3 +65,44 @@ if {$banned_masters eq {}} {
   error "eco: $kit_update/banned_cells.txt lists no cell"
 }
 set_dont_use $banned_masters
+
+# HELD TREES
+# The flow rebuilds the reset nets, scan_en and test_mode as buffer trees and
+# holds them against repair, but a DEF carries no hold. The flow's own query
+# finds them again here, so that repair neither buffers nor resizes them. A net
+# without repeaters was left alone by the flow and is not held.
+set block [ord::get_db_block]
+set tree_roots [dict keys [reset_roots]]
+foreach port {scan_en test_mode} {
+  lappend tree_roots [[[$block findBTerm $port] getNet] getName]
+}
+set held_cells [dict create]
+set held_nets 0
+foreach root_name $tree_roots {
+  set root [$block findNet $root_name]
+  lassign [tree_below $root] sinks repeaters levels
+  if {$repeaters eq {}} {
+    continue
+  }
+  $root setDoNotTouch 1
+  incr held_nets
+  foreach repeater $repeaters {
+    if {[[$repeater getMaster] getName] in $banned_masters} {
+      continue
+    }
+    $repeater setDoNotTouch 1
+    dict set held_cells [$repeater getName] 1
+    [[output_of $repeater] getNet] setDoNotTouch 1
+    incr held_nets
+  }
+  puts "eco: $root_name held, [llength $repeaters] tree cells in up to $levels levels, [llength $sinks] sinks"
+}
+
+# A cell named as the flow names its tree cells but outside every held tree
+# means the query no longer finds what the flow built.
+foreach inst [$block getInsts] {
+  if {[regexp {^(reset_tree_|scan_en_tree|test_mode_tree)} [$inst getName]] && ![dict exists $held_cells [$inst getName]]} {
+    error "eco: tree cell [$inst getName] is outside every tree that the query finds"
+  }
+}
+puts "eco: [dict size $held_cells] tree cells and $held_nets tree nets held"

@@ -3,14 +3,14 @@ source [file dirname [info script]]/procs.tcl
 # LEGALIZE NEW AND RESIZED CELLS
 # Every other standard cell is locked while the placer runs, so only the cells
 # that the ECO added or resized can move, and each gets its status back after.
-set frozen [read_layout_state $run_dir/frozen_state.txt]
-set changes [compare_layout $frozen]
+set reference [read_layout_state $reference_state]
+set changes [compare_layout $reference]
 set block [ord::get_db_block]
 
-# A cell that a repair shifted to make room for another goes back to its frozen
+# A cell that a repair shifted to make room for another goes back to its recorded
 # place, and the new cells give way to it.
 foreach name [dict get $changes moved] {
-  lassign [dict get $frozen cells $name] master x y orient
+  lassign [dict get $reference cells $name] master x y orient
   set inst [$block findInst $name]
   $inst setLocation $x $y
   $inst setOrient $orient

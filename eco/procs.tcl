@@ -203,6 +203,10 @@ proc timing_figures {scenes violators} {
       lappend figures "${scene}_${kind}_failing $failing"
     }
   }
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set file [open $violators a]
+  puts $file "limits\n$text"
+  close $file
   lappend figures "max_slew_violations [sta::max_slew_violation_count]"
   lappend figures "max_capacitance_violations [sta::max_capacitance_violation_count]"
   lappend figures "max_fanout_violations [sta::max_fanout_violation_count]"

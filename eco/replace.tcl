@@ -2,7 +2,10 @@ source [file dirname [info script]]/procs.tcl
 source [file dirname [info script]]/banned_masters.tcl
 
 # FROZEN STATE
-write_layout_state $run_dir/frozen_state.txt
+# Placement and routing work against this state until a later step records
+# another.
+set reference_state $run_dir/frozen_state.txt
+write_layout_state $reference_state
 
 # PARASITICS
 # The routed layout is extracted before any edit, so every untouched net keeps

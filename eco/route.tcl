@@ -4,8 +4,8 @@ source [file dirname [info script]]/procs.tcl
 # A net is routed again if its pins changed or one of its cells was added,
 # resized or moved. Its old wires go, and the incremental global route gives it
 # new guides.
-set frozen [read_layout_state $run_dir/frozen_state.txt]
-set changes [compare_layout $frozen]
+set reference [read_layout_state $reference_state]
+set changes [compare_layout $reference]
 set block [ord::get_db_block]
 set cleared 0
 foreach name [dict get $changes nets] {
