@@ -28,7 +28,6 @@ module async_fifo #(
   // a factor of two of each other, as in every mode of this design.
   localparam int HOLD  = 8;
   localparam int QUIET = 16;
-  localparam int QUIET_BITS = $clog2(QUIET + 1);
 
   function automatic logic [POINTER-1:0] gray_to_binary(input logic [POINTER-1:0] gray);
     logic [POINTER-1:0] binary;
@@ -51,7 +50,7 @@ module async_fifo #(
 
   logic                  wr_live;
   logic                  wr_alive;
-  logic [QUIET_BITS-1:0] wr_quiet;           // cycles down, saturating at QUIET
+  logic [QUIET-1:0]      wr_quiet;
   logic                  wr_peer_alive;
   logic                  wr_run;
   logic                  wr_full;
@@ -83,24 +82,18 @@ module async_fifo #(
     .q     (wr_peer_gray)
   );
 
-  // The quiet count has no reset and holds still while the side runs. Any start
-  // value is full after QUIET cycles down, and an unknown one takes the last
-  // branch in simulation, so a run from unknown state leaves reset as the
-  // hardware does.
+  // The quiet count fills from bit 0, so bit 0 tells whether any bit is set and
+  // the register holds still while the side runs.
   always_ff @(posedge wr_clk) begin
-    if (wr_alive) begin
-      if (wr_quiet != '0) begin
-        wr_quiet <= '0;
-      end
-    end else if (wr_quiet < QUIET_BITS'(QUIET)) begin
-      wr_quiet <= wr_quiet + 1'b1;
-    end else begin
-      wr_quiet <= QUIET_BITS'(QUIET);
+    if (wr_alive && wr_quiet[0]) begin
+      wr_quiet <= '0;
+    end else if (!wr_alive) begin
+      wr_quiet <= {wr_quiet[QUIET-2:0], 1'b1};
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    wr_alive <= wr_live & (wr_alive | (wr_quiet >= QUIET_BITS'(QUIET)));
+    wr_alive <= wr_live & (wr_alive | wr_quiet[QUIET-1]);
   end
 
   assign wr_run     = wr_alive & wr_peer_alive;
@@ -115,7 +108,7 @@ module async_fifo #(
   always_ff @(posedge wr_clk) begin
     if (wr_push) begin
       wr_gray <= gray_increment(wr_gray);
-    end else if (!wr_run && (!wr_peer_alive || wr_quiet >= QUIET_BITS'(HOLD))) begin
+    end else if (!wr_run && (!wr_peer_alive || wr_quiet[HOLD-1])) begin
       wr_gray <= '0;
     end
   end
@@ -137,7 +130,7 @@ module async_fifo #(
   // READ SIDE
 
   logic                  rd_live;
-  logic [QUIET_BITS-1:0] rd_quiet;           // cycles down, saturating at QUIET
+  logic [QUIET-1:0]      rd_quiet;
   logic                  rd_peer_alive;
   logic                  rd_run;
   logic                  rd_empty;
@@ -167,19 +160,15 @@ module async_fifo #(
   );
 
   always_ff @(posedge rd_clk) begin
-    if (rd_alive) begin
-      if (rd_quiet != '0) begin
-        rd_quiet <= '0;
-      end
-    end else if (rd_quiet < QUIET_BITS'(QUIET)) begin
-      rd_quiet <= rd_quiet + 1'b1;
-    end else begin
-      rd_quiet <= QUIET_BITS'(QUIET);
+    if (rd_alive && rd_quiet[0]) begin
+      rd_quiet <= '0;
+    end else if (!rd_alive) begin
+      rd_quiet <= {rd_quiet[QUIET-2:0], 1'b1};
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    rd_alive <= rd_live & (rd_alive | (rd_quiet >= QUIET_BITS'(QUIET)));
+    rd_alive <= rd_live & (rd_alive | rd_quiet[QUIET-1]);
   end
 
   assign rd_run     = rd_alive & rd_peer_alive;
@@ -191,7 +180,7 @@ module async_fifo #(
     if (rd_pop) begin
       rd_gray   <= gray_increment(rd_gray);
       rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
-    end else if (!rd_run && (!rd_peer_alive || rd_quiet >= QUIET_BITS'(HOLD))) begin
+    end else if (!rd_run && (!rd_peer_alive || rd_quiet[HOLD-1])) begin
       rd_gray   <= '0;
       rd_select <= DEPTH'(1);
     end
