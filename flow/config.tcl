@@ -11,7 +11,7 @@ set rc_file      $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # FLOORPLAN
 set target_utilization 0.53
 set die_aspect         1.5
-set floorplan_die      {}                  ;# width and height in um once the outline is fixed, else derived
+set floorplan_die      {2437.92 1625.40}   ;# fixed at the 1.1 freeze, derived at 53% and 3:2
 set core_margin        {10.08 11.34}      ;# x and y, whole tracks and rows
 set macro_halo         40.0
 set strip_gap          120.0               ;# between the two macro columns of a strip, the pyramid buses' way out
