@@ -433,11 +433,48 @@ before it was merged. Record R13 gives the counts and margins of each step.
 - Tile output and result FIFOs keep eight entries. At four, a decision of
   ``resets_alone`` moved by 52 cycles (tile output), and the result packet arrived late
   enough to change a locked reset case (result).
-- Each FIFO side counts its quiet time in a 5-bit counter instead of a 16-bit shift
-  register, with the same thresholds.
+- Each FIFO side still counts its quiet time in its 16-bit shift register. A 5-bit
+  counter with the same thresholds passed every RTL run, but from an unknown start it
+  left the quiet state only by the simulator's choice of branch, and the four-state
+  workload run of the synthesized netlist kept ``s_frame_tready`` unknown after reset.
+  The shift register fills with ones from any start, so the change was taken back
+  (22 registers a FIFO kept).
 - Pyramid builder. One write register serves both full-resolution banks, the read-back
   wait carries pixel-pair sums rather than words, and each beat keeps only the half of
   the read-back word that it uses.
+- Fetch unit. The unit follows the raster order of the samples. A beat waits four
+  cycles in a short line while its words are read. Each current-image bank keeps a
+  ring of four words in the order the samples first need them, and only the two newest
+  are compared with a sample's address; the design asserts the ring bound in every
+  run. Each of the three reference row streams keeps two words in slots fixed by the
+  word's column, the border rows are taken from the centre stream, and one read a
+  cycle serves the three streams over one data bus up to two lanes, an empty stream
+  first. Word slots, stream words, read stages and output taps hold no reset, so
+  synthesis gates their clocks instead of holding them with multiplexers; a tap that no
+  written word holds reads as zero. Every pass of the unit bench at one and two lanes
+  is as fast as before or faster.
+- Solver. One 26 x 24 product stage replaces two 26 x 13 partial products, with a
+  49-bit sum. The divisor and the scaled updates use the operand A normaliser in cycles
+  that the schedule leaves idle (``pd`` issued in cycle 22, numerators in 23 to 31, the
+  singular test when ``pd`` lands), a new sum can start from a set value (the pose
+  factor, the rounding of sin and both pose offsets need no adders of their own), and
+  the step and parameter clamps and one pose offset subtractor are shared. Every
+  solve takes the same cycles as in release 1.0 and gives the same result; the unit
+  bench checks the sum against a 64-bit copy and fails on an alignment, reciprocal or
+  operand edge not taken.
+- Lane, lane tree and accumulators. The lane has two stages whose registers load every
+  cycle. The nine products are formed from stage 2's gradients, ``J3`` and error, and
+  every product of an empty, masked or blend beat is zero, so the accumulators add
+  without an enable; at one lane the products go straight into them. The lane clears
+  ``J3`` and the error for a cycle without a sample, since the fetch unit's taps now
+  hold no reset and an unknown would otherwise reach a sum in a four-state run. With
+  the other changes, the turnaround is 90 to 91 cycles on the merged RTL (95 to 96 in
+  release 1.0) and the iteration 8,183 to 8,187 lane cycles (8,186 to 8,198).
+- Warp generator. Row starts are formed by addition in two accumulators that hold
+  twice the next row start, the first row of registration and blend comes from the one
+  setup multiplier, the blend offsets are read during the setup instead of copied, and
+  the output register steps along the row. Registers fall from 691 to 228; a blended
+  tile starts four cycles sooner and registration keeps its timing.
 
 Idle power
 ^^^^^^^^^^

@@ -204,3 +204,15 @@ without its hold (no zero-delay test can tell it apart) and the warp generator's
 register reset (killed by a new check in the warp generator bench). The merged RTL's
 mutant run is part of the sign-off of the 1.1 layout. Equivalence was run only on the
 solver's synthesized netlist on its branch. Power is measured on the layouts.
+
+After this record
+-----------------
+
+The 5-bit quiet counter of the stream ends was taken back in commit 2d78e9b. Every RTL
+run passed with it, but from an unknown start it left the quiet state only by the
+simulator's choice of branch, and the four-state workload run of the synthesized
+netlist kept ``s_frame_tready`` unknown after reset. The 16-bit shift register fills
+with ones from any start. The flat synthesis of that commit, which is the frozen RTL of
+release 1.1, gives 47,016 cells and 8,078 registers; every locked case passes on it with
+the same decisions, and the capture margin probe gives the same smallest distances (42
+after a release, 24 after a need).
