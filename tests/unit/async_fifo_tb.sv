@@ -194,6 +194,38 @@ module async_fifo_tb;
     end
   end
 
+  // POINTER HOLD
+  // A side that sees its own reset while its peer runs must keep its pointer for
+  // HOLD cycles, so that the peer has stopped reading before the pointer returns
+  // to zero. In simulation the alive flag always crosses first, so a pointer
+  // cleared at once shows at the ports only with a crossing skew beyond the
+  // constraint. The hold is therefore checked on the pointers themselves.
+  int wr_holds;
+  int rd_holds;
+  int hold_errors;
+  int wr_hold_errors;
+  int rd_hold_errors;
+
+  pointer_hold_check u_wr_hold (
+    .clk        (wr_clk),
+    .alive      (dut.wr_alive),
+    .peer_alive (dut.wr_peer_alive),
+    .gray       (dut.wr_gray),
+    .holds      (wr_holds),
+    .errors     (wr_hold_errors)
+  );
+
+  pointer_hold_check u_rd_hold (
+    .clk        (rd_clk),
+    .alive      (dut.rd_alive),
+    .peer_alive (dut.rd_peer_alive),
+    .gray       (dut.rd_gray),
+    .holds      (rd_holds),
+    .errors     (rd_hold_errors)
+  );
+
+  assign hold_errors = wr_hold_errors + rd_hold_errors;
+
   // A reader in reset takes nothing
   assign rd_ready = rd_willing & rd_rst_n;
 
@@ -339,10 +371,16 @@ module async_fifo_tb;
     $display("FIGURE fifo_beats %0d", rd_received);
     $display("resets: write %0d, read %0d, both %0d, sweep rounds %0d", wr_resets, rd_resets,
              both_resets, sweep_rounds);
-    if (errors == 0 && rd_received > 1000) begin
+    $display("pointer holds: %0d on the write side, %0d on the read side", wr_holds, rd_holds);
+    if (wr_holds < 20 || rd_holds < 5) begin
+      $error("too few resets with a pointer to hold");
+      errors++;
+    end
+    if (errors == 0 && hold_errors == 0 && rd_received > 1000) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $error("%0d errors, %0d pointer hold errors, %0d beats read", errors, hold_errors, rd_received);
     end
     $finish;
   end
@@ -352,6 +390,46 @@ module async_fifo_tb;
     $error("watchdog");
     $display("BENCH FAIL");
     $finish;
+  end
+
+endmodule
+
+// Pointer hold of one side. Sampled between edges, so each check sees the
+// values that the next edge acts on.
+module pointer_hold_check #(
+  parameter int HOLD    = 8,
+  parameter int POINTER = 4
+) (
+  input  logic               clk,
+  input  logic               alive,
+  input  logic               peer_alive,
+  input  logic [POINTER-1:0] gray,
+  output int                 holds,       // resets seen with a non-zero pointer to keep
+  output int                 errors
+);
+
+  int                 down_edges = 0;
+  bit                 hold_due   = 1'b0;
+  logic [POINTER-1:0] kept;
+
+  initial begin
+    holds  = 0;
+    errors = 0;
+  end
+
+  always @(negedge clk) begin
+    if (hold_due && gray !== kept) begin
+      $error("%m: pointer moved from %b to %b on edge %0d of its own reset", kept, gray,
+             down_edges);
+      errors++;
+    end
+
+    down_edges = alive ? 0 : down_edges + 1;
+    hold_due   = !alive && peer_alive && down_edges <= HOLD;
+    kept       = gray;
+    if (hold_due && down_edges == 1 && gray != '0) begin
+      holds++;
+    end
   end
 
 endmodule
