@@ -45,7 +45,14 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# TIMING ROOM
+# Paths are built against a late derate 5% over the layout's and at high effort.
+# At the layout's derate the warp generator's row start paths left the kit-update
+# ECO 0.21 ns short of setup, since repair could not shorten them enough.
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+
+synthesize -effort high -stages $out_dir/stages
 
 # REPORTS
 write_netlist $out_dir/1_synth.v
