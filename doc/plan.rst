@@ -485,6 +485,20 @@ each layout of the job beside the cell count, and the always-on set shrinks with
 depths: narrower FIFO pointers, one-hot selects and their synchronisers. The limit
 stays 15%, with an aim of 11% before the ECO.
 
+The first layout of the frozen RTL measured 16.2% (4.51 of 27.77 mW), and 15.1% once
+synthesis was given more timing room. Idle power hardly fell from release 1.0 (about
+5.0 mW), because most of it is the ungated trees, the always-on set and the SRAM clock
+taps, which the area recovery left as they were. The taps of the eight frame banks
+took 0.65 mW in idle: each runs up to 1.9 mm from an early tree net with up to three
+strong repeaters, and only the SRAM's own gate at the far end was shut. The banks'
+tap gates and ``tap_enable`` registers now hang on the banks' root gate
+(``u_cg_banks``), whose enable is open in every cycle where a bank is selected or
+about to be (assertions ``a_bank_read_gate`` and ``a_bank_tap_gate``). The layout
+starts each frame bank's tap at its own copy of that root gate on the early tree net,
+as the tile SRAMs' taps start at a copy of the blender's gate, so the repeaters are
+quiet whenever the banks are shut. The SRAM accesses, their cycles and the leads at
+the macro pins are unchanged.
+
 Outline
 ^^^^^^^
 

@@ -340,19 +340,39 @@ puts [format "cts: copy of u_cg_blend on %s (%.3f ns), clock out %.3f ns, u_cg_b
 set core_box [[$block findBTerm core_clk] getBBox]
 set core_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
 set core_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set banks_gate [$block findInst u_cg_banks.u_cell]
+set banks_output [[$banks_gate findITerm GCLK] getNet]
 set tap_index 0
 dict for {name source_name} $sram_clock {
   set macro [$block findInst $name]
   set clock_pin [$macro findITerm A_CLK]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   lassign [dict get $tap_sinks $name] tap_gate tap_register sinks
+  set copy {}
+  set offset 0.5
   if {$source_name eq [$gate_output getName]} {
     set taps [list [list $blend_copy_output $blend_copy [rise_arrival blend_tap_gate/GCLK] {*}[$blend_copy getLocation]]]
+  } elseif {$source_name eq [$banks_output getName]} {
+    # A frame bank's tap starts at its own copy of the banks' root gate, so the
+    # repeaters are quiet while the banks are shut. The copy takes the early
+    # tree net and stands at the head of the tap.
+    set copy [odb::dbInst_create $block [$banks_gate getMaster] banks_tap_gate_$tap_index]
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$banks_gate findITerm $pin] getNet]
+    }
+    set copy_output [odb::dbNet_create $block banks_tap_clock_$tap_index]
+    $copy_output setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_output
+    set taps [tree_taps [[$block findBTerm core_clk] getNet]]
+    set offset 0.65
   } else {
     set taps [tree_taps [$block findNet $source_name]]
   }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_tap_$tap_index]
+  if {$copy ne {}} {
+    [$buffer findITerm A] connect $copy_output
+  }
   set reach [micron [expr {abs($pin_x - $core_x) + abs($pin_y - $core_y)}]]
   set stages [expr {$reach > 1500 ? 3 : 2}]
   set repeaters {}
@@ -377,7 +397,6 @@ dict for {name source_name} $sram_clock {
     set cell_x [expr {$cell_x + [[[$iterm getInst] getMaster] getWidth]}]
   }
   set per_micron 0.0003
-  set offset 0.5
   set chosen {}
   for {set try 0} {$try < 5} {incr try} {
     set tap [nearest_tap $taps $pin_x $pin_y [expr {$target - $offset}] $per_micron]
@@ -386,9 +405,17 @@ dict for {name source_name} $sram_clock {
       break
     }
     set chosen $net
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer setLocation $x $y
+    if {$copy eq {}} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+    } else {
+      [$copy findITerm CLK] disconnect
+      [$copy findITerm CLK] connect $net
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      $buffer setLocation [expr {$x + [[$copy getMaster] getWidth]}] $y
+    }
     $buffer setPlacementStatus PLACED
     set stage 0
     foreach repeater $repeaters {

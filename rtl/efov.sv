@@ -264,8 +264,10 @@ module efov
     .idle         (pyr_idle)
   );
 
+  // The banks' tap gates sit behind the banks' root gate, so their early taps
+  // are quiet in idle.
   frame_banks u_banks (
-    .clk        (core_clk),
+    .clk        (banks_clk),
     .read_clk   (banks_clk),
     .rst_n      (core_reset_n),
     .test_mode  (test_mode),
@@ -663,6 +665,8 @@ module efov
     !(|lf_en || |pb_en) || banks_clk_en);
   a_bank_data_gate: assert property (@(posedge core_clk) disable iff (!core_reset_n)
     (|lf_en || |pb_en) |=> banks_clk_en);
+  a_bank_tap_gate: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !(|lf_en_next || |pb_en_next) || banks_clk_en);
 
   // SCAN
   // The chains are stitched after placement, so the outputs only hold their
