@@ -269,6 +269,118 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0
      - 0
      - 0.94%
+   * - ``t1``
+     - GDS
+     - 1
+     - met (figure not kept)
+     - 0.000
+     - met (figure not kept)
+     - not kept
+     - 0
+     - not run
+     - not kept
+     - 58,015
+     - not kept
+     - not kept
+     - not run
+   * - ``1.1a``
+     - GDS
+     - 1
+     - +0.056
+     - 0.000
+     - +0.053
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 52,976
+     - not kept
+     - 0
+     - 1.36%
+   * - ``1.1a`` ECO
+     - ECO
+     - 1
+     - -0.210 (failed)
+     - -5.197
+     - +0.058
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 1.36% changed
+     - 0
+     - 0
+     - 1.36%
+   * - ``derate``
+     - global route
+     - 1
+     - -0.375 (stopped)
+     - not kept
+     - not timed
+     - not routed
+     - not kept
+     - not run
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+   * - ``1.1b``
+     - GDS
+     - 1
+     - +0.331
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - not run
+     - 1.038
+     - 51,948
+     - 55
+     - 0
+     - 0.57%
+   * - ``1.1b`` ECO
+     - ECO
+     - 1
+     - +0.058
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 0.57% changed
+     - 0
+     - 0
+     - 0.57%
+   * - ``1.1c``
+     - GDS
+     - 1
+     - +0.262
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - not run
+     - 1.044
+     - 51,862
+     - 21
+     - 0
+     - 0.46%
+   * - ``1.1c`` ECO
+     - ECO
+     - 1
+     - +0.049
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 0.46% changed
+     - 0
+     - 0
+     - 0.46%
 
 Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
 of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
@@ -280,6 +392,14 @@ ECO's own timing with the updated extraction, and the share of cells it changed 
 the Cells column. The ``idle2`` ECO row was made with the repair margins of 081ce12,
 which the clean sign-off's ECO uses as well. ``main`` is the clean checkout of commit
 081ce12 that record R07 signs off; its layout equals that of ``idle2``.
+
+Rows from ``t1`` on belong to release 1.1 (record R15). ``t1`` is the trial of an
+intermediate RTL (blender, stream ends and fetch unit changed) in the 1.1 outline.
+``1.1a``, ``1.1b`` and ``1.1c`` are flow run ``main`` in a clean checkout of commits
+4e71a96, cb179ce and c6a015c; ``derate`` is a worktree of cb179ce with the synthesis
+derate and without its high effort. Overflow counts edges over the physical tracks;
+every run had some gcell edges over the router's adjusted capacity (149 in ``1.1b``,
+478 in ``1.1c``), all with free tracks.
 
 Records:
 
@@ -295,5 +415,6 @@ Records:
 - R10 size of release 1.0 by unit, kind and structure
 - R11 the deck's extra rules through the sign-off command on the release 1.0 layouts
 - R12 clock figures of release 1.0 against the sign-off
-- R14 outline and floorplan of release 1.1
 - R13 area recovery by unit
+- R14 outline and floorplan of release 1.1
+- R15 layouts of the release 1.1 RTL: timing room for the ECO and idle power

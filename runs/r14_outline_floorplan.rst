@@ -91,3 +91,23 @@ in ``f63`` and 3.66 ns in ``f55``. ``make check`` passed on ``f10``, ``f63`` and
 
 Not run on these trials: clock tree, detailed routing, timing with real clocks and IR
 drop. The outline of release 1.1 and its own runs follow below once the RTL freezes.
+
+The outline of release 1.1
+--------------------------
+
+The frozen RTL (commit 2d78e9b) synthesized to 777,053 um2 of cells before scan, and
+the derivation at 53% and 3:2 gave the die of 2,437.92 x 1,625.40 um, the outline of
+the ``f55`` trial. It was fixed in the settings at commit aff3a35. The floorplan step
+reports a placeable gap of 42.40 um north and 38.62 um south of the tile pair, which
+reaches 305.44 um under the east strip column.
+
+The first routed layout of that RTL (record R15, run ``1.1a``) gave the global route's
+verdict on the committed floorplan with the real netlist: no edge over its physical
+tracks, and 341 gcell edges over the router's adjusted capacity, all with free
+tracks. Of the 320 listed in the congestion report, about 270 lie at and east of
+the tile pair's east edge (x 2,100 to 2,450 um, y 500 to 1,200 um), on the blender's bank write
+data and address, and about 50 in the south strip's column gap around the core clock
+and reset pins. None lies in the rows beside the tile pair, on the pyramid read buses
+or at the inner banks' first registers. Detailed routing ended with no violation. The layouts
+of commits cb179ce and c6a015c had 149 and 478 such edges, also all with free tracks,
+and routed clean. The picture of the routed release layout is ``doc/efov_layout.png``.
