@@ -156,7 +156,7 @@ module pyr_build
 
   logic            flush;
   logic [5:1]      stage_valid;
-  logic [5:1]      stage_row [1:5];
+  logic [4:0]      stage_row [1:5];    // row bits 5:1
   logic [3:0]      stage_word [1:5];
   logic [3:0][8:0] stage_sums [1:4];
   logic [3:0][8:0] beat_sums;
@@ -210,7 +210,7 @@ module pyr_build
     if (stage_valid[3]) begin
       above_full <= pb_rdata[FULL_EVEN];
     end
-    if (stage_valid[4] && stage_row[4][1]) begin
+    if (stage_valid[4] && stage_row[4][0]) begin
       above_pair <= stage_word[4][0] ? pb_rdata[PYR_EVEN][63:32] : pb_rdata[PYR_EVEN][31:0];
     end
   end
@@ -233,8 +233,8 @@ module pyr_build
   end
 
   assign half_write = stage_valid[4] & stage_word[4][0];
-  assign half_bank  = stage_row[4][1];
-  assign half_addr  = {1'b0, stage_row[4][5:2], stage_word[4][3:1]};
+  assign half_bank  = stage_row[4][0];
+  assign half_addr  = {1'b0, stage_row[4][4:1], stage_word[4][3:1]};
 
   always_ff @(posedge clk) begin
     if (stage_valid[4] && !stage_word[4][0]) begin
@@ -263,12 +263,12 @@ module pyr_build
     end
   end
 
-  assign quarter_new  = stage_valid[5] & stage_row[5][1] & (stage_word[5][1:0] == 2'b11);
-  assign quarter_bank = stage_row[5][2];
-  assign quarter_addr = {1'b1, 2'b00, stage_row[5][5:3], stage_word[5][3:2]};
+  assign quarter_new  = stage_valid[5] & stage_row[5][0] & (stage_word[5][1:0] == 2'b11);
+  assign quarter_bank = stage_row[5][1];
+  assign quarter_addr = {1'b1, 2'b00, stage_row[5][4:2], stage_word[5][3:2]};
 
   always_ff @(posedge clk) begin
-    if (stage_valid[5] && stage_row[5][1]) begin
+    if (stage_valid[5] && stage_row[5][0]) begin
       case (stage_word[5][1:0])
         2'd0: quarter_low[15:0]  <= quarter_now;
         2'd1: quarter_low[31:16] <= quarter_now;
@@ -296,8 +296,8 @@ module pyr_build
   logic        quarter_go_bank;
   logic        quarter_blocked;
 
-  assign readback      = stage_valid[1] & stage_row[1][1] & ~stage_word[1][0];
-  assign readback_addr = {1'b0, stage_row[1][5:2], stage_word[1][3:1]};
+  assign readback      = stage_valid[1] & stage_row[1][0] & ~stage_word[1][0];
+  assign readback_addr = {1'b0, stage_row[1][4:1], stage_word[1][3:1]};
 
   assign quarter_go      = quarter_held | quarter_new;
   assign quarter_go_data = {quarter_held ? held_pixels : quarter_now, quarter_low};
@@ -334,9 +334,12 @@ module pyr_build
   logic             full_even_we;
   logic [8:0]       full_addr;
   logic [63:0]      full_wdata;
-  logic [3:2]       pyr_we;
-  logic [3:2][7:0]  pyr_addr;
-  logic [3:2][63:0] pyr_wdata;
+  logic             pyr_even_we;
+  logic [7:0]       pyr_even_addr;
+  logic [63:0]      pyr_even_wdata;
+  logic             pyr_odd_we;
+  logic [7:0]       pyr_odd_addr;
+  logic [63:0]      pyr_odd_wdata;
 
   assign port_en_next[FULL_EVEN] = window_beat & ~flush;
   assign port_en_next[FULL_ODD]  = window_beat & at_row[0] & ~flush;
@@ -361,34 +364,34 @@ module pyr_build
     end
 
     if (readback) begin
-      pyr_we[PYR_EVEN]    <= 1'b0;
-      pyr_addr[PYR_EVEN]  <= readback_addr;
+      pyr_even_we    <= 1'b0;
+      pyr_even_addr  <= readback_addr;
     end else if (half_write && !half_bank) begin
-      pyr_we[PYR_EVEN]    <= 1'b1;
-      pyr_addr[PYR_EVEN]  <= half_addr;
-      pyr_wdata[PYR_EVEN] <= {half_now, half_low};
+      pyr_even_we    <= 1'b1;
+      pyr_even_addr  <= half_addr;
+      pyr_even_wdata <= {half_now, half_low};
     end else if (quarter_go && !quarter_go_bank) begin
-      pyr_we[PYR_EVEN]    <= 1'b1;
-      pyr_addr[PYR_EVEN]  <= quarter_go_addr;
-      pyr_wdata[PYR_EVEN] <= quarter_go_data;
+      pyr_even_we    <= 1'b1;
+      pyr_even_addr  <= quarter_go_addr;
+      pyr_even_wdata <= quarter_go_data;
     end
 
     if (half_write && half_bank) begin
-      pyr_we[PYR_ODD]    <= 1'b1;
-      pyr_addr[PYR_ODD]  <= half_addr;
-      pyr_wdata[PYR_ODD] <= {half_now, half_low};
+      pyr_odd_we    <= 1'b1;
+      pyr_odd_addr  <= half_addr;
+      pyr_odd_wdata <= {half_now, half_low};
     end else if (quarter_go && quarter_go_bank) begin
-      pyr_we[PYR_ODD]    <= 1'b1;
-      pyr_addr[PYR_ODD]  <= quarter_go_addr;
-      pyr_wdata[PYR_ODD] <= quarter_go_data;
+      pyr_odd_we    <= 1'b1;
+      pyr_odd_addr  <= quarter_go_addr;
+      pyr_odd_wdata <= quarter_go_data;
     end
   end
 
   assign pb_en      = port_en;
   assign pb_en_next = port_en_next | port_en;   // also right when this clock is gated off
-  assign pb_we      = {pyr_we[PYR_ODD], pyr_we[PYR_EVEN], 1'b1, full_even_we};
-  assign pb_addr    = {{1'b0, pyr_addr[PYR_ODD]}, {1'b0, pyr_addr[PYR_EVEN]}, full_addr, full_addr};
-  assign pb_wdata   = {pyr_wdata[PYR_ODD], pyr_wdata[PYR_EVEN], full_wdata, full_wdata};
+  assign pb_we      = {pyr_odd_we, pyr_even_we, 1'b1, full_even_we};
+  assign pb_addr    = {{1'b0, pyr_odd_addr}, {1'b0, pyr_even_addr}, full_addr, full_addr};
+  assign pb_wdata   = {pyr_odd_wdata, pyr_even_wdata, full_wdata, full_wdata};
 
   // CAPTURE END
   // The capture ends in the cycle that forms its last write, because a frame or
