@@ -8,5 +8,9 @@ set hold_margin 0.02
 # are longer than their placement estimate. Without it one net of layout idle2
 # was over its capacitance limit once routed.
 repair_design -slew_margin 20 -cap_margin 20
+
+# The ECO is bounded by the cells it changes, not by their area, so repair may
+# spend area freely for setup.
+set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again

@@ -19,8 +19,12 @@ foreach mode {func shift} {
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # TIMING REPAIR
+# The setup margin is room for the kit update. Repair weighs a percent of the
+# period against 2 to 3% of area by default and stopped short of the margin on
+# the warp generator's row start paths, while area here has room to spare.
 estimate_parasitics -placement
 repair_design
+set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.05
 detailed_placement
