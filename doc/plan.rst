@@ -520,6 +520,16 @@ The ECO runs again on the new frozen database with the same scripts and configur
 The configuration names no instance of release 1.0 and computes its change figure from
 the database that it checks, so the 8% is counted against the new frozen cells.
 
+Two things changed in the ECO since release 1.0. It holds the reset, ``scan_en`` and
+``test_mode`` buffer trees as the flow built them, so repair neither buffers nor
+resizes them, and it repairs in two rounds: once on the placement estimate, and again
+on the routed and extracted layout, so a net that the router leads far round comes
+back within its limits. The kit update costs the frozen layout of release 1.1 about
+0.38 ns of setup on the warp generator's row start paths (record R15). Synthesis
+therefore builds against a late derate 5% over the layout's, and repair after the
+tree and in the ECO may spend area for setup, so that those paths leave the layout
+with room. The ECO then changes 0.55% of the cells.
+
 Floorplan
 ---------
 
@@ -695,8 +705,9 @@ RTL freeze
 The RTL first froze at commit 9402fab. From there an RTL change needs a reason from a
 report, a review or a failing test, recorded in runs/. The idle power check's failure
 in the clean sign-off (record R04), split by group in record R05, was such a reason:
-the gating of record R06 (commits 6728af8, 428599d and 89e6f55) is the last change to
-``rtl/``, and the design that the kit-update ECO starts from froze with it. The die
-outline stays fixed at 2,630.88 x 1,753.92 um with a core of 2,610.7 x 1,731.2 um, and
-the starting utilization is 52.9% (flow run ``main`` of the clean sign-off, record
-R07).
+the gating of record R06 (commits 6728af8, 428599d and 89e6f55) froze release 1.0.
+Release 1.1 changed the RTL by unit for its area recovery (record R13) and froze again
+at commit 2d78e9b. Its one later change, the frame banks' tap gates behind the banks'
+root gate (commit c6a015c, record R15), had its reason in the idle power check of the
+first 1.1 layouts. The die outline of release 1.1 is fixed at 2,437.92 x 1,625.40 um
+with a core of 2,417.76 x 1,602.72 um (plan, Area recovery).

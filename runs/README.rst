@@ -392,11 +392,67 @@ ECO's own timing with the updated extraction, and the share of cells it changed 
 the Cells column. The ``idle2`` ECO row was made with the repair margins of 081ce12,
 which the clean sign-off's ECO uses as well. ``main`` is the clean checkout of commit
 081ce12 that record R07 signs off; its layout equals that of ``idle2``.
+   * - ``1.1d``
+     - GDS
+     - 1
+     - +0.102
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - not run
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - ECO failed
+   * - ``1.1d`` ECO
+     - ECO
+     - 1
+     - -0.206 (failed)
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not run
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+   * - ``1.1e``
+     - GDS
+     - 1
+     - +0.337
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 0 (R16)
+     - 1.043
+     - 51,988
+     - 22
+     - 0
+     - 0.55%
+   * - ``1.1e`` ECO
+     - ECO
+     - 1
+     - +0.140
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 0 (R16)
+     - not kept
+     - 0.55% changed
+     - 0
+     - 0
+     - 0.55%
 
 Rows from ``t1`` on belong to release 1.1 (record R15). ``t1`` is the trial of an
 intermediate RTL (blender, stream ends and fetch unit changed) in the 1.1 outline.
-``1.1a``, ``1.1b`` and ``1.1c`` are flow run ``main`` in a clean checkout of commits
-4e71a96, cb179ce and c6a015c; ``derate`` is a worktree of cb179ce with the synthesis
+``1.1a`` to ``1.1e`` are flow run ``main`` of commits 4e71a96, cb179ce, c6a015c,
+6937aca and e487f1e, in a clean checkout except ``1.1d`` (the working tree of 6937aca); ``derate`` is a worktree of cb179ce with the synthesis
 derate and without its high effort. Overflow counts edges over the physical tracks;
 every run had some gcell edges over the router's adjusted capacity (149 in ``1.1b``,
 478 in ``1.1c``), all with free tracks.

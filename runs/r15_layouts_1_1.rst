@@ -118,3 +118,50 @@ All 11 locked cases and the 20 unit benches pass on that RTL.
 The aim of 11% is not reached. What stays in idle is the ungated trees, the
 always-on set of synchronisers, pointers, port flops and sequencer state, and the
 clock balance chains.
+
+The release layout
+------------------
+
+A whole sign-off with ``--record`` of the layout of c6a015c passed every check but
+one: the comparison of the final netlist with the RTL found 180 registers of the
+pyramid builder's write path, and the pyramid banks' ``tap_enable``, whose next states
+differ, and five bits of ``stage_row`` without a partner. The stage row numbers were
+held in ``[5:1]`` vectors and the two pyramid banks' write registers in ``[3:2]``
+arrays, and the comparison paired their bits with the wrong RTL bits. Commit 6937aca
+holds them in zero-based vectors with the same bits and behaviour (all 11 locked cases
+and the unit bench pass), and the comparison then passed (``--only rtl`` on that
+layout, 7 of 7 items).
+
+The new text gave synthesis another draw of cells, and setup after routing fell to
++0.102 ns, which the ECO could not carry (-0.206 ns after repair). The repair after
+the tree had stopped short of its 0.4 ns margin with the report that further steps
+cost more area than they gained, at 2.6% of area for 1% of the period. Commit e487f1e
+lets repair after the tree and in the ECO spend 20% of area for 1% of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 6937aca
+     - e487f1e
+   * - Cells as placed
+     - not kept
+     - 51,988
+   * - Setup after routing, slow (ns)
+     - +0.102
+     - +0.337
+   * - Hold after routing, fast (ns)
+     - +0.044
+     - +0.058
+   * - ECO setup, kit update, before and after repair (ns)
+     - not kept, -0.206
+     - +0.141, +0.140
+   * - ECO cells changed
+     - check failed
+     - 0.55%
+   * - Idle over full load (mW)
+     - not run
+     - 3.514 of 27.346, 12.8%
+
+The layout of e487f1e is the release layout of record R16; a clean checkout of that
+commit gave the same post-route and ECO figures.
