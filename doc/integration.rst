@@ -360,9 +360,11 @@ grid and the block's 3%.
 What is not signed off
 ----------------------
 
-Whole sign-off runs of both designs of release 1.1 on their own kit setups (with
-``--record``, record R16) gave ``SIGNOFF PASS efov`` on the kit as installed and
-``SIGNOFF PASS efov_eco`` on the kit update. The release run follows in record R16.
+Both designs of release 1.1 are signed off on their own kit setups by one clean
+``make signoff`` with ``--release`` at commit 7fc5a09 (record R16): ``SIGNOFF PASS efov``
+on the kit as installed and ``SIGNOFF PASS efov_eco`` on the kit update, with
+``signoff/pending`` empty. Both pass the project's own checks, idle power included
+(12.8% and 12.9% of full load).
 
 The hand-off has its own limits:
 
@@ -375,6 +377,6 @@ The hand-off has its own limits:
   markers, record R07) and were not run on release 1.1, so the chip's fill must cover
   the block's area, TopMetal2 included.
 - The deck's extra rules ran through the sign-off command on both release layouts,
-  with the kit's SRAMs as black boxes (record R16). The chip's own DRC
+  with the kit's SRAMs as black boxes (record R16: 862 rules, no marker on either). The chip's own DRC
   reads the SRAMs' layouts, which these runs did not.
 - The chip's own IR drop up to the feed points is not checked here.
