@@ -6,11 +6,11 @@ synthesize = gatesyn --run-record $(1)/synth.record.json tools/synth.tcl \
 
 # PLACE AND ROUTE
 # $(call place_and_route,LOG): runs flow/run.tcl with the FLOW_* variables of the stage
-place_and_route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(1) flow/run.tcl > /dev/null 2>&1 \
+place_and_route = FLOW_HOOKS=tools/noise.tcl laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(1) flow/run.tcl > /dev/null 2>&1 \
   || { grep -E "ERROR|Error" $(1) | tail -20; exit 1; }
 
 # $(call place_and_route_script,SCRIPT,LOG): runs a driver other than flow/run.tcl, such as eco/run.tcl
-place_and_route_script = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+place_and_route_script = FLOW_HOOKS=tools/noise.tcl laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
   || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
 
 # SIMULATION
