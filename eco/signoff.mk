@@ -3,7 +3,7 @@ ECO_SPEF := $(ECO_DIR)/after_slow.spef
 
 .PHONY: signoff-eco-ready signoff-eco eco-checks eco-check-banned eco-check-banned-bad \
   eco-check-fixed eco-check-fixed-bad eco-check-idle-power eco-check-idle-power-bad \
-  eco-check-scan eco-check-scan-bad
+  eco-check-scan eco-check-scan-bad eco-check-noise eco-check-noise-bad
 
 # SIGN-OFF OF THE ECO
 # The ECO's own configuration, on the kit update's views, with its own folder.
@@ -17,7 +17,7 @@ signoff-eco: signoff-eco-ready
 # Every check runs, and a miss in any of them fails the whole.
 eco-checks:
 	status=0; \
-	for check in eco-check-banned eco-check-fixed eco-check-scan eco-check-idle-power; do \
+	for check in eco-check-banned eco-check-fixed eco-check-scan eco-check-idle-power eco-check-noise; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -74,6 +74,20 @@ eco-check-idle-power: $(CHECKS)/cells.v $(ECO_DIR)/7_eco.def $(ECO_DIR)/timing_a
 # The idle window is taken over the whole workload. This must fail.
 eco-check-idle-power-bad: $(CHECKS)/cells.v $(ECO_DIR)/7_eco.def $(ECO_DIR)/timing_after.rpt
 	$(call idle_power,$(ECO_DIR)/7_eco.def,$(ECO_CHECKS)/power_bad,workload_start_ns workload_end_ns,$(ECO_CHECKS)/power_bad/report.txt)
+
+# NOISE ON PROTECTED NETS
+# The ECO's final stage runs the same noise analysis on its own routes and
+# updated extraction rules.
+eco-check-noise: $(ECO_DIR)/7_eco.def scripts/noise_report.awk
+	@mkdir -p $(ECO_CHECKS)
+	awk -f scripts/noise_report.awk $(ECO_DIR)/noise.rpt > $(ECO_CHECKS)/noise.rpt || { cat $(ECO_CHECKS)/noise.rpt; exit 1; }
+	cat $(ECO_CHECKS)/noise.rpt
+
+# The report loses its summary line. This must fail.
+eco-check-noise-bad: $(ECO_DIR)/7_eco.def scripts/noise_report.awk
+	@mkdir -p $(ECO_CHECKS)/noise_bad
+	grep -v "^protected_flagged" $(ECO_DIR)/noise.rpt > $(ECO_CHECKS)/noise_bad/noise.rpt
+	awk -f scripts/noise_report.awk $(ECO_CHECKS)/noise_bad/noise.rpt
 
 # HAND-OFF VIEWS
 # The ECO's views come from its database, which holds the updated technology

@@ -4,12 +4,12 @@ CHECK_TIMEOUT ?= 3600
 OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-idle-power \
-  check-idle-power-bad check-clocks check-clocks-bad checks power-groups
+  check-idle-power-bad check-clocks check-clocks-bad check-noise check-noise-bad checks power-groups
 
 # Every check runs, and a miss in any of them fails the whole.
 checks:
 	status=0; \
-	for check in check-scan check-xprop check-idle-power check-clocks; do \
+	for check in check-scan check-xprop check-idle-power check-clocks check-noise; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -172,6 +172,21 @@ check-clocks:
 # A routed layout given without its parasitics can't be timed. This must fail.
 check-clocks-bad:
 	$(call clock_report,$(CHECK_DEF),routed,,$(CHECKS)/clocks_bad,$(CHECKS)/clocks_bad/report.txt)
+
+# NOISE ON PROTECTED NETS
+# The final stage's noise report: no reset, test_mode, clock or synchroniser
+# net may be flagged by the router's noise analysis.
+check-noise: $(CHECK_DIR)/noise.rpt scripts/noise_report.awk
+	@mkdir -p $(CHECKS)
+	awk -f scripts/noise_report.awk $< > $(CHECKS)/noise.rpt || { cat $(CHECKS)/noise.rpt; exit 1; }
+	cat $(CHECKS)/noise.rpt
+
+# One hop net of the core reset tree is flagged as on the 1.1 layout. This must fail.
+check-noise-bad: $(CHECK_DIR)/noise.rpt scripts/noise_report.awk
+	@mkdir -p $(CHECKS)/noise_bad
+	awk '$$1 == "protected_flagged" { print "flag reset_tree   reset        0.69 reset_tree_u_rst_core_entry_hop_0_1_net"; $$2 += 1 } { print }' \
+	  $< > $(CHECKS)/noise_bad/noise.rpt
+	awk -f scripts/noise_report.awk $(CHECKS)/noise_bad/noise.rpt
 
 # RESET AND TEST NET TREES
 # Shape, insertion delay and slack of each reset net and of scan_en and
