@@ -4,12 +4,12 @@ CHECK_TIMEOUT ?= 3600
 OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-idle-power \
-  check-idle-power-bad check-clocks check-clocks-bad checks power-groups
+  check-idle-power-bad check-clocks check-clocks-bad check-bypass check-bypass-bad checks power-groups
 
 # Every check runs, and a miss in any of them fails the whole.
 checks:
 	status=0; \
-	for check in check-scan check-xprop check-idle-power check-clocks; do \
+	for check in check-scan check-xprop check-idle-power check-clocks check-bypass; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -172,6 +172,25 @@ check-clocks:
 # A routed layout given without its parasitics can't be timed. This must fail.
 check-clocks-bad:
 	$(call clock_report,$(CHECK_DEF),routed,,$(CHECKS)/clocks_bad,$(CHECKS)/clocks_bad/report.txt)
+
+# RESET BYPASS CELLS
+# Each cell that bypasses a reset synchroniser in test mode has both arms high
+# in functional mode, and must hold its output while its select moves.
+check-bypass:
+	rm -rf $(CHECKS)/bypass
+	mkdir -p $(CHECKS)/bypass
+	python3 scripts/bypass_cells.py $(CHECK_NETLIST) --cell-list $(CHECKS)/bypass/cells.txt > $(CHECKS)/bypass/cells.rpt \
+	  || { cat $(CHECKS)/bypass/cells.rpt; exit 1; }
+	grep -q " no$$" $(CHECKS)/bypass/cells.rpt && { cat $(CHECKS)/bypass/cells.rpt; echo "a bypass cell has an arm low in functional mode"; exit 1; } || true
+	python3 tests/cells/bypass_glitch/glitch.py $$(cat $(CHECKS)/bypass/cells.txt) --out $(CHECKS)/bypass/spice \
+	  > $(CHECKS)/bypass/glitch.rpt || { cat $(CHECKS)/bypass/glitch.rpt; exit 1; }
+	cat $(CHECKS)/bypass/cells.rpt $(CHECKS)/bypass/glitch.rpt
+
+# A mux built as two levels of NAND gates drops its output when the select
+# falls. This must fail.
+check-bypass-bad:
+	rm -rf $(CHECKS)/bypass_bad
+	python3 tests/cells/bypass_glitch/glitch.py nand_nand --out $(CHECKS)/bypass_bad
 
 # RESET AND TEST NET TREES
 # Shape, insertion delay and slack of each reset net and of scan_en and
