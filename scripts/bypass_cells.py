@@ -532,6 +532,29 @@ class Design:
                     pending.append(target)
         return found
 
+    def reaches(self, instance, targets):
+        # Whether a net of targets lies in the gates ahead of the instance, up
+        # to the first register or port
+        pending = [self.netlist.instances[instance][1][pin] for pin in self.cell(instance).inputs
+                   if pin in self.netlist.instances[instance][1]]
+        seen = set(pending)
+        while pending:
+            net = pending.pop()
+            if net in targets:
+                return True
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                continue
+            cell_name, pins = self.netlist.instances[driver[0]]
+            cell = self.cells[cell_name]
+            if cell.state:
+                continue
+            for pin in cell.inputs:
+                if pin in pins and pins[pin] not in seen:
+                    seen.add(pins[pin])
+                    pending.append(pins[pin])
+        return False
+
     def port_value(self, net):
         for pattern, value in self.hold:
             if fnmatch.fnmatchcase(net, pattern):
@@ -666,6 +689,7 @@ def find_bypass_cells(design, test_port):
 
     # Roots with a pin on the test mode tree
     found = []
+    split = []
     bypass_pins = 0
     for (instance, output), sinks in sorted(roots.items()):
         cell_name, pins = netlist.instances[instance]
@@ -674,6 +698,8 @@ def find_bypass_cells(design, test_port):
                    if pin in cell.inputs and net in test_polarity}
         if not selects:
             origins["other gate"] += len(sinks)
+            if design.reaches(instance, test_polarity):
+                split.append((instance, cell_name, len(sinks)))
             continue
         bypass_pins += len(sinks)
         released_levels = {released for _, _, released in sinks}
@@ -709,7 +735,7 @@ def find_bypass_cells(design, test_port):
             "both_high": released is not X and arms[0] == released and arms[1] == released,
         })
     origins["bypass cell"] = bypass_pins
-    return found, origins
+    return found, split, origins
 
 
 def report(found, origins, handle):
@@ -796,7 +822,7 @@ def main():
         if not netlist.instances:
             raise ParseError("module %s has no instances" % netlist.name)
         design = Design(netlist, cells, hold)
-        found, origins = find_bypass_cells(design, arguments.test_port)
+        found, split, origins = find_bypass_cells(design, arguments.test_port)
     except ParseError as error:
         print("FAIL cannot read the netlist: %s" % error)
         return 1
@@ -814,7 +840,12 @@ def main():
         with open(arguments.cell_list, "w") as handle:
             for cell_name in sorted({entry["cell"] for entry in found}):
                 print(cell_name, file=handle)
-    return 0
+
+    # A bypass spread over several gates can't be judged as one cell
+    for instance, cell_name, count in split:
+        print("FAIL %s %s drives %d asynchronous pins and has %s in the gates ahead of it"
+              % (instance, cell_name, count, arguments.test_port))
+    return 1 if split else 0
 
 
 if __name__ == "__main__":
