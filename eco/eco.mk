@@ -84,8 +84,8 @@ kit-update-bad-check:
 ECO_INPUT ?= $(BUILD)
 ECO_DIR ?= $(BUILD)/eco
 ECO_THREADS := 4
-ECO_SCRIPTS := eco/run.tcl eco/open.tcl eco/procs.tcl eco/banned_masters.tcl flow/config.tcl flow/procs.tcl
-ECO_STEPS := replace repair place route extract repair place route ../flow/fill ../flow/final changes
+ECO_SCRIPTS := eco/run.tcl eco/open.tcl eco/procs.tcl eco/banned_masters.tcl flow/config.tcl flow/procs.tcl flow/protected_nets.tcl tools/noise.tcl tools/noise_probe.tcl
+ECO_STEPS := replace repair protect place route extract repair protect place route quiet ../flow/fill ../flow/final changes
 ECO_INPUTS := $(ECO_INPUT)/6_final.def $(KIT_UPDATE)/check.rpt $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) scripts/banned_cells.tcl
 
 # The router runs eco/run.tcl with the ECO_* variables of the step.

@@ -1,5 +1,11 @@
 source [file dirname [info script]]/../flow/config.tcl
 source [file dirname [info script]]/../flow/procs.tcl
+source [file dirname [info script]]/../flow/protected_nets.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+  foreach hook $::env(FLOW_HOOKS) {
+    source $hook
+  }
+}
 
 set run_dir $::env(ECO_DIR)
 set kit_update $::env(KIT_UPDATE)

@@ -7,6 +7,7 @@ set corner       slow_1p08V_125C
 set sram_corner  slow_1p08V_125C
 set site         CoreSite
 set rc_file      $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules    $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # FLOORPLAN
 set target_utilization 0.53

@@ -14,6 +14,11 @@ if {$markers || $antennas || $wiring_faults} {
   error "final: the routed layout is not clean, see $run_dir/final_drc.rpt and $run_dir/final_antenna.rpt"
 }
 
+# NOISE REPORT
+set classes [net_classes]
+set flagged [noise_report $classes [noise_flags_fresh $rcx_rules $run_dir] $run_dir/noise.rpt]
+puts "final: [llength $flagged] protected nets flagged by the noise analysis"
+
 # CELL COUNTS
 report_cell_usage > $run_dir/final_cells.rpt
 set banned_report $run_dir/banned_cells.rpt

@@ -1,5 +1,13 @@
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/protected_nets.tcl
+
+# The router's own analyses, such as the noise report, come as hooks.
+if {[info exists ::env(FLOW_HOOKS)]} {
+  foreach hook $::env(FLOW_HOOKS) {
+    source $hook
+  }
+}
 
 set run_dir $::env(FLOW_RUN_DIR)
 set_thread_count $::env(FLOW_THREADS)

@@ -15,7 +15,6 @@ foreach mode {func shift} {
   define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
   define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
 }
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set_extraction_rules_file $rcx_rules
 
 # TIMING REPAIR
@@ -27,6 +26,9 @@ set_extraction_rules_file $rcx_rules
 repair_routed_timing -setup_margin 0.6 -hold_margin 0.03 \
   -extract_args [list -ext_model_file $rcx_rules] \
   -route_args [list -output_drc $run_dir/post_route_drc.rpt]
+
+# PROTECTED NETS AFTER REPAIR
+protect_routed_nets $rcx_rules $run_dir/post_route_noise_drc.rpt post-route
 
 # PARASITICS BY CORNER
 extract_parasitics -ext_model_file $rcx_rules

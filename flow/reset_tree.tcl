@@ -6,10 +6,15 @@
 # buffer at its centre, and the buffers are grouped again until one is left.
 # The step runs after the SRAM tap registers have moved to their SRAMs, and the
 # cells and nets built here are held, so later repairs leave the trees as built.
+# Buffers are sized at 20 fF of load for each unit of drive, and repeaters on a
+# long hop are buf_8 at least. The routed hops are about 1.5 times their
+# estimate, and behind buf_4 the router's noise analysis found six or seven of
+# them (100 to 140 fF) that a switching neighbour could flip. buf_8 cleared
+# all of them.
 set block [ord::get_db_block]
 set fanout_limit 8
 set wire_load 0.00017                       ;# pF a micron, the platform's signal wire
-set drive_load 0.04                         ;# pF for each unit of a buffer's drive
+set drive_load 0.02                         ;# pF for each unit of a buffer's drive
 set buffer_drives {1 2 4 8 16}
 set early_clock 0.5                         ;# ns ahead of the sinks' mean clock
 set max_hop 400.0                           ;# um of wire from a tree buffer to a load
@@ -161,7 +166,7 @@ proc add_buffer {name x y items} {
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
       set fraction [expr {double($stage) / ($stages + 1)}]
       lassign [legal_point [expr {round($x + $fraction * ($item_x - $x))}] [expr {round($y + $fraction * ($item_y - $y))}]] hop_x hop_y
-      set master [buffer_for $hop_x $hop_y [list $item] 4]
+      set master [buffer_for $hop_x $hop_y [list $item] 8]
       set item [place_buffer ${name}_hop_${index}_$stage $master $hop_x $hop_y [list $item]]
     }
     lappend reached $item

@@ -4,6 +4,12 @@ foreach {layer adjustment} $layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PROTECTED NETS
+# Reset, test_mode, clock and synchroniser nets are routed at twice the spacing.
+set classes [net_classes]
+set ruled [apply_protection $classes]
+puts "route: [llength $ruled] protected nets take the wide-spacing rule"
+
 # GLOBAL ROUTE
 # Overflow stops the stage here, since detailed routing on an overfull route only
 # runs long and leaves shorts.
