@@ -62,3 +62,26 @@ proc noise_flags {} {
   end_trial -undo
   return $flags
 }
+
+# The flags of the layout as it stands, from a session of its own.
+proc noise_flags_fresh {rules work} {
+  set database $work/noise_probe.odb
+  set listing $work/noise_probe.txt
+  file delete -force $listing
+  write_db $database
+  set ::env(NOISE_DB) $database
+  set ::env(NOISE_RULES) $rules
+  set ::env(NOISE_OUT) $listing
+  set ::env(NOISE_THREADS) [thread_count]
+  if {[catch {exec laypnr -exit -no_init -no_splash -threads [thread_count] -log $work/noise_probe.log tools/noise_probe.tcl >@ stdout 2>@ stderr} failure]} {
+    error "noise: the probe session failed ($failure), see $work/noise_probe.log"
+  }
+  set file [open $listing]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[lindex $lines end] ne "end"} {
+    error "noise: $listing is cut short"
+  }
+  file delete -force $database
+  return [lrange $lines 0 end-1]
+}
