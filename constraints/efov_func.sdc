@@ -68,10 +68,13 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # CROSSINGS
-# Every path between two clocks ends in a two-flop synchroniser or is FIFO data that
-# a synchronised Gray pointer qualifies. Each is bounded by the shorter period of the
-# pair, which also keeps the skew between pointer bits under one period, and has no
-# hold check because the clocks are asynchronous.
+# Every functional path between two clocks ends in a two-flop synchroniser or is FIFO
+# data that a synchronised Gray pointer qualifies. Each is bounded by the shorter
+# period of the pair, which also keeps the skew between pointer bits under one period,
+# and has no hold check because the clocks are asynchronous.
+# The same bounds take the scan paths that change clock: scan_in into a chain's first
+# flop, the link where a chain changes domain and a chain's last flop into scan_out.
+# No data uses them while scan_en is 0, and shift mode times them at 40 ns.
 # Pixel to core: frame FIFO pointers, data and reset state.
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks pix_clk] -to [get_clocks core_clk]
 # Pixel to core, asynchronous.
