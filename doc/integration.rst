@@ -28,7 +28,7 @@ timing repaired under the updated views, so it differs from the frozen design on
 buffers, their sizes and the wires of the nets they touch. Each design passes
 sign-off on its own kit setup (README). The figures on this page are those of
 release 1.1: the hand-off views of flow run ``main`` in the clean checkout of commit
-c6a015c and the release sign-off of that build (record R16), unless a figure names
+e487f1e and the release sign-off of that build (record R16), unless a figure names
 another run.
 
 Views
@@ -92,7 +92,7 @@ is a 0.20 um wide shape that reaches 0.72 um into the die, on the die edge.
    * - west
      - Metal3
      - 71
-     - y 722.40 to 927.36
+     - y 865.20 to 1018.08
      - frame stream, ``pix_clk``, ``pix_rst_n``
    * - east
      - Metal3
@@ -102,7 +102,7 @@ is a 0.20 um wide shape that reaches 0.72 um into the die, on the die edge.
    * - south
      - Metal2
      - 20
-     - x 803.52 to 906.24
+     - x 802.56 to 906.24
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, scan chains
    * - north
      -
@@ -110,13 +110,18 @@ is a 0.20 um wide shape that reaches 0.72 um into the die, on the die edge.
      -
      -
 
-From the bottom up, the east edge holds ``s_tile_tdata``, the tile input's control
-pins with ``fab_rst_n``, ``fab_clk`` at y = 823.20 um, ``m_tile_*``, and ``m_result_*``
-at the top. The west edge holds ``pix_rst_n``, the frame input's control pins,
-``pix_clk`` at y = 788.76 um and ``s_frame_tdata``. Each data bus is placed in bit
-order at a pitch of 0.84 um, its highest bit lowest. ``core_clk`` sits at
-x = 853.44 um and ``core_rst_n`` beside it, in the gap between the two columns of
-SRAMs through which the clock trunk enters.
+From the bottom up, the east edge holds ``m_result_*``, ``fab_clk`` at y = 871.92 um,
+the tile output's control pins and ``m_tile_tdata``, then ``fab_rst_n`` with the tile
+input's control pins, and ``s_tile_tdata`` at the top. The west edge holds
+``pix_rst_n``, ``s_frame_tready`` and ``s_frame_tvalid``, ``pix_clk`` at
+y = 895.44 um, ``s_frame_tdata``, and ``s_frame_tuser`` and ``s_frame_tlast`` at the
+top. Each data bus is placed in bit order at a pitch of 0.84 um, its highest bit
+lowest. ``core_clk`` sits at x = 853.44 um and ``core_rst_n`` beside it, in the gap
+between the two columns of SRAMs through which the clock trunk enters.
+
+The pin placer chooses the order within each edge's span, and earlier builds came out
+with other orders (record R17). The ``efov.pins`` and ``efov.lef`` of the hand-off
+are the reference, and the ECO's pins equal the frozen design's.
 
 Each line of ``efov.pins`` gives the edge, the order along it, the pin, the layer,
 the centre (x, y) and the width and height of one shape, all in um. Pins are ordered
@@ -335,10 +340,12 @@ Power
 
 ``VDD`` and ``VSS`` are pins on TopMetal1, as 24 vertical straps each, 5 um wide,
 from y = 11.12 to 1614.28 um. ``VSS`` straps are centred at x = 35.28 + 100.8 k um and
-``VDD`` straps at x = 85.68 + 100.8 k um, for k = 0 to 23. A further ``VDD`` strap at
-x = 854.44 um, in the strips' column gap, stands in four pieces (y = 11.12 to 174.51,
-188.37 to 469.35, 1163.61 to 1444.59 and 1450.89 to 1614.28 um). The block has one supply. The SRAMs'
-array supply (``VDDARRAY!``) is joined to ``VDD`` inside.
+``VDD`` straps at x = 85.68 + 100.8 k um, for k = 0 to 23. Eight ``VSS`` straps
+(x = 841.68 um and the seven from x = 1748.88 um east) run from y = 10.71 to
+1614.69 um instead. A further ``VDD`` strap at x = 854.44 um, in the strips' column
+gap, stands in four pieces (y = 11.12 to 174.51, 188.37 to 469.35, 1163.61 to 1444.59
+and 1450.89 to 1614.28 um). The block has one supply. The SRAMs' array supply
+(``VDDARRAY!``) is joined to ``VDD`` inside.
 
 Inside, the Metal1 rails drop straight to the TopMetal1 straps through via stacks.
 Over each SRAM, Metal5 straps 2 um wide at a 15 um pitch cross its Metal4 supply pins
