@@ -328,9 +328,10 @@ proc protect_routed_nets {rules drc_report label} {
     set ruled [apply_protection $classes]
     set flagged {}
     foreach flag [noise_flags_fresh $rules [file dirname $drc_report]] {
-      set name [lindex $flag 1]
+      lassign $flag kind name figure
       if {[dict exists $classes $name] && [dict get $classes $name] in [protected_classes]} {
         lappend flagged $name
+        puts "$label: round $round flags $name ($kind, $figure)"
       }
     }
     puts "$label: round $round, [llength $ruled] nets took the rule, [llength $flagged] protected nets flagged"
