@@ -9,7 +9,8 @@ come from a second review of the plan, and R11 to R14 from a review of the idle 
 plan. R15 to R18 come from the review of the area recovery plan of release 1.1, and R19
 to R26 from a review of the same plan by a reader who had only the requirements and
 the plan; where a finding is still being worked, its last column says what will cover
-it. Cases S1 and S2 come from our own check of the
+it. R27 to R30 come from a review of the plan for the filled, protected block of release
+1.2. Cases S1 and S2 come from our own check of the
 arithmetic.
 
 .. list-table::
@@ -292,3 +293,42 @@ arithmetic.
      - Each step records delay and mux4 cells and the change they project against
        the new count, kept under 5%.
      - the clock check's projected change on the 1.1 layout (open)
+   * - R27
+     - Fill kept off the macros and halos can't meet the global minimums: Activ fill
+       has only the halos, channels and core margin (rows hold logic or fill cells
+       everywhere else), the SRAMs draw no Metal5, and an 800 um window at a strip
+       edge is about half SRAM.
+     - high
+     - Each global density and worst window is computed from 1.1's GDS, with the SRAMs
+       as the sign-off sees them, before the pattern is chosen. The halos are filled
+       on every layer, metal clear of each SRAM's pin strip, and Metal5 and TopMetal1
+       also over the SRAMs.
+     - record R18 (1.1 figures), the density configurations of both designs
+   * - R28
+     - Nets that a glitch upsets at any time lay outside the protected set:
+       ``test_mode`` selects each reset bypass mux with both arms high, and a glitch
+       captured at a synchroniser's first stage (a Gray pointer bit) makes the core
+       read words never written.
+     - medium
+     - The protected set is the fan-in of every asynchronous set or reset pin, clock
+       pin above the leaf level and synchroniser first stage, by query, with the
+       ports and ``test_mode`` included. The bypass cell is shown not to glitch.
+     - ``flow/protected_nets.tcl``, the noise check (``make checks``,
+       ``make eco-checks``), ``make check-bypass``
+   * - R29
+     - The kit-update ECO drops the protection: its DEF keeps non-default rules but no
+       hold marks, so a reset net near its slew limit may be buffered, and the new net
+       gets the default rule unjudged.
+     - medium
+     - The ECO finds the set again by the same query, holds the trees to sizing in
+       place, gives new nets of the set the same rule, and runs the same noise report
+       as one of its own checks.
+     - ``eco/protect.tcl``, ``eco/quiet.tcl``, ``make eco-check-noise``
+   * - R30
+     - The ECO places and resizes cells where fill was, and their Metal1 pins meet the
+       fill left there.
+     - medium
+     - Fill lives in the GDS's top cell only. The ECO reads the unfilled database,
+       takes out the fill cells before its first edit, places them again at the end,
+       and its GDS is filled anew.
+     - the ECO sign-off's routing, drc and slack checks on the filled ECO layout

@@ -711,3 +711,29 @@ at commit 2d78e9b. Its one later change, the frame banks' tap gates behind the b
 root gate (commit c6a015c, record R15), had its reason in the idle power check of the
 first 1.1 layouts. The die outline of release 1.1 is fixed at 2,437.92 x 1,625.40 um
 with a core of 2,417.76 x 1,602.72 um (plan, Area recovery).
+
+Filled block and protected nets (release 1.2)
+---------------------------------------------
+
+Release 1.2 keeps the RTL, outline, pins, macros, grid and scan of release 1.1, adds
+fill to the block, and protects the nets on which a glitch does harm at any time.
+
+The protected set is found by query (``flow/protected_nets.tcl``) on each database:
+the combinational fan-in of every asynchronous set or reset pin, of every clock pin
+above the leaf level (buffers and clock gates) and of every synchroniser's first stage
+(a register whose data comes from another clock and which feeds one register of its
+own clock). The raw reset ports and ``test_mode`` are in it, and so are the tie nets
+of the registers without a reset. Every net of the set but the tie nets is routed with
+a non-default rule of twice the layer spacing, which keeps the next track free. The
+reset and test trees are built with 20 fF of load for each unit of drive and ``buf_8``
+at least on long hops, and stay held against repair. After routing, and again in the
+ECO, a protected net that the router's noise analysis still flags gets the next drive
+in place and is routed again, so the trees keep their levels, fanout and places. Nets
+that repair adds to the set take the rule before they are routed. Each reset bypass is
+an ``sg13g2_mux2_1``, which holds its output with both arms high while its select
+moves (``make check-bypass``).
+
+The router's analysis judges nets ahead of set or reset pins and SRAM inputs. It runs
+in a session of its own on the written database, because the router prints a repeated
+warning only once a session, and the final stage writes its result by net class
+(``noise.rpt``), which the own checks of both designs read.
