@@ -236,3 +236,37 @@ reset-report:
 	  $(RESET_WORK)/shift_slow_1p08V_125C.txt $(RESET_WORK)/shift_fast_1p32V_m40C.txt > $(RESET_WORK)/reset.rpt \
 	  || { cat $(RESET_WORK)/reset.rpt; exit 1; }
 	cat $(RESET_WORK)/reset.rpt
+
+# TIMING WITH FILL
+# The extraction reads the database, which holds no fill. The metal fill of the
+# filled GDS's top cell is added to a copy of the routed DEF as a grounded net,
+# both are extracted with the same rules and timed in both modes at the slow and
+# fast corners. The ECO is measured on the kit update's technology and rules.
+# At most FILL_JOBS single-thread sessions run at once.
+FILL_JOBS ?= 4
+FILL_WORK ?= $(CHECKS)/fill_timing
+FILL_ECO_WORK ?= $(CHECKS)/fill_timing_eco
+FILL_DEF ?= $(CHECK_DIR)/6_final.def
+FILL_GDS ?= $(CHECK_DIR)/6_final.gds
+FILL_ECO_DEF ?= $(CHECK_DIR)/eco/7_eco.def
+FILL_ECO_GDS ?= $(CHECK_DIR)/eco/7_eco.gds
+FILL_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+FILL_TECH_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+.PHONY: fill-timing fill-timing-eco fill-timing-bad
+
+fill-timing:
+	FILL_JOBS=$(FILL_JOBS) scripts/fill_timing.sh $(FILL_DEF) $(FILL_GDS) $(FILL_RULES) $(FILL_TECH_LEF) $(FILL_WORK)
+
+fill-timing-eco:
+	FILL_JOBS=$(FILL_JOBS) scripts/fill_timing.sh $(FILL_ECO_DEF) $(FILL_ECO_GDS) $(UPDATED_RULES) $(UPDATED_TECH_LEF) $(FILL_ECO_WORK)
+
+# The filled GDS with its fill layers cleared, so no fill reaches the
+# extraction. This must fail.
+fill-timing-bad:
+	@mkdir -p $(CHECKS)/fill_timing_bad
+	python3 -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  [layout.clear_layer(index) for index in layout.layer_indexes() if layout.get_info(index).datatype == 22]; \
+	  layout.write(sys.argv[2])" $(FILL_GDS) $(CHECKS)/fill_timing_bad/unfilled.gds
+	FILL_JOBS=$(FILL_JOBS) scripts/fill_timing.sh $(FILL_DEF) $(CHECKS)/fill_timing_bad/unfilled.gds $(FILL_RULES) \
+	  $(FILL_TECH_LEF) $(CHECKS)/fill_timing_bad/work
