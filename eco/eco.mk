@@ -118,8 +118,11 @@ $(ECO_DIR)/timing_after.rpt: $(ECO_DIR)/7_eco.odb eco/timing.tcl
 
 eco-gds: $(ECO_DIR)/7_eco.gds
 
-$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.def scripts/merge_gds.py
+$(ECO_DIR)/7_eco_unfilled.gds: $(ECO_DIR)/7_eco.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco_unfilled.gds scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # ECO REPORT
 # Fails when a banned cell is left, more than 8% of the cells changed, a

@@ -52,8 +52,15 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/final.s
 # GDS
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+$(BUILD)/6_final_unfilled.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# METAL AND FRONT-END FILL
+# Fill goes into the GDS's top cell only, so the database stays as routed.
+FILL_THREADS := 4
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_unfilled.gds scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 routed-picture: $(BUILD)/routed.png
 
