@@ -387,3 +387,21 @@ The hand-off has its own limits:
   with the kit's SRAMs as black boxes (record R16: 862 rules, no marker on either). The chip's own DRC
   reads the SRAMs' layouts, which these runs did not.
 - The chip's own IR drop up to the feed points is not checked here.
+
+Fill and protected nets (release 1.2 candidate)
+-----------------------------------------------
+
+The block's GDS carries its own fill in its top cell: Activ and GatPoly in the macro
+halos, channels and core margin, Metal1 to Metal5 and TopMetal1 everywhere the kit's
+fill spacing allows, Metal5 and TopMetal1 also over the SRAMs. It draws nothing on
+TopMetal2, so the chip must fill TopMetal2 over the block and everything outside it.
+The LEF abstract and the DEF carry no fill. On flow run ``rc`` every density rule of the
+kit's deck passes on the block's layers (Activ 36.7%, Metal1 to Metal5 36.1 to 46.1%,
+TopMetal1 47.4%, worst 800 um window 27.3%); TopMetal2's global density is 0%.
+
+Reset, ``test_mode``, clock nets above the leaf level and the synchronisers' inputs
+(2,116 nets) are routed with a non-default rule of twice the layer spacing, and no
+protected net is flagged by the router's noise analysis in either design (record
+R19). The sign-off's timing does not see the fill: with the fill as a grounded net
+the frozen design keeps +0.197 ns of setup and the ECO misses by 0.260 ns on one
+pyramid bank's address inputs (record R20), which is open.

@@ -457,6 +457,14 @@ derate and without its high effort. Overflow counts edges over the physical trac
 every run had some gcell edges over the router's adjusted capacity (149 in ``1.1b``,
 478 in ``1.1c``), all with free tracks.
 
+Runs of release 1.2 (records R19 and R20), flow run names of the main checkout, 8
+threads, all with 0 router violations and no overflow on the physical tracks: ``p1``
+(trees at 20 fF a unit, wide spacing) post-route setup +0.143 ns, hold +0.058 ns, six
+protected nets flagged; ``p2`` (hops ``buf_8``, noise repair in place) setup +0.231
+ns, hold +0.059 ns, none flagged, sign-off setup +0.561 and +0.244 ns (ECO); ``rc``
+the same inputs committed, identical to ``p2``, with fill. Cells as placed stay
+51,988 (placement unchanged); the final count rose from 55,998 (1.1) to 56,593.
+
 Records:
 
 - R01 lane count from the first synthesis
@@ -474,3 +482,7 @@ Records:
 - R13 area recovery by unit
 - R14 outline and floorplan of release 1.1
 - R15 layouts of the release 1.1 RTL: timing room for the ECO and idle power
+- R17 read of release 1.1: worst setup path, integration figures, vector ranges
+- R18 noise by net class and density of the 1.1 layout
+- R19 protected nets: wide spacing, tree sizing and noise repair in place
+- R20 fill, timing with fill, density and the sign-off of the 1.2 candidate
