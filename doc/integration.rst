@@ -380,9 +380,9 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- The block has no metal fill. The deck's density rules failed on release 1.0 (107
-  markers, record R07) and were not run on release 1.1, so the chip's fill must cover
-  the block's area, TopMetal2 included.
+- Release 1.1 has no fill, so the chip's fill must cover its area, TopMetal2
+  included. The 1.2 candidate fills every layer but TopMetal2 (below), and the chip
+  then fills only TopMetal2 over the block.
 - The deck's extra rules ran through the sign-off command on both release layouts,
   with the kit's SRAMs as black boxes (record R16: 862 rules, no marker on either). The chip's own DRC
   reads the SRAMs' layouts, which these runs did not.
