@@ -121,8 +121,18 @@ eco-gds: $(ECO_DIR)/7_eco.gds
 $(ECO_DIR)/7_eco_unfilled.gds: $(ECO_DIR)/7_eco.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco_unfilled.gds scripts/fill_gds.py
+# Fill as in the frozen flow, timed on the kit update's technology and rules.
+$(ECO_DIR)/7_first_fill.gds: $(ECO_DIR)/7_eco_unfilled.gds scripts/fill_gds.py
 	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(ECO_DIR)/7_fill_keepout.txt: $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_first_fill.gds $(FUNC_SDC) $(FILL_KEEPOUT_SCRIPTS) \
+  $(UPDATED_RULES) $(UPDATED_TECH_LEF)
+	scripts/fill_keepout.sh $< $(ECO_DIR)/7_first_fill.gds $(UPDATED_RULES) $(UPDATED_TECH_LEF) \
+	  $(FUNC_SDC) $(FILL_KEEPOUT_SLACK) $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco_unfilled.gds $(ECO_DIR)/7_fill_keepout.txt scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) --keep-out $(ECO_DIR)/7_fill_keepout.txt $< $@ > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
 
 # ECO REPORT
 # Fails when a banned cell is left, more than 8% of the cells changed, a

@@ -57,10 +57,26 @@ $(BUILD)/6_final_unfilled.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 
 # METAL AND FRONT-END FILL
 # Fill goes into the GDS's top cell only, so the database stays as routed.
+# A first fill is timed as a grounded net, the upper bound for floating fill.
+# The final fill keeps 1 um clear of the wires of every net whose setup slack
+# under the first fill is below FILL_KEEPOUT_SLACK ns, on their own and the
+# neighbouring metal layers. Limits of 0.1 and 0.2 ns took the ECO's Metal3
+# to Metal5 800 um window density to or under its 25% floor (record R21).
 FILL_THREADS := 4
+FILL_KEEPOUT_SLACK := 0.0
+FILL_KEEPOUT_SCRIPTS := scripts/fill_keepout.sh scripts/fill_keepout.tcl scripts/fill_def.py flow/config.tcl
+FLOW_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final_unfilled.gds scripts/fill_gds.py
+$(BUILD)/6_first_fill.gds: $(BUILD)/6_final_unfilled.gds scripts/fill_gds.py
 	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(BUILD)/6_fill_keepout.txt: $(BUILD)/6_final.def $(BUILD)/6_first_fill.gds $(FUNC_SDC) $(FILL_KEEPOUT_SCRIPTS)
+	scripts/fill_keepout.sh $< $(BUILD)/6_first_fill.gds $(FLOW_RULES) $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  $(FUNC_SDC) $(FILL_KEEPOUT_SLACK) $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_unfilled.gds $(BUILD)/6_fill_keepout.txt scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) --keep-out $(BUILD)/6_fill_keepout.txt $< $@ > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
 
 routed-picture: $(BUILD)/routed.png
 

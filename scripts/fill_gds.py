@@ -50,6 +50,11 @@ DEVICE_LAYERS = [1, 5, 6, 7, 14, 26, 28, 31, 32, 46]  # Activ, GatPoly, Cont, nS
 PIN_STRIP_DEPTH = 10.0
 PIN_STRIP_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
+# Timing-critical wires: fill stays KEEP_OUT_SPACE um clear of each listed wire
+# on its own layer and on the metal layers next to it (scripts/fill_keepout.tcl).
+KEEP_OUT_SPACE = 1.0
+METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
 # Layers that the block never fills
 KEEP_OUT_LAYERS = [(160, 0)]  # NoMetFiller
 
@@ -179,7 +184,31 @@ def read_layout(path):
     return layout, tops[0]
 
 
-def metal_job(path, lef_dir, name):
+def read_keep_out(path):
+    """Wire boxes by layer name from a keep-out list, in database units of 1 nm."""
+    boxes = {name: [] for name in METAL_ORDER}
+    ended = False
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#") or fields[0] == "net":
+                continue
+            if fields[0] == "end":
+                ended = True
+                continue
+            if fields[0] not in boxes or len(fields) != 5:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+            try:
+                left, bottom, right, top_edge = (int(round(float(value) * 1000)) for value in fields[1:])
+            except ValueError:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+            boxes[fields[0]].append((left, bottom, right, top_edge))
+    if not ended:
+        fail(f"{path} has no end line")
+    return boxes
+
+
+def metal_job(path, lef_dir, name, keep_out_boxes=None, keep_out_space=KEEP_OUT_SPACE):
     layout, top = read_layout(path)
     spec = METAL_FILL[name]
     store = db.DeepShapeStore()
@@ -203,6 +232,14 @@ def metal_job(path, lef_dir, name):
         keep_out += outlines.sized(grow)
     if name in PIN_STRIP_LAYERS:
         keep_out += strips
+    if keep_out_boxes:
+        level = METAL_ORDER.index(name)
+        wires = db.Region()
+        for neighbour in METAL_ORDER[max(level - 1, 0):level + 2]:
+            for box in keep_out_boxes[neighbour]:
+                wires.insert(db.Box(*box))
+        keep_grow = max(um(keep_out_space) + GRID - min(um(fill_space / 2) + GRID for _, _, fill_space in passes), 0)
+        keep_out += flat(wires.sized(keep_grow))
     region = die.sized(-grow) - keep_out
 
     shapes = fill_passes(region, passes, layout.dbu)
@@ -245,6 +282,9 @@ def main():
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--threads", type=int, default=4, help="worker processes")
+    parser.add_argument("--keep-out", help="list of timing-critical wires that fill keeps clear of")
+    parser.add_argument("--keep-out-space", type=float, default=KEEP_OUT_SPACE,
+                        help="distance in um that fill keeps from those wires on their own and the next layers")
     args = parser.parse_args()
 
     start = time.time()
@@ -261,10 +301,12 @@ def main():
         if index is not None and not top.begin_shapes_rec(index).at_end():
             fail(f"{args.input} already holds fill on layer {number}")
 
+    keep_out_boxes = read_keep_out(args.keep_out) if args.keep_out else None
+
     results = []
     with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, args.threads)) as pool:
         jobs = [pool.submit(device_job, args.input, lef_dir)]
-        jobs += [pool.submit(metal_job, args.input, lef_dir, name) for name in METAL_FILL]
+        jobs += [pool.submit(metal_job, args.input, lef_dir, name, keep_out_boxes, args.keep_out_space) for name in METAL_FILL]
         for job in jobs:
             result = job.result()
             results += result if isinstance(result, list) else [result]
@@ -279,6 +321,8 @@ def main():
             area += (right - left) * (top_edge - bottom)
         summary.append(f"{name} {len(shapes)} shapes {area * dbu2:.0f} um2")
     layout.write(args.output)
+    if keep_out_boxes:
+        summary.append(f"{sum(len(boxes) for boxes in keep_out_boxes.values())} keep-out wires")
     print(f"fill_gds: {top.name} with {macro_count} macros, {'; '.join(summary)}; "
           f"{time.time() - start:.0f} s, written to {args.output}")
     return 0
