@@ -10,7 +10,7 @@ OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 # Every check runs, and a miss in any of them fails the whole.
 checks:
 	status=0; \
-	for check in check-scan check-xprop check-idle-power check-clocks check-noise check-bypass; do \
+	for check in check-scan check-xprop check-idle-power check-clocks check-noise check-bypass fill-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -242,7 +242,8 @@ reset-report:
 # filled GDS's top cell is added to a copy of the routed DEF as a grounded net,
 # both are extracted with the same rules and timed in both modes at the slow and
 # fast corners. The ECO is measured on the kit update's technology and rules.
-# At most FILL_JOBS single-thread sessions run at once.
+# At most FILL_JOBS single-thread sessions run at once. Part of make checks and
+# make eco-checks: a setup or hold slack below zero with fill fails.
 FILL_JOBS ?= 4
 FILL_WORK ?= $(CHECKS)/fill_timing
 FILL_ECO_WORK ?= $(CHECKS)/fill_timing_eco
@@ -255,10 +256,10 @@ FILL_TECH_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 .PHONY: fill-timing fill-timing-eco fill-timing-bad
 
-fill-timing:
+fill-timing: $(FILL_DEF) $(FILL_GDS)
 	FILL_JOBS=$(FILL_JOBS) scripts/fill_timing.sh $(FILL_DEF) $(FILL_GDS) $(FILL_RULES) $(FILL_TECH_LEF) $(FILL_WORK)
 
-fill-timing-eco:
+fill-timing-eco: $(FILL_ECO_DEF) $(FILL_ECO_GDS)
 	FILL_JOBS=$(FILL_JOBS) scripts/fill_timing.sh $(FILL_ECO_DEF) $(FILL_ECO_GDS) $(UPDATED_RULES) $(UPDATED_TECH_LEF) $(FILL_ECO_WORK)
 
 # The filled GDS with its fill layers cleared, so no fill reaches the
