@@ -30,7 +30,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: cases all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff size-report clean FORCE
+.PHONY: cases all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff-density-frozen signoff-density-eco signoff size-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -144,6 +144,19 @@ signoff-extra-eco:
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/efov_eco_extra.toml --only drc -D run=$(RUN) \
 	  -D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_LOGS)/efov_eco_extra
+
+# DENSITY
+# The sign-off command's drc check with the kit's density rules, on each release
+# layout with its fill, each run in its own folder. TopMetal2's rule stands in
+# signoff/pending: the chip fills it.
+signoff-density-frozen:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/efov_density.toml --only drc -D run=$(RUN) --out $(SIGNOFF_LOGS)/efov_density
+
+signoff-density-eco:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/efov_eco_density.toml --only drc -D run=$(RUN) \
+	  -D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_LOGS)/efov_eco_density
 
 # LOCKED CASES
 # Every run of the design's bench list in the simulator, side by side, and the

@@ -10,7 +10,8 @@ plan. R15 to R18 come from the review of the area recovery plan of release 1.1, 
 to R26 from a review of the same plan by a reader who had only the requirements and
 the plan; where a finding is still being worked, its last column says what will cover
 it. R27 to R30 come from a review of the plan for the filled, protected block of release
-1.2. Cases S1 and S2 come from our own check of the
+1.2, and R31 from the timing with fill of the 1.2 candidate (record R20), fixed in the
+fill stage after it was measured. Cases S1 and S2 come from our own check of the
 arithmetic.
 
 .. list-table::
@@ -332,3 +333,14 @@ arithmetic.
        takes out the fill cells before its first edit, places them again at the end,
        and its GDS is filled anew.
      - the ECO sign-off's routing, drc and slack checks on the filled ECO layout
+   * - R31
+     - The sign-off's extraction reads the database, which holds no fill, so the load
+       that fill adds is timed nowhere: with the fill as a grounded net the ECO's
+       paths into ``u_banks.u_pyr_a_odd`` lose about 0.5 ns and miss by 0.260 ns.
+     - high
+     - The fill stage times a first fill as a grounded net and keeps the final fill
+       1 um clear of every net left with negative slack, on its own and the
+       neighbouring layers. The timing with the final fill is an own check of both
+       designs.
+     - record R21, ``make fill-timing`` and ``make fill-timing-eco`` in ``make checks``
+       and ``make eco-checks``

@@ -381,27 +381,66 @@ The hand-off has its own limits:
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
 - Release 1.1 has no fill, so the chip's fill must cover its area, TopMetal2
-  included. The 1.2 candidate fills every layer but TopMetal2 (below), and the chip
-  then fills only TopMetal2 over the block.
+  included. Release 1.2 fills every layer but TopMetal2 (below), and the chip then
+  fills only TopMetal2 over the block.
 - The deck's extra rules ran through the sign-off command on both release layouts,
   with the kit's SRAMs as black boxes (record R16: 862 rules, no marker on either). The chip's own DRC
   reads the SRAMs' layouts, which these runs did not.
 - The chip's own IR drop up to the feed points is not checked here.
 
-Fill and protected nets (release 1.2 candidate)
------------------------------------------------
+Fill and protected nets (release 1.2)
+-------------------------------------
 
 The block's GDS carries its own fill in its top cell: Activ and GatPoly in the macro
 halos, channels and core margin, Metal1 to Metal5 and TopMetal1 everywhere the kit's
 fill spacing allows, Metal5 and TopMetal1 also over the SRAMs. It draws nothing on
 TopMetal2, so the chip must fill TopMetal2 over the block and everything outside it.
-The LEF abstract and the DEF carry no fill. On flow run ``rc`` every density rule of the
-kit's deck passes on the block's layers (Activ 36.7%, Metal1 to Metal5 36.1 to 46.1%,
-TopMetal1 47.4%, worst 800 um window 27.3%); TopMetal2's global density is 0%.
+The LEF abstract and the DEF carry no fill. Fill keeps 1 um clear, on their own and
+the neighbouring metal layers, of the wires of the nets that a first fill leaves with
+negative setup slack (record R21): 442 nets in the ECO; in the frozen design only
+``scan_en`` and ``test_mode`` near their pins. A chip fill over the block must stay off
+TopMetal1 and below, which the block has filled.
+
+Density of the release 1.2 layouts (flow run ``main`` of the release checkout,
+``scripts/density_report.py``). The kit's floors are 35% global on Activ and Metal1 to
+Metal5, 25% on TopMetal1 and TopMetal2, and 25% in every 800 um window; GatPoly is
+18.41% and 18.40% against 15%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global, frozen and ECO
+     - Worst 800 um window, frozen and ECO
+   * - Activ
+     - 36.66%, 36.66%
+     - 35.96%, 35.97%
+   * - Metal1
+     - 36.12%, 36.12%
+     - 31.41%, 31.43%
+   * - Metal2
+     - 37.60%, 37.53%
+     - 28.86%, 28.63%
+   * - Metal3
+     - 37.57%, 36.75%
+     - 27.30%, 25.65%
+   * - Metal4
+     - 41.01%, 39.69%
+     - 29.82%, 25.94%
+   * - Metal5
+     - 46.14%, 44.90%
+     - 30.95%, 26.39%
+   * - TopMetal1
+     - 47.44%, 44.94%
+     - none
+   * - TopMetal2
+     - 0%, 0% (the chip's)
+     - none
 
 Reset, ``test_mode``, clock nets above the leaf level and the synchronisers' inputs
 (2,116 nets) are routed with a non-default rule of twice the layer spacing, and no
 protected net is flagged by the router's noise analysis in either design (record
-R19). The sign-off's timing does not see the fill: with the fill as a grounded net
-the frozen design keeps +0.197 ns of setup and the ECO misses by 0.260 ns on one
-pyramid bank's address inputs (record R20), which is open.
+R19). The sign-off's timing does not see the fill. With the fill as a grounded net,
+the upper bound for floating fill, the frozen design keeps +0.197 ns of setup and the
+ECO +0.083 ns (record R21); chip timing that reads the block's parasitic files reads
+them without fill.

@@ -737,3 +737,14 @@ The router's analysis judges nets ahead of set or reset pins and SRAM inputs. It
 in a session of its own on the written database, because the router prints a repeated
 warning only once a session, and the final stage writes its result by net class
 (``noise.rpt``), which the own checks of both designs read.
+
+Fill goes into the top cell of the merged GDS after routing (``scripts/fill_gds.py``),
+so the database stays as routed: Activ and GatPoly where there are no rows or macros,
+Metal1 to Metal5 outside the SRAMs and clear of their pin strips, Metal5 and TopMetal1
+also over them, nothing on TopMetal2. The sign-off's extraction reads the database and
+does not see the fill, so the fill stage times its own result: it fills once, adds
+that fill to a copy of the routed DEF as a grounded net (the upper bound for floating
+fill), times it in functional mode at the slow corner, and fills again keeping 1 um
+clear of the wires of every net left with negative setup slack, on their own and the
+neighbouring metal layers (record R21). The timing with the final fill, in both modes
+at both corners, is one of the own checks of each design.

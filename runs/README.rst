@@ -465,6 +465,15 @@ ns, hold +0.059 ns, none flagged, sign-off setup +0.561 and +0.244 ns (ECO); ``r
 the same inputs committed, identical to ``p2``, with fill. Cells as placed stay
 51,988 (placement unchanged); the final count rose from 55,998 (1.1) to 56,593.
 
+Fill trials on the ECO of ``rc`` (record R21), the database unchanged, each a fill of
+its unfilled GDS with a keep-out list, timed with the fill as a grounded net and
+measured for density: keep-out 1 um around the 12,895 nets under 1.0 ns without fill
+(setup +0.191 ns, Metal3 global and the Metal3 to Metal5 800 um window under their
+floors, failed); around the 967 nets under 0.2 ns with a first fill (+0.177 ns,
+windows 24.12% to 24.90%, failed; at 0.5 um still under 25%); the 629 under 0.1 ns
+(windows 25.03% and up, not kept); the 442 under 0 ns (+0.083 ns, Metal3 window
+25.65%, chosen). ``main`` of the release checkout is release 1.2 (record R22).
+
 Records:
 
 - R01 lane count from the first synthesis
@@ -482,7 +491,9 @@ Records:
 - R13 area recovery by unit
 - R14 outline and floorplan of release 1.1
 - R15 layouts of the release 1.1 RTL: timing room for the ECO and idle power
+- R16 release 1.1 sign-off of both designs
 - R17 read of release 1.1: worst setup path, integration figures, vector ranges
 - R18 noise by net class and density of the 1.1 layout
 - R19 protected nets: wide spacing, tree sizing and noise repair in place
 - R20 fill, timing with fill, density and the sign-off of the 1.2 candidate
+- R21 fill keep-out for timing with fill
