@@ -497,3 +497,4 @@ Records:
 - R19 protected nets: wide spacing, tree sizing and noise repair in place
 - R20 fill, timing with fill, density and the sign-off of the 1.2 candidate
 - R21 fill keep-out for timing with fill
+- R22 release 1.2 sign-off of both designs
