@@ -108,8 +108,13 @@ outside the release run:
   (TopMetal2 global density 0%, the chip's) fails, and it stands in
   ``signoff/pending``.
 - ``efov_eco_density``: ``OPEN drc 3 of 4 items passed, 2335 s``; only ``rule/TM2.c``.
-- ``efov_extra`` and ``efov_eco_extra`` (the deck's extra rules): running when this
-  record was first written; their results follow below when they end.
+- ``efov_extra`` (``make signoff-extra-frozen``): ``PASS drc 3 of 3 items passed,
+  3706 s``, ``ran 862 KLayout rules``, no marker.
+- ``efov_eco_extra`` (``make signoff-extra-eco``): ``PASS drc 3 of 3 items passed,
+  3687 s``, ``ran 862 KLayout rules``, no marker.
+
+Both left the kit's SRAMs as black boxes. The extra-rule runs did not check density,
+and the density runs did not run the extra rules.
 
 ``scripts/density_report.py`` on the same GDS files gives the figures in the
 integration notes: worst 800 um window 27.30% (Metal3) frozen and 25.65% (Metal3) in
