@@ -271,3 +271,35 @@ fill-timing-bad:
 	  layout.write(sys.argv[2])" $(FILL_GDS) $(CHECKS)/fill_timing_bad/unfilled.gds
 	FILL_JOBS=$(FILL_JOBS) scripts/fill_timing.sh $(FILL_DEF) $(CHECKS)/fill_timing_bad/unfilled.gds $(FILL_RULES) \
 	  $(FILL_TECH_LEF) $(CHECKS)/fill_timing_bad/work
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck takes any diffusion on a net as protection, also one
+# that only a higher metal joins; the strict copy that scripts/antenna_strict.sh
+# writes from it at run time takes only a diode. It runs on the filled GDS of
+# the frozen design and of the ECO (about 40 minutes each on one thread) and
+# fails on any marker. Not part of make checks, for its run time.
+ANTENNA_GDS ?= $(CHECK_DIR)/6_final.gds
+ANTENNA_ECO_GDS ?= $(CHECK_DIR)/eco/7_eco.gds
+
+.PHONY: antenna-strict antenna-strict-eco antenna-strict-bad
+
+antenna-strict: $(ANTENNA_GDS)
+	scripts/antenna_strict.sh $(ANTENNA_GDS) efov $(CHECKS)/antenna
+
+antenna-strict-eco: $(ANTENNA_ECO_GDS)
+	scripts/antenna_strict.sh $(ANTENNA_ECO_GDS) efov $(CHECKS)/antenna_eco
+
+# An inverter with a 500 um Metal2 wire on its input and no diode: the check
+# must fail on it with markers, and this target fails unless it does (a check
+# that fails for another reason, such as a report it could not write, does not
+# count).
+antenna-strict-bad:
+	@mkdir -p $(CHECKS)/antenna_bad
+	$(PYTHON_EXE) scripts/antenna_bad_gds.py $(CHECKS)/antenna_bad/antenna_bad.gds
+	if scripts/antenna_strict.sh $(CHECKS)/antenna_bad/antenna_bad.gds antenna_bad $(CHECKS)/antenna_bad \
+	    > $(CHECKS)/antenna_bad/check.log; then \
+	  echo "antenna: the check passed an unprotected 500 um wire"; exit 1; fi
+	cat $(CHECKS)/antenna_bad/check.log
+	grep -qE "^antenna: [1-9][0-9]* markers$$" $(CHECKS)/antenna_bad/check.log \
+	  || { echo "antenna: the check failed without marking the wire"; exit 1; }
+	@echo "antenna: the check marked the unprotected wire"
