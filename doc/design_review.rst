@@ -344,3 +344,15 @@ arithmetic.
        designs.
      - record R21, ``make fill-timing`` and ``make fill-timing-eco`` in ``make checks``
        and ``make eco-checks``
+   * - R32
+     - A timing model written with several corners loaded takes the slow delays, so
+       a fast model could hide hold misses at the chip, and the hand-off check only
+       compared ports. The kit's antenna deck also takes any diffusion as protection,
+       even one joined only by a higher metal.
+     - medium
+     - Each model is written in a session of its own corner (since release 1.0). The
+       hand-off check now holds every delay table to the order fast, typical, slow,
+       and a stricter copy of the antenna deck, which takes only a diode, runs on
+       both filled layouts.
+     - record R23, ``make handoff``, ``make handoff-check-bad``, ``make
+       antenna-strict``, ``make antenna-strict-eco``, ``make antenna-strict-bad``

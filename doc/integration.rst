@@ -27,9 +27,10 @@ The ECO is the frozen database with every delay cell replaced by buffers and its
 timing repaired under the updated views, so it differs from the frozen design only in
 buffers, their sizes and the wires of the nets they touch. Each design passes
 sign-off on its own kit setup (README). The figures on this page are those of
-release 1.1: the hand-off views of flow run ``main`` in the clean checkout of commit
-e487f1e and the release sign-off of that build (record R16), unless a figure names
-another run.
+release 1.2: the hand-off views of flow run ``main`` in the clean checkout of commit
+8da18a1 and the release sign-off of that build (record R22), unless a figure names
+another run. Its outline, pins and supply straps equal those of release 1.1 (the
+``efov.pins`` files of both release builds are identical).
 
 Views
 -----
@@ -39,7 +40,15 @@ Views
 update's extraction rules into ``build/flow/$(RUN)/handoff/eco/``. It then reads each
 netlist back with Yosys, and each abstract, timing model and pin order back in
 OpenROAD, and fails unless all of them carry exactly the netlist's ports with the same
-directions. The ECO's pin order must equal the frozen one.
+directions. The ECO's pin order must equal the frozen one. It then holds the timing
+models to the order of their corners: at every point of every delay table (clock to
+output and clock tree paths), the fast model must lie below the typical one and the
+typical one below the slow one. A model written with several corners loaded takes
+the slow corner's delays and would hide hold misses at the chip; ``make
+handoff-check-bad`` shows the check failing on a copy whose fast model is the slow
+one. On the release 1.2 views the smallest margins are 0.185 ns (fast below typical)
+and 0.326 ns (typical below slow) for the frozen design and 0.192 ns and 0.338 ns for
+the ECO (record R23).
 
 .. list-table::
    :header-rows: 1
@@ -167,50 +176,50 @@ clock pin of the clock. The leaf figures of the ECO were not measured for this r
      - 8.695 ns
      - slow
      - 6,443
-     - 2.507, 2.762, 2.846
-     - 0.340
-     - 2.796
-     - 2.868
+     - 2.498, 2.750, 2.830
+     - 0.332
+     - 2.791
+     - 2.863
    * -
      -
      - fast
      -
-     - 1.034, 1.144, 1.174
-     - 0.140
+     - 1.031, 1.140, 1.168
+     - 0.136
      - 1.201
-     - 1.227
+     - 1.228
    * - ``pix_clk``
      - 12.5 ns
      - slow
      - 785
-     - 2.407, 2.610, 2.653
-     - 0.246
-     - 2.606
-     - 2.629
+     - 2.413, 2.614, 2.657
+     - 0.244
+     - 2.612
+     - 2.636
    * -
      -
      - fast
      -
-     - 1.007, 1.100, 1.116
+     - 1.009, 1.101, 1.118
      - 0.109
-     - 1.114
-     - 1.121
+     - 1.116
+     - 1.123
    * - ``fab_clk``
      - 10.0 ns
      - slow
      - 829
-     - 2.383, 2.570, 2.631
-     - 0.247
-     - 2.572
-     - 2.602
+     - 2.388, 2.573, 2.634
+     - 0.246
+     - 2.581
+     - 2.612
    * -
      -
      - fast
      -
-     - 1.001, 1.084, 1.111
-     - 0.110
-     - 1.102
-     - 1.113
+     - 1.001, 1.085, 1.115
+     - 0.113
+     - 1.108
+     - 1.119
 
 The tree feeds each SRAM's clock pin and the enable register of its tap gate from an
 early tap, so that the SRAMs' input hold times are met without delay cells. Each
@@ -230,25 +239,25 @@ mean and are listed apart only because they feed a gate.
      - Frozen fast (ns)
    * - SRAM clock pins
      - 10
-     - 1.146 to 1.548
-     - 0.476 to 0.644
+     - 1.149 to 1.514
+     - 0.479 to 0.630
    * - SRAM lead
      - 10
-     - 1.214 to 1.616
-     - 0.500 to 0.668
+     - 1.236 to 1.601
+     - 0.510 to 0.662
    * - tap gate enable registers and their lockup latches
      - 20
-     - 0.962 to 1.361
-     - 0.400 to 0.562
+     - 0.952 to 1.352
+     - 0.398 to 0.554
    * - root gate enable registers
      - 6
-     - 2.696 to 2.749
-     - 1.109 to 1.147
+     - 2.692 to 2.717
+     - 1.108 to 1.138
 
 The sign-off's clock check also reports ``clock_latency_ns``, the mean of
-``core_clk`` at the slow corner in functional mode (2.796 ns frozen, 2.868 ns ECO),
-and ``clock_skew_ns``, the latest register clock pin less the earliest (1.937 ns
-and 1.993 ns). That skew includes the early tap gate enable registers and their
+``core_clk`` at the slow corner in functional mode (2.791 ns frozen, 2.863 ns ECO),
+and ``clock_skew_ns``, the latest register clock pin less the earliest (1.927 ns
+and 1.981 ns). That skew includes the early tap gate enable registers and their
 lockup latches, so it is the SRAM tap's lead plus the leaf spread and not a leaf skew;
 the skew column above is the one to use for the chip's clock. Record R12 explains the
 clock figures of release 1.0 in the same terms.
@@ -256,8 +265,8 @@ clock figures of release 1.0 in the same terms.
 The timing models hold the latencies of their own session in their arcs, so the chip
 must not add a latency of its own for the block's clock pins, and its own clock driver
 adds to them in flat timing. The models' sessions give a mean ``core_clk`` latency of
-1.133, 1.708 and 2.728 ns at the fast, typical and slow corners for the frozen design
-and 1.156, 1.749 and 2.798 ns for the ECO, from the flow's extraction with ideal clock
+1.129, 1.701 and 2.715 ns at the fast, typical and slow corners for the frozen design
+and 1.152, 1.742 and 2.784 ns for the ECO, from the flow's extraction with ideal clock
 ports. A chip register that talks to a stream port should be clocked near the block's
 mean for that clock, because the port budgets below count from it. Note that the
 inputs' hold times at the pins follow the latency. Their values per pin are in each
@@ -360,18 +369,21 @@ chip's straps must cross at that pitch or closer:
 - ``VSS`` at y = 175.2 + 150 k um, for k = 0 to 9
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from
-those crossings. The release sign-off of record R16 measured 0.098% on VDD and 0.077% on VSS for the frozen design, and 0.102% and 0.081% for the ECO. The chip's own drop from its
+those crossings. The release sign-off of record R22 measured 0.093% on VDD and
+0.076% on VSS for the frozen design, and 0.097% and 0.079% for the ECO. The chip's own drop from its
 pads to the crossings adds to it, so the chip must share its limit out between its
 grid and the block's 3%.
 
 What is not signed off
 ----------------------
 
-Both designs of release 1.1 are signed off on their own kit setups by one clean
-``make signoff`` with ``--release`` at commit 7fc5a09 (record R16): ``SIGNOFF PASS efov``
-on the kit as installed and ``SIGNOFF PASS efov_eco`` on the kit update, with
-``signoff/pending`` empty. Both pass the project's own checks, idle power included
-(12.8% and 12.9% of full load).
+Both designs of release 1.2 are signed off on their own kit setups by one clean
+``make signoff`` with ``--release`` at commit 8da18a1 (record R22): ``SIGNOFF PASS efov``
+on the kit as installed and ``SIGNOFF PASS efov_eco`` on the kit update. Both pass the
+project's own checks, idle power (12.9% of full load on both) and timing with fill
+included. ``signoff/pending`` holds only the TopMetal2 density rule (``TM2.c``) of the
+two density configurations, which the release run does not include: TopMetal2 is the
+chip's.
 
 The hand-off has its own limits:
 
@@ -380,12 +392,12 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- Release 1.1 has no fill, so the chip's fill must cover its area, TopMetal2
-  included. Release 1.2 fills every layer but TopMetal2 (below), and the chip then
-  fills only TopMetal2 over the block.
+- Release 1.2 fills every layer but TopMetal2 (below), and the chip fills only
+  TopMetal2 over the block. Release 1.1 had no fill, and a chip that takes it must
+  fill its whole area.
 - The deck's extra rules ran through the sign-off command on both release layouts,
-  with the kit's SRAMs as black boxes (record R16: 862 rules, no marker on either). The chip's own DRC
-  reads the SRAMs' layouts, which these runs did not.
+  with the kit's SRAMs as black boxes (record R22: 862 rules, no marker on either). The
+  chip's own DRC reads the SRAMs' layouts, which these runs did not.
 - The chip's own IR drop up to the feed points is not checked here.
 
 Fill and protected nets (release 1.2)

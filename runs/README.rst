@@ -381,17 +381,6 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0
      - 0
      - 0.46%
-
-Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
-of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
-The runs from ``trial1`` on carry the idle power gating of record R06: ``trial1`` (e)
-and (f) are its fifth and sixth tries, ``idle1`` is commit 89e6f55 with the setup
-margins of dfd3139, and ``idle2`` adds the repairs of 2bc682b and 19d5cda. An ECO row
-gives the kit update's figures after the ECO stage on that layout, slack from the
-ECO's own timing with the updated extraction, and the share of cells it changed in
-the Cells column. The ``idle2`` ECO row was made with the repair margins of 081ce12,
-which the clean sign-off's ECO uses as well. ``main`` is the clean checkout of commit
-081ce12 that record R07 signs off; its layout equals that of ``idle2``.
    * - ``1.1d``
      - GDS
      - 1
@@ -448,6 +437,73 @@ which the clean sign-off's ECO uses as well. ``main`` is the clean checkout of c
      - 0
      - 0
      - 0.55%
+   * - ``p1``
+     - GDS
+     - 1
+     - +0.143
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 51,988
+     - not kept
+     - not kept
+     - not run
+   * - ``p2``
+     - GDS
+     - 1
+     - +0.231
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 0 (R19)
+     - not kept
+     - 51,988
+     - not kept
+     - not kept
+     - 0.51%
+   * - ``rc``
+     - GDS
+     - 1
+     - +0.231
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 0 (R20)
+     - 1.058
+     - 51,988
+     - 22
+     - 0
+     - 0.51%
+   * - ``rc`` ECO
+     - ECO
+     - 1
+     - +0.018
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - 0 (R20)
+     - not kept
+     - 0.51% changed
+     - 0
+     - 0
+     - 0.51%
+
+Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
+of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
+The runs from ``trial1`` on carry the idle power gating of record R06: ``trial1`` (e)
+and (f) are its fifth and sixth tries, ``idle1`` is commit 89e6f55 with the setup
+margins of dfd3139, and ``idle2`` adds the repairs of 2bc682b and 19d5cda. An ECO row
+gives the kit update's figures after the ECO stage on that layout, slack from the
+ECO's own timing with the updated extraction, and the share of cells it changed in
+the Cells column. The ``idle2`` ECO row was made with the repair margins of 081ce12,
+which the clean sign-off's ECO uses as well. ``main`` is the clean checkout of commit
+081ce12 that record R07 signs off; its layout equals that of ``idle2``.
 
 Rows from ``t1`` on belong to release 1.1 (record R15). ``t1`` is the trial of an
 intermediate RTL (blender, stream ends and fetch unit changed) in the 1.1 outline.
@@ -457,8 +513,9 @@ derate and without its high effort. Overflow counts edges over the physical trac
 every run had some gcell edges over the router's adjusted capacity (149 in ``1.1b``,
 478 in ``1.1c``), all with free tracks.
 
-Runs of release 1.2 (records R19 and R20), flow run names of the main checkout, 8
-threads, all with 0 router violations and no overflow on the physical tracks: ``p1``
+Runs of release 1.2 (records R19 and R20, rows ``p1`` to ``rc`` ECO), flow run names
+of the main checkout, 8 threads, all with 0 router violations and no overflow on the
+physical tracks: ``p1``
 (trees at 20 fF a unit, wide spacing) post-route setup +0.143 ns, hold +0.058 ns, six
 protected nets flagged; ``p2`` (hops ``buf_8``, noise repair in place) setup +0.231
 ns, hold +0.059 ns, none flagged, sign-off setup +0.561 and +0.244 ns (ECO); ``rc``
@@ -498,3 +555,4 @@ Records:
 - R20 fill, timing with fill, density and the sign-off of the 1.2 candidate
 - R21 fill keep-out for timing with fill
 - R22 release 1.2 sign-off of both designs
+- R23 corner order of the hand-off views and the strict antenna check (release 1.2)
