@@ -303,3 +303,25 @@ antenna-strict-bad:
 	grep -qE "^antenna: [1-9][0-9]* markers$$" $(CHECKS)/antenna_bad/check.log \
 	  || { echo "antenna: the check failed without marking the wire"; exit 1; }
 	@echo "antenna: the check marked the unprotected wire"
+
+# IDLE POWER WITH FILL
+# The idle power check on the parasitics that the timing-with-fill check
+# extracts (make fill-timing, make fill-timing-eco first): once without fill and
+# once with the fill as a grounded net, the upper bound for floating fill. Each
+# fails as the idle power check does. Not part of make checks.
+.PHONY: idle-power-fill idle-power-nofill-frozen idle-power-fill-frozen idle-power-nofill-eco idle-power-fill-eco
+
+idle-power-fill: idle-power-nofill-frozen idle-power-fill-frozen idle-power-nofill-eco idle-power-fill-eco
+
+idle-power-nofill-frozen: CHECK_SPEF = $(FILL_WORK)/nofill.spef
+idle-power-fill-frozen: CHECK_SPEF = $(FILL_WORK)/fill.spef
+idle-power-nofill-eco: CHECK_SPEF = $(FILL_ECO_WORK)/nofill.spef
+idle-power-fill-eco: CHECK_SPEF = $(FILL_ECO_WORK)/fill.spef
+
+idle-power-nofill-frozen idle-power-fill-frozen: $(CHECKS)/cells.v
+	test -s $(CHECK_SPEF) || { echo "idle power: no $(CHECK_SPEF), run make fill-timing first"; exit 1; }
+	$(call idle_power,$(FILL_DEF),$(CHECKS)/$@,idle_start_ns idle_end_ns,$(CHECKS)/$@.rpt)
+
+idle-power-nofill-eco idle-power-fill-eco: $(CHECKS)/cells.v
+	test -s $(CHECK_SPEF) || { echo "idle power: no $(CHECK_SPEF), run make fill-timing-eco first"; exit 1; }
+	$(call idle_power,$(FILL_ECO_DEF),$(CHECKS)/$@,idle_start_ns idle_end_ns,$(CHECKS)/$@.rpt)
