@@ -381,7 +381,8 @@ Both designs of release 1.2 are signed off on their own kit setups by one clean
 ``make signoff`` with ``--release`` at commit 8da18a1 (record R22): ``SIGNOFF PASS efov``
 on the kit as installed and ``SIGNOFF PASS efov_eco`` on the kit update. Both pass the
 project's own checks, idle power (12.9% of full load on both) and timing with fill
-included. ``signoff/pending`` holds only the TopMetal2 density rule (``TM2.c``) of the
+included. With the fill as a grounded net, idle power is 13.0% and 13.1% (record
+R24). ``signoff/pending`` holds only the TopMetal2 density rule (``TM2.c``) of the
 two density configurations, which the release run does not include: TopMetal2 is the
 chip's.
 

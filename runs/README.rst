@@ -556,3 +556,4 @@ Records:
 - R21 fill keep-out for timing with fill
 - R22 release 1.2 sign-off of both designs
 - R23 corner order of the hand-off views and the strict antenna check (release 1.2)
+- R24 idle power with fill (release 1.2)
