@@ -22,7 +22,7 @@ include tools/tools.mk
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST))
 FLOW_COMMON := flow/config.tcl flow/procs.tcl flow/protected_nets.tcl flow/open.tcl flow/run.tcl tools/noise.tcl tools/noise_probe.tcl
 FLOORPLAN_STEPS := floorplan macros pins pdn scan_swap
-PLACE_STEPS := read_registers global_place scan_stitch detail_place
+PLACE_STEPS := read_registers global_place scan_stitch spares detail_place
 GROUTE_STEPS := global_route
 step_files = $(addprefix flow/,$(addsuffix .tcl,$(1)))
 

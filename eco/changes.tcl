@@ -36,6 +36,16 @@ puts $report "changes touched_nets [llength [dict get $changes nets]]"
 foreach name [dict get $changes nets] {
   puts $report "  net $name"
 }
+
+# SPARES
+# Every spare group must come through the ECO as frozen.
+set spare_frozen [llength [lsearch -all -glob [dict keys [dict get $frozen cells]] spare_*]]
+set spare_changed 0
+foreach kind {added removed resized moved} {
+  incr spare_changed [llength [lsearch -all -glob [dict get $changes $kind] spare_*]]
+}
+puts $report "changes spare_cells $spare_frozen"
+puts $report "changes spare_changed $spare_changed"
 puts $report "changes fixed_shapes [dict size $fixed_frozen]"
 puts $report "changes fixed_shapes_lost $lost"
 puts $report "changes fixed_shapes_added $gained"

@@ -36,6 +36,10 @@ if {[info exists ::env(ECO_INPUT_DB)]} {
   read_def $::env(ECO_INPUT_DEF)
 }
 
+# SPARES
+# A DEF carries no hold marks, so the spare groups are held again.
+puts "eco: [hold_spares all] spare cells held"
+
 # SUPPLY CONNECTIONS
 # A DEF carries no global connection rules, so the grid's are given again for
 # the cells that the ECO adds.

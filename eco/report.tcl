@@ -61,14 +61,17 @@ foreach name {max_slew_violations max_capacitance_violations max_fanout_violatio
 
 # CHANGES
 puts ""
-foreach name {frozen_cells added removed resized moved changed_cells changed_pct touched_nets router_violations
-              rule_markers antenna_violations wiring_faults fixed_shapes fixed_shapes_lost fixed_shapes_added} {
+foreach name {frozen_cells added removed resized moved changed_cells changed_pct touched_nets spare_cells spare_changed
+              router_violations rule_markers antenna_violations wiring_faults fixed_shapes fixed_shapes_lost fixed_shapes_added} {
   puts [format "%-34s %10s" $name [figure $changes $name]]
 }
 if {[figure $changes changed_pct] > $limit} {
   lappend faults "[figure $changes changed_pct]% of the cells changed, over $limit%"
 }
-foreach name {moved router_violations rule_markers antenna_violations wiring_faults fixed_shapes_lost fixed_shapes_added} {
+if {[figure $changes spare_cells] == 0} {
+  lappend faults "the frozen layout holds no spare cell"
+}
+foreach name {moved spare_changed router_violations rule_markers antenna_violations wiring_faults fixed_shapes_lost fixed_shapes_added} {
   if {[figure $changes $name] != 0} {
     lappend faults "$name is [figure $changes $name]"
   }

@@ -18,6 +18,9 @@ foreach mode {func shift} {
 }
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
+# SPARES
+puts "post-cts: [hold_spares all] spare cells held"
+
 # TIMING REPAIR
 # The setup margin is room for the kit update. Repair weighs a percent of the
 # period against 2 to 3% of area by default and stopped short of the margin on

@@ -304,3 +304,27 @@ proc reset_roots {} {
   }
   return $roots
 }
+
+# SPARES
+# Repair, the ECO and the noise repair leave the spare groups alone. The clock
+# gate and flops of a group are held only once the trees are built, because the
+# tree builder stops on a held sink.
+proc hold_spares {which} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {$which eq "logic" && [regexp {_(flop_[01]|gate)$} [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr held
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_*_low_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  return $held
+}
