@@ -244,3 +244,4 @@ FORCE:
 -include flow/handoff.mk
 -include eco/eco.mk
 -include eco/signoff.mk
+-include eco/metal/source.mk
