@@ -557,3 +557,4 @@ Records:
 - R22 release 1.2 sign-off of both designs
 - R23 corner order of the hand-off views and the strict antenna check (release 1.2)
 - R24 idle power with fill (release 1.2)
+- R25 source patch of the metal revision: specification, model, cases and bench (release 1.3)
