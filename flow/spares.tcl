@@ -5,8 +5,8 @@
 # the register farthest from any group until every register outside the channels
 # is within spare_reach of one.
 set block [ord::get_db_block]
-set spare_control_reach 150.0               ;# um, control units
-set spare_reach 185.0                       ;# um Manhattan, against 200 at sign-off
+set spare_control_reach 165.0               ;# um, control units
+set spare_reach 180.0                       ;# um Manhattan, against 200 at sign-off
 set spare_channel_groups 3
 set spare_control_units {u_seq_ctrl u_cfg_regs u_frame_rx u_result_tx u_tile_rx u_tile_tx}
 set spare_group {
@@ -27,6 +27,8 @@ set spare_group {
   buf    sg13g2_buf_4
 }
 set spare_tie sg13g2_tielo
+set spare_row_width 30.0                    ;# um
+set spare_rows {0 1 -1 2 -2 3}
 set spare_tie_fanout 7
 
 # REGISTERS AND THEIR ROOT GATES
@@ -62,6 +64,11 @@ foreach inst [$block getInsts] {
   }
   lassign [inst_center $inst] x y
   lappend registers [list $inst $x $y [spare_root_gate [$clock getNet]]]
+}
+set register_domain [dict create]
+foreach register $registers {
+  set inst [lindex $register 0]
+  dict set register_domain [$inst getName] [clock_port [[$inst findITerm CLK] getNet]]
 }
 puts "spares: [llength $registers] registers"
 
@@ -316,26 +323,57 @@ foreach site $sites {
   }
   set gate_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
   set root_gate [$block findInst $gate_name]
-  foreach entry $nearest {
-    if {[[lindex $entry 2] getName] eq $gate_name} {
-      set neighbour [lindex $entry 1]
-      break
+  # Registers without a reset have a tie cell on the pin, so the reset comes
+  # from the nearest register of the gate whose reset a tree drives, or failing
+  # that from the nearest such register of the gate's clock.
+  set neighbour {}
+  set reset_net {}
+  set domain [clock_port [[$root_gate findITerm CLK] getNet]]
+  set same_gate {}
+  set same_domain {}
+  foreach register $registers {
+    lassign $register inst x y gate
+    set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
+    if {$gate ne {} && [$gate getName] eq $gate_name} {
+      lappend same_gate [list $distance $inst]
+    } elseif {[dict get $register_domain [$inst getName]] eq $domain} {
+      lappend same_domain [list $distance $inst]
     }
   }
-  set reset_net [root_net [[$neighbour findITerm RESET_B] getNet]]
+  foreach entry [concat [lsort -real -index 0 $same_gate] [lsort -real -index 0 $same_domain]] {
+    set inst [lindex $entry 1]
+    set net [root_net [[$inst findITerm RESET_B] getNet]]
+    set driver [driver_of $net]
+    if {$driver ne {} && [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set neighbour $inst
+    set reset_net $net
+    break
+  }
+  if {$neighbour eq {}} {
+    error "spares: no register with a reset on $domain"
+  }
   set scan_enable_net [root_net [[$neighbour findITerm SCE] getNet]]
   set test_enable_net [root_net [[$root_gate findITerm SCE] getNet]]
   set leaf_net [[$root_gate findITerm GCLK] getNet]
 
   # CELLS
-  set x [ord::microns_to_dbu $site_x]
+  # A group is packed into rows of about 30 um around its site, so its centre
+  # stays on the site once the placer has legalized it.
+  set x [ord::microns_to_dbu [expr {$site_x - $spare_row_width / 2.0}]]
   set y [ord::microns_to_dbu $site_y]
   set offset 0
+  set row 0
   set cells [dict create]
   foreach {role master_name} $spare_group {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master ${name}_$role]
-    $inst setLocation [expr {$x + $offset}] $y
+    if {$offset > 0 && [micron [expr {$offset + [$master getWidth]}]] > $spare_row_width} {
+      set offset 0
+      incr row
+    }
+    $inst setLocation [expr {$x + $offset}] [expr {$y + [lindex $spare_rows $row] * $row_height}]
     $inst setPlacementStatus PLACED
     set offset [expr {$offset + [$master getWidth] + $site_width}]
     dict set cells $role $inst
@@ -377,7 +415,11 @@ foreach site $sites {
   set tie_master [[ord::get_db] findMaster $spare_tie]
   for {set tie 0} {$tie < $ties} {incr tie} {
     set inst [odb::dbInst_create $block $tie_master ${name}_tie_$tie]
-    $inst setLocation [expr {$x + $offset}] [expr {$y + $row_height}]
+    if {[micron [expr {$offset + [$tie_master getWidth]}]] > $spare_row_width} {
+      set offset 0
+      incr row
+    }
+    $inst setLocation [expr {$x + $offset}] [expr {$y + [lindex $spare_rows $row] * $row_height}]
     $inst setPlacementStatus PLACED
     set offset [expr {$offset + [$tie_master getWidth] + $site_width}]
     set low [new_net ${name}_low_$tie]

@@ -5,12 +5,12 @@ OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-idle-power \
   check-idle-power-bad check-clocks check-clocks-bad check-noise check-noise-bad check-bypass \
-  check-bypass-bad checks power-groups
+  check-bypass-bad check-spares check-spares-bad checks power-groups
 
 # Every check runs, and a miss in any of them fails the whole.
 checks:
 	status=0; \
-	for check in check-scan check-xprop check-idle-power check-clocks check-noise check-bypass fill-timing; do \
+	for check in check-scan check-xprop check-idle-power check-clocks check-noise check-bypass check-spares fill-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -188,6 +188,22 @@ check-noise-bad: $(CHECK_DIR)/noise.rpt scripts/noise_report.awk
 	awk '$$1 == "protected_flagged" { print "flag reset_tree   reset        0.69 reset_tree_u_rst_core_entry_hop_0_1_net"; $$2 += 1 } { print }' \
 	  $< > $(CHECKS)/noise_bad/noise.rpt
 	awk -f scripts/noise_report.awk $(CHECKS)/noise_bad/noise.rpt
+
+# SPARE REACH
+# Every flop outside the pyramid channels, and every flop in them, must stand
+# within 200 um of a complete spare group.
+SPARE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
+
+check-spares: $(CHECK_DEF) scripts/spare_reach.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_reach.py $(CHECK_DEF) --lef $(SPARE_LEFS) > $(CHECKS)/spares.rpt || { cat $(CHECKS)/spares.rpt; exit 1; }
+	cat $(CHECKS)/spares.rpt
+
+# The groups numbered below 40 lose their names, so half the core has none. This must fail.
+check-spares-bad: $(CHECK_DEF) scripts/spare_reach.py
+	@mkdir -p $(CHECKS)/spares_bad
+	sed -E 's/^( *- )spare_([0-3][0-9])_/\1gone_\2_/' $(CHECK_DEF) > $(CHECKS)/spares_bad/layout.def
+	python3 scripts/spare_reach.py $(CHECKS)/spares_bad/layout.def --lef $(SPARE_LEFS)
 
 # RESET BYPASS CELLS
 # Each cell that bypasses a reset synchroniser in test mode has both arms high

@@ -118,10 +118,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 
 # COVERAGE AND BALANCE
-set missing [expr {[llength $scan_flops] - [dict size $seen]}]
+# Unused spare flops stand outside the chains; every other scan flop must be in one.
+set spares_out 0
+set missing 0
+foreach name $scan_flops {
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  if {[string match spare_*_flop_* $name]} {
+    incr spares_out
+  } else {
+    incr missing
+  }
+}
 if {$missing != 0} {
   fail "$missing of [llength $scan_flops] scan flops stand in no chain"
 }
+puts "$spares_out spare flops stand outside the chains"
 if {[llength $lengths] == $scan_chains} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
