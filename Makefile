@@ -245,3 +245,4 @@ FORCE:
 -include eco/eco.mk
 -include eco/signoff.mk
 -include eco/metal/source.mk
+-include eco/metal/metal.mk

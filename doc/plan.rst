@@ -748,3 +748,105 @@ fill), times it in functional mode at the slow corner, and fills again keeping 1
 clear of the wires of every net left with negative setup slack, on their own and the
 neighbouring metal layers (record R21). The timing with the final fill, in both modes
 at both corners, is one of the own checks of each design.
+
+Spare cells and a metal-only change (release 1.3)
+-------------------------------------------------
+
+Release 1.3 places spare cells in the base layers of the frozen design, so that a late
+logic fix can be made in metal only, and proves them with one change of function made
+on the kit-update ECO's database. Everything else of release 1.2 stays.
+
+The group mix follows that change. Result word 0 bits 22:20 report which levels ended
+on a singular system, which takes three flags in the sequencer's clock domain with set
+and clear terms (two or three gates each) and three bits of the result word ahead of
+the result FIFO (two or three gates each). A group therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kind
+     - Use
+   * - 2
+     - ``sg13g2_sdfrbpq_1``
+     - state, the scan flop of the design
+   * - 1
+     - ``sg13g2_slgcp_1``
+     - the two flops' clock gate
+   * - 2 each
+     - ``nand2_1``, ``nor2_1``, ``inv_1``
+     - any function, and inversions
+   * - 1 each
+     - ``and2_1``, ``or2_1``, ``mux2_1``, ``xor2_1``, ``a21oi_1``
+     - common terms in one cell
+   * - 1
+     - ``buf_4``
+     - a long spare wire or a larger load
+   * - 4
+     - ``tielo``
+     - the logic inputs, seven each
+
+No group holds a delay gate or a four-input mux, so the kit-update ECO keeps every
+spare.
+
+A spare gate is a ``_1`` cell, which at the slow corner adds about 4.3 ns/pF to its
+delay (``sg13g2_nand2_1``, Liberty table at a 0.1 ns input slew). The platform's signal
+wire is about 0.17 fF/um, so 200 um of spare wire adds about 34 fF and 0.15 ns. A fix
+of three gates in a row, each fetched from 200 um away, then costs about 1 ns, which
+the sequencer and result paths have (over 0.4 ns of setup slack at the slow corner and
+a 8.695 ns period). We take 200 um, Manhattan, as the largest distance from any
+register to the nearest complete group. A square grid of pitch p leaves a register up
+to p from its nearest site, and placement moves registers by up to about 20 um after
+the spares go in, so the grid pitch comes out at about 175 um.
+
+Sites are found by query, not drawn (``flow/spares.tcl``, a step of the placement stage
+between scan stitching and detailed placement):
+
+- three groups in each of the four pyramid channels and in the tile pair's channel,
+  evenly along the channel, in the rows away from the read registers. This is a stated
+  exception to the rule that keeps foreign logic out of the channels, whose rows are
+  about 270 um from any other row (review R25);
+- a greedy cover of each control unit's registers (sequencer, configuration, frame
+  input, result output, tile input and output) at 165 um, so that groups stand denser
+  there than over the arithmetic;
+- a greedy cover of every other register outside the pyramid channels at 180 um. Each
+  round takes the register farthest from any site and, among the registers near it,
+  the one whose nearest free row brings the most registers into reach. A register in
+  the blocked rows between the tile pair and the strips, which no free row reaches,
+  gets a site in those rows.
+
+Each group is packed into rows of about 30 um around its site. Its clock gate hangs on
+the root gate that most of its 16 nearest registers hang on, and clocks the group's two
+flops. The gate's enable comes from the second flop, which resets to 0 and loads only
+0, so the flops see no edge in functional mode or idle. A tie cell on the enable would
+be a constant, the timer would see the gate blocked in functional mode, and the flops
+would be unclocked (review R23). The gate's test enable and the flops' reset and scan
+enable join the root nets of their trees before the trees are built, so a later fix
+adds no load to any clock, reset or scan enable leaf. The flops' scan inputs are tied,
+and they stand outside the scan chains. After the tree is built every spare is held
+against repair, and the ECO holds them again, since a DEF carries no hold marks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Groups
+     - 0
+     - 80 (15 in channels, 25 over control units, 40 cover)
+   * - Spare cells (with ties)
+     - 0
+     - 1,520 (24,095 um2, 2.2% of the standard-cell area)
+   * - Cells as placed (no tie, fill or antenna)
+     - 51,988
+     - 53,179
+   * - Standard-cell area after routing
+     - 1,058,183 um2
+     - 1,088,495 um2
+   * - Row utilization after routing
+     - 55.2%
+     - 56.8%
+
+The change itself is described in the interface specification of the metal revision
+(``eco/metal/``), and its mapping onto the spares in the integration notes.

@@ -285,6 +285,8 @@ def main():
     parser.add_argument("--keep-out", help="list of timing-critical wires that fill keeps clear of")
     parser.add_argument("--keep-out-space", type=float, default=KEEP_OUT_SPACE,
                         help="distance in um that fill keeps from those wires on their own and the next layers")
+    parser.add_argument("--device-fill-from",
+                        help="filled GDS whose Activ and GatPoly fill is kept in place of new front-end fill")
     args = parser.parse_args()
 
     start = time.time()
@@ -305,11 +307,29 @@ def main():
 
     results = []
     with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, args.threads)) as pool:
-        jobs = [pool.submit(device_job, args.input, lef_dir)]
+        jobs = [] if args.device_fill_from else [pool.submit(device_job, args.input, lef_dir)]
         jobs += [pool.submit(metal_job, args.input, lef_dir, name, keep_out_boxes, args.keep_out_space) for name in METAL_FILL]
         for job in jobs:
             result = job.result()
             results += result if isinstance(result, list) else [result]
+
+    # KEPT FRONT-END FILL
+    # A metal-only change keeps every shape below Metal1, fill included.
+    if args.device_fill_from:
+        source, source_top = read_layout(args.device_fill_from)
+        if source.dbu != layout.dbu or source_top.name != top.name:
+            fail(f"{args.device_fill_from} does not match {args.input}")
+        for name, spec in DEVICE_FILL.items():
+            index = source.find_layer(spec["layer"], FILLER)
+            if index is None or source_top.shapes(index).is_empty():
+                fail(f"{args.device_fill_from} holds no {name} fill")
+            boxes = []
+            for shape in source_top.shapes(index).each():
+                if not shape.is_box():
+                    fail(f"{args.device_fill_from}: {name} fill holds a shape that is not a box")
+                box = shape.box
+                boxes.append((box.left, box.bottom, box.right, box.top))
+            results.append((name, spec["layer"], boxes))
 
     summary = []
     dbu2 = layout.dbu * layout.dbu
