@@ -64,15 +64,26 @@ if {![string is double $worst] || abs($worst) > 1e6} {
 }
 
 # NETS UNDER THE LIMIT
+# Drivers that case analysis holds constant are left out. The slack property
+# of an input port ignores case analysis and gives the port's own budget
+# (-7.08 ns on scan_en and test_mode in release 1.2), although no path from it
+# is timed in this mode.
 set block [ord::get_db_block]
 set chosen {}
+set held {}
 set drivers [concat [get_pins -quiet -filter "direction == output" */*] [all_inputs]]
 foreach pin $drivers {
   set slack [get_property $pin slack_max]
   if {$slack eq "" || ![string is double $slack] || $slack >= $limit} {
     continue
   }
-  if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+  set is_port [llength [get_ports -quiet [get_full_name $pin]]]
+  set sta_pin [expr {$is_port ? [sta::get_port_pin $pin] : $pin}]
+  if {[sta::pin_sim_logic_value $sta_pin] in {0 1}} {
+    lappend held [get_full_name $pin]
+    continue
+  }
+  if {$is_port} {
     set net [get_nets -quiet [get_full_name $pin]]
   } else {
     set net [get_nets -quiet -of_objects $pin]
@@ -92,6 +103,7 @@ foreach pin $drivers {
 # metal layers.
 set out [open $::env(FILL_OUT) w]
 puts $out "# fill keep-out: nets with setup slack under grounded fill below $limit ns, worst slack [format %.4f $worst] ns"
+puts $out "# held by case analysis, not listed: [lsort $held]"
 set dbu [$block getDefUnits]
 # The layout escapes brackets inside names that timing reports plain.
 set layout_nets {}
@@ -140,3 +152,4 @@ puts $out "end $net_count nets $shape_count shapes"
 close $out
 file delete $spef
 puts "fill_keepout: $net_count nets below $limit ns, $shape_count shapes, worst setup slack [format %.4f $worst] ns"
+puts "fill_keepout: [llength $held] drivers held by case analysis left out: [lsort $held]"
