@@ -325,3 +325,57 @@ idle-power-nofill-frozen idle-power-fill-frozen: $(CHECKS)/cells.v
 idle-power-nofill-eco idle-power-fill-eco: $(CHECKS)/cells.v
 	test -s $(CHECK_SPEF) || { echo "idle power: no $(CHECK_SPEF), run make fill-timing-eco first"; exit 1; }
 	$(call idle_power,$(FILL_ECO_DEF),$(CHECKS)/$@,idle_start_ns idle_end_ns,$(CHECKS)/$@.rpt)
+
+# NOISE BOUND
+# Coupling over total capacitance (wire and input pins) times the slow corner's
+# supply, for every net by class, from the slow-corner parasitics of a whole
+# sign-off run. It leaves out the driver, which holds the net, so it bounds the
+# glitch from above. The router's noise analysis judges only nets ahead of set
+# and reset pins and SRAM inputs, and prints no threshold. Half the supply is
+# taken here, below the lowest figure it has flagged (0.63, record R19). Fails
+# when a clock or crossing net of the protected set is over it, or an input
+# can't be read. Not part of make checks.
+NOISE_SUPPLY := 1.08
+NOISE_THRESHOLD := 0.5
+NOISE_DEF ?= $(CHECK_DIR)/6_final.def
+NOISE_SPEF ?= $(SIGNOFF_LOGS)/efov/parasitics/slow_1p08V_125C.spef
+NOISE_ECO_DEF ?= $(CHECK_DIR)/eco/7_eco.def
+NOISE_ECO_SPEF ?= $(SIGNOFF_LOGS)/efov_eco/parasitics/slow_1p08V_125C.spef
+NOISE_LIBS := $(STD_LIB) $(SRAM_LIBS)
+noise_bound_script = python3 scripts/noise_bound.py $(1) $(2) --supply $(NOISE_SUPPLY) --threshold $(NOISE_THRESHOLD) \
+  $(addprefix --liberty ,$(NOISE_LIBS))
+
+.PHONY: noise-bound noise-bound-eco noise-bound-bad
+
+# $(call noise_bound,DEF,SPEF,WORK)
+define noise_bound
+rm -rf $(3)
+mkdir -p $(3)
+CHECK_DEF=$(1) CHECK_CLASSES=$(3)/classes.txt $(OPENROAD_BATCH) scripts/net_classes.tcl > $(3)/classes.log 2>&1 \
+  || { grep -E "Error|ERROR" $(3)/classes.log | head -10; exit 1; }
+$(call noise_bound_script,$(2),$(3)/classes.txt) > $(3)/noise_bound.rpt || { cat $(3)/noise_bound.rpt; exit 1; }
+cat $(3)/noise_bound.rpt
+endef
+
+noise-bound: $(NOISE_DEF) $(NOISE_SPEF)
+	$(call noise_bound,$(NOISE_DEF),$(NOISE_SPEF),$(CHECKS)/noise_bound)
+
+noise-bound-eco: $(NOISE_ECO_DEF) $(NOISE_ECO_SPEF)
+	$(call noise_bound,$(NOISE_ECO_DEF),$(NOISE_ECO_SPEF),$(CHECKS)/noise_bound_eco)
+
+# The sign-off's parasitics without the net of the core reset port, read with
+# the classes of make noise-bound. The script must fail on the missing net, and
+# this target fails unless it does.
+noise-bound-bad: $(NOISE_SPEF)
+	test -s $(CHECKS)/noise_bound/classes.txt || { echo "noise bound: run make noise-bound first"; exit 1; }
+	@mkdir -p $(CHECKS)/noise_bound_bad
+	awk '$$1 == "*D_NET" && $$2 == "*4" { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' $(NOISE_SPEF) \
+	  > $(CHECKS)/noise_bound_bad/cut.spef
+	grep -q "^\*4 core_rst_n$$" $(CHECKS)/noise_bound_bad/cut.spef || { echo "noise bound: *4 is not core_rst_n here"; exit 1; }
+	if $(call noise_bound_script,$(CHECKS)/noise_bound_bad/cut.spef,$(CHECKS)/noise_bound/classes.txt) \
+	    > $(CHECKS)/noise_bound_bad/report.txt 2>&1; then \
+	  echo "noise bound: a protected net without parasitics passed"; exit 1; fi
+	cat $(CHECKS)/noise_bound_bad/report.txt
+	grep -q "^FAIL protected net core_rst_n (reset_port) has no parasitics$$" $(CHECKS)/noise_bound_bad/report.txt \
+	  || { echo "noise bound: the script failed for another reason"; exit 1; }
+	@echo "noise bound: the missing reset port net was found"
