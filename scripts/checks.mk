@@ -379,3 +379,41 @@ noise-bound-bad: $(NOISE_SPEF)
 	grep -q "^FAIL protected net core_rst_n (reset_port) has no parasitics$$" $(CHECKS)/noise_bound_bad/report.txt \
 	  || { echo "noise bound: the script failed for another reason"; exit 1; }
 	@echo "noise bound: the missing reset port net was found"
+
+# DENSITY WINDOWS
+# The lowest and highest window of each layer of a filled GDS, on the window
+# grid of the kit's density deck, and every layer in the window that record R21
+# watches. Another design's GDS can be given with DENSITY_GDS. Fails only on a
+# GDS it can't read or that lacks a layer that a routed block draws.
+DENSITY_GDS ?= $(CHECK_DIR)/6_final.gds
+DENSITY_ECO_GDS ?= $(CHECK_DIR)/eco/7_eco.gds
+DENSITY_THREADS ?= 4
+DENSITY_WINDOW := 400,400,1200,1200
+density_windows = $(PYTHON_EXE) scripts/density_windows.py --threads $(DENSITY_THREADS) --window $(DENSITY_WINDOW) $(1)
+
+.PHONY: density-windows density-windows-eco density-windows-bad
+
+density-windows: $(DENSITY_GDS)
+	@mkdir -p $(CHECKS)
+	$(call density_windows,$<) > $(CHECKS)/density_windows.rpt || { cat $(CHECKS)/density_windows.rpt; exit 1; }
+	cat $(CHECKS)/density_windows.rpt
+
+density-windows-eco: $(DENSITY_ECO_GDS)
+	@mkdir -p $(CHECKS)
+	$(call density_windows,$<) > $(CHECKS)/density_windows_eco.rpt || { cat $(CHECKS)/density_windows_eco.rpt; exit 1; }
+	cat $(CHECKS)/density_windows_eco.rpt
+
+# A GDS of the block's outline with one Metal1 box and no other layer. The
+# script must fail on the missing layers, and this target fails unless it does.
+density-windows-bad:
+	@mkdir -p $(CHECKS)/density_bad
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.dbu = 0.001; top = layout.create_cell('efov'); \
+	  top.shapes(layout.layer(189, 0)).insert(db.Box(0, 0, 2437920, 1625400)); \
+	  top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 1000000, 1000000)); layout.write(sys.argv[1])" \
+	  $(CHECKS)/density_bad/outline.gds
+	if $(call density_windows,$(CHECKS)/density_bad/outline.gds) > $(CHECKS)/density_bad/report.txt 2>&1; then \
+	  echo "density windows: a GDS without most layers passed"; exit 1; fi
+	cat $(CHECKS)/density_bad/report.txt
+	grep -q "lacks the drawn layer of Activ, GatPoly, Metal2" $(CHECKS)/density_bad/report.txt \
+	  || { echo "density windows: the script failed for another reason"; exit 1; }
+	@echo "density windows: the missing layers were found"
