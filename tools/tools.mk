@@ -13,6 +13,9 @@ place_and_route = FLOW_HOOKS=tools/noise.tcl laypnr -exit -no_init -no_splash -t
 place_and_route_script = FLOW_HOOKS=tools/noise.tcl laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
   || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
 
+# $(LAYOUT_QUERY) SCRIPT: a script that only reads a layout and queries it, such as scripts/net_classes.tcl
+LAYOUT_QUERY = laypnr -exit -no_init -no_splash -threads 2
+
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
