@@ -351,7 +351,7 @@ noise_bound_script = python3 scripts/noise_bound.py $(1) $(2) --supply $(NOISE_S
 define noise_bound
 rm -rf $(3)
 mkdir -p $(3)
-CHECK_DEF=$(1) CHECK_CLASSES=$(3)/classes.txt $(OPENROAD_BATCH) scripts/net_classes.tcl > $(3)/classes.log 2>&1 \
+CHECK_DEF=$(1) CHECK_CLASSES=$(3)/classes.txt $(LAYOUT_QUERY) scripts/net_classes.tcl > $(3)/classes.log 2>&1 \
   || { grep -E "Error|ERROR" $(3)/classes.log | head -10; exit 1; }
 $(call noise_bound_script,$(2),$(3)/classes.txt) > $(3)/noise_bound.rpt || { cat $(3)/noise_bound.rpt; exit 1; }
 cat $(3)/noise_bound.rpt
