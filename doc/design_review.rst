@@ -11,7 +11,8 @@ to R26 from a review of the same plan by a reader who had only the requirements 
 the plan; where a finding is still being worked, its last column says what will cover
 it. R27 to R30 come from a review of the plan for the filled, protected block of release
 1.2, and R31 from the timing with fill of the 1.2 candidate (record R20), fixed in the
-fill stage after it was measured. Cases S1 and S2 come from our own check of the
+fill stage after it was measured. R33 to R35 come from a read of release 1.2 (record
+R26). Cases S1 and S2 come from our own check of the
 arithmetic.
 
 .. list-table::
@@ -356,3 +357,33 @@ arithmetic.
        both filled layouts.
      - record R23, ``make handoff``, ``make handoff-check-bad``, ``make
        antenna-strict``, ``make antenna-strict-eco``, ``make antenna-strict-bad``
+   * - R33
+     - The fill keep-out lists ``scan_en`` and ``test_mode`` from their port slack
+       (-7.08 ns), which no timed path shows because case analysis holds both in
+       functional mode, so fill is kept off 32 wire boxes that no path needs clear.
+     - low
+     - Drivers that case analysis holds at a constant are left out of the list. On
+       both 1.2 layouts exactly these two nets leave it and none joins.
+     - record R26, ``scripts/fill_keepout.tcl`` in the fill stage of both designs
+   * - R34
+     - The router's noise analysis judges only nets ahead of set and reset pins and
+       SRAM inputs, so the clock and crossing nets of the protected set had no bound.
+       Measured, the worst are 0.142 and 0.031 of the supply, but a tie net of a
+       scan lockup latch on the ECO, 715 um from its tie cell, reads 0.513.
+     - medium
+     - Coupling over wire and pin capacitance is bounded for every net by class from
+       the sign-off's parasitics, failing on a clock or crossing net over half the
+       supply. The long tie nets are judged by the router with their driver and not
+       flagged. The next base layout places each lockup latch's tie cell beside it.
+     - record R26, ``make noise-bound``, ``make noise-bound-eco``, ``make
+       noise-bound-bad``
+   * - R35
+     - The ECO's Metal3 window at (400,400)-(1200,1200) um keeps 0.65 points over
+       its 25% floor, and no own check printed each layer's worst window, so a
+       change there (such as the metal revision's new fill) could pass under the
+       floor unseen until the density sign-off.
+     - low
+     - An own report gives the lowest and highest window of every layer on the
+       deck's grid and every layer in that window, for any filled GDS.
+     - record R26, ``make density-windows``, ``make density-windows-eco``, ``make
+       density-windows-bad``

@@ -531,6 +531,9 @@ windows 24.12% to 24.90%, failed; at 0.5 um still under 25%); the 629 under 0.1 
 (windows 25.03% and up, not kept); the 442 under 0 ns (+0.083 ns, Metal3 window
 25.65%, chosen). ``main`` of the release checkout is release 1.2 (record R22).
 
+Record R26 made no layout run. It reads the layouts and sign-off runs of release 1.2
+with the keep-out list, the noise bound and the density windows of its commits.
+
 Records:
 
 - R01 lane count from the first synthesis
@@ -557,3 +560,4 @@ Records:
 - R22 release 1.2 sign-off of both designs
 - R23 corner order of the hand-off views and the strict antenna check (release 1.2)
 - R24 idle power with fill (release 1.2)
+- R26 three findings on release 1.2: keep-out under case analysis, noise bound, density windows
