@@ -1,8 +1,10 @@
 # TIMING REPAIR
 # The timer reads each corner's parasitics as sign-off scales them, so the
-# margins only cover the gap between the router's extraction and sign-off's,
-# about 20 ps on hold in the frozen run. Repairs move no existing cell.
-set setup_margin 0.05
+# margins cover the gap between the router's extraction and sign-off's, about
+# 20 ps on hold in the frozen run, and the reroutes after repair. With 0.05 ns
+# the warp generator's accumulator missed setup by 17 ps on the 1.3 ECO once
+# the noise repair had rerouted its neighbours. Repairs move no existing cell.
+set setup_margin 0.1
 set hold_margin 0.02
 # Slew and capacitance are repaired with 20% to spare, because the rerouted nets
 # are longer than their placement estimate. Without it one net of layout idle2

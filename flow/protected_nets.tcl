@@ -344,6 +344,7 @@ proc protect_routed_nets {rules drc_report label} {
       dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
     global_route -start_incremental
+    set resized {}
     foreach name $flagged {
       set driver [driver_of [$block findNet $name]]
       set larger [expr {$driver eq {} ? {} : [next_drive [[$driver getMaster] getName]]}]
@@ -355,8 +356,22 @@ proc protect_routed_nets {rules drc_report label} {
       $driver setDoNotTouch 0
       replace_cell [$driver getName] $larger
       $driver setDoNotTouch $held
+      lappend resized $driver
+    }
+
+    # Only the resized drivers may move. A free legalization shifted five
+    # untouched cells of the 1.3 ECO by up to 20 um, which the ECO forbids.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+        lappend locked $inst
+        $inst setPlacementStatus LOCKED
+      }
     }
     detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
 
     # Wires of the ruled nets and of every net on a resized or moved cell
     set touched [dict create]

@@ -70,6 +70,22 @@ foreach register $registers {
   set inst [lindex $register 0]
   dict set register_domain [$inst getName] [clock_port [[$inst findITerm CLK] getNet]]
 }
+# Reset roots by the clock of their synchroniser
+set domain_roots [dict create]
+dict for {net_name synchronisers} [reset_roots] {
+  foreach synchroniser $synchronisers {
+    foreach register $registers {
+      set inst [lindex $register 0]
+      if {[string match $synchroniser.* [$inst getName]]} {
+        dict lappend domain_roots [dict get $register_domain [$inst getName]] $net_name
+        break
+      }
+    }
+  }
+}
+dict for {domain roots} $domain_roots {
+  puts "spares: $domain resets from [lsort -unique $roots]"
+}
 puts "spares: [llength $registers] registers"
 
 # FREE ROWS
@@ -323,9 +339,10 @@ foreach site $sites {
   }
   set gate_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
   set root_gate [$block findInst $gate_name]
-  # Registers without a reset have a tie cell on the pin, so the reset comes
-  # from the nearest register of the gate whose reset a tree drives, or failing
-  # that from the nearest such register of the gate's clock.
+  # The reset is the root of a reset tree of the gate's own clock, taken from
+  # the nearest register of the gate that has it, or else from the nearest
+  # register of that clock. Registers without a reset have a tie cell on the
+  # pin, and some registers of a clock are reset from another clock's tree.
   set neighbour {}
   set reset_net {}
   set domain [clock_port [[$root_gate findITerm CLK] getNet]]
@@ -343,8 +360,7 @@ foreach site $sites {
   foreach entry [concat [lsort -real -index 0 $same_gate] [lsort -real -index 0 $same_domain]] {
     set inst [lindex $entry 1]
     set net [root_net [[$inst findITerm RESET_B] getNet]]
-    set driver [driver_of $net]
-    if {$driver ne {} && [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
+    if {[$net getName] ni [dict get $domain_roots $domain]} {
       continue
     }
     set neighbour $inst

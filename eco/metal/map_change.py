@@ -8,6 +8,7 @@ from collections import defaultdict, deque
 WIDTH = 1024
 MASK = (1 << WIDTH) - 1
 NEAR = 150000  # database units, 150 um from a gate's anchor
+FANOUT_LIMIT = 8  # the kit's Liberty limit
 
 
 def fail(message):
@@ -450,6 +451,10 @@ def main():
         fail(f"registers outside the change differ: {stray[:5]}")
 
     # MATCHING NETS
+    copies = defaultdict(list)
+    for net, value in layout_values.items():
+        if not isinstance(net, tuple):
+            copies[value].append(net)
     layout_by_value = {}
     for net, value in layout_values.items():
         if isinstance(net, tuple) or net in layout_by_value.get(value, ()):
@@ -571,15 +576,25 @@ def main():
     # NEW LOGIC
     # Gates of the patched netlist between the patch points or the new
     # registers' inputs and nets the layout has.
-    roots = [(patched_net, layout_net) for layout_net, patched_net in rewires]
-    roots += [(patched.pins[inst]["D"], None) for inst in new_registers]
+    roots = [(patched_net, ("loads", layout_net)) for layout_net, patched_net in rewires]
+    roots += [(patched.pins[inst]["D"], ("flop", inst)) for inst in new_registers]
     logic = []
-    for root, layout_net in roots:
-        for gate in cone_of(root, set()):
-            if gate not in [entry[0] for entry in logic]:
-                logic.append((gate, layout_net))
-
     spares = Spares(layout, places, library, layout_driver, layout_values)
+    cone_anchor = {}
+    for root, (kind, key) in roots:
+        cone = cone_of(root, set())
+        nets = [matched[net][0] for net in input_nets(patched, library, cone) if net in matched]
+        points = [spares.anchor([net]) for net in nets if layout_driver.get(net, (None,))[0] in spares.places]
+        if kind == "loads":
+            points += [spares.load_anchor(key)] * max(1, len(points) // 2)
+        if not points:
+            fail(f"no placed input for the cone of {root}")
+        anchor = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+        cone_anchor[(kind, key)] = anchor
+        for gate in cone:
+            if gate not in [entry[0] for entry in logic]:
+                logic.append((gate, anchor))
+
     builder = Builder(spares)
     commands = []
 
@@ -589,29 +604,28 @@ def main():
         pins = patched.pins[inst]
         root_gate = clock_source(patched, library, pins["CLK"], patched_driver)
         reset_value = patched_values.get(pins.get("RESET_B"))
-        anchor = spares.anchor([matched[net][0] for net in input_nets(patched, library, cone_of(pins["D"], set()))
-                                if net in matched])
-        flop = spares.take_flop(anchor, root_gate, reset_value)
+        flop = spares.take_flop(cone_anchor[("flop", inst)], root_gate, reset_value)
         flop_sites.append((inst, flop))
         builder.connect(flop, "D", net_ref(pins["D"], matched))
         builder.connect(flop, "Q", "new:" + pins["Q"])
         print(f"map_change: {inst} on {flop}")
 
     # GATES
-    for gate, layout_net in logic:
+    # A cone's gates and its flop are taken near the drivers of the layout nets
+    # that it reads, and a replaced net's loads count as well. Far taps would
+    # load those nets, which are on the sequencer's own critical paths, and a
+    # cone spread over several groups puts long wires between its gates.
+    for gate, anchor in logic:
         master = patched.cells[gate]
         pins = patched.pins[gate]
         cell = library[master]
-        references = [net_ref(pins[pin], matched) for pin in cell["inputs"] if pin in pins]
-        anchor_nets = [reference.split(":", 1)[1] for reference in references if reference.startswith(("net:", "not:"))]
-        if layout_net:
-            anchor_nets.append(layout_net)
-        anchor = spares.anchor(anchor_nets)
         for pin, function in cell["outputs"].items():
             if pin not in pins:
                 continue
             tree = parse_function(function)
-            values = {input_pin: net_ref(pins[input_pin], matched) for input_pin in cell["inputs"] if input_pin in pins}
+            values = {input_pin: nearest_copy(net_ref(pins[input_pin], matched), anchor, copies, layout_values,
+                                              layout_driver, spares, builder)
+                      for input_pin in cell["inputs"] if input_pin in pins}
             builder.build(tree, values, "new:" + pins[pin], anchor)
 
     # CLOCK GATE ENABLES
@@ -708,6 +722,15 @@ class Spares:
         self.used = set()
         self.used_flop_groups = set()
         self.distance = {}
+        self.added = defaultdict(int)
+        self.fanout = defaultdict(int)
+        for inst, pins in layout.pins.items():
+            master = layout.cells[inst]
+            inputs = library[master]["inputs"] if master in library else [pin for pin in pins if not pin.startswith("A_DOUT")]
+            for pin in inputs:
+                net = pins.get(pin)
+                if net is not None and not isinstance(net, tuple):
+                    self.fanout[net] += 1
         for inst, master in layout.cells.items():
             found = re.match(r"^(spare_\d+)_(\w+?)(_\d)?$", inst)
             if not found or master not in self.ROLES or inst not in places:
@@ -730,6 +753,14 @@ class Spares:
                 points.append(self.places[source[0]])
         if not points:
             fail(f"no placed driver among {nets[:4]}")
+        return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+    def load_anchor(self, net):
+        points = [self.places[inst] for inst, pins in self.layout.pins.items()
+                  if inst in self.places and any(pin_net == net for pin, pin_net in pins.items())
+                  and self.driver.get(net, (None,))[0] != inst]
+        if not points:
+            fail(f"no placed load on {net}")
         return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
 
     def take(self, anchor, kind, prefer=None, limit=None):
@@ -828,6 +859,47 @@ class Builder:
 
     def connect(self, inst, pin, reference):
         self.connections.append((inst, pin, reference))
+        kind, name = reference.split(":", 1)
+        if kind == "net" and pin not in ("Y", "X", "Q"):
+            self.spares.added[name] += 1
+
+    # Every copy of a net is at the fanout limit: a spare buffer takes over
+    # one load of the copy nearest to the cone, and the new logic reads the
+    # buffer. The driver keeps its fanout.
+    def tap(self, name, value, inverted, anchor, copies, driver):
+        spares = self.spares
+        best = None
+        for net in copies[value]:
+            source = driver.get(net)
+            if source is None or source[0] not in spares.places:
+                continue
+            for inst, pins in spares.layout.pins.items():
+                if inst not in spares.places or inst == source[0] or inst.startswith("spare_"):
+                    continue
+                master = spares.layout.cells[inst]
+                cell = spares.library.get(master)
+                if cell is None or cell["sequential"] and master != "sg13g2_sdfrbpq_1":
+                    continue
+                for pin, pin_net in pins.items():
+                    if pin_net != net or pin not in cell["inputs"] or pin in ("CLK", "RESET_B", "SCE"):
+                        continue
+                    x, y = spares.places[inst]
+                    distance = abs(x - anchor[0]) + abs(y - anchor[1])
+                    if best is None or distance < best[0]:
+                        best = (distance, net, inst, pin)
+        if best is None:
+            fail(f"no copy of {name} has a load that a buffer can take over")
+        distance, net, inst, pin = best
+        output = self.fresh()
+        self.gate("buf", ["net:" + net], output, spares.places[inst])
+        self.connect(inst, pin, output)
+        self.spares.added[net] -= 1
+        print(f"map_change: {net} is at its fanout limit, a spare buffer takes over {inst}/{pin}")
+        if inverted:
+            inverse = self.fresh()
+            self.gate("inv", [output], inverse, anchor)
+            return inverse
+        return output
 
     def fresh(self):
         self.count += 1
@@ -960,6 +1032,33 @@ class Builder:
                 self.gate("xor2", [left, right], target, anchor)
             return target
         fail(f"unknown function node {kind}")
+
+
+# Repair buffers leave copies of many nets. The copy, or the complement, whose
+# driver is nearest to the cone is read, so the new wire loads that net little.
+def nearest_copy(reference, anchor, copies, values, driver, spares, builder):
+    kind, name = reference.split(":", 1)
+    if kind not in ("net", "not"):
+        return reference
+    value = values[name]
+    best = None
+    for inverted, candidates in ((False, copies[value]), (True, copies[~value & MASK])):
+        for net in candidates:
+            if spares.fanout.get(net, 0) + spares.added[net] + 1 > FANOUT_LIMIT:
+                continue
+            source = driver.get(net)
+            if source is None or source[0] not in spares.places or source[0].startswith("spare_"):
+                continue
+            if spares.layout.cells[source[0]].startswith(("sg13g2_tie", "sg13g2_slgcp")):
+                continue
+            x, y = spares.places[source[0]]
+            distance = abs(x - anchor[0]) + abs(y - anchor[1]) + (20000 if inverted != (kind == "not") else 0)
+            if best is None or distance < best[0]:
+                best = (distance, net, inverted)
+    if best is None:
+        return builder.tap(name, value, kind == "not", anchor, copies, driver)
+    distance, net, inverted = best
+    return ("not:" if inverted else "net:") + net
 
 
 def net_ref(net, matched):

@@ -1,5 +1,5 @@
 METAL_LAYOUT ?= $(BUILD)/metal
-METAL_START := $(ECO_DIR)
+METAL_START ?= $(ECO_DIR)
 METAL_THREADS := 4
 METAL_STEPS := metal/apply ../flow/final changes
 
