@@ -12,7 +12,8 @@ the plan; where a finding is still being worked, its last column says what will 
 it. R27 to R30 come from a review of the plan for the filled, protected block of release
 1.2, and R31 from the timing with fill of the 1.2 candidate (record R20), fixed in the
 fill stage after it was measured. R33 to R35 come from a read of release 1.2 (record
-R26). Cases S1 and S2 come from our own check of the
+R26), and R36 to R39 from a review of the plan for the spare cells and the metal
+revision of release 1.3. Cases S1 and S2 come from our own check of the
 arithmetic.
 
 .. list-table::
@@ -387,3 +388,44 @@ arithmetic.
        deck's grid and every layer in that window, for any filled GDS.
      - record R26, ``make density-windows``, ``make density-windows-eco``, ``make
        density-windows-bad``
+   * - R36
+     - Spare flops with tied clock pins are unclocked registers, which the sign-off's
+       ``constrained`` check fails, and a later fix that wires a used flop to an
+       existing clock, reset or scan enable leaf adds a load to a leaf built up to the
+       kit's fanout limit of 8.
+     - high
+     - Each group's clock gate is a sink of the nearest root gate's tree and clocks
+       the group's two flops. Its enable comes from the group's second flop, which
+       resets to 0 and loads 0, because a tie cell there is a constant and leaves the
+       flops unclocked in functional mode. The gate's test enable and the flops'
+       reset and scan enable join the root nets of their trees before the trees are
+       built, and a fix drives the gate's enable.
+     - the ``constrained`` and ``electrical`` checks of all three designs, the
+       crossings check (a spare flop reset from another clock's tree failed it once,
+       record R27), idle power with the spares in
+   * - R37
+     - The metal revision's bench fails on the locked cases, because three packets
+       report a singular system with word 0 fully compared (``texture`` frames 2 and
+       3, ``settings`` frame 5).
+     - medium
+     - The revision's copy writes every case's expected files again with the
+       patched model, and the locked originals stay in the base.
+     - ``make metal-cases`` (record R25), the metal design's sign-off bench
+   * - R38
+     - The channels between each strip's pyramid and full-resolution banks hold the
+       pyramid's first read registers in about 20 um of rows, about 270 um from any
+       other row, so a uniform grid misses them and the reach passes 200 um.
+     - medium
+     - Three groups in each of the four pyramid channels and in the tile pair's
+       channel, a stated exception to the channel rule. The reach check reports
+       channel flops apart.
+     - ``make check-spares`` on the frozen layout (record R27)
+   * - R39
+     - Fill patched only along the metal revision's new wires stays in the path of
+       neighbours that the router rewired, which gives fill spacing markers, a fill
+       shape bridging two wires, or timing with the wrong fill.
+     - medium
+     - Every metal layer is filled again from the revision's unfilled GDS with the
+       kit-update ECO's keep-out, and the fill below Metal1 is the ECO's.
+     - the metal design's ``drc``, ``lvs`` and density runs, its timing with fill and
+       its base-layer compare (record R29)

@@ -1,3 +1,13 @@
+# SPARES
+# The spare groups keep the places that their sites were chosen for. Left free,
+# the legalization below moved the groups of the pyramid channels by up to 165 um
+# to make room for the SRAM tap registers.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, and later repairs keep it.
 # Clock ports already drive a tree buffer, and test_mode and scan_en are constant
