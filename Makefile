@@ -30,7 +30,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: cases all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff-density-frozen signoff-density-eco signoff size-report clean FORCE
+.PHONY: cases all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff-extra-metal signoff-density-frozen signoff-density-eco signoff-density-metal signoff size-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -145,6 +145,11 @@ signoff-extra-eco:
 	signoff run signoff/efov_eco_extra.toml --only drc -D run=$(RUN) \
 	  -D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_LOGS)/efov_eco_extra
 
+signoff-extra-metal:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/efov_metal_extra.toml --only drc -D run=$(RUN) \
+	  -D eco=$(ECO_DIR) -D metal=$(METAL_LAYOUT) -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_LOGS)/efov_metal_extra
+
 # DENSITY
 # The sign-off command's drc check with the kit's density rules, on each release
 # layout with its fill, each run in its own folder. TopMetal2's rule stands in
@@ -157,6 +162,11 @@ signoff-density-eco:
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/efov_eco_density.toml --only drc -D run=$(RUN) \
 	  -D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_LOGS)/efov_eco_density
+
+signoff-density-metal:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/efov_metal_density.toml --only drc -D run=$(RUN) \
+	  -D eco=$(ECO_DIR) -D metal=$(METAL_LAYOUT) -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_LOGS)/efov_metal_density
 
 # LOCKED CASES
 # Every run of the design's bench list in the simulator, side by side, and the
@@ -191,9 +201,10 @@ unit:
 
 # SIGN-OFF
 # Each design's whole sign-off on its own kit setup, the frozen one on the kit as
-# installed and the ECO on the kit update, with the project's own checks of what
-# the command does not measure running beside it. The two sign-offs run one after
-# the other. Everything runs even when something fails, and any miss fails make.
+# installed and the ECO and the metal revision on the kit update, with the
+# project's own checks of what the command does not measure running beside it.
+# The three sign-offs run one after the other. Everything runs even when
+# something fails, and any miss fails make.
 # SIGNOFF_FLAGS takes --release and --record for a release.
 SIGNOFF_FLAGS ?=
 
@@ -207,11 +218,12 @@ cat $(SIGNOFF_LOGS)/$(2).log $(SIGNOFF_LOGS)/$(2)_checks.log; \
 [ "$$(cat $(SIGNOFF_LOGS)/$(2).status)" = 0 ] || status=1
 endef
 
-signoff: signoff-ready signoff-eco-ready eco handoff
+signoff: signoff-ready signoff-eco-ready signoff-metal-ready eco handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(call signoff_pair,signoff/efov.toml,efov,checks,); \
 	$(call signoff_pair,signoff/efov_eco.toml,efov_eco,eco-checks,-D frozen=$(ECO_INPUT) -D eco=$(ECO_DIR) -D kit_update=$(KIT_UPDATE)); \
+	$(call signoff_pair,signoff/efov_metal.toml,efov_metal,metal-checks,-D eco=$(ECO_DIR) -D metal=$(METAL_LAYOUT) -D kit_update=$(KIT_UPDATE)); \
 	exit $$status
 
 # SIZE REPORT
@@ -245,3 +257,4 @@ FORCE:
 -include eco/eco.mk
 -include eco/signoff.mk
 -include eco/metal/source.mk
+-include eco/metal/signoff.mk
