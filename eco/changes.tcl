@@ -7,9 +7,34 @@ source [file dirname [info script]]/procs.tcl
 set frozen [read_layout_state $run_dir/frozen_state.txt]
 set changes [compare_layout $frozen]
 set frozen_cells [dict size [dict get $frozen cells]]
+# A cell that a repair resized and a later repair sized back keeps its master
+# but may have lost its place. It counts as changed, and apart from the cells
+# that moved untouched.
+set sized [dict create]
+if {[file exists $run_dir/sized_cells.txt]} {
+  set file [open $run_dir/sized_cells.txt]
+  foreach name [split [read $file] \n] {
+    if {$name ne {}} {
+      dict set sized $name 1
+    }
+  }
+  close $file
+}
+set moved {}
+set sized_back {}
+foreach name [dict get $changes moved] {
+  if {[dict exists $sized $name]} {
+    lappend sized_back $name
+  } else {
+    lappend moved $name
+  }
+}
+dict set changes moved $moved
+dict set changes sized_back $sized_back
+
 set changed 0
 set report [open $run_dir/changes.rpt w]
-foreach kind {added removed resized moved} {
+foreach kind {added removed resized sized_back moved} {
   set count [llength [dict get $changes $kind]]
   if {$kind ne "moved"} {
     incr changed $count

@@ -85,7 +85,10 @@ ECO_INPUT ?= $(BUILD)
 ECO_DIR ?= $(BUILD)/eco
 ECO_THREADS := 4
 ECO_SCRIPTS := eco/run.tcl eco/open.tcl eco/procs.tcl eco/banned_masters.tcl flow/config.tcl flow/procs.tcl flow/protected_nets.tcl tools/noise.tcl tools/noise_probe.tcl
-ECO_STEPS := replace repair protect place route extract repair protect place route quiet ../flow/fill ../flow/final changes
+# Three rounds of repair, each on the last routed layout. On the 1.3 ECO the
+# second round's estimate of +0.075 ns came back at -0.034 ns once routed.
+ECO_STEPS := replace repair protect place route extract repair protect place route extract repair protect place route quiet \
+  ../flow/fill ../flow/final changes
 ECO_INPUTS := $(ECO_INPUT)/6_final.def $(KIT_UPDATE)/check.rpt $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) scripts/banned_cells.tcl
 
 # The router runs eco/run.tcl with the ECO_* variables of the step.

@@ -20,6 +20,34 @@ set movable [dict create]
 foreach name [concat [dict get $changes added] [dict get $changes resized]] {
   dict set movable $name 1
 }
+
+# A cell that the second repair sizes back to its frozen master starts again
+# from its frozen place, and stays there if the place is still free. Legalized
+# from where the first repair had put it, two such cells of the 1.3 ECO ended up
+# to 168 um from their frozen places. Held there, one overlapped a cell that
+# had taken its room.
+set frozen_cells [dict get [read_layout_state $run_dir/frozen_state.txt] cells]
+set restored 0
+foreach name [dict keys $movable] {
+  if {![dict exists $frozen_cells $name]} {
+    continue
+  }
+  lassign [dict get $frozen_cells $name] master x y orient
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq $master && [list $x $y] ne [$inst getLocation]} {
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    incr restored
+  }
+}
+# Every cell that repair resized at any step is recorded, so that the change
+# report can tell a cell that was sized back from one that merely moved.
+set sized_file [open $run_dir/sized_cells.txt a]
+foreach name [dict get $changes resized] {
+  puts $sized_file $name
+}
+close $sized_file
+
 set held {}
 foreach inst [$block getInsts] {
   if {[is_standard_cell $inst] && ![dict exists $movable [$inst getName]]} {
@@ -32,4 +60,4 @@ foreach {inst status} $held {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
-puts "eco: [llength [dict get $changes moved]] shifted cells put back, [dict size $movable] cells legalized, [expr {[llength $held] / 2}] held"
+puts "eco: [llength [dict get $changes moved]] shifted cells put back, $restored sized back and started from their frozen places, [dict size $movable] cells legalized, [expr {[llength $held] / 2}] held"

@@ -6,6 +6,7 @@ source [file dirname [info script]]/banned_masters.tcl
 # another.
 set reference_state $run_dir/frozen_state.txt
 write_layout_state $reference_state
+file delete $run_dir/sized_cells.txt
 
 # PARASITICS
 # The routed layout is extracted before any edit, so every untouched net keeps

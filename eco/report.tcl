@@ -61,7 +61,7 @@ foreach name {max_slew_violations max_capacitance_violations max_fanout_violatio
 
 # CHANGES
 puts ""
-foreach name {frozen_cells added removed resized moved changed_cells changed_pct touched_nets spare_cells spare_changed
+foreach name {frozen_cells added removed resized sized_back moved changed_cells changed_pct touched_nets spare_cells spare_changed
               router_violations rule_markers antenna_violations wiring_faults fixed_shapes fixed_shapes_lost fixed_shapes_added} {
   puts [format "%-34s %10s" $name [figure $changes $name]]
 }
