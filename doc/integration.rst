@@ -6,7 +6,7 @@ its ten SRAMs, runs on three mutually asynchronous clocks with a reset each, and
 to the chip over four AXI4-Stream ports and the scan ports. The chip feeds it from
 TopMetal2, which the block leaves free, and routes no signal over it below TopMetal2.
 
-Two designs are handed off, with the same outline, pins, macros and supply grid:
+Three designs are handed off, with the same outline, pins, macros and supply grid:
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +22,9 @@ Two designs are handed off, with the same outline, pins, macros and supply grid:
        capacitance on Metal1 to Metal5 in the technology LEF and the extraction
        rules
      - ``handoff/eco/``
+   * - metal revision
+     - the kit update
+     - ``handoff/metal/``, see the last section
 
 The ECO is the frozen database with every delay cell replaced by buffers and its
 timing repaired under the updated views, so it differs from the frozen design only in
@@ -29,8 +32,10 @@ buffers, their sizes and the wires of the nets they touch. Each design passes
 sign-off on its own kit setup (README). The figures on this page are those of
 release 1.2: the hand-off views of flow run ``main`` in the clean checkout of commit
 8da18a1 and the release sign-off of that build (record R22), unless a figure names
-another run. Its outline, pins and supply straps equal those of release 1.1 (the
-``efov.pins`` files of both release builds are identical).
+another run; the last section gives release 1.3's. Its outline, pins and supply straps
+equal those of release 1.1 (the ``efov.pins`` files of both release builds are
+identical), and the 1.3 views of all three designs have the same pin order as the 1.3
+frozen design (``make handoff`` compares them).
 
 Views
 -----
@@ -457,3 +462,69 @@ R19). The sign-off's timing does not see the fill. With the fill as a grounded n
 the upper bound for floating fill, the frozen design keeps +0.197 ns of setup and the
 ECO +0.083 ns (record R21); chip timing that reads the block's parasitic files reads
 them without fill.
+
+Spare cells and the metal revision (release 1.3)
+------------------------------------------------
+
+Release 1.3 holds 80 spare groups in the base layers of every design (record R27).
+Each group is one clock gate, two scan flops with asynchronous reset and twelve logic
+cells, with four tie cells, packed within about 30 um of its site:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Cell
+   * - ``spare_NN_flop_0``, ``spare_NN_flop_1``
+     - ``sg13g2_sdfrbpq_1``
+   * - ``spare_NN_gate``
+     - ``sg13g2_slgcp_1``
+   * - ``spare_NN_nand_0``, ``spare_NN_nand_1``
+     - ``sg13g2_nand2_1``
+   * - ``spare_NN_nor_0``, ``spare_NN_nor_1``
+     - ``sg13g2_nor2_1``
+   * - ``spare_NN_inv_0``, ``spare_NN_inv_1``
+     - ``sg13g2_inv_1``
+   * - ``spare_NN_and``, ``spare_NN_or``, ``spare_NN_mux``, ``spare_NN_xor``, ``spare_NN_aoi``
+     - ``sg13g2_and2_1``, ``or2_1``, ``mux2_1``, ``xor2_1``, ``a21oi_1``
+   * - ``spare_NN_buf``
+     - ``sg13g2_buf_4``
+   * - ``spare_NN_tie_0`` to ``spare_NN_tie_3``
+     - ``sg13g2_tielo``
+
+Every register of the block is within 200 um (Manhattan) of a complete group: 187.3 um
+at most in the core rows and 138.6 um in the pyramid channels on the frozen layout of
+flow run ``main`` (``make check-spares``). Three groups stand in each pyramid channel
+and in the tile pair's channel, denser groups over the sequencer, configuration and
+stream units, and a cover elsewhere. ``spares.rpt`` of the run lists each group's site,
+kind, root gate and reset.
+
+A group's clock gate is a sink of one of the root-gated clock trees (``u_cg_*``), its
+test enable is on the ``scan_en`` tree, and its enable comes from the group's second
+flop, which resets to 0 and loads 0. The flops' resets are on the reset tree of their
+own clock, their scan enables on the ``scan_en`` tree, their data and scan inputs and
+every logic input on the group's tie cells, and their outputs open. The flops stand
+outside the scan chains. In functional mode and in idle the spares see no clock edge,
+and in shift mode their flops load zeros. A metal fix that uses a group's flops moves
+the gate's enable to a driver of its own (the metal revision uses a spare inverter
+whose input stays tied), so the fix adds no load to any clock, reset or scan enable
+leaf. Every spare is held against repair in the flow and in the ECO.
+
+The metal revision is the kit-update ECO's layout with one change of function made on
+the spares by metal only. It is a third design with its own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Kit setup
+     - Views
+   * - metal revision
+     - the kit update
+     - ``handoff/metal/``
+
+Its interface differs from the other two in result word 0 only: bits 22:20 report
+which levels ended on a singular system (bit 20 quarter, 21 half, 22 full
+resolution), and bit 17 stays their OR. In the other designs bits 22:20 are 0. Its
+outline, pins, pin order, macros, supply grid and every layer below Metal1 equal the
+ECO's (``make metal-check-base``), and its pin order equals the frozen design's.

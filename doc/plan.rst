@@ -792,12 +792,14 @@ spare.
 A spare gate is a ``_1`` cell, which at the slow corner adds about 4.3 ns/pF to its
 delay (``sg13g2_nand2_1``, Liberty table at a 0.1 ns input slew). The platform's signal
 wire is about 0.17 fF/um, so 200 um of spare wire adds about 34 fF and 0.15 ns. A fix
-of three gates in a row, each fetched from 200 um away, then costs about 1 ns, which
-the sequencer and result paths have (over 0.4 ns of setup slack at the slow corner and
-a 8.695 ns period). We take 200 um, Manhattan, as the largest distance from any
-register to the nearest complete group. A square grid of pitch p leaves a register up
-to p from its nearest site, and placement moves registers by up to about 20 um after
-the spares go in, so the grid pitch comes out at about 175 um.
+of three gates in a row, each fetched from 200 um away, then costs about 1 ns of the
+8.695 ns period. We take 200 um, Manhattan, as the largest distance from any register
+to the nearest complete group. A square grid of pitch p leaves a register up to p from
+its nearest site, and the sites are chosen before detailed placement and the trees, so
+the pitch comes out at about 175 um, and the cover aims at 180 um. On the 1.3 base the
+farthest register was 180 um from a site at insertion, 185.2 um from a group after
+placement and 187.3 um on the routed layout (record R27). Whether a given fix meets
+timing is shown by the stage's own timing and the sign-off (record R29).
 
 Sites are found by query, not drawn (``flow/spares.tcl``, a step of the placement stage
 between scan stitching and detailed placement):
