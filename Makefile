@@ -30,7 +30,7 @@ export FLOW_RUN_DIR := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
 
-.PHONY: cases all synth floorplan place groute pictures equivalence early check ci sim unit signoff-extra-frozen signoff-extra-eco signoff-extra-metal signoff-density-frozen signoff-density-eco signoff-density-metal signoff size-report clean FORCE
+.PHONY: cases all synth floorplan place groute pictures equivalence early check check-bad ci sim unit signoff-extra-frozen signoff-extra-eco signoff-extra-metal signoff-density-frozen signoff-density-eco signoff-density-metal signoff size-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -116,6 +116,13 @@ check: $(BUILD)/3_place.def
 	CHECK_DEF=$< openroad -exit -no_init -no_splash scripts/check_layout.tcl > $(BUILD)/check_layout.log 2>&1 \
 	  || { grep -E "^FAIL|Error" $(BUILD)/check_layout.log; exit 1; }
 	grep -E "^pass|layout check" $(BUILD)/check_layout.log
+
+# A spare flop's scan input leaves its group's tie net, so the check counts it as
+# a scan flop that no chain holds. This must fail.
+check-bad: $(BUILD)/3_place.def
+	sed 's/^\( *- \)spare_00_low_0 /\1loose_low_0 /' $< > $(BUILD)/check_bad.def
+	CHECK_DEF=$(BUILD)/check_bad.def openroad -exit -no_init -no_splash scripts/check_layout.tcl > $(BUILD)/check_bad.log 2>&1 \
+	  || { grep -E "^FAIL" $(BUILD)/check_bad.log; exit 1; }
 
 # CI
 ci:

@@ -232,11 +232,21 @@ if {$wrong_layers == 0} {
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SCD pins and lockup latches
 # to its scan_out port.
+# Unused spare flops, whose scan input is still on their group's tie cell, stand
+# outside the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    incr scan_flops
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL"} {
+    continue
   }
+  if {[string match spare_*_flop_* [$inst getName]] && [$scan_in getNet] ne "NULL"
+      && [string match spare_*_low_* [[$scan_in getNet] getName]]} {
+    incr spare_flops
+    continue
+  }
+  incr scan_flops
 }
 proc clock_root {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -339,7 +349,7 @@ if {$traced != $scan_flops} {
 if {$shortest == 0 || $longest > 1.10 * $shortest} {
   fail "chain lengths $lengths differ by more than 10%"
 } else {
-  pass "$scan_chains chains of $lengths flops hold all $scan_flops scan flops"
+  pass "$scan_chains chains of $lengths flops hold all $scan_flops scan flops, $spare_flops unused spare flops outside"
 }
 
 if {$failures} {
