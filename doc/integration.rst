@@ -382,6 +382,18 @@ grid and the block's 3%.
 What is not signed off
 ----------------------
 
+The three designs of release 1.3 were signed off by whole runs with ``--record`` on
+flow run ``main`` of commit d0d7372 (records R28 to R30): ``SIGNOFF PASS efov: 29
+passed`` and ``SIGNOFF PASS efov_eco: 30 passed``, and ``SIGNOFF PASS efov_metal: 30 passed``, with the
+project's own checks passing beside each. No run with ``--release`` followed, so
+release 1.3 has no release commit, and the figures above this section stay those of
+release 1.2. The density configurations of all three designs pass every rule but
+TopMetal2's, and the deck's extra rules find no marker on any of them. The ECO's and
+the metal revision's worst Metal3 window, (400,400)-(1200,1200) um, keeps only 0.06
+points over its 25% floor, so a further metal change there must check density first.
+The strict antenna check and the idle power with fill were not run on the 1.3
+layouts.
+
 Both designs of release 1.2 are signed off on their own kit setups by one clean
 ``make signoff`` with ``--release`` at commit 8da18a1 (record R22): ``SIGNOFF PASS efov``
 on the kit as installed and ``SIGNOFF PASS efov_eco`` on the kit update. Both pass the

@@ -493,6 +493,118 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0
      - 0
      - 0.51%
+   * - ``s1``
+     - routed
+     - 1
+     - +0.191
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 53,179 (spares)
+     - 22
+     - 0
+     - not counted
+   * - ``s1`` ECO
+     - ECO
+     - 1
+     - -0.017
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 0.55% changed, 5 moved
+     - 0
+     - 0
+     - 0.55%
+   * - ``s2`` ECO
+     - ECO
+     - 1
+     - -0.115
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 0.81% changed
+     - 0
+     - 0
+     - 0.81%
+   * - ``s2`` ECO (b)
+     - ECO
+     - 1
+     - -0.042
+     - not kept
+     - +0.074
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 0.63% changed
+     - 0
+     - 0
+     - 0.63%
+   * - ``s3`` ECO
+     - ECO
+     - 1
+     - -0.034
+     - not kept
+     - +0.058
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 1 moved
+     - 0
+     - 0
+     - not counted
+   * - ``main`` (1.3)
+     - routed
+     - 1
+     - +0.281
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - 0 (R28)
+     - 1.084
+     - 53,224 (spares)
+     - 14
+     - 0
+     - not counted
+   * - ``main`` (1.3) ECO
+     - ECO
+     - 1
+     - +0.044
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 0 (R28)
+     - 1.086
+     - 0.56% changed
+     - 0
+     - 0
+     - 0.56%
+   * - ``main`` (1.3) metal
+     - metal
+     - 1
+     - +0.044
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 0 (R30)
+     - 1.086
+     - 0 changed, 52 spares used
+     - 0
+     - 0
+     - none
 
 Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
 of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
@@ -534,6 +646,21 @@ windows 24.12% to 24.90%, failed; at 0.5 um still under 25%); the 629 under 0.1 
 Record R26 made no layout run. It reads the layouts and sign-off runs of release 1.2
 with the keep-out list, the noise bound and the density windows of its commits.
 
+Runs of release 1.3 (records R27 to R29), flow run ``main`` of the main checkout at 8
+threads, the spares in from ``s1`` on, all with 0 router violations and no overflow on
+the physical tracks. ``s1``: spare flops on the nearest register's reset (120 of 160 on
+tie cells), its ECO missed setup on the warp generator's accumulator and moved 5 cells
+in the noise repair's legalization. ``s2``: resets from the spares' own clock's tree,
+the noise repair legalizing only its drivers and an ECO setup margin of 0.1 ns; its
+ECO repair stopped at -0.115 ns (area per period 20) and at -0.042 ns (100), and its
+frozen layout failed the spare reach at 297.9 um. ``s3``: spares held through the
+clock tree step; the ECO's second repair came back at -0.034 ns and one cell sized back
+stood 23.5 um from its place. ``main`` (1.3): three repair rounds in the ECO, built at
+commit d0d7372 and rebuilt byte for byte in a clean checkout; its metal row is the
+metal revision on that ECO (record R29). The metal stage's four trial mappings ran on a
+scratch copy of the ``s2`` ECO (record R29). Slack is the flow's, hold the worst of both
+corners where it was kept.
+
 Records:
 
 - R01 lane count from the first synthesis
@@ -562,3 +689,7 @@ Records:
 - R24 idle power with fill (release 1.2)
 - R25 source patch of the metal revision: specification, model, cases and bench (release 1.3)
 - R26 three findings on release 1.2: keep-out under case analysis, noise bound, density windows
+- R27 spare groups in the base layers (release 1.3)
+- R28 the 1.3 base re-closed with the spares
+- R29 the metal-only stage of the metal revision
+- R30 release 1.3: sign-off of the three designs, density and the deck's extra rules

@@ -111,3 +111,37 @@ unfilled GDS with the ECO's keep-out list and keeps the ECO's Activ and GatPoly 
    * - Protected nets flagged by the router's noise analysis
      - 0
      - 0
+
+Checks
+------
+
+Before the whole sign-off, a run with ``--only frozen,equiv,rtl,crossings,structure,goals``
+(``build/signoff/metal_early``) proved the metal revision's netlist equal to the patched
+synthesis (``equiv``, 6 of 6) and to the patched RTL (``rtl``, 7 of 7, 581 of 27,218
+compare points on random cycles), and held its ports, pins, pin order, outline,
+placement and base layers to the ECO's final DEF (``frozen``, 6 of 6). Its goal of no
+changed cell passed; the run's other goals need figures of checks it left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check (``make metal-checks``)
+     - Result
+   * - Layers below Metal1 against the ECO's filled GDS
+     - equal, 12 layers, 19,757,188 shapes
+   * - Banned cells
+     - none
+   * - Macros, pins and grid against the ECO's DEF
+     - unchanged (10 macros, 266 pin shapes, 49,283 grid segments)
+   * - Scan shift
+     - 8 chains of 1,009 to 1,012 flops, the three flags in one
+   * - Four-state reset run on the patched RTL
+     - no unknown cycle of 31,480
+   * - Idle power
+     - 12.4% of full load (3.578 of 28.911 mW)
+   * - Router's noise analysis
+     - none of 7,939 protected nets flagged
+   * - Timing with fill, grounded
+     - setup +0.179 ns, hold +0.072 ns
+
+The whole sign-off of the metal revision: ``SIGNOFF PASS efov_metal: 30 passed`` (record R30).

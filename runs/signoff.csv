@@ -38,3 +38,23 @@ efov_eco,setup_slack_ns,0.347809
 efov_eco,synth_cells,45903
 efov_eco,timed_endpoints,40221
 efov_eco,wire_length_um,4.46582e+06
+efov_metal,bench_idle_end_ns,1.00884e+06
+efov_metal,bench_idle_start_ns,986835
+efov_metal,bench_iteration_lane_cycles,8187
+efov_metal,bench_turnaround_cycles,91
+efov_metal,bench_workload_end_ns,984835
+efov_metal,bench_workload_start_ns,482.5
+efov_metal,cell_area_um2,1.08571e+06
+efov_metal,core_area_um2,3.87499e+06
+efov_metal,die_area_um2,3.9626e+06
+efov_metal,excepted_endpoints,7028
+efov_metal,exceptions,22
+efov_metal,hold_slack_ns,0.07214
+efov_metal,max_delays_ns,71.195
+efov_metal,metal_cells_changed,0
+efov_metal,period_ns,8.695
+efov_metal,power_mw,30.6143
+efov_metal,setup_slack_ns,0.344417
+efov_metal,synth_cells,46833
+efov_metal,timed_endpoints,40229
+efov_metal,wire_length_um,4.48021e+06
