@@ -165,3 +165,25 @@ fill-timing-metal-bad: $(METAL_LAYOUT)/8_metal.def $(METAL_LAYOUT)/8_metal.gds
 	  layout.write(sys.argv[2])" $(METAL_LAYOUT)/8_metal.gds $(METAL_CHECKS)/fill_timing_bad/unfilled.gds
 	FILL_JOBS=$(FILL_JOBS) scripts/fill_timing.sh $< $(METAL_CHECKS)/fill_timing_bad/unfilled.gds $(UPDATED_RULES) \
 	  $(UPDATED_TECH_LEF) $(METAL_CHECKS)/fill_timing_bad/work
+
+# EXTRA CHECKS OF THE METAL REVISION
+# The metal variants of make antenna-strict, idle-power-fill and noise-bound
+# (scripts/checks.mk), on the metal layout. Not part of make metal-checks, for
+# their run time.
+.PHONY: antenna-strict-metal idle-power-fill-metal idle-power-nofill-metal noise-bound-metal
+
+antenna-strict-metal: $(METAL_LAYOUT)/8_metal.gds
+	scripts/antenna_strict.sh $< efov $(METAL_CHECKS)/antenna
+
+# On the parasitics that make fill-timing-metal extracts, without and with the
+# fill as a grounded net.
+idle-power-nofill-metal: CHECK_SPEF = $(METAL_CHECKS)/fill_timing/nofill.spef
+idle-power-fill-metal: CHECK_SPEF = $(METAL_CHECKS)/fill_timing/fill.spef
+
+idle-power-nofill-metal idle-power-fill-metal: $(CHECKS)/cells.v
+	test -s $(CHECK_SPEF) || { echo "idle power: no $(CHECK_SPEF), run make fill-timing-metal first"; exit 1; }
+	$(call idle_power,$(METAL_LAYOUT)/8_metal.def,$(METAL_CHECKS)/$@,idle_start_ns idle_end_ns,$(METAL_CHECKS)/$@.rpt)
+
+# On the slow-corner parasitics of the metal revision's whole sign-off.
+noise-bound-metal: $(METAL_LAYOUT)/8_metal.def $(SIGNOFF_LOGS)/efov_metal/parasitics/slow_1p08V_125C.spef
+	$(call noise_bound,$<,$(SIGNOFF_LOGS)/efov_metal/parasitics/slow_1p08V_125C.spef,$(METAL_CHECKS)/noise_bound)
