@@ -128,15 +128,17 @@ metal-check-xprop-bad: $(METAL_DIR)/xprop_tb.f
 
 # IDLE POWER
 # The slow corner's parasitics of the metal stage, on the updated extraction
-# rules. The workload's expected packets are the same in the copy as in the
-# locked cases, so the locked bench runs the metal netlist.
+# rules, which make metal-after writes beside its timing report: the checks
+# depend on that report, as the ECO's do on its own. The workload's expected
+# packets are the same in the copy as in the locked cases, so the locked bench
+# runs the metal netlist.
 metal-check-idle-power metal-check-idle-power-bad: CHECK_SPEF = $(METAL_SPEF)
 
-metal-check-idle-power: $(CHECKS)/cells.v $(METAL_LAYOUT)/8_metal.def $(METAL_SPEF)
+metal-check-idle-power: $(CHECKS)/cells.v $(METAL_LAYOUT)/8_metal.def $(METAL_LAYOUT)/timing_after.rpt
 	$(call idle_power,$(METAL_LAYOUT)/8_metal.def,$(METAL_CHECKS)/power,idle_start_ns idle_end_ns,$(METAL_CHECKS)/idle_power.rpt)
 
 # The idle window is taken over the whole workload. This must fail.
-metal-check-idle-power-bad: $(CHECKS)/cells.v $(METAL_LAYOUT)/8_metal.def $(METAL_SPEF)
+metal-check-idle-power-bad: $(CHECKS)/cells.v $(METAL_LAYOUT)/8_metal.def $(METAL_LAYOUT)/timing_after.rpt
 	$(call idle_power,$(METAL_LAYOUT)/8_metal.def,$(METAL_CHECKS)/power_bad,workload_start_ns workload_end_ns,$(METAL_CHECKS)/power_bad/report.txt)
 
 # NOISE ON PROTECTED NETS
