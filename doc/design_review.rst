@@ -375,9 +375,11 @@ arithmetic.
      - Coupling over wire and pin capacitance is bounded for every net by class from
        the sign-off's parasitics, failing on a clock or crossing net over half the
        supply. The long tie nets are judged by the router with their driver and not
-       flagged. The next base layout places each lockup latch's tie cell beside it.
-     - record R26, ``make noise-bound``, ``make noise-bound-eco``, ``make
-       noise-bound-bad``
+       flagged. The cure, each lockup latch's tie cell beside it, was not applied in
+       the 1.3 base layout, whose frozen design reads 0.658 on such a net; it stays
+       open for the next base layout.
+     - records R26 and R31, ``make noise-bound``, ``make noise-bound-eco``, ``make
+       noise-bound-metal``, ``make noise-bound-bad``
    * - R35
      - The ECO's Metal3 window at (400,400)-(1200,1200) um keeps 0.65 points over
        its 25% floor, and no own check printed each layer's worst window, so a

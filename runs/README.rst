@@ -661,6 +661,9 @@ metal revision on that ECO (record R29). The metal stage's four trial mappings r
 scratch copy of the ``s2`` ECO (record R29). Slack is the flow's, hold the worst of both
 corners where it was kept.
 
+Record R31 made no layout run. It reads the three layouts of flow run ``main`` of
+release 1.3 and the parasitics of their whole sign-off runs with ``--record``.
+
 Records:
 
 - R01 lane count from the first synthesis
@@ -693,3 +696,4 @@ Records:
 - R28 the 1.3 base re-closed with the spares
 - R29 the metal-only stage of the metal revision
 - R30 release 1.3: sign-off of the three designs, density and the deck's extra rules
+- R31 strict antenna, idle power with fill and noise bound on the 1.3 layouts
