@@ -30,30 +30,31 @@ The ECO is the frozen database with every delay cell replaced by buffers and its
 timing repaired under the updated views, so it differs from the frozen design only in
 buffers, their sizes and the wires of the nets they touch. Each design passes
 sign-off on its own kit setup (README). The figures on this page are those of
-release 1.2: the hand-off views of flow run ``main`` in the clean checkout of commit
-8da18a1 and the release sign-off of that build (record R22), unless a figure names
-another run; the last section gives release 1.3's. Its outline, pins and supply straps
-equal those of release 1.1 (the ``efov.pins`` files of both release builds are
-identical), and the 1.3 views of all three designs have the same pin order as the 1.3
-frozen design (``make handoff`` compares them).
+release 1.3: the hand-off views of flow run ``main`` in the clean release checkout
+(layouts built at commit d0d7372) and the release sign-off of that build (record R30),
+unless a figure names another run. Its outline, pins and supply straps equal those of
+releases 1.1 and 1.2 (the ``efov.pins`` files of the 1.2 and 1.3 release builds are
+identical), and the views of all three designs have the same pin order (``make
+handoff`` compares them).
 
 Views
 -----
 
 ``make handoff`` builds the frozen design's views from the run's final database into
-``build/flow/$(RUN)/handoff/frozen/``, and the ECO's from its database and the kit
-update's extraction rules into ``build/flow/$(RUN)/handoff/eco/``. It then reads each
-netlist back with Yosys, and each abstract, timing model and pin order back in
-OpenROAD, and fails unless all of them carry exactly the netlist's ports with the same
-directions. The ECO's pin order must equal the frozen one. It then holds the timing
+``build/flow/$(RUN)/handoff/frozen/``, and the ECO's and the metal revision's from
+their databases and the kit update's extraction rules into
+``build/flow/$(RUN)/handoff/eco/`` and ``handoff/metal/``. It then reads each netlist
+back with Yosys, and each abstract, timing model and pin order back in OpenROAD, and
+fails unless all of them carry exactly the netlist's ports with the same directions.
+The ECO's and the metal revision's pin orders must equal the frozen one. It then holds the timing
 models to the order of their corners: at every point of every delay table (clock to
 output and clock tree paths), the fast model must lie below the typical one and the
 typical one below the slow one. A model written with several corners loaded takes
 the slow corner's delays and would hide hold misses at the chip; ``make
 handoff-check-bad`` shows the check failing on a copy whose fast model is the slow
-one. On the release 1.2 views the smallest margins are 0.185 ns (fast below typical)
-and 0.326 ns (typical below slow) for the frozen design and 0.192 ns and 0.338 ns for
-the ECO (record R23).
+one. On the release 1.3 views the smallest margins are 0.186 ns (fast below typical)
+and 0.328 ns (typical below slow) for the frozen design, and 0.192 ns and 0.340 ns for
+the ECO and for the metal revision.
 
 .. list-table::
    :header-rows: 1
@@ -159,12 +160,15 @@ extraction. The report measures them as follows:
   derates out again.
 - Leaf registers are all flip-flops and latches on the clock except the enable
   registers of the RTL's own clock gates (root gates and SRAM tap gates) and the
-  lockup latches that follow them in a scan chain.
+  lockup latches that follow them in a scan chain. The spare groups' flops are among
+  them: they hang on the root-gated trees like any register.
 - Skew is the latest leaf insertion less the earliest.
 
-The sign-off mean is the sign-off's own mean arrival of that clock at that corner
-(its ``clock_arrival`` figures, from the parasitics it extracts), over every register
-clock pin of the clock. The leaf figures of the ECO were not measured for this release.
+The sign-off reference is the arrival, in the sign-off's own timing run with the
+parasitics it extracts, of the register that it names nearest to the clock's mean
+arrival (``reference`` in its timing tables, functional mode). The port budgets count
+from that arrival. The leaf figures of the ECO and the metal revision were not
+measured for this release.
 
 .. list-table::
    :header-rows: 1
@@ -175,56 +179,56 @@ clock pin of the clock. The leaf figures of the ECO were not measured for this r
      - Leaf registers
      - Frozen min, mean, max (ns)
      - Frozen skew (ns)
-     - Frozen sign-off mean (ns)
-     - ECO sign-off mean (ns)
+     - Sign-off reference, frozen (ns)
+     - Sign-off reference, ECO and metal revision (ns)
    * - ``core_clk``
      - 8.695 ns
      - slow
-     - 6,443
-     - 2.498, 2.750, 2.830
-     - 0.332
-     - 2.791
-     - 2.863
+     - 6,581
+     - 2.575, 2.786, 3.034
+     - 0.459
+     - 2.833
+     - 2.918
    * -
      -
      - fast
      -
-     - 1.031, 1.140, 1.168
-     - 0.136
-     - 1.201
-     - 1.228
+     - 1.058, 1.154, 1.238
+     - 0.181
+     - 1.218
+     - 1.249
    * - ``pix_clk``
      - 12.5 ns
      - slow
-     - 785
-     - 2.413, 2.614, 2.657
-     - 0.244
-     - 2.612
-     - 2.636
+     - 799
+     - 2.493, 2.691, 2.728
+     - 0.236
+     - 2.693
+     - 2.717
    * -
      -
      - fast
      -
-     - 1.009, 1.101, 1.118
-     - 0.109
-     - 1.116
-     - 1.123
+     - 1.041, 1.136, 1.150
+     - 0.108
+     - 1.152
+     - 1.160
    * - ``fab_clk``
      - 10.0 ns
      - slow
-     - 829
-     - 2.388, 2.573, 2.634
-     - 0.246
-     - 2.581
-     - 2.612
+     - 837
+     - 2.504, 2.690, 2.778
+     - 0.273
+     - 2.703
+     - 2.734
    * -
      -
      - fast
      -
-     - 1.001, 1.085, 1.115
+     - 1.054, 1.132, 1.167
      - 0.113
-     - 1.108
-     - 1.119
+     - 1.162
+     - 1.173
 
 The tree feeds each SRAM's clock pin and the enable register of its tap gate from an
 early tap, so that the SRAMs' input hold times are met without delay cells. Each
@@ -244,35 +248,33 @@ mean and are listed apart only because they feed a gate.
      - Frozen fast (ns)
    * - SRAM clock pins
      - 10
-     - 1.149 to 1.514
-     - 0.479 to 0.630
+     - 1.158 to 1.649
+     - 0.481 to 0.683
    * - SRAM lead
      - 10
-     - 1.236 to 1.601
-     - 0.510 to 0.662
+     - 1.137 to 1.627
+     - 0.472 to 0.673
    * - tap gate enable registers and their lockup latches
      - 20
-     - 0.952 to 1.352
-     - 0.398 to 0.554
+     - 0.957 to 1.478
+     - 0.399 to 0.609
    * - root gate enable registers
      - 6
-     - 2.692 to 2.717
-     - 1.108 to 1.138
+     - 2.784 to 2.879
+     - 1.139 to 1.152
 
-The sign-off's clock check also reports ``clock_latency_ns``, the mean of
-``core_clk`` at the slow corner in functional mode (2.791 ns frozen, 2.863 ns ECO),
-and ``clock_skew_ns``, the latest register clock pin less the earliest (1.927 ns
-and 1.981 ns). That skew includes the early tap gate enable registers and their
-lockup latches, so it is the SRAM tap's lead plus the leaf spread and not a leaf skew;
-the skew column above is the one to use for the chip's clock. Record R12 explains the
-clock figures of release 1.0 in the same terms.
+The sign-off's clock check reads every register clock pin, the early tap gate enable
+registers and their lockup latches among them, so its skew is the SRAM tap's lead
+plus the leaf spread and not a leaf skew; the skew column above is the one to use for
+the chip's clock. Record R12 explains the clock figures of release 1.0 in the same
+terms.
 
 The timing models hold the latencies of their own session in their arcs, so the chip
 must not add a latency of its own for the block's clock pins, and its own clock driver
 adds to them in flat timing. The models' sessions give a mean ``core_clk`` latency of
-1.129, 1.701 and 2.715 ns at the fast, typical and slow corners for the frozen design
-and 1.152, 1.742 and 2.784 ns for the ECO, from the flow's extraction with ideal clock
-ports. A chip register that talks to a stream port should be clocked near the block's
+1.143, 1.728 and 2.750 ns at the fast, typical and slow corners for the frozen design,
+1.170, 1.775 and 2.831 ns for the ECO and 1.170, 1.775 and 2.832 ns for the metal
+revision, from the extraction of the views with ideal clock ports. A chip register that talks to a stream port should be clocked near the block's
 mean for that clock, because the port budgets below count from it. Note that the
 inputs' hold times at the pins follow the latency. Their values per pin are in each
 model's tables.
@@ -374,34 +376,25 @@ chip's straps must cross at that pitch or closer:
 - ``VSS`` at y = 175.2 + 150 k um, for k = 0 to 9
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from
-those crossings. The release sign-off of record R22 measured 0.093% on VDD and
-0.076% on VSS for the frozen design, and 0.097% and 0.079% for the ECO. The chip's own drop from its
-pads to the crossings adds to it, so the chip must share its limit out between its
-grid and the block's 3%.
+those crossings. The release sign-off of record R30 measured 0.078% on VDD and 0.097%
+on VSS for the frozen design, and 0.081% and 0.101% for the ECO and for the metal
+revision. The chip's own drop from its pads to the crossings adds to it, so the chip
+must share its limit out between its grid and the block's 3%.
 
 What is not signed off
 ----------------------
 
-The three designs of release 1.3 were signed off by whole runs with ``--record`` on
-flow run ``main`` of commit d0d7372 (records R28 to R30): ``SIGNOFF PASS efov: 29
-passed`` and ``SIGNOFF PASS efov_eco: 30 passed``, and ``SIGNOFF PASS efov_metal: 30 passed``, with the
-project's own checks passing beside each. No run with ``--release`` followed, so
-release 1.3 has no release commit, and the figures above this section stay those of
-release 1.2. The density configurations of all three designs pass every rule but
-TopMetal2's, and the deck's extra rules find no marker on any of them. The ECO's and
-the metal revision's worst Metal3 window, (400,400)-(1200,1200) um, keeps only 0.06
-points over its 25% floor, so a further metal change there must check density first.
-The strict antenna check and the idle power with fill were not run on the 1.3
-layouts.
-
-Both designs of release 1.2 are signed off on their own kit setups by one clean
-``make signoff`` with ``--release`` at commit 8da18a1 (record R22): ``SIGNOFF PASS efov``
-on the kit as installed and ``SIGNOFF PASS efov_eco`` on the kit update. Both pass the
-project's own checks, idle power (12.9% of full load on both) and timing with fill
-included. With the fill as a grounded net, idle power is 13.0% and 13.1% (record
-R24). ``signoff/pending`` holds only the TopMetal2 density rule (``TM2.c``) of the
-two density configurations, which the release run does not include: TopMetal2 is the
-chip's.
+The three designs of release 1.3 are signed off on their own kit setups by one clean
+``make signoff`` with ``--release`` at commit 8d72041 (record R30): ``SIGNOFF PASS efov:
+30 passed`` on the kit as installed, and ``SIGNOFF PASS efov_eco: 31 passed`` and
+``SIGNOFF PASS efov_metal: 31 passed`` on the kit update. All three pass the project's
+own checks beside it, idle power (12.4% of full load on each) and timing with fill
+included. With the fill as a grounded net, idle power is 12.5% on each (record R31).
+The density configurations of all three designs pass every rule but TopMetal2's
+(``TM2.c``), which ``signoff/pending`` holds: TopMetal2 is the chip's, and the release
+run does not include those configurations. The deck's extra rules find no marker on
+any of the three layouts, and the strict antenna check none either (records R30 and
+R31).
 
 The hand-off has its own limits:
 
@@ -410,16 +403,19 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- Release 1.2 fills every layer but TopMetal2 (below), and the chip fills only
-  TopMetal2 over the block. Release 1.1 had no fill, and a chip that takes it must
-  fill its whole area.
-- The deck's extra rules ran through the sign-off command on both release layouts,
-  with the kit's SRAMs as black boxes (record R22: 862 rules, no marker on either). The
+- Releases 1.2 and 1.3 fill every layer but TopMetal2 (below), and the chip fills
+  only TopMetal2 over the block. Release 1.1 had no fill, and a chip that takes it
+  must fill its whole area.
+- The deck's extra rules ran through the sign-off command on the three release
+  layouts, with the kit's SRAMs as black boxes (record R30: no marker on any). The
   chip's own DRC reads the SRAMs' layouts, which these runs did not.
+- The tie nets of seven scan lockup latches run 272 to 714 um (record R31). The
+  router judged them and flagged none. A glitch there would clear a lockup latch,
+  whose output matters only in scan shift.
 - The chip's own IR drop up to the feed points is not checked here.
 
-Fill and protected nets (release 1.2)
--------------------------------------
+Fill and protected nets
+-----------------------
 
 The block's GDS carries its own fill in its top cell: Activ and GatPoly in the macro
 halos, channels and core margin, Metal1 to Metal5 and TopMetal1 everywhere the kit's
@@ -427,53 +423,63 @@ fill spacing allows, Metal5 and TopMetal1 also over the SRAMs. It draws nothing 
 TopMetal2, so the chip must fill TopMetal2 over the block and everything outside it.
 The LEF abstract and the DEF carry no fill. Fill keeps 1 um clear, on their own and
 the neighbouring metal layers, of the wires of the nets that a first fill leaves with
-negative setup slack (record R21): 442 nets in the ECO; in the frozen design only
-``scan_en`` and ``test_mode`` near their pins. A chip fill over the block must stay off
-TopMetal1 and below, which the block has filled.
+negative setup slack (record R21): 291 nets (8,911 wire boxes) in the ECO, whose list
+the metal revision's fill takes too, and none in the frozen design. Ports held by case
+analysis (``scan_en``, ``test_mode``) are left out of the list (record R26). A chip
+fill over the block must stay off TopMetal1 and below, which the block has filled. The
+metal revision's fill below Metal1 is the ECO's, shape for shape.
 
-Density of the release 1.2 layouts (flow run ``main`` of the release checkout,
+Density of the release 1.3 layouts (flow run ``main`` of the release checkout,
 ``scripts/density_report.py``). The kit's floors are 35% global on Activ and Metal1 to
 Metal5, 25% on TopMetal1 and TopMetal2, and 25% in every 800 um window; GatPoly is
-18.41% and 18.40% against 15%.
+18.31% in all three against 15%. The sign-off's density configurations of all three
+designs pass every rule but TopMetal2's (record R30).
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Global, frozen and ECO
-     - Worst 800 um window, frozen and ECO
+     - Global: frozen, ECO, metal revision
+     - Worst 800 um window: frozen, ECO, metal revision
    * - Activ
-     - 36.66%, 36.66%
-     - 35.96%, 35.97%
+     - 36.77%, 36.78%, 36.78%
+     - 36.05%, 36.05%, 36.05%
    * - Metal1
-     - 36.12%, 36.12%
-     - 31.41%, 31.43%
+     - 36.28%, 36.28%, 36.28%
+     - 31.77%, 31.78%, 31.78%
    * - Metal2
-     - 37.60%, 37.53%
-     - 28.86%, 28.63%
+     - 37.59%, 37.47%, 37.46%
+     - 28.53%, 28.33%, 28.33%
    * - Metal3
-     - 37.57%, 36.75%
-     - 27.30%, 25.65%
+     - 37.47%, 36.59%, 36.58%
+     - 26.89%, 25.06%, 25.06%
    * - Metal4
-     - 41.01%, 39.69%
-     - 29.82%, 25.94%
+     - 40.69%, 39.52%, 39.45%
+     - 29.65%, 25.72%, 25.72%
    * - Metal5
-     - 46.14%, 44.90%
-     - 30.95%, 26.39%
+     - 46.06%, 44.89%, 44.78%
+     - 30.88%, 26.61%, 26.61%
    * - TopMetal1
-     - 47.44%, 44.94%
+     - 47.44%, 45.52%, 45.52%
      - none
    * - TopMetal2
-     - 0%, 0% (the chip's)
+     - 0%, 0%, 0% (the chip's)
      - none
 
+Every worst metal window is (400,400)-(1200,1200) um, where the ECO's and the metal
+revision's Metal3 keeps only 0.06 points over its floor: a later metal change there
+must check density first.
+
 Reset, ``test_mode``, clock nets above the leaf level and the synchronisers' inputs
-(2,116 nets) are routed with a non-default rule of twice the layer spacing, and no
-protected net is flagged by the router's noise analysis in either design (record
-R19). The sign-off's timing does not see the fill. With the fill as a grounded net,
-the upper bound for floating fill, the frozen design keeps +0.197 ns of setup and the
-ECO +0.083 ns (record R21); chip timing that reads the block's parasitic files reads
-them without fill.
+are routed with a non-default rule of twice the layer spacing (record R19), and no
+protected net is flagged by the router's noise analysis in any design (7,919 nets in
+the frozen design, 7,939 in the ECO and the metal revision, record R28 and R29). Seven
+scan lockup latches on SRAM clock taps are tied high through tie cells 272 to 714 um
+away, on nets that the router judged and did not flag (record R31). The sign-off's
+timing does not see the fill. With the fill as a grounded net, the upper bound for
+floating fill, the frozen design keeps +0.037 ns of setup, the ECO +0.178 ns and the
+metal revision +0.179 ns (records R28 and R29); chip timing that reads the block's
+parasitic files reads them without fill.
 
 Spare cells and the metal revision (release 1.3)
 ------------------------------------------------

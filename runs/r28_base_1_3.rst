@@ -119,4 +119,4 @@ with negative slack. The density runs and the deck's extra rules on these layout
 in record R30.
 
 Not run here: the strict antenna check and the idle power with fill of records R23 and
-R24 were not repeated on the 1.3 layouts.
+R24. Record R31 ran them on the 1.3 layouts afterwards.

@@ -107,12 +107,57 @@ in release 1.2.
 Release option
 --------------
 
-No run with ``--release`` was made for any design, so release 1.3 has no release
-commit. The release option needs ``runs/signoff.csv`` from whole runs first, and the
-three whole runs with ``--record`` took the time that the three release runs would have
-needed after them. A first whole run of the metal revision ended with exit status 137
-(killed) after its ``gatesim`` check, with every check run until then passing, and was
-run again.
+The release runs used a clean checkout beside the main one, whose build had made the
+layouts above at d0d7372; the commits after it changed no flow input, so no stage ran
+again.
+
+The first ``make signoff SIGNOFF_FLAGS=--release`` ran at commit 648ba40. The sign-off
+passed for all three designs (``SIGNOFF PASS efov: 30 passed``, ``SIGNOFF PASS
+efov_eco: 31 passed``, ``SIGNOFF PASS efov_metal: 31 passed``; the release option adds
+the ``record`` check), and every own check of the frozen design and the ECO passed.
+Of the metal revision's own checks, the base layers, banned cells, fixed cells, scan
+flush, four-state reset, noise and timing with fill passed, but its idle power check
+stopped before it ran: make had no rule for the metal layout's slow-corner
+parasitics. The main checkout's build held that file from a timing run of the metal
+stage made there before (``make metal-after``), which is why the whole run with
+``--record`` had passed. Commit 8d72041 makes the check depend on that timing step,
+as the ECO's idle power check depends on its own.
+
+The second ``make signoff SIGNOFF_FLAGS=--release``, at commit 8d72041 in the same
+clean checkout, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Verdict
+     - Setup, hold (ns)
+     - IR drop, VDD and VSS
+     - Own checks (all pass)
+   * - ``efov``
+     - ``SIGNOFF PASS efov: 30 passed``
+     - +0.539, +0.068
+     - 0.078%, 0.097%
+     - scan flush, four-state reset, idle power 12.4%, clocks, noise (0 of 7,919
+       flagged), bypass cells, spare reach 187.3 and 138.6 um, fill timing +0.037 ns
+   * - ``efov_eco``
+     - ``SIGNOFF PASS efov_eco: 31 passed``
+     - +0.348, +0.072
+     - 0.081%, 0.101%
+     - banned cells, fixed cells, scan flush, idle power 12.4%, noise (0 of 7,939),
+       fill timing +0.178 ns
+   * - ``efov_metal``
+     - ``SIGNOFF PASS efov_metal: 31 passed``
+     - +0.344, +0.072
+     - 0.081%, 0.101%
+     - base layers (12 layers equal), banned cells, fixed cells, scan flush,
+       four-state reset, idle power 12.4%, noise (0 of 7,939), fill timing +0.179 ns
+
+``make`` ended with status 0 after 98 minutes. Every figure that the sign-off printed
+equals the one in ``runs/signoff.csv`` from the whole runs with ``--record`` to four
+significant digits, so the CSV stands for the release. The metal revision's timing
+step (``make metal-after``) ran inside this release run, in the clean checkout, before
+its idle power check. Release 1.3 is commit 8d72041.
 
 CI (``.ci/run``) passed in a fresh clone of commit 486f6b8 with an empty ``HOME``. At
 d3c60a2 it had failed in the layout check of the placed layout, which counted the 160
