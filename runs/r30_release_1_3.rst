@@ -159,7 +159,8 @@ significant digits, so the CSV stands for the release. The metal revision's timi
 step (``make metal-after``) ran inside this release run, in the clean checkout, before
 its idle power check. Release 1.3 is commit 8d72041.
 
-CI (``.ci/run``) passed in a fresh clone of commit 486f6b8 with an empty ``HOME``. At
+CI (``.ci/run``) passed in a fresh clone of commit 486f6b8 with an empty ``HOME``, and
+again in a fresh clone of commit 4d31cd8, which records the release. At
 d3c60a2 it had failed in the layout check of the placed layout, which counted the 160
 unused spare flops as scan flops outside the chains; commit 486f6b8 leaves them out and
 adds ``make check-bad``, which fails on a spare flop taken off its tie net.
