@@ -3,7 +3,7 @@ ECO_SPEF := $(ECO_DIR)/after_slow.spef
 
 .PHONY: signoff-eco-ready signoff-eco eco-checks eco-check-banned eco-check-banned-bad \
   eco-check-fixed eco-check-fixed-bad eco-check-idle-power eco-check-idle-power-bad \
-  eco-check-scan eco-check-scan-bad eco-check-noise eco-check-noise-bad
+  eco-check-scan eco-check-scan-bad eco-check-noise eco-check-noise-bad eco-check-ties eco-check-ties-bad
 
 # SIGN-OFF OF THE ECO
 # The ECO's own configuration, on the kit update's views, with its own folder.
@@ -17,7 +17,7 @@ signoff-eco: signoff-eco-ready
 # Every check runs, and a miss in any of them fails the whole.
 eco-checks:
 	status=0; \
-	for check in eco-check-banned eco-check-fixed eco-check-scan eco-check-idle-power eco-check-noise fill-timing-eco; do \
+	for check in eco-check-banned eco-check-fixed eco-check-scan eco-check-idle-power eco-check-noise eco-check-ties fill-timing-eco; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -88,6 +88,20 @@ eco-check-noise-bad: $(ECO_DIR)/7_eco.def scripts/noise_report.awk
 	@mkdir -p $(ECO_CHECKS)/noise_bad
 	grep -v "^protected_flagged" $(ECO_DIR)/noise.rpt > $(ECO_CHECKS)/noise_bad/noise.rpt
 	awk -f scripts/noise_report.awk $(ECO_CHECKS)/noise_bad/noise.rpt
+
+# TIE NET LENGTH
+eco-check-ties: $(ECO_DIR)/7_eco.def scripts/tie_nets.py
+	@mkdir -p $(ECO_CHECKS)
+	$(call tie_nets,$<) > $(ECO_CHECKS)/ties.rpt || { cat $(ECO_CHECKS)/ties.rpt; exit 1; }
+	cat $(ECO_CHECKS)/ties.rpt
+
+# One standard-cell tie cell of the ECO layout is moved 300 um from its load. This must fail.
+eco-check-ties-bad: $(ECO_DIR)/7_eco.def scripts/tie_nets.py
+	@mkdir -p $(ECO_CHECKS)/ties_bad
+	$(call tie_moved,$<,$(ECO_CHECKS)/ties_bad/layout.def)
+	$(call tie_nets,$(ECO_CHECKS)/ties_bad/layout.def) > $(ECO_CHECKS)/ties_bad/report.txt \
+	  || { grep "^FAIL" $(ECO_CHECKS)/ties_bad/report.txt; grep -F -- "$$(cat $(ECO_CHECKS)/ties_bad/layout.def.moved)" \
+	  $(ECO_CHECKS)/ties_bad/report.txt; exit 1; }
 
 # HAND-OFF VIEWS
 # The ECO's views come from its database, which holds the updated technology

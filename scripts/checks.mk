@@ -5,12 +5,12 @@ OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-idle-power \
   check-idle-power-bad check-clocks check-clocks-bad check-noise check-noise-bad check-bypass \
-  check-bypass-bad check-spares check-spares-bad checks power-groups
+  check-bypass-bad check-spares check-spares-bad check-ties check-ties-bad checks power-groups
 
 # Every check runs, and a miss in any of them fails the whole.
 checks:
 	status=0; \
-	for check in check-scan check-xprop check-idle-power check-clocks check-noise check-bypass check-spares fill-timing; do \
+	for check in check-scan check-xprop check-idle-power check-clocks check-noise check-bypass check-spares check-ties fill-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -204,6 +204,37 @@ check-spares-bad: $(CHECK_DEF) scripts/spare_reach.py
 	@mkdir -p $(CHECKS)/spares_bad
 	sed -E 's/^( *- )spare_([0-3][0-9])_/\1gone_\2_/' $(CHECK_DEF) > $(CHECKS)/spares_bad/layout.def
 	python3 scripts/spare_reach.py $(CHECKS)/spares_bad/layout.def --lef $(SPARE_LEFS)
+
+# TIE NET LENGTH
+# The longer of routed wire and pin-to-pin reach, against one limit for tie
+# nets to standard-cell pins and another, the 40 um halo plus 30 um, for tie
+# nets to SRAM pins, whose tie cells can't stand inside the halo.
+TIE_CELL_LIMIT := 50
+TIE_MACRO_LIMIT := 70
+tie_nets = python3 scripts/tie_nets.py $(1) --lef $(SPARE_LEFS) --cell-limit $(TIE_CELL_LIMIT) --macro-limit $(TIE_MACRO_LIMIT)
+
+# $(call tie_moved,DEF,COPY): the first tie cell not named after an SRAM moves
+# 300 um along its row, and its name is written beside the copy
+define tie_moved
+awk '!moved && $$1 == "-" && $$3 ~ /^sg13g2_tie(hi|lo)$$/ && $$2 !~ /u_macro_[0-9]+$$/ { \
+    for (field = 4; field < NF && $$field != "("; field++); \
+    $$(field + 1) += $$(field + 1) > 1500000 ? -300000 : 300000; \
+    print $$2 > "$(2).moved"; moved = 1 } { print }' $(1) > $(2)
+test -s $(2).moved || { echo "tie nets: no tie cell to move in $(1)"; exit 1; }
+endef
+
+check-ties: $(CHECK_DEF) scripts/tie_nets.py
+	@mkdir -p $(CHECKS)
+	$(call tie_nets,$(CHECK_DEF)) > $(CHECKS)/ties.rpt || { cat $(CHECKS)/ties.rpt; exit 1; }
+	cat $(CHECKS)/ties.rpt
+
+# One standard-cell tie cell is moved 300 um from its load. This must fail.
+check-ties-bad: $(CHECK_DEF) scripts/tie_nets.py
+	@mkdir -p $(CHECKS)/ties_bad
+	$(call tie_moved,$(CHECK_DEF),$(CHECKS)/ties_bad/layout.def)
+	$(call tie_nets,$(CHECKS)/ties_bad/layout.def) > $(CHECKS)/ties_bad/report.txt \
+	  || { grep "^FAIL" $(CHECKS)/ties_bad/report.txt; grep -F -- "$$(cat $(CHECKS)/ties_bad/layout.def.moved)" \
+	  $(CHECKS)/ties_bad/report.txt; exit 1; }
 
 # RESET BYPASS CELLS
 # Each cell that bypasses a reset synchroniser in test mode has both arms high

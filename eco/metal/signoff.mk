@@ -9,7 +9,7 @@ KIT_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
   metal-check-scan metal-check-scan-bad metal-check-xprop metal-check-xprop-bad \
   metal-check-idle-power metal-check-idle-power-bad metal-check-noise metal-check-noise-bad \
   fill-timing-metal fill-timing-metal-bad metal-check-banned metal-check-banned-bad \
-  metal-check-fixed metal-check-fixed-bad
+  metal-check-fixed metal-check-fixed-bad metal-check-ties metal-check-ties-bad
 
 # SIGN-OFF OF THE METAL REVISION
 # Its configuration reads the patched copy's design.json, the synthesis of the
@@ -26,7 +26,7 @@ signoff-metal: signoff-metal-ready
 metal-checks:
 	status=0; \
 	for check in metal-check-base metal-check-banned metal-check-fixed metal-check-scan metal-check-xprop \
-	    metal-check-idle-power metal-check-noise fill-timing-metal; do \
+	    metal-check-idle-power metal-check-noise metal-check-ties fill-timing-metal; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -152,6 +152,20 @@ metal-check-noise-bad: $(METAL_LAYOUT)/8_metal.def scripts/noise_report.awk
 	@mkdir -p $(METAL_CHECKS)/noise_bad
 	grep -v "^protected_flagged" $(METAL_LAYOUT)/noise.rpt > $(METAL_CHECKS)/noise_bad/noise.rpt
 	awk -f scripts/noise_report.awk $(METAL_CHECKS)/noise_bad/noise.rpt
+
+# TIE NET LENGTH
+metal-check-ties: $(METAL_LAYOUT)/8_metal.def scripts/tie_nets.py
+	@mkdir -p $(METAL_CHECKS)
+	$(call tie_nets,$<) > $(METAL_CHECKS)/ties.rpt || { cat $(METAL_CHECKS)/ties.rpt; exit 1; }
+	cat $(METAL_CHECKS)/ties.rpt
+
+# One standard-cell tie cell of the metal layout is moved 300 um from its load. This must fail.
+metal-check-ties-bad: $(METAL_LAYOUT)/8_metal.def scripts/tie_nets.py
+	@mkdir -p $(METAL_CHECKS)/ties_bad
+	$(call tie_moved,$<,$(METAL_CHECKS)/ties_bad/layout.def)
+	$(call tie_nets,$(METAL_CHECKS)/ties_bad/layout.def) > $(METAL_CHECKS)/ties_bad/report.txt \
+	  || { grep "^FAIL" $(METAL_CHECKS)/ties_bad/report.txt; grep -F -- "$$(cat $(METAL_CHECKS)/ties_bad/layout.def.moved)" \
+	  $(METAL_CHECKS)/ties_bad/report.txt; exit 1; }
 
 # TIMING WITH FILL
 # The metal fill is new, so the metal layout is timed with it on the kit
