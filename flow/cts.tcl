@@ -22,6 +22,7 @@ buffer_ports
 set block [ord::get_db_block]
 set site_width [ord::microns_to_dbu 0.48]
 set used_rows [dict create]
+set carried_ties 0
 set entry_cells {}
 foreach gate [lsort [lmap inst [$block getInsts] {
     if {![string match u_cg_*.u_cell [$inst getName]]} { continue }
@@ -66,11 +67,13 @@ foreach gate [lsort [lmap inst [$block getInsts] {
   $gate setOrient $orient
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  incr carried_ties [carry_ties $gate]
   if {$enable_flop ne {}} {
     set flop_x [expr {$x - [[$enable_flop getMaster] getWidth] - 2 * $site_width}]
     $enable_flop setOrient $orient
     $enable_flop setLocation $flop_x $y
     $enable_flop setPlacementStatus PLACED
+    incr carried_ties [carry_ties $enable_flop]
   }
   lappend entry_cells $gate $enable_flop
   puts [format "cts: %s and its enable register placed %.0f um from %s" \
@@ -399,12 +402,20 @@ dict for {name source_name} $sram_clock {
     lappend repeaters $repeater
   }
   set tap_net $chain_net
+  # The gate and its register were fixed at the pin before placement. A cell
+  # that stands farther off is brought to the pin with its tie cells.
   set cell_x [expr {int($pin_x)}]
   foreach iterm $sinks {
     $iterm connect $tap_net
-    [$iterm getInst] setLocation $cell_x [expr {int($pin_y)}]
-    [$iterm getInst] setPlacementStatus PLACED
-    set cell_x [expr {$cell_x + [[[$iterm getInst] getMaster] getWidth]}]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] eq "FIRM" || abs($x - $pin_x) + abs($y - $pin_y) < [ord::microns_to_dbu 50]} {
+      continue
+    }
+    $inst setLocation $cell_x [expr {int($pin_y)}]
+    $inst setPlacementStatus PLACED
+    set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
+    incr carried_ties [carry_ties $inst]
   }
   set per_micron 0.0003
   set chosen {}
@@ -448,6 +459,7 @@ dict for {name source_name} $sram_clock {
   }
   incr tap_index
 }
+puts "cts: $carried_ties tie cells moved with their loads"
 
 # HAND-BUILT CLOCK CELLS
 # Later repairs keep these as built, so the leads and balances above hold. The

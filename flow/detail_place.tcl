@@ -2,9 +2,11 @@
 # The tree will feed every SRAM clock pin about 1 ns ahead of the registers, which
 # meets the banks' input hold without delay cells. The ideal clocks of placement
 # get the same offset, so repair neither pads those inputs nor misses the read path.
+# The tap enable registers hang on the same early taps.
 foreach master $sram_masters {
   set_clock_latency -1.0 [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name == A_CLK"]
 }
+set_clock_latency -1.0 [get_pins *.tap_enable*/CLK]
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
@@ -16,6 +18,9 @@ repair_design
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap 
 
 # DETAILED PLACEMENT
+detailed_placement
+# Ties that legalization parted from their cells follow them.
+puts "detail place: [follow_ties] tie cells moved beside their loads"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

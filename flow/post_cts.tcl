@@ -28,9 +28,15 @@ puts "post-cts: [hold_spares all] spare cells held"
 estimate_parasitics -placement
 repair_design
 set_opt_config -area_per_period 20
+fill_margin set
 repair_timing -setup -setup_margin 0.4
+fill_margin unset
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+# Ties that legalization parted from their cells follow them.
+puts "post-cts: [follow_ties] tie cells moved beside their loads"
+detailed_placement
+puts "post-cts: [follow_ties 1] loads joined a nearer tie cell"
 check_placement -verbose
 
 # REPORTS

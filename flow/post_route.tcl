@@ -23,9 +23,11 @@ set_extraction_rules_file $rcx_rules
 # covers that difference. The setup margin also keeps room for the kit update,
 # whose heavier wires cost the long paths into the SRAMs about 0.6 ns, and which
 # the ECO must absorb without moving cells.
+fill_margin set
 repair_routed_timing -setup_margin 0.6 -hold_margin 0.03 \
   -extract_args [list -ext_model_file $rcx_rules] \
   -route_args [list -output_drc $run_dir/post_route_drc.rpt]
+fill_margin unset
 
 # PROTECTED NETS AFTER REPAIR
 protect_routed_nets $rcx_rules $run_dir/post_route_noise_drc.rpt post-route

@@ -70,6 +70,149 @@ proc driver_of {net} {
   return {}
 }
 
+# FILL MARGIN
+# Grounded fill took up to 0.75 ns from the SRAM tap enables, whose registers
+# stand at the SRAM clock pins far from their logic, so repair works to 0.5 ns
+# more setup on them. A pin's uncertainty replaces its clock's, so the figure
+# holds the core clock's 0.261 ns too.
+proc fill_margin {action} {
+  set_mode func
+  set tap_pins [get_pins *.tap_enable*/CLK]
+  if {[llength $tap_pins] != 10} {
+    error "fill margin: [llength $tap_pins] tap enable clock pins, not 10"
+  }
+  if {$action eq "set"} {
+    set_clock_uncertainty -setup [expr {0.261 + 0.5}] $tap_pins
+  } else {
+    unset_clock_uncertainty -setup $tap_pins
+  }
+}
+
+# TIE CELLS OF A MOVED CELL
+# A cell moved after placement takes its tie cells along. A tie net shared with
+# other loads keeps its cell, and the moved cell gets a tie cell of its own.
+proc carry_ties {inst} {
+  global tie_cells
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  set carried 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tie [driver_of $net]
+    if {$tie eq {} || [[$tie getMaster] getName] ni $tie_cells} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} {
+      set tie [odb::dbInst_create $block [$tie getMaster] [$inst getName]_tie_[$iterm getId]]
+      set net [odb::dbNet_create $block [$inst getName]_tie_net_[$iterm getId]]
+      $iterm disconnect
+      $iterm connect $net
+      foreach output [$tie getITerms] {
+        if {[$output isOutputSignal]} {
+          $output connect $net
+        }
+      }
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set x [expr {$x + [[$tie getMaster] getWidth]}]
+    incr carried
+  }
+  return $carried
+}
+
+# Tie cells left more than 8 um clear of the one cell that they hold are moved
+# beside it, for legalization to follow. Fixed ties stay. After the last
+# legalization, a load still 25 um off, fixed or not, joins a tie cell beside
+# it instead.
+proc follow_ties {{rejoin 0}} {
+  global tie_cells
+  set moved 0
+  foreach tie [[ord::get_db_block] getInsts] {
+    if {[[$tie getMaster] getName] ni $tie_cells || (!$rejoin && [$tie getPlacementStatus] ne "PLACED")} {
+      continue
+    }
+    set loads {}
+    foreach output [$tie getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm getInst] ne $tie} {
+            lappend loads [$iterm getInst]
+          }
+        }
+      }
+    }
+    set loads [lsort -unique $loads]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] isBlock]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    lassign [$tie getLocation] tie_x tie_y
+    lassign [$load getLocation] load_x load_y
+    set gap [expr {max(0, $tie_x - $load_x - [[$load getMaster] getWidth], $load_x - $tie_x - [[$tie getMaster] getWidth])}]
+    if {$gap + abs($tie_y - $load_y) <= [ord::microns_to_dbu [expr {$rejoin ? 25 : 8}]]} {
+      continue
+    }
+    if {$rejoin} {
+      # The load takes the nearest tie cell of the same kind instead, if one
+      # stands within 8 um of it.
+      set nearest {}
+      foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $tie || [$other getMaster] ne [$tie getMaster]} {
+          continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {max(0, $other_x - $load_x - [[$load getMaster] getWidth], $load_x - $other_x - [[$other getMaster] getWidth]) + abs($other_y - $load_y)}]
+        if {$distance <= [ord::microns_to_dbu 8] && ($nearest eq {} || $distance < [lindex $nearest 0])} {
+          set nearest [list $distance $other]
+        }
+      }
+      if {$nearest eq {}} {
+        continue
+      }
+      set other [lindex $nearest 1]
+      set target_net {}
+      foreach output [$other getITerms] {
+        if {[$output isOutputSignal]} {
+          set target_net [$output getNet]
+        }
+      }
+      if {$target_net eq {} || $target_net eq "NULL"} {
+        continue
+      }
+      set old_net [[lindex [lmap iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set iterm
+      }] 0] getNet]
+      # Held spares and tie nets are released only for the reconnection.
+      set held [list [$load isDoNotTouch] [$target_net isDoNotTouch]]
+      $load setDoNotTouch 0
+      $target_net setDoNotTouch 0
+      $old_net setDoNotTouch 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm getInst] ne $tie} {
+          $iterm disconnect
+          $iterm connect $target_net
+        }
+      }
+      $load setDoNotTouch [lindex $held 0]
+      $target_net setDoNotTouch [lindex $held 1]
+      $tie setDoNotTouch 0
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+      incr moved
+      continue
+    }
+    $tie setLocation [expr {$load_x + [[$load getMaster] getWidth]}] $load_y
+    incr moved
+  }
+  return $moved
+}
+
 # Each SRAM's clock gate, and the register that drives its enable: {macro gate register}.
 proc sram_tap_gates {} {
   set found {}

@@ -29,7 +29,6 @@ set spare_group {
 set spare_tie sg13g2_tielo
 set spare_row_width 30.0                    ;# um
 set spare_rows {0 1 -1 2 -2 3}
-set spare_tie_fanout 7
 
 # REGISTERS AND THEIR ROOT GATES
 proc spare_root_gate {net} {
@@ -379,22 +378,36 @@ foreach site $sites {
   # stays on the site once the placer has legalized it.
   set x [ord::microns_to_dbu [expr {$site_x - $spare_row_width / 2.0}]]
   set y [ord::microns_to_dbu $site_y]
+  # Each cell but the gate is followed by its own tie cell, so every tie net
+  # stays a few microns long.
   set offset 0
   set row 0
   set cells [dict create]
+  set ties [dict create]
+  set tie_master [[ord::get_db] findMaster $spare_tie]
   foreach {role master_name} $spare_group {
-    set master [[ord::get_db] findMaster $master_name]
-    set inst [odb::dbInst_create $block $master ${name}_$role]
-    if {$offset > 0 && [micron [expr {$offset + [$master getWidth]}]] > $spare_row_width} {
-      set offset 0
-      incr row
+    set placed [list $role [[ord::get_db] findMaster $master_name]]
+    if {$role ne "gate"} {
+      lappend placed tie $tie_master
     }
-    $inst setLocation [expr {$x + $offset}] [expr {$y + [lindex $spare_rows $row] * $row_height}]
-    $inst setPlacementStatus PLACED
-    set offset [expr {$offset + [$master getWidth] + $site_width}]
-    dict set cells $role $inst
-    incr spare_cells
-    set spare_area [expr {$spare_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+    foreach {kind master} $placed {
+      if {$kind eq "tie"} {
+        set inst [odb::dbInst_create $block $master ${name}_tie_[dict size $ties]]
+        dict set ties $role $inst
+      } else {
+        set inst [odb::dbInst_create $block $master ${name}_$role]
+        dict set cells $role $inst
+      }
+      if {$offset > 0 && [micron [expr {$offset + [$master getWidth]}]] > $spare_row_width} {
+        set offset 0
+        incr row
+      }
+      $inst setLocation [expr {$x + $offset}] [expr {$y + [lindex $spare_rows $row] * $row_height}]
+      $inst setPlacementStatus PLACED
+      set offset [expr {$offset + [$master getWidth] + $site_width}]
+      incr spare_cells
+      set spare_area [expr {$spare_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+    }
   }
 
   # CLOCK, RESET AND SCAN ENABLE
@@ -419,32 +432,16 @@ foreach site $sites {
   [$gate findITerm GATE] connect $enable_net
 
   # TIED INPUTS
-  set inputs {}
-  dict for {role inst} $cells {
-    foreach iterm [$inst getITerms] {
+  set index 0
+  dict for {role tie} $ties {
+    set low [new_net ${name}_low_$index]
+    [$tie findITerm L_LO] connect $low
+    foreach iterm [[dict get $cells $role] getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-        lappend inputs $iterm
+        $iterm connect $low
       }
     }
-  }
-  set ties [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-  set tie_master [[ord::get_db] findMaster $spare_tie]
-  for {set tie 0} {$tie < $ties} {incr tie} {
-    set inst [odb::dbInst_create $block $tie_master ${name}_tie_$tie]
-    if {[micron [expr {$offset + [$tie_master getWidth]}]] > $spare_row_width} {
-      set offset 0
-      incr row
-    }
-    $inst setLocation [expr {$x + $offset}] [expr {$y + [lindex $spare_rows $row] * $row_height}]
-    $inst setPlacementStatus PLACED
-    set offset [expr {$offset + [$tie_master getWidth] + $site_width}]
-    set low [new_net ${name}_low_$tie]
-    [$inst findITerm L_LO] connect $low
-    foreach iterm [lrange $inputs [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]] {
-      $iterm connect $low
-    }
-    incr spare_cells
-    set spare_area [expr {$spare_area + [micron [$tie_master getWidth]] * [micron [$tie_master getHeight]]}]
+    incr index
   }
   puts $group_report [format "group %s %.1f %.1f %s gate %s reset %s" $name $site_x $site_y $kind \
     $gate_name [$reset_net getName]]

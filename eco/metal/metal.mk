@@ -46,17 +46,27 @@ $(METAL_LAYOUT)/timing_after.rpt: $(METAL_LAYOUT)/8_metal.odb eco/timing.tcl
 	  $(let ECO_DIR ECO_THREADS,$(METAL_LAYOUT) $(METAL_THREADS),$(call eco_session,$(METAL_LAYOUT)/after.log))
 
 # GDS
-# Metal fill is made again on every metal layer with the ECO's keep-out list,
-# since the router moved wires beside the changed nets too. The fill below
-# Metal1 is the ECO's, so the base layers stay as they are.
+# Metal fill is made again on every metal layer, since the router moved wires
+# beside the changed nets too, with a keep-out list timed on the metal layout
+# itself under the kit update, so its rewired nets are judged as well. The fill
+# below Metal1 is the ECO's, so the base layers stay as they are.
 metal-gds: $(METAL_LAYOUT)/8_metal.gds
 
 $(METAL_LAYOUT)/8_metal_unfilled.gds: $(METAL_LAYOUT)/8_metal.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(METAL_LAYOUT)/8_metal.gds: $(METAL_LAYOUT)/8_metal_unfilled.gds $(METAL_START)/7_fill_keepout.txt \
+$(METAL_LAYOUT)/8_first_fill.gds: $(METAL_LAYOUT)/8_metal_unfilled.gds $(METAL_START)/7_eco.gds scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) --device-fill-from $(METAL_START)/7_eco.gds \
+	  $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(METAL_LAYOUT)/8_fill_keepout.txt: $(METAL_LAYOUT)/8_metal.def $(METAL_LAYOUT)/8_first_fill.gds $(FUNC_SDC) \
+  $(FILL_KEEPOUT_SCRIPTS) $(UPDATED_RULES) $(UPDATED_TECH_LEF)
+	scripts/fill_keepout.sh $< $(METAL_LAYOUT)/8_first_fill.gds $(UPDATED_RULES) $(UPDATED_TECH_LEF) \
+	  $(FUNC_SDC) $(FILL_KEEPOUT_SLACK) $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(METAL_LAYOUT)/8_metal.gds: $(METAL_LAYOUT)/8_metal_unfilled.gds $(METAL_LAYOUT)/8_fill_keepout.txt \
   $(METAL_START)/7_eco.gds scripts/fill_gds.py
-	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) --keep-out $(METAL_START)/7_fill_keepout.txt \
+	$(PYTHON_EXE) scripts/fill_gds.py --threads $(FILL_THREADS) --keep-out $(METAL_LAYOUT)/8_fill_keepout.txt \
 	  --device-fill-from $(METAL_START)/7_eco.gds $< $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # HAND-OFF VIEWS
