@@ -162,10 +162,12 @@ puts "cts: [dict size $port_registers] input port registers asked to come 0.2 ns
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8.
-# The latencies asked for above are built as skew and then dropped.
+# Clusters may span 150 um, so the sparse sinks of the trees that run in idle
+# share fewer leaf buffers. The latencies asked for above are built as skew and
+# then dropped.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_skew 0.3 -latency_as_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

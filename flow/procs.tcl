@@ -107,8 +107,9 @@ proc carry_ties {inst} {
       continue
     }
     if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} {
-      set tie [odb::dbInst_create $block [$tie getMaster] [$inst getName]_tie_[$iterm getId]]
-      set net [odb::dbNet_create $block [$inst getName]_tie_net_[$iterm getId]]
+      set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+      set tie [odb::dbInst_create $block [$tie getMaster] ${name}_tie_[$iterm getId]]
+      set net [odb::dbNet_create $block ${name}_tie_net_[$iterm getId]]
       $iterm disconnect
       $iterm connect $net
       foreach output [$tie getITerms] {

@@ -186,7 +186,7 @@ proc fix_tie {master args} {
   global fixed_ties longest row_height
   set block [ord::get_db_block]
   set load [lindex $args 0]
-  set name [regsub -all {[][]} [[$load getInst] getName]_[[$load getMTerm] getName] _]
+  set name [regsub -all {[^A-Za-z0-9_]+} [[$load getInst] getName]_[[$load getMTerm] getName] _]
   set tie [odb::dbInst_create $block $master ${name}_tie]
   set net [odb::dbNet_create $block ${name}_tied]
   foreach iterm $args {
@@ -243,6 +243,38 @@ foreach entry [sram_tap_gates] {
   }
 }
 puts "read registers: $tap_cells SRAM tap cells fixed at their clock pins"
+
+# PORT REGISTERS
+# A register loaded straight from an input port stands at its pin, since the
+# bench drives the idle buses and the wire from pin to register toggles.
+set port_registers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set flop [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "D" || [$flop getPlacementStatus] in {FIRM FIXED LOCKED}} {
+      continue
+    }
+    set width [[$flop getMaster] getWidth]
+    set best [nearest_free_site $pin_x $pin_y $width]
+    if {$best eq {}} {
+      error "read registers: no free site for [$flop getName]"
+    }
+    lassign $best distance row x
+    set y [[$row getBBox] yMin]
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    take_sites $x $y [expr {$x + $width}] [expr {$y + $row_height}]
+    incr port_registers
+  }
+}
+puts "read registers: $port_registers port registers fixed at their pins"
 
 # TIE CELLS OF FIXED LOADS
 # The tied pins of the SRAMs and of the read registers get tie cells of their
