@@ -17,7 +17,7 @@ signoff-eco: signoff-eco-ready
 # Every check runs, and a miss in any of them fails the whole.
 eco-checks:
 	status=0; \
-	for check in eco-check-banned eco-check-fixed eco-check-scan eco-check-idle-power eco-check-noise eco-check-ties fill-timing-eco; do \
+	for check in eco-check-banned eco-check-fixed eco-check-scan eco-check-idle-power eco-check-noise eco-check-ties fill-timing-eco density-windows-eco; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

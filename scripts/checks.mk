@@ -10,7 +10,7 @@ OPENROAD_BATCH := openroad -threads 2 -exit -no_init -no_splash
 # Every check runs, and a miss in any of them fails the whole.
 checks:
 	status=0; \
-	for check in check-scan check-xprop check-idle-power check-clocks check-noise check-bypass check-spares check-ties fill-timing; do \
+	for check in check-scan check-xprop check-idle-power check-clocks check-noise check-bypass check-spares check-ties fill-timing density-windows; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -430,15 +430,18 @@ noise-bound-bad: $(NOISE_SPEF)
 # DENSITY WINDOWS
 # The lowest and highest window of each layer of a filled GDS, on the window
 # grid of the kit's density deck, and every layer in the window that record R21
-# watches. Another design's GDS can be given with DENSITY_GDS. Fails only on a
-# GDS it can't read or that lacks a layer that a routed block draws.
+# watches. Another design's GDS can be given with DENSITY_GDS. Fails on a GDS
+# it can't read or that lacks a layer that a routed block draws, and when a
+# layer's lowest window keeps less than DENSITY_MARGIN points over its floor.
 DENSITY_GDS ?= $(CHECK_DIR)/6_final.gds
 DENSITY_ECO_GDS ?= $(CHECK_DIR)/eco/7_eco.gds
 DENSITY_THREADS ?= 4
 DENSITY_WINDOW := 400,400,1200,1200
-density_windows = $(PYTHON_EXE) scripts/density_windows.py --threads $(DENSITY_THREADS) --window $(DENSITY_WINDOW) $(1)
+DENSITY_MARGIN := 0.5
+density_windows = $(PYTHON_EXE) scripts/density_windows.py --threads $(DENSITY_THREADS) --window $(DENSITY_WINDOW) \
+  --min-margin $(if $(2),$(2),$(DENSITY_MARGIN)) $(1)
 
-.PHONY: density-windows density-windows-eco density-windows-bad
+.PHONY: density-windows density-windows-eco density-windows-bad density-windows-margin-bad
 
 density-windows: $(DENSITY_GDS)
 	@mkdir -p $(CHECKS)
@@ -464,3 +467,13 @@ density-windows-bad:
 	grep -q "lacks the drawn layer of Activ, GatPoly, Metal2" $(CHECKS)/density_bad/report.txt \
 	  || { echo "density windows: the script failed for another reason"; exit 1; }
 	@echo "density windows: the missing layers were found"
+
+# The frozen layout held to 20 points over every floor, which no layer keeps.
+# The script must fail on the margin, and this target fails unless it does.
+density-windows-margin-bad: $(DENSITY_GDS)
+	@mkdir -p $(CHECKS)/density_bad
+	if $(call density_windows,$<,20) > $(CHECKS)/density_bad/margin.txt 2>&1; then \
+	  echo "density windows: a margin of 20 points passed"; exit 1; fi
+	grep "^FAIL" $(CHECKS)/density_bad/margin.txt
+	grep -q "^FAIL lowest window under 20 points over the floor: " $(CHECKS)/density_bad/margin.txt \
+	  || { echo "density windows: the script failed for another reason"; exit 1; }

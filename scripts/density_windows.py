@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--top", help="top cell, if the file has several")
     parser.add_argument("--threads", type=int, default=1, help="worker processes, one layer each")
     parser.add_argument("--window", action="append", default=[], help="left,bottom,right,top in um, reported for every layer")
+    parser.add_argument("--min-margin", type=float, help="points that every layer's lowest window must keep over its floor")
     arguments = parser.parse_args()
 
     limits = deck.kit_limits()
@@ -110,6 +111,7 @@ def main():
               f"{'at (um)':<32} {'highest %':>9} {'ceiling':>7}  at (um)")
     print(header)
     print("-" * len(header))
+    short = []
     for name, _, floor_key, ceiling_key in LAYERS:
         size, count = grids[name]
         found, areas = measured[name]
@@ -122,6 +124,8 @@ def main():
         margin_text = f"{100 * (low - floor):+.2f}" if floor is not None else ""
         ceiling_text = f"{100 * ceiling:.0f}" if ceiling is not None else "none"
         note = "" if found else "  (not drawn)"
+        if arguments.min_margin is not None and floor is not None and found and 100 * (low - floor) < arguments.min_margin:
+            short.append(f"{name} {100 * (low - floor):+.2f}")
         print(f"{name:<10} {size * dbu:7g} {count:5d} {100 * low:9.2f} {floor_text:>6} {margin_text:>7}  "
               f"{deck.window_text(low_window, dbu):<32} {100 * high:9.2f} {ceiling_text:>7}  "
               f"{deck.window_text(high_window, dbu)}{note}")
@@ -134,6 +138,12 @@ def main():
             ratio = area / inside[window]
             margin = f", {100 * (ratio - float(limits[floor_key])):+.2f} points over the floor" if floor_key else ""
             print(f"  {name:<10} {100 * ratio:6.2f} %{margin}")
+    if arguments.min_margin is not None:
+        print()
+        if short:
+            print(f"FAIL lowest window under {arguments.min_margin:g} points over the floor: {', '.join(short)}")
+            return 1
+        print(f"PASS every drawn layer's lowest window at least {arguments.min_margin:g} points over its floor")
     return 0
 
 

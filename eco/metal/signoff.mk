@@ -9,7 +9,7 @@ KIT_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
   metal-check-scan metal-check-scan-bad metal-check-xprop metal-check-xprop-bad \
   metal-check-idle-power metal-check-idle-power-bad metal-check-noise metal-check-noise-bad \
   fill-timing-metal fill-timing-metal-bad metal-check-banned metal-check-banned-bad \
-  metal-check-fixed metal-check-fixed-bad metal-check-ties metal-check-ties-bad
+  metal-check-fixed metal-check-fixed-bad metal-check-ties metal-check-ties-bad density-windows-metal
 
 # SIGN-OFF OF THE METAL REVISION
 # Its configuration reads the patched copy's design.json, the synthesis of the
@@ -26,7 +26,7 @@ signoff-metal: signoff-metal-ready
 metal-checks:
 	status=0; \
 	for check in metal-check-base metal-check-banned metal-check-fixed metal-check-scan metal-check-xprop \
-	    metal-check-idle-power metal-check-noise metal-check-ties fill-timing-metal; do \
+	    metal-check-idle-power metal-check-noise metal-check-ties fill-timing-metal density-windows-metal; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -166,6 +166,14 @@ metal-check-ties-bad: $(METAL_LAYOUT)/8_metal.def scripts/tie_nets.py
 	$(call tie_nets,$(METAL_CHECKS)/ties_bad/layout.def) > $(METAL_CHECKS)/ties_bad/report.txt \
 	  || { grep "^FAIL" $(METAL_CHECKS)/ties_bad/report.txt; grep -F -- "$$(cat $(METAL_CHECKS)/ties_bad/layout.def.moved)" \
 	  $(METAL_CHECKS)/ties_bad/report.txt; exit 1; }
+
+# DENSITY WINDOWS
+# The metal layers are filled again, so the windows are measured on the metal
+# layout's own fill.
+density-windows-metal: $(METAL_LAYOUT)/8_metal.gds
+	@mkdir -p $(METAL_CHECKS)
+	$(call density_windows,$<) > $(METAL_CHECKS)/density_windows.rpt || { cat $(METAL_CHECKS)/density_windows.rpt; exit 1; }
+	cat $(METAL_CHECKS)/density_windows.rpt
 
 # TIMING WITH FILL
 # The metal fill is new, so the metal layout is timed with it on the kit
