@@ -30,12 +30,12 @@ The ECO is the frozen database with every delay cell replaced by buffers and its
 timing repaired under the updated views, so it differs from the frozen design only in
 buffers, their sizes and the wires of the nets they touch. Each design passes
 sign-off on its own kit setup (README). The figures on this page are those of
-release 1.3: the hand-off views of flow run ``main`` in the clean release checkout
-(layouts built at commit d0d7372) and the release sign-off of that build (record R30),
-unless a figure names another run. Its outline, pins and supply straps equal those of
-releases 1.1 and 1.2 (the ``efov.pins`` files of the 1.2 and 1.3 release builds are
-identical), and the views of all three designs have the same pin order (``make
-handoff`` compares them).
+release 1.4: the hand-off views of flow run ``main`` at commit 44be624 in the main
+checkout, and the whole sign-off runs with ``--record`` on that build (record R35),
+unless a figure names another run. Release 1.4 is a new base layout of the same RTL.
+Its outline, pins, pin order, macro places and supply straps equal those of releases
+1.1 to 1.3 (the ``efov.pins`` files of the 1.3 and 1.4 builds are identical), and the
+views of all three designs have the same pin order (``make handoff`` compares them).
 
 Views
 -----
@@ -52,8 +52,8 @@ output and clock tree paths), the fast model must lie below the typical one and 
 typical one below the slow one. A model written with several corners loaded takes
 the slow corner's delays and would hide hold misses at the chip; ``make
 handoff-check-bad`` shows the check failing on a copy whose fast model is the slow
-one. On the release 1.3 views the smallest margins are 0.186 ns (fast below typical)
-and 0.328 ns (typical below slow) for the frozen design, and 0.192 ns and 0.340 ns for
+one. On the release 1.4 views the smallest margins are 0.186 ns (fast below typical)
+and 0.328 ns (typical below slow) for the frozen design, and 0.193 ns and 0.341 ns for
 the ECO and for the metal revision.
 
 .. list-table::
@@ -180,55 +180,62 @@ measured for this release.
      - Frozen min, mean, max (ns)
      - Frozen skew (ns)
      - Sign-off reference, frozen (ns)
-     - Sign-off reference, ECO and metal revision (ns)
+     - Sign-off reference, ECO (ns)
+     - Sign-off reference, metal revision (ns)
    * - ``core_clk``
      - 8.695 ns
      - slow
-     - 6,581
-     - 2.575, 2.786, 3.034
-     - 0.459
-     - 2.833
-     - 2.918
+     - 6,583
+     - 2.480, 2.705, 3.554
+     - 1.074
+     - 2.740
+     - 2.814
+     - METAL_PENDING
    * -
      -
      - fast
      -
-     - 1.058, 1.154, 1.238
-     - 0.181
-     - 1.218
-     - 1.249
+     - 1.023, 1.119, 1.402
+     - 0.379
+     - 1.172
+     - 1.200
+     - METAL_PENDING
    * - ``pix_clk``
      - 12.5 ns
      - slow
-     - 799
-     - 2.493, 2.691, 2.728
-     - 0.236
-     - 2.693
-     - 2.717
+     - 795
+     - 2.448, 2.625, 2.679
+     - 0.232
+     - 2.622
+     - 2.662
+     - METAL_PENDING
    * -
      -
      - fast
      -
-     - 1.041, 1.136, 1.150
-     - 0.108
-     - 1.152
-     - 1.160
+     - 1.017, 1.092, 1.105
+     - 0.087
+     - 1.101
+     - 1.113
+     - METAL_PENDING
    * - ``fab_clk``
      - 10.0 ns
      - slow
-     - 837
-     - 2.504, 2.690, 2.778
-     - 0.273
-     - 2.703
-     - 2.734
+     - 835
+     - 2.447, 2.606, 2.679
+     - 0.232
+     - 2.616
+     - 2.651
+     - METAL_PENDING
    * -
      -
      - fast
      -
-     - 1.054, 1.132, 1.167
-     - 0.113
-     - 1.162
-     - 1.173
+     - 1.019, 1.089, 1.122
+     - 0.103
+     - 1.114
+     - 1.125
+     - METAL_PENDING
 
 The tree feeds each SRAM's clock pin and the enable register of its tap gate from an
 early tap, so that the SRAMs' input hold times are met without delay cells. Each
@@ -248,20 +255,20 @@ mean and are listed apart only because they feed a gate.
      - Frozen fast (ns)
    * - SRAM clock pins
      - 10
-     - 1.158 to 1.649
-     - 0.481 to 0.683
+     - 1.138 to 1.524
+     - 0.473 to 0.630
    * - SRAM lead
      - 10
-     - 1.137 to 1.627
-     - 0.472 to 0.673
+     - 1.181 to 1.567
+     - 0.489 to 0.646
    * - tap gate enable registers and their lockup latches
      - 20
-     - 0.957 to 1.478
-     - 0.399 to 0.609
+     - 0.953 to 1.347
+     - 0.396 to 0.556
    * - root gate enable registers
      - 6
-     - 2.784 to 2.879
-     - 1.139 to 1.152
+     - 2.702 to 2.759
+     - 1.101 to 1.124
 
 The sign-off's clock check reads every register clock pin, the early tap gate enable
 registers and their lockup latches among them, so its skew is the SRAM tap's lead
@@ -272,12 +279,12 @@ terms.
 The timing models hold the latencies of their own session in their arcs, so the chip
 must not add a latency of its own for the block's clock pins, and its own clock driver
 adds to them in flat timing. The models' sessions give a mean ``core_clk`` latency of
-1.143, 1.728 and 2.750 ns at the fast, typical and slow corners for the frozen design,
-1.170, 1.775 and 2.831 ns for the ECO and 1.170, 1.775 and 2.832 ns for the metal
-revision, from the extraction of the views with ideal clock ports. A chip register that talks to a stream port should be clocked near the block's
-mean for that clock, because the port budgets below count from it. Note that the
-inputs' hold times at the pins follow the latency. Their values per pin are in each
-model's tables.
+1.109, 1.674 and 2.671 ns at the fast, typical and slow corners for the frozen design,
+1.132, 1.716 and 2.743 ns for the ECO and 1.133, 1.716 and 2.744 ns for the metal
+revision, from the extraction of the views with ideal clock ports. A chip register
+that talks to a stream port should be clocked near the block's mean for that clock,
+because the port budgets below count from it. Note that the inputs' hold times at the
+pins follow the latency. Their values per pin are in each model's tables.
 
 Resets
 ------
@@ -376,25 +383,29 @@ chip's straps must cross at that pitch or closer:
 - ``VSS`` at y = 175.2 + 150 k um, for k = 0 to 9
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from
-those crossings. The release sign-off of record R30 measured 0.078% on VDD and 0.097%
-on VSS for the frozen design, and 0.081% and 0.101% for the ECO and for the metal
+those crossings. The sign-off of record R35 measured 0.092% on VDD and 0.086% on VSS
+for the frozen design, 0.097% and 0.091% for the ECO, and METAL_PENDING for the metal
 revision. The chip's own drop from its pads to the crossings adds to it, so the chip
 must share its limit out between its grid and the block's 3%.
 
 What is not signed off
 ----------------------
 
-The three designs of release 1.3 are signed off on their own kit setups by one clean
-``make signoff`` with ``--release`` at commit 8d72041 (record R30): ``SIGNOFF PASS efov:
-30 passed`` on the kit as installed, and ``SIGNOFF PASS efov_eco: 31 passed`` and
-``SIGNOFF PASS efov_metal: 31 passed`` on the kit update. All three pass the project's
-own checks beside it, idle power (12.4% of full load on each) and timing with fill
-included. With the fill as a grounded net, idle power is 12.5% on each (record R31).
-The density configurations of all three designs pass every rule but TopMetal2's
-(``TM2.c``), which ``signoff/pending`` holds: TopMetal2 is the chip's, and the release
-run does not include those configurations. The deck's extra rules find no marker on
-any of the three layouts, and the strict antenna check none either (records R30 and
-R31).
+The three designs of release 1.4 go through the whole sign-off runs with ``--record``
+on the build of flow run ``main`` at commit 44be624, each on its own kit setup (record
+R35). The frozen design gives ``SIGNOFF PASS efov: 29 passed`` on the kit as
+installed. On the kit update the ECO gives ECO_PENDING and the metal revision
+METAL_PENDING.
+
+The frozen design and the ECO pass the project's own checks beside them, timing with
+fill included. Idle power is 12.0% of full load on each (3.348 of 27.841 mW and 3.428
+of 28.451 mW, record R32). With the fill as a grounded net it is RUN_PENDING. The
+metal revision's own checks are METAL_PENDING.
+
+The density configurations of all three designs run apart from the main runs, because
+TopMetal2 is the chip's and its rule (``TM2.c``) stands in ``signoff/pending``. Their
+1.4 results are RUN_PENDING, and so are those of the deck's extra rules and of the
+strict antenna check on the three layouts.
 
 The hand-off has its own limits:
 
@@ -403,15 +414,17 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- Releases 1.2 and 1.3 fill every layer but TopMetal2 (below), and the chip fills
+- Releases 1.2 to 1.4 fill every layer but TopMetal2 (below), and the chip fills
   only TopMetal2 over the block. Release 1.1 had no fill, and a chip that takes it
   must fill its whole area.
-- The deck's extra rules ran through the sign-off command on the three release
-  layouts, with the kit's SRAMs as black boxes (record R30: no marker on any). The
-  chip's own DRC reads the SRAMs' layouts, which these runs did not.
-- The tie nets of seven scan lockup latches run 272 to 714 um (record R31). The
-  router judged them and flagged none. A glitch there would clear a lockup latch,
-  whose output matters only in scan shift.
+- The deck's extra rules run through the sign-off command on the three release
+  layouts, with the kit's SRAMs as black boxes (record R35: RUN_PENDING). The
+  chip's own DRC reads the SRAMs' layouts, which these runs do not.
+- The reset tie nets of a few stream input registers, which stand at their pins, have
+  a noise bound over half the supply: 3 nets up to 0.529 of the supply on the frozen
+  design, 6 nets up to 0.549 on the ECO and METAL_PENDING on the metal revision. The
+  router judged them with their driver and flagged none. A glitch there would clear
+  one bit of a stream input register.
 - The chip's own IR drop up to the feed points is not checked here.
 
 Fill and protected nets
@@ -422,18 +435,20 @@ halos, channels and core margin, Metal1 to Metal5 and TopMetal1 everywhere the k
 fill spacing allows, Metal5 and TopMetal1 also over the SRAMs. It draws nothing on
 TopMetal2, so the chip must fill TopMetal2 over the block and everything outside it.
 The LEF abstract and the DEF carry no fill. Fill keeps 1 um clear, on their own and
-the neighbouring metal layers, of the wires of the nets that a first fill leaves with
-negative setup slack (record R21): 291 nets (8,911 wire boxes) in the ECO, whose list
-the metal revision's fill takes too, and none in the frozen design. Ports held by case
-analysis (``scan_en``, ``test_mode``) are left out of the list (record R26). A chip
-fill over the block must stay off TopMetal1 and below, which the block has filled. The
-metal revision's fill below Metal1 is the ECO's, shape for shape.
+the neighbouring metal layers, of the wires of the nets that a first fill, taken as a
+grounded net, leaves with less than 0.1 ns of setup slack (records R21 and R34). Each
+design takes its list from its own first fill. The frozen design has none (its worst
+setup under the first fill is +0.195 ns), the ECO has 215 nets (7,389 wire shapes) and
+the metal revision 231 nets (8,086 wire shapes). Ports held by case analysis
+(``scan_en``, ``test_mode``) are left out of the list (record R26). A chip fill over
+the block must stay off TopMetal1 and below, which the block has filled. The metal
+revision's fill below Metal1 is the ECO's, shape for shape.
 
-Density of the release 1.3 layouts (flow run ``main`` of the release checkout,
-``scripts/density_report.py``). The kit's floors are 35% global on Activ and Metal1 to
-Metal5, 25% on TopMetal1 and TopMetal2, and 25% in every 800 um window; GatPoly is
-18.31% in all three against 15%. The sign-off's density configurations of all three
-designs pass every rule but TopMetal2's (record R30).
+The table gives the density of the release 1.4 layouts. The global figures come from
+the sign-off's density configurations and the worst windows from ``make
+density-windows``, ``density-windows-eco`` and ``density-windows-metal``. The kit's
+floors are 35% global on Activ and Metal1 to Metal5, 25% on TopMetal1 and TopMetal2,
+and 25% in every 800 um window. GatPoly is RUN_PENDING against 15%.
 
 .. list-table::
    :header-rows: 1
@@ -442,51 +457,58 @@ designs pass every rule but TopMetal2's (record R30).
      - Global: frozen, ECO, metal revision
      - Worst 800 um window: frozen, ECO, metal revision
    * - Activ
-     - 36.77%, 36.78%, 36.78%
-     - 36.05%, 36.05%, 36.05%
+     - RUN_PENDING, RUN_PENDING, RUN_PENDING
+     - 36.06%, 36.07%, METAL_PENDING
    * - Metal1
-     - 36.28%, 36.28%, 36.28%
-     - 31.77%, 31.78%, 31.78%
+     - RUN_PENDING, RUN_PENDING, RUN_PENDING
+     - 31.59%, 31.60%, METAL_PENDING
    * - Metal2
-     - 37.59%, 37.47%, 37.46%
-     - 28.53%, 28.33%, 28.33%
+     - RUN_PENDING, RUN_PENDING, RUN_PENDING
+     - 29.50%, 29.38%, METAL_PENDING
    * - Metal3
-     - 37.47%, 36.59%, 36.58%
-     - 26.89%, 25.06%, 25.06%
+     - RUN_PENDING, RUN_PENDING, RUN_PENDING
+     - 27.58%, 26.20%, METAL_PENDING
    * - Metal4
-     - 40.69%, 39.52%, 39.45%
-     - 29.65%, 25.72%, 25.72%
+     - RUN_PENDING, RUN_PENDING, RUN_PENDING
+     - 30.03%, 26.80%, METAL_PENDING
    * - Metal5
-     - 46.06%, 44.89%, 44.78%
-     - 30.88%, 26.61%, 26.61%
+     - RUN_PENDING, RUN_PENDING, RUN_PENDING
+     - 30.65%, 27.27%, METAL_PENDING
    * - TopMetal1
-     - 47.44%, 45.52%, 45.52%
+     - RUN_PENDING, RUN_PENDING, RUN_PENDING
      - none
    * - TopMetal2
      - 0%, 0%, 0% (the chip's)
      - none
 
-Every worst metal window is (400,400)-(1200,1200) um, where the ECO's and the metal
-revision's Metal3 keeps only 0.06 points over its floor: a later metal change there
-must check density first.
+Every worst metal window is (400,400)-(1200,1200) um. There Metal3 keeps 2.58 points
+over its floor on the frozen design, 1.20 on the ECO and METAL_PENDING on the metal
+revision, so a later metal change there must check density first.
 
 Reset, ``test_mode``, clock nets above the leaf level and the synchronisers' inputs
 are routed with a non-default rule of twice the layer spacing (record R19), and no
-protected net is flagged by the router's noise analysis in any design (7,919 nets in
-the frozen design, 7,939 in the ECO and the metal revision, record R28 and R29). Seven
-scan lockup latches on SRAM clock taps are tied high through tie cells 272 to 714 um
-away, on nets that the router judged and did not flag (record R31). The sign-off's
-timing does not see the fill. With the fill as a grounded net, the upper bound for
-floating fill, the frozen design keeps +0.037 ns of setup, the ECO +0.178 ns and the
-metal revision +0.179 ns (records R28 and R29); chip timing that reads the block's
-parasitic files reads them without fill.
+protected net is flagged by the router's noise analysis in any design (8,008 nets in
+the frozen design, 8,026 in the ECO and in the metal revision, record R35).
 
-Spare cells and the metal revision (release 1.3)
-------------------------------------------------
+In release 1.3 seven scan lockup latches on SRAM clock taps were tied high through tie
+cells 272 to 714 um away (record R31). This was fixed in release 1.4 (record R33).
+Every tie cell now stands beside its loads. On the frozen design and the ECO no tie
+net to standard-cell pins is longer than 46.3 um against a limit of 50 um, and no tie
+net to SRAM pins longer than 63.6 um against 70 um. The metal revision's tie nets are
+METAL_PENDING.
 
-Release 1.3 holds 80 spare groups in the base layers of every design (record R27).
-Each group is one clock gate, two scan flops with asynchronous reset and twelve logic
-cells, with four tie cells, packed within about 30 um of its site:
+The sign-off's timing does not see the fill. With the fill as a grounded net, the
+upper bound for floating fill, the frozen design keeps +0.195 ns of setup, the ECO
++0.204 ns and the metal revision METAL_PENDING (records R34 and R35). Chip timing that
+reads the block's parasitic files reads them without fill.
+
+Spare cells and the metal revision
+----------------------------------
+
+Release 1.4 holds 78 spare groups in the base layers of every design (record R27 gives
+their plan). Each group is one clock gate, two scan flops with asynchronous reset and
+twelve logic cells, each but the gate followed by a tie cell of its own, packed within
+about 30 um of its site:
 
 .. list-table::
    :header-rows: 1
@@ -507,11 +529,11 @@ cells, with four tie cells, packed within about 30 um of its site:
      - ``sg13g2_and2_1``, ``or2_1``, ``mux2_1``, ``xor2_1``, ``a21oi_1``
    * - ``spare_NN_buf``
      - ``sg13g2_buf_4``
-   * - ``spare_NN_tie_0`` to ``spare_NN_tie_3``
+   * - ``spare_NN_tie_0`` to ``spare_NN_tie_13``
      - ``sg13g2_tielo``
 
-Every register of the block is within 200 um (Manhattan) of a complete group: 187.3 um
-at most in the core rows and 138.6 um in the pyramid channels on the frozen layout of
+Every register of the block is within 200 um (Manhattan) of a complete group: 182.9 um
+at most in the core rows and 158.8 um in the pyramid channels on the frozen layout of
 flow run ``main`` (``make check-spares``). Three groups stand in each pyramid channel
 and in the tile pair's channel, denser groups over the sequencer, configuration and
 stream units, and a cover elsewhere. ``spares.rpt`` of the run lists each group's site,
