@@ -13,8 +13,9 @@ it. R27 to R30 come from a review of the plan for the filled, protected block of
 1.2, and R31 from the timing with fill of the 1.2 candidate (record R20), fixed in the
 fill stage after it was measured. R33 to R35 come from a read of release 1.2 (record
 R26), and R36 to R39 from a review of the plan for the spare cells and the metal
-revision of release 1.3. Cases S1 and S2 come from our own check of the
-arithmetic.
+revision of release 1.3. R40 to R43 come from a review of the plan for the idle power
+recovery and base fixes of release 1.4. Cases S1 and S2 come from our own check of
+the arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +432,50 @@ arithmetic.
        kit-update ECO's keep-out, and the fill below Metal1 is the ECO's.
      - the metal design's ``drc``, ``lvs`` and density runs, its timing with fill and
        its base-layer compare (record R29)
+   * - R40
+     - A FIFO pointer behind a gate opened only by push keeps its value when one
+       side's reset pulses alone, since its clears come from the quiet count and the
+       peer-alive synchroniser, so the core replays stale words and the four-state
+       reset run fails on ``s_frame_tready``. The read side's pop reads the
+       synchronised write pointer, so no enable free of synchroniser outputs exists
+       there.
+     - high
+     - A gate's enable is the OR of every term that changes its registers, clears
+       included, a register whose change needs a synchroniser's output stays ungated,
+       and each new enable has an assertion not disabled by either reset. Release 1.4
+       gates no always-on register: its idle power work is in the layout (record R32),
+       and the RTL is 1.3's.
+     - not applied in 1.4 (no RTL change); the rule stands for any later gating, with
+       the bench's reset-alone cases and the four-state reset run
+   * - R41
+     - One 50 um limit on every tie net fails for reasons unrelated to the lockup
+       latches, because the tie cells of the SRAMs' test and delay pins must cross the
+       halo, and a short reset tie net still reads 0.548 of the supply.
+     - medium
+     - 50 um for tie nets to standard-cell pins, the 40 um halo plus 30 um for tie
+       nets to SRAM pins, listed apart, and the tie-net class's noise bound reported
+       on every design.
+     - record R33, ``make check-ties``, ``make eco-check-ties``, ``make
+       metal-check-ties`` and their ``-bad`` targets, ``make noise-bound`` on the
+       three designs
+   * - R42
+     - The buffer chain ahead of the core root gives the farthest SRAM its lead; one
+       buffer less fails hold on that bank, and repairing it would take the ECO over
+       8%, so the chain is not idle power to recover.
+     - medium
+     - The chain stays, its length set by the farthest SRAM lead at both corners on
+       every trial.
+     - hold at both corners after every trial that reached routing (record R32), the
+       SRAM lead figures in the integration notes
+   * - R43
+     - A wider fill keep-out uses up the density margin of the ECO's Metal3 window
+       at (400,400)-(1200,1200) um, fill added back there slows nets judged on the
+       first fill, the metal revision refilled with the ECO's list, and the idle cut
+       was stated as if a tree saving left full load unchanged.
+     - high
+     - Setup is won in the base on the tap enables before any net joins a keep-out,
+       each design computes its own keep-out from its own first fill, timing with fill
+       and every window are measured on the final fill, and the cut is stated as
+       (idle - 0.11 x full load) / 0.89.
+     - records R32 and R34, ``make fill-timing``, ``make fill-timing-eco``, ``make
+       fill-timing-metal``, the density windows of the three designs

@@ -605,6 +605,48 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0
      - 0
      - none
+   * - ``main`` (1.4)
+     - routed
+     - 1
+     - +0.353
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - 0 (R36)
+     - 1.080
+     - 53,680 (spares)
+     - 48
+     - 0
+     - not counted
+   * - ``main`` (1.4) ECO
+     - ECO
+     - 1
+     - +0.148
+     - 0.000
+     - +0.053
+     - 0
+     - 0
+     - 0 (R36)
+     - 1.082
+     - 0.60% changed
+     - 0
+     - 0
+     - 0.60%
+   * - ``main`` (1.4) metal
+     - metal
+     - 1
+     - -0.174
+     - -0.245
+     - +0.057
+     - 0
+     - 0
+     - 0 (R36)
+     - 1.082
+     - 0 changed, 54 spares used
+     - 0
+     - 0
+     - none
 
 Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
 of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
@@ -664,6 +706,26 @@ corners where it was kept.
 Record R31 made no layout run. It reads the three layouts of flow run ``main`` of
 release 1.3 and the parasitics of their whole sign-off runs with ``--record``.
 
+Runs of release 1.4 (records R32 to R35), flow runs ``t1`` to ``t10`` on working copies
+of the flow beside the main checkout with 4 threads (``t1`` with 8), 0 router
+violations and no overflow on the physical tracks wherever routed. Each gives setup
+after routing (the flow's, slow corner) and hold (worst of both corners). ``t1``: the
+first base fixes with a fill margin on the SRAM inputs too, judged at the clock tree
+step (idle 12.8%), then run again to routing with the stream ends gathered: +0.083 ns,
+hold +0.049 ns. ``t2``: the same stream ends at the clock tree step only. ``t3``: the
+base with the tap margin only and the stream ends gathered: +0.082 ns, hold +0.071 ns.
+``t4``: the same without stream ends: +0.304 ns, hold +0.055 ns, one spare tie net at
+52.0 um. ``t5``: pixel and fabric stream ends only: -0.012 ns, hold +0.063 ns. ``t6``:
+commit 3668a69: +0.322 ns, hold +0.057 ns, no tie net over its limit; flow run ``main``
+of the main checkout at 8 threads gave the same report, and stopped in the fill stage
+on the tie net names (record R35). ``t7``: clusters up to 150 um and ``t8``: port
+registers at their pins, both judged at the clock tree step. ``t10``: ``t8`` with the
+tie names fixed: +0.293 ns, hold +0.054 ns. ``t9``: both (commit 44be624): +0.353 ns,
+hold +0.060 ns; flow run ``main`` of the main checkout at 8 threads gave the same
+report, and its rows are ``main`` (1.4) in the table. The ECO and metal rows of 1.4
+give their stages' own timing under the kit update (the metal revision's sign-off
+reads +0.096 ns, record R36).
+
 Records:
 
 - R01 lane count from the first synthesis
@@ -697,3 +759,8 @@ Records:
 - R29 the metal-only stage of the metal revision
 - R30 release 1.3: sign-off of the three designs, density and the deck's extra rules
 - R31 strict antenna, idle power with fill and noise bound on the 1.3 layouts
+- R32 idle power of release 1.4, from the split of 1.3 to the base layout
+- R33 tie cells beside their loads (release 1.4)
+- R34 fill timing and density margins (release 1.4)
+- R35 the 1.4 base closed, and the ECO and metal revision made again on it
+- R36 release 1.4: sign-off of the three designs, density, extra rules and strict antenna
