@@ -390,8 +390,8 @@ foreach site $sites {
     if {$role ne "gate"} {
       lappend placed tie $tie_master
     }
-    foreach {kind master} $placed {
-      if {$kind eq "tie"} {
+    foreach {cell_kind master} $placed {
+      if {$cell_kind eq "tie"} {
         set inst [odb::dbInst_create $block $master ${name}_tie_[dict size $ties]]
         dict set ties $role $inst
       } else {
