@@ -647,6 +647,34 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0
      - 0
      - none
+   * - ``m3`` (1.4) metal
+     - metal
+     - 1
+     - +0.146
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - not run
+     - 1.082
+     - 0 changed, 51 spares used
+     - 0
+     - 0
+     - none
+   * - ``main`` (1.4) metal, c5c7b49
+     - metal
+     - 1
+     - +0.146
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 0 (R38)
+     - 1.082
+     - 0 changed, 51 spares used
+     - 0
+     - 0
+     - none
 
 Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
 of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
@@ -726,6 +754,16 @@ report, and its rows are ``main`` (1.4) in the table. The ECO and metal rows of 
 give their stages' own timing under the kit update (the metal revision's sign-off
 reads +0.096 ns, record R36).
 
+Runs of record R37, on a new machine: flow run ``main`` of the main checkout at commit
+50eeaa2 rebuilt the three layouts of 44be624 at 8 threads with the same figures (the
+rows ``main`` (1.4) stand for it too). ``m0``, ``m2`` and ``m3`` are metal stages on that ECO
+in scratch folders with 4 threads: ``m0`` the mapping of 50eeaa2 (the ``main`` (1.4)
+metal row again), ``m2`` with each patched gate in one group and the flags' cones first
+(+0.027 ns, a register output loaded), ``m3`` with registers read only where no gate
+drives a copy (+0.146 ns, timing with fill +0.211 ns). ``main`` (1.4) metal, c5c7b49 is
+the metal folder made again by the committed stages, the same as ``m3`` byte for byte,
+and is the release's metal revision (record R38).
+
 Records:
 
 - R01 lane count from the first synthesis
@@ -764,3 +802,5 @@ Records:
 - R34 fill timing and density margins (release 1.4)
 - R35 the 1.4 base closed, and the ECO and metal revision made again on it
 - R36 release 1.4: sign-off of the three designs, density, extra rules and strict antenna
+- R37 the metal revision's mapping on the 1.4 base
+- R38 release 1.4: the release run of the three designs, extra rules and the metal revision's layout checks
