@@ -477,5 +477,6 @@ the arithmetic.
        each design computes its own keep-out from its own first fill, timing with fill
        and every window are measured on the final fill, and the cut is stated as
        (idle - 0.11 x full load) / 0.89.
-     - records R32 and R34, ``make fill-timing``, ``make fill-timing-eco``, ``make
-       fill-timing-metal``, the density windows of the three designs
+     - records R32, R34 and R37 (the metal revision), ``make fill-timing``, ``make
+       fill-timing-eco``, ``make fill-timing-metal``, the density windows of the three
+       designs

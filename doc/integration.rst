@@ -29,10 +29,12 @@ Three designs are handed off, with the same outline, pins, macros and supply gri
 The ECO is the frozen database with every delay cell replaced by buffers and its
 timing repaired under the updated views, so it differs from the frozen design only in
 buffers, their sizes and the wires of the nets they touch. Each design is signed off
-on its own kit setup (README); release 1.4 is a candidate whose release run is not
-made yet. The figures on this page are those of the 1.4 candidate: the hand-off views
-of flow run ``main`` at commit 44be624 in the main checkout, and the whole sign-off
-runs on that build (records R35 and R36), unless a figure names another run. Release 1.4 is a new base layout of the same RTL.
+on its own kit setup (README). The figures on this page are those of release 1.4
+(commit 7fc583f): the hand-off views of flow run ``main`` of the main checkout, built
+at commit 50eeaa2 with the metal revision at c5c7b49, and the whole sign-off runs with
+``--record`` on that build (records R37 and R38), unless a figure names another run.
+The frozen design and the ECO of that build give the same figures as the build of
+commit 44be624 that records R35 and R36 read. Release 1.4 is a new base layout of the same RTL.
 Its outline, pins, pin order, macro places and supply straps equal those of releases
 1.1 to 1.3 (the ``efov.pins`` files of the 1.3 and 1.4 builds are identical), and the
 views of all three designs have the same pin order (``make handoff`` compares them).
@@ -383,7 +385,7 @@ chip's straps must cross at that pitch or closer:
 - ``VSS`` at y = 175.2 + 150 k um, for k = 0 to 9
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from
-those crossings. The sign-off of record R35 measured 0.091% on VDD and 0.086% on VSS
+those crossings. The sign-off of record R38 measured 0.091% on VDD and 0.086% on VSS
 for the frozen design, 0.097% and 0.091% for the ECO, and 0.097% and 0.091% for the metal
 revision. The chip's own drop from its pads to the crossings adds to it, so the chip
 must share its limit out between its grid and the block's 3%.
@@ -391,25 +393,24 @@ must share its limit out between its grid and the block's 3%.
 What is not signed off
 ----------------------
 
-The three designs of release 1.4 went through whole sign-off runs on the build of
-flow run ``main`` at commit 44be624, each on its own kit setup (record R36). The frozen design gives ``SIGNOFF PASS efov: 29 passed`` on the kit as
-installed. On the kit update the ECO gives ``SIGNOFF PASS efov_eco: 30 passed``. The
-metal revision, run without ``--record``, passes 30 checks and fails only the compare
-of its figures with ``runs/signoff.csv``, which still holds release 1.3's, so it is not
-signed off yet (record R36). Its setup is +0.096 ns (1.3: +0.344 ns), on the new level
-flag register on a spare flop.
+The three designs of release 1.4 went through whole sign-off runs with ``--record``,
+each on its own kit setup, and then the release run, ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit 7fc583f (record R38). The
+frozen design gives ``SIGNOFF PASS efov: 30 passed`` on the kit as installed; on the
+kit update the ECO gives ``SIGNOFF PASS efov_eco: 31 passed`` and the metal revision
+``SIGNOFF PASS efov_metal: 31 passed``. The metal revision's setup is
++0.429 ns (1.3: +0.344 ns; +0.096 ns before its mapping changed, record R37).
 
-The frozen design and the ECO pass the project's own checks beside them, timing with
-fill included. Idle power is 12.0% of full load on each (3.348 of 27.841 mW and 3.428
-of 28.451 mW, record R32). With the fill as a grounded net it is 12.1% and 12.2%
-(record R36). The metal revision passes its own checks but timing with fill, which
-fails at -0.022 ns on that flag register (idle power 12.0%, 12.1% with fill).
+All three designs pass the project's own checks beside them, timing with fill
+included. Idle power is 12.0% of full load on each (3.348 of 27.841 mW, 3.428 of 28.451
+mW and 3.428 of 28.481 mW, record R32). With the fill as a grounded net it is
+12.1%, 12.2% and 12.1% (record R38).
 
 The density configurations of all three designs run apart from the main runs, because
 TopMetal2 is the chip's and its rule (``TM2.c``) stands in ``signoff/pending``. Their
-1.4 results pass every rule but ``TM2.c`` on all three designs, and the strict antenna
-check finds no marker on any (record R36). The deck's extra rules were not checked on
-the 1.4 layouts.
+1.4 results pass every rule but ``TM2.c`` on all three designs, the strict antenna
+check finds no marker on any, and the deck's extra rules pass on all three (record
+R38).
 
 The hand-off has its own limits:
 
@@ -422,8 +423,8 @@ The hand-off has its own limits:
   only TopMetal2 over the block. Release 1.1 had no fill, and a chip that takes it
   must fill its whole area.
 - The deck's extra rules run through the sign-off command on the three release
-  layouts, with the kit's SRAMs as black boxes (not yet run on 1.4, record R36). The
-  chip's own DRC reads the SRAMs' layouts, which these runs do not.
+  layouts, with the kit's SRAMs as black boxes (record R38). The chip's own DRC reads
+  the SRAMs' layouts, which these runs do not.
 - The reset tie nets of a few stream input registers, which stand at their pins, have
   a noise bound over half the supply: 3 nets up to 0.529 of the supply on the frozen
   design, 6 nets up to 0.549 on the ECO and on the metal revision. The
@@ -443,7 +444,7 @@ the neighbouring metal layers, of the wires of the nets that a first fill, taken
 grounded net, leaves with less than 0.1 ns of setup slack (records R21 and R34). Each
 design takes its list from its own first fill. The frozen design has none (its worst
 setup under the first fill is +0.195 ns), the ECO has 215 nets (7,389 wire shapes) and
-the metal revision 231 nets (8,086 wire shapes). Ports held by case analysis
+the metal revision 330 nets (10,163 wire shapes, record R37). Ports held by case analysis
 (``scan_en``, ``test_mode``) are left out of the list (record R26). A chip fill over
 the block must stay off TopMetal1 and below, which the block has filled. The metal
 revision's fill below Metal1 is the ECO's, shape for shape.
@@ -467,26 +468,26 @@ and 25% in every 800 um window. GatPoly is 18.32%, 18.31% and 18.31% against 15%
      - 36.24%, 36.24%, 36.24%
      - 31.59%, 31.60%, 31.60%
    * - Metal2
-     - 37.78%, 37.70%, 37.67%
-     - 29.50%, 29.38%, 29.38%
+     - 37.78%, 37.70%, 37.68%
+     - 29.50%, 29.38%, 29.37%
    * - Metal3
-     - 37.40%, 36.61%, 36.56%
-     - 27.58%, 26.20%, 26.20%
+     - 37.40%, 36.61%, 36.52%
+     - 27.58%, 26.20%, 26.21%
    * - Metal4
-     - 41.21%, 40.04%, 39.94%
-     - 30.03%, 26.80%, 26.80%
+     - 41.21%, 40.04%, 39.92%
+     - 30.03%, 26.80%, 26.77%
    * - Metal5
-     - 46.39%, 45.06%, 44.91%
-     - 30.65%, 27.27%, 27.21%
+     - 46.39%, 45.06%, 44.86%
+     - 30.65%, 27.27%, 27.27%
    * - TopMetal1
-     - 47.44%, 45.32%, 45.22%
+     - 47.44%, 45.32%, 45.20%
      - none
    * - TopMetal2
      - 0%, 0%, 0% (the chip's)
      - none
 
 Every worst metal window is (400,400)-(1200,1200) um. There Metal3 keeps 2.58 points
-over its floor on the frozen design, 1.20 on the ECO and 1.20 on the metal
+over its floor on the frozen design, 1.20 on the ECO and 1.21 on the metal
 revision, so a later metal change there must check density first.
 
 Reset, ``test_mode``, clock nets above the leaf level and the synchronisers' inputs
@@ -502,8 +503,7 @@ SRAM pins longer than 63.6 um against 70 um.
 
 The sign-off's timing does not see the fill. With the fill as a grounded net, the
 upper bound for floating fill, the frozen design keeps +0.195 ns of setup, the ECO
-+0.204 ns and the metal revision -0.022 ns, on its new level flag register (records
-R34 and R35). Chip timing that
++0.204 ns and the metal revision +0.211 ns (records R34 and R37). Chip timing that
 reads the block's parasitic files reads them without fill.
 
 Spare cells and the metal revision
