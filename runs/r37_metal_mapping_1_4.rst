@@ -130,12 +130,16 @@ Mapping figures
      - 163
      - 165
      - 158
-   * - Gate cells from their cone's anchor, mean and largest (um)
-     - not measured here
-     - 183, 352
-     - 218, 484
+   * - Gate cells from their cone's anchor, median and largest (um)
+     - 81, 288 (record R29)
+     - 188, 352
+     - 188, 484
+   * - Gate cells from their cone's anchor, mean (um)
+     - not given in R29
+     - 183
+     - 218
    * - Patched gates with cells over 100 um apart
-     - not measured here
+     - not measured
      - 11 of 19
      - 1 of 19
 
