@@ -803,4 +803,4 @@ Records:
 - R35 the 1.4 base closed, and the ECO and metal revision made again on it
 - R36 release 1.4: sign-off of the three designs, density, extra rules and strict antenna
 - R37 the metal revision's mapping on the 1.4 base
-- R38 release 1.4: the release run of the three designs, extra rules and the metal revision's layout checks
+- R38 release 1.4: the release run of the three designs, extra rules, density, strict antenna, idle power with fill, noise bound and the core clock skew
