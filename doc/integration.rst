@@ -299,6 +299,11 @@ clock in use, which is 200 ns in functional mode and 640 ns in scan shift (inter
 specification, Resets). With ``test_mode`` high the resets bypass their
 synchronisers and reach the registers straight from the pins.
 
+A core reset with no output packet open gives the fabric no sign of itself, and frame
+numbers start again at 1. After a core reset the fabric must send no tile or end
+packet of a frame from before it, and the next result packet carries the first flag
+(interface specification, Resets).
+
 The constraints bound each reset pin by one period of its own clock in functional
 mode and by the 40 ns shift period in scan shift, with no hold check.
 

@@ -109,7 +109,9 @@ taken from the configuration in force when the frame's first beat is accepted.
 A configuration packet has exactly two beats. Its first beat has ``tuser = 11`` and its
 second ``tuser = 10`` with ``tlast = 1``. A packet of any other shape is discarded
 whole: a ``tuser = 10`` beat outside a packet, ``tlast`` on the first beat, or a first
-beat that is followed by anything but a ``tuser = 10`` beat. A beat with ``tuser[0] = 1``
+beat that is followed by anything but a ``tuser = 10`` beat. A ``tuser = 10`` beat
+inside a frame is discarded the same way, also inside its open window, where it is
+neither a frame word nor a line end. A beat with ``tuser[0] = 1``
 always starts a new frame or packet. Reserved bits are ignored.
 
 .. list-table:: Configuration, first beat
@@ -201,7 +203,9 @@ Window capture
    * - pixel reset during a capture
      - capture ends as truncated, drop count plus one
 
-A window that is dropped, truncated or malformed leaves the newest window and its set
+A set is still read from the completion of the window that registers against it until
+that registration ends, with or without iterations, and while a frame in it is
+blended. A window that is dropped, truncated or malformed leaves the newest window and its set
 untouched. The drop count is 16 bits, saturating, cleared by a core reset. The first
 window completed after a core reset has frame number 1.
 
@@ -281,7 +285,8 @@ choose the tiles that the window's footprint touches.
      - ``th``: frame-to-frame rotation, signed, 2^-16 rad
    * - 2
      - 19:16, 23:20, 27:24
-     - iterations run at quarter, half and full resolution
+     - iterations run at quarter, half and full resolution, an iteration that ends its
+       level as singular included
    * - 3
      - 15:0, 31:16
      - pose ``C``, ``S``: cosine and sine of the frame's angle in the mosaic, 1/16384
@@ -293,13 +298,14 @@ choose the tiles that the window's footprint touches.
      - pose ``Oy``
    * - 6
      - 13:0
-     - samples outside the window in the last full-resolution iteration
+     - samples outside the window in the last full-resolution iteration, also when it
+       was singular, and 0 when the full level was skipped
    * - 6
      - 31:24
      - longest turnaround of this frame, core cycles, saturating at 255
    * - 7
      - 15:0
-     - drop count
+     - drop count when the frame's pose is complete
    * - 7
      - 31:16
      - longest full-resolution iteration of this frame, core cycles times lanes,
@@ -307,8 +313,8 @@ choose the tiles that the window's footprint touches.
 
 Bits not listed are zero. The flags are set as follows. First: the frame had no
 reference, so it was not registered and its pose is the starting pose. Singular: some
-level ended on a singular system. Converged: the full-resolution level ended on the
-convergence test. Clamped: an update or a parameter hit its range.
+level ended on a singular system. Converged: the convergence test passed in the last
+full-resolution iteration, also when that iteration was the last allowed. Clamped: an update or a parameter hit its range.
 
 The turnaround is counted from the last sample read of one iteration to the first
 sample read of the next iteration of the same frame, level changes included. The
@@ -319,7 +325,9 @@ Registration
 ------------
 
 Registration runs at quarter (32 x 16), half (64 x 32) and full (128 x 64) resolution,
-in that order. Each level runs until the convergence test passes, until its
+in that order. Each half-level pixel is (a + b + c + d + 2) >> 2 of its 2 x 2 block
+(a, b, c, d) of the full level, and each quarter-level pixel the same of its 2 x 2
+block of the half level. Each level runs until the convergence test passes, until its
 configured iteration count is reached, or until its system is singular. The parameters
 start at zero for each frame.
 
@@ -508,15 +516,24 @@ clearing of every FIFO between them.
        all queued results and tiles. The pixel side discards until the next beat with
        ``tuser[0] = 1``. The fabric side finishes an output beat already offered, then
        closes an open packet with an abort beat (below), and discards tile input until
-       the next header.
+       the next header. A beat offered up to four fabric cycles after the reset is
+       asserted counts as already offered, since the fabric side learns of the reset
+       through its synchronisers.
    * - ``pix_rst_n``
      - empties the frame FIFO and ends a capture in progress as truncated. The
        configuration and the sets are kept. After it, beats are discarded until the
        next beat with ``tuser[0] = 1``.
    * - ``fab_rst_n``
      - empties the tile and result FIFOs and ends the blending of the current frame as
-       if its end packet had arrived. A queued result packet is lost. Tile input
-       discards until the next header.
+       if its end packet had arrived. Tiles taken before the reset are dropped, and none
+       of them comes out after it. A queued result packet is lost, and its frame is not
+       blended. Tile input discards until the next header.
+
+A core reset with no output packet open gives the fabric no sign, and frame numbers
+start again at 1, so a tile or end packet of an earlier frame would be blended into,
+or end, the new frame of the same number. After a core reset the fabric must send no
+tile or end packet of a frame from before it. The next result packet carries the first
+flag.
 
 No port accepts a transfer while the logic behind it, or the other end of its FIFO,
 is in reset, and no output is valid during its own domain's reset. A core reset lowers

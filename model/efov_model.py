@@ -655,7 +655,7 @@ class FrameEngine:
             if self.packet is not None:
                 self.close_packet(data, last)
             elif self.frame is not None:
-                raise ModelError("configuration beat inside a frame is not specified")
+                raise ModelError("configuration beat inside a frame is not modelled")
             else:
                 self.discard = True
             return
@@ -763,7 +763,7 @@ class TileEngine:
             raise ModelError("tile beat while no frame is being blended never leaves the fabric")
         if user:
             if self.packet is not None:
-                raise ModelError("header inside a tile packet is not specified")
+                raise ModelError("header inside a tile packet is not modelled")
             self.discard = False
             tile_x, tile_y, number, end = parse_header(data)
             if data & HEADER_ABORT or data >> 50:
@@ -776,7 +776,7 @@ class TileEngine:
                 self.blending = None
                 return
             if last:
-                raise ModelError("tile header with tlast is not specified")
+                raise ModelError("tile header with tlast is not modelled")
             self.packet = {"header": data, "beats": []}
             return
         if self.discard or self.packet is None:
