@@ -205,8 +205,8 @@ Window capture
 
 A set is still read from the completion of the window that registers against it until
 that registration ends, with or without iterations, and while a frame in it is
-blended. A window that is dropped, truncated or malformed leaves the newest window and its set
-untouched. The drop count is 16 bits, saturating, cleared by a core reset. The first
+blended. A window that is dropped, truncated or malformed leaves the newest window and
+its set untouched. The drop count is 16 bits, saturating, cleared by a core reset. The first
 window completed after a core reset has frame number 1.
 
 Tile streams
@@ -314,7 +314,8 @@ choose the tiles that the window's footprint touches.
 Bits not listed are zero. The flags are set as follows. First: the frame had no
 reference, so it was not registered and its pose is the starting pose. Singular: some
 level ended on a singular system. Converged: the convergence test passed in the last
-full-resolution iteration, also when that iteration was the last allowed. Clamped: an update or a parameter hit its range.
+full-resolution iteration, also when that iteration was the last allowed. Clamped: an
+update or a parameter hit its range.
 
 The turnaround is counted from the last sample read of one iteration to the first
 sample read of the next iteration of the same frame, level changes included. The

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -269,7 +269,8 @@
+@@ -273,7 +273,8 @@
       - 0x5E
     * - 0
       - 23:16
@@ -10,9 +10,9 @@
     * - 0
       - 15:0
       - frame number
-@@ -310,6 +311,10 @@
- level ended on a singular system. Converged: the full-resolution level ended on the
- convergence test. Clamped: an update or a parameter hit its range.
+@@ -317,6 +318,10 @@
+ full-resolution iteration, also when that iteration was the last allowed. Clamped: an
+ update or a parameter hit its range.
  
 +Bits 20, 21 and 22 tell which levels ended on a singular system (quarter, half and full
 +resolution), and bit 17 is their OR. A skipped level leaves its bit clear. A level that
