@@ -61,10 +61,14 @@ module pyr_build
   logic        last_beat;
   logic        pipeline_busy;
   logic        writes_left;
+  logic        pix_reset_seen;
+  logic        truncated;
+  logic        start_cut;
+  logic        write_cut;
 
-  // A beat that opens a frame or packet waits while a capture is open, so a
-  // truncated capture fails first and the next one starts a cycle later.
-  assign fr_ready    = ~(fr_user[0] & (capturing | draining));
+  // A beat that opens a frame or packet waits only for the writes of a finished
+  // window. One that arrives while a capture is open ends it in the same cycle.
+  assign fr_ready    = ~(fr_user[0] & draining);
   assign fire        = fr_valid & fr_ready;
   assign frame_start = fire & (fr_user == 2'b01);
   assign tracked     = fire & (fr_user == 2'b00) & capturing;
@@ -85,12 +89,25 @@ module pyr_build
   assign last_beat     = window_beat & (at_row == 6'd63) & (at_word == 5'd15);
 
   // OUTCOMES
+  // The pixel reset acts only once this clock has sampled it. The clock then
+  // runs on the next edge as well, so the failure is one edge long, also where
+  // the gate was shut while the capture waited for beats.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_reset_seen <= 1'b0;
+    end else begin
+      pix_reset_seen <= pix_in_reset;
+    end
+  end
 
-  assign cap_start = frame_start & cap_allow;
-  assign cap_drop  = frame_start & ~cap_allow;
-  assign cap_fail  = short_line
-                   | (capturing & fr_valid & fr_user[0])
-                   | (capturing & pix_in_reset);
+  assign truncated = capturing & ((fire & fr_user[0]) | (pix_in_reset & pix_reset_seen));
+  assign start_cut = frame_start & short_line;
+
+  // A malformed start that also truncates the open capture is reported as a
+  // drop, so the two ended captures count two.
+  assign cap_start = frame_start & cap_allow & ~(start_cut & truncated);
+  assign cap_drop  = frame_start & (~cap_allow | (start_cut & truncated));
+  assign cap_fail  = short_line | truncated;
   assign cap_done  = draining & ~writes_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,10 +119,10 @@ module pyr_build
       if (cap_start) begin
         capture_set <= cap_set;
       end
-      if (cap_fail || last_beat) begin
-        capturing <= 1'b0;
-      end else if (cap_start) begin
+      if (cap_start && !start_cut) begin
         capturing <= 1'b1;
+      end else if (cap_fail || last_beat) begin
+        capturing <= 1'b0;
       end
       if (last_beat) begin
         draining <= 1'b1;
@@ -341,8 +358,11 @@ module pyr_build
   logic [7:0]       pyr_odd_addr;
   logic [63:0]      pyr_odd_wdata;
 
-  assign port_en_next[FULL_EVEN] = window_beat & ~flush;
-  assign port_en_next[FULL_ODD]  = window_beat & at_row[0] & ~flush;
+  // A start beat's own write survives the flush of the capture it truncates
+  assign write_cut = short_line | (truncated & ~frame_start);
+
+  assign port_en_next[FULL_EVEN] = window_beat & ~write_cut;
+  assign port_en_next[FULL_ODD]  = window_beat & at_row[0] & ~write_cut;
   assign port_en_next[PYR_EVEN]  = ~flush & (readback | (half_write & ~half_bank)
                                    | (quarter_go & ~quarter_go_bank & ~quarter_blocked));
   assign port_en_next[PYR_ODD]   = ~flush & ((half_write & half_bank)
@@ -416,7 +436,9 @@ module pyr_build
   a_quarter_one_wait: assert property (@(posedge clk) disable iff (!rst_n)
     !(quarter_held && quarter_blocked));
   a_start_clean: assert property (@(posedge clk) disable iff (!rst_n)
-    !(cap_start && (capturing || draining)));
+    !(cap_start && (draining || (capturing && !truncated))));
+  a_one_end: assert property (@(posedge clk) disable iff (!rst_n)
+    !(truncated && (last_beat || (short_line && !frame_start))));
   a_last_write_out: assert property (@(posedge clk) disable iff (!rst_n)
     !(cap_done && quarter_go && quarter_blocked));
 
