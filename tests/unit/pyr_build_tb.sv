@@ -86,6 +86,40 @@ module pyr_build_tb;
   logic [7:0][8:0]  lf_addr = '0;
   logic [7:0][63:0] lf_rdata;
 
+  // PYRAMID CLOCK
+  // The builder and the configuration run on a gated copy of the core clock,
+  // opened by the sequencer's rule, while the outcome counters below run on the
+  // open core clock, as the sequencer's counters do while a blend holds its gate.
+
+  logic       pyr_clk_en;
+  logic       pyr_clk;
+  logic       pyr_need;
+  logic [4:0] pyr_hold;
+  logic       pyr_fr_valid;
+  logic       pyr_fr_ready;
+
+  assign pyr_need = fr_valid | pix_in_reset | ~pyr_idle;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pyr_hold   <= 5'd31;
+      pyr_clk_en <= 1'b1;
+    end else begin
+      pyr_hold   <= pyr_need ? 5'd31 : pyr_hold - 5'(pyr_hold != 5'd0);
+      pyr_clk_en <= pyr_need | (pyr_hold != 5'd0);
+    end
+  end
+
+  clock_gate u_pyr_gate (
+    .clk     (core_clk),
+    .enable  (pyr_clk_en),
+    .scan_en (1'b0),
+    .gclk    (pyr_clk)
+  );
+
+  assign pyr_fr_valid = fr_valid & pyr_clk_en;
+  assign fr_ready     = pyr_fr_ready & pyr_clk_en;
+
   frame_rx u_rx (
     .pix_clk        (pix_clk),
     .pix_gated_clk  (pix_gated_clk),
@@ -108,7 +142,7 @@ module pyr_build_tb;
   );
 
   cfg_regs u_cfg (
-    .clk        (core_clk),
+    .clk        (pyr_clk),
     .rst_n      (core_rst_n),
     .beat       (fr_valid & fr_ready),
     .data       (fr_data),
@@ -118,10 +152,10 @@ module pyr_build_tb;
   );
 
   pyr_build u_pyr (
-    .clk          (core_clk),
+    .clk          (pyr_clk),
     .rst_n        (core_rst_n),
-    .fr_valid     (fr_valid),
-    .fr_ready     (fr_ready),
+    .fr_valid     (pyr_fr_valid),
+    .fr_ready     (pyr_fr_ready),
     .fr_data      (fr_data),
     .fr_user      (fr_user),
     .fr_last      (fr_last),
@@ -327,6 +361,29 @@ module pyr_build_tb;
     end
   end
 
+  // FIRST WRITE OF A CAPTURE
+  // With the crop at zero a start beat without tlast is the window's first word,
+  // and its full-resolution write must follow in the next cycle, whatever
+  // capture that start ends.
+
+  logic        first_write_due = 1'b0;
+  logic [63:0] first_word;
+  int          first_writes = 0;
+  int          first_writes_missed = 0;
+
+  always @(posedge core_clk) begin
+    if (first_write_due) begin
+      if (pb_en[0] && pb_we[0] && pb_addr[0] == 9'd0 && pb_wdata[0] == first_word) begin
+        first_writes++;
+      end else begin
+        first_writes_missed++;
+      end
+    end
+    first_write_due <= core_rst_n && cap_start && !fr_last
+                       && cfg_active.crop_x == 8'd0 && cfg_active.crop_y == 12'd0;
+    first_word      <= fr_data;
+  end
+
   // BANK CHECK
   // Each completed capture is read back through the fetch ports, the four banks
   // of its set side by side, before the set can be written again.
@@ -373,6 +430,34 @@ module pyr_build_tb;
       $error("%s: configuration %h, expected %h", what, cfg_active, value);
       errors++;
     end
+  endtask
+
+  // Outcomes of a stretch of the stream, each capture that ends without
+  // completing counted once as the sequencer counts it (fail plus drop)
+  int mark_dones;
+  int mark_ends;
+
+  task automatic mark_outcomes();
+    mark_dones  = dones;
+    mark_ends   = fails + drops;
+  endtask
+
+  task automatic expect_outcomes(input string what, input int frames, input int completed);
+    int ended;
+    ended = fails + drops - mark_ends;
+    if (dones - mark_dones != completed || ended != frames - completed) begin
+      $error("%s: %0d captures completed and %0d counted as dropped, expected %0d and %0d",
+             what, dones - mark_dones, ended, completed, frames - completed);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_no_stall(input string what);
+    if (stalls != 0) begin
+      $error("%s: frame stream stalled %0d cycles", what, stalls);
+      errors++;
+    end
+    stalls = 0;
   endtask
 
   task automatic pulse_reset(input bit core);
@@ -572,6 +657,89 @@ module pyr_build_tb;
              starts, dones, fails, drops, expect_starts, expect_dones, expect_fails, expect_drops);
       errors++;
     end
+    if (expected_images.size() != 0) begin
+      $error("%0d captures never completed", expected_images.size());
+      errors++;
+    end
+
+    // One-beat frames at the full pixel rate, each start cutting the capture before it
+    gap_percent = 0;
+    stall_check = 1'b1;
+    stalls = 0;
+    first_writes = 0;
+    first_writes_missed = 0;
+    mark_outcomes();
+    queue_beat(2'b11, 1'b0, config_first(16'h0111, 8, 8, 12, 3));
+    queue_beat(2'b10, 1'b1, config_second(0, 0));
+    repeat (24) queue_beat(2'b01, 1'b0, {$urandom, $urandom});
+    expected_images.push_back(images);
+    queue_frame(16, 64, 0, 0, -1, 0);
+    wait_sent();
+    expect_no_stall("one-beat frames");
+    expect_outcomes("one-beat frames", 25, 1);
+
+    // Two-beat frames
+    mark_outcomes();
+    for (int i = 0; i < 60; i++) begin
+      queue_beat(2'b01, 1'b0, {$urandom, $urandom});
+      queue_beat(2'b00, 1'b0, {$urandom, $urandom});
+    end
+    expected_images.push_back(images);
+    queue_frame(16, 64, 0, 0, -1, 0);
+    wait_sent();
+    expect_no_stall("two-beat frames");
+    expect_outcomes("two-beat frames", 61, 1);
+
+    // Right behind a complete window: a malformed one-beat frame, truncated
+    // one-beat frames, malformed starts that cut a capture, and packets between
+    mark_outcomes();
+    expected_images.push_back(images);
+    queue_frame(16, 64, 0, 0, -1, 0);
+    queue_beat(2'b01, 1'b1, {$urandom, $urandom});
+    repeat (4) queue_beat(2'b01, 1'b0, {$urandom, $urandom});
+    for (int i = 0; i < 8; i++) begin
+      queue_beat(2'b01, 1'b0, {$urandom, $urandom});
+      queue_beat(2'b01, 1'b1, {$urandom, $urandom});
+      queue_beat(2'b01, 1'b0, {$urandom, $urandom});
+      queue_beat(2'b11, 1'b0, config_first(16'h0111, 8, 8, 12, 3));
+      queue_beat(2'b10, 1'b1, config_second(0, 0));
+      queue_beat(2'b01, 1'b0, {$urandom, $urandom});
+      queue_beat(2'b00, 1'b0, {$urandom, $urandom});
+    end
+    expected_images.push_back(images);
+    queue_frame(16, 64, 0, 0, -1, 0);
+    wait_sent();
+    stall_check = 1'b0;
+    expect_no_stall("short frames behind a window");
+    expect_outcomes("short frames behind a window", 39, 2);
+    $display("first writes of captures after a start %0d, missed %0d", first_writes, first_writes_missed);
+    if (first_writes_missed != 0 || first_writes != 25 + 61 + 30) begin
+      $error("short frames: %0d first window writes missed", first_writes_missed);
+      errors++;
+    end
+
+    // Pixel reset while a cut frame's capture waits with the pyramid clock stopped
+    for (int i = 0; i < 4; i++) begin
+      mark_outcomes();
+      for (int line = 0; line < 16; line++) begin
+        for (int w = 0; w < 16; w++) begin
+          queue_beat((line == 0 && w == 0) ? 2'b01 : 2'b00, w == 15, {$urandom, $urandom});
+        end
+      end
+      repeat (6) queue_beat(2'b00, 1'b0, {$urandom, $urandom});
+      wait_sent();
+      if (pyr_clk_en !== 1'b0) begin
+        $error("pyramid clock still open while the cut capture waits");
+        errors++;
+      end
+      pulse_reset(1'b0);
+      repeat (80) @(posedge core_clk);
+      expect_outcomes("pixel reset with the pyramid clock stopped", 1, 0);
+    end
+    expected_images.push_back(images);
+    queue_frame(16, 64, 0, 0, -1, 0);
+    wait_sent();
+    repeat (600) @(posedge core_clk);
     if (expected_images.size() != 0) begin
       $error("%0d captures never completed", expected_images.size());
       errors++;
