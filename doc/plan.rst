@@ -420,12 +420,28 @@ before it was merged. Record R13 gives the counts and margins of each step.
   cover at least eight. Assertions check the old word of every sample and the
   read-ahead bound. The blend takes two stages with a 10-bit step, and an unwritten
   pixel gets the full weight. Write-back goes straight from the assembly register.
-- Frame input. A capture ends in the cycle that forms its last write, so a frame or
-  packet start after a finished window waits at most five core cycles. At 80 MHz in
-  against 115 MHz out, with two-stage Gray pointer synchronisers, eight FIFO entries and
-  the two skid slots ride out six cycles without a read, one cycle of margin (unit
-  bench ``frame_rx_tb``, which fails at seven). An assertion checks that ready never
-  falls once the link is up.
+- Frame input. The pyramid builder takes one beat in every core cycle, and a start mark
+  that arrives while a capture is open ends that capture in the same cycle. A core cycle
+  is 8.7 ns against 12.5 ns for a pixel beat, so the builder has 1.44 core cycles for
+  each beat. A one-beat frame, a two-beat frame and a configuration packet take 1, 2 and
+  2 core cycles (8.7, 17.4 and 17.4 ns) against 12.5, 25.0 and 25.0 ns of input. Reads
+  pause in two cases only.
+
+  - A frame or packet start right after a completed window waits at most five core
+    cycles while the window's last writes drain. At most four beats arrive meanwhile,
+    and with 0.70 beats arriving per core cycle against one read, the backlog is gone
+    within 14 core cycles. The next such pause needs another completed window, so at
+    least 1,024 beats lie between two of them.
+  - A beat that finds the builder's clock gate shut waits one cycle for it to open. The
+    gate shuts only after 31 cycles with the FIFO empty.
+
+  With two-stage Gray pointer synchronisers, the eight FIFO entries and the two skid
+  slots ride out six core cycles without a read, one more than the longest pause (unit
+  bench ``frame_rx_tb``, which fails at seven). The FIFO therefore never fills for any
+  stream the interface allows, which includes back-to-back one-beat and two-beat frames,
+  a malformed one-beat frame right behind a complete window and configuration packets
+  between short frames (unit bench ``pyr_build_tb``). An assertion checks that ready
+  never falls once the link is up.
 - Tile input. Beats go from the port register straight into the 8-entry FIFO, and
   ready keeps a free entry for each beat in flight from the free count of the FIFO's
   write side. A freed entry is seen there within five fabric cycles, so a 513-beat tile
