@@ -50,6 +50,7 @@ module seq_ctrl_tb #(
   pose_t              pose;
   logic               res_valid;
   logic               res_ready;
+  logic               res_sent;
   logic [7:0][31:0]   res_words;
   logic               blend_active;
   logic               blend_set;
@@ -140,6 +141,8 @@ module seq_ctrl_tb #(
   int seen_packets;
   int seen_back_to_back;
   int seen_fab_result;
+  int seen_fab_waiting;
+  int seen_blends;
 
   function automatic bit set_needed(input bit s);
     set_needed = 1'b0;
@@ -716,18 +719,39 @@ module seq_ctrl_tb #(
   end
 
   // RESULT STREAM
+  // A taken packet leaves the port after a random time, and res_sent reports an
+  // empty queue. A fabric reset loses a packet that has not left, and the frame
+  // of a lost packet must not be blended.
   bit               res_seen;
   logic [7:0][31:0] res_held;
   int               last_packet_number;
   bit               fab_reset_at_accept;
+  bit               packet_out;
+  bit               packet_lost;
+  int               leave_timer;
+  int               leave_max = 200;
+  bit               sent_hold = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       res_ready <= 1'b0;
+      res_sent  <= 1'b1;
       res_seen   = 1'b0;
+      packet_out  = 1'b0;
+      packet_lost = 1'b0;
       drop_model       = 0;
       drop_before_edge = 0;
     end else begin
+      if (packet_out && fab_in_reset) begin
+        packet_out  = 1'b0;
+        packet_lost = 1'b1;
+      end else if (packet_out && !sent_hold) begin
+        if (leave_timer == 0) begin
+          packet_out = 1'b0;
+        end else begin
+          leave_timer--;
+        end
+      end
       if (res_valid && !res_seen) begin
         res_seen = 1'b1;
         res_held = res_words;
@@ -750,8 +774,12 @@ module seq_ctrl_tb #(
         fab_reset_at_accept = fab_in_reset;
         last_packet_number = int'(res_words[0][15:0]);
         seen_packets++;
+        packet_out  = 1'b1;
+        packet_lost = 1'b0;
+        leave_timer = $urandom_range(leave_max, 0);
       end
       res_ready <= ($urandom_range(99) < ready_pct);
+      res_sent  <= !packet_out && !fab_in_reset;
 
       // dropped count as the DUT holds it
       drop_before_edge = drop_model;
@@ -768,6 +796,7 @@ module seq_ctrl_tb #(
   int  fab_timer;
   bit  reports_reset;
   int  drain_timer;
+  bit  fab_reset_request = 1'b0;
 
   always @(posedge clk) begin
     logic n_end;
@@ -794,6 +823,13 @@ module seq_ctrl_tb #(
           end
           blend_running   = 1'b1;
           blend_model_set = blend_set;
+          seen_blends++;
+          if (packet_out) begin
+            fail("blend starts before its result packet has left the port");
+          end
+          if (packet_lost) begin
+            fail("blend of a frame whose result packet a fabric reset lost");
+          end
           if (blend_frame != 16'(work_number) || last_packet_number != work_number) begin
             fail("blend starts for another frame than the last result packet");
           end
@@ -838,6 +874,15 @@ module seq_ctrl_tb #(
         fab_in_reset <= 1'b1;
         fab_timer     = $urandom_range(40, 3);
         seen_fab_result++;
+      end
+
+      // fabric reset while a taken result waits at the port
+      if ((fab_reset_request || (packet_out && $urandom_range(999) < 3)) && !fab_in_reset
+          && fab_timer == 0) begin
+        fab_in_reset <= 1'b1;
+        fab_timer     = $urandom_range(40, 3);
+        fab_reset_request = 1'b0;
+        seen_fab_waiting++;
       end
 
       // the blender may report a fabric reset as the blend's end
@@ -939,7 +984,8 @@ module seq_ctrl_tb #(
       @(posedge clk);
       waited++;
       if (pend_valid || reg_running || blend_running || capturing || frame_pending ||
-          expect_valid || pass_phase != 0 || solve_phase != 0 || res_valid || blend_active) begin
+          expect_valid || pass_phase != 0 || solve_phase != 0 || res_valid || blend_active
+          || packet_out) begin
         still = 0;
       end else begin
         still++;
@@ -980,6 +1026,7 @@ module seq_ctrl_tb #(
   initial begin
     int seed;
     int packets_before;
+    int blends_before;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1002,8 +1049,8 @@ module seq_ctrl_tb #(
              LANES, seen_packets, seen_registration, seen_first, seen_drop, seen_fail, seen_truncate);
     $display("seq_ctrl_tb: %0d skipped levels, %0d singular, %0d converged full, %0d blends ended by reset",
              seen_skip, seen_singular, seen_converged_full, seen_fab_end);
-    $display("seq_ctrl_tb: %0d frame starts right after a window, %0d fabric resets at a result",
-             seen_back_to_back, seen_fab_result);
+    $display("seq_ctrl_tb: %0d frame starts right after a window, %0d fabric resets at a result, %0d at a result waiting to leave",
+             seen_back_to_back, seen_fab_result, seen_fab_waiting);
 
     // saturation: long full pass, slow solve, drop burst
     storm_pass  = 1'b1;
@@ -1047,9 +1094,43 @@ module seq_ctrl_tb #(
     end
     check_gates_off();
 
+    // a result taken into the queue and held at the port holds the blend
+    fab_reset_pct = 0;
+    packets_before = seen_packets;
+    blends_before = seen_blends;
+    sent_hold = 1'b1;
+    send_frame();
+    wait (packet_out);
+    repeat (3000) @(posedge clk);
+    if (seen_blends != blends_before || blend_active) begin
+      fail("blend started with the result packet held at the port");
+    end
+    sent_hold = 1'b0;
+    wait_quiet(20000);
+    if (seen_packets != packets_before + 1 || seen_blends != blends_before + 1) begin
+      fail("no blend once the held result packet left");
+    end
+    check_gates_off();
+
+    // a fabric reset while the result waits at the port: the packet is lost and
+    // the frame is not blended
+    blends_before = seen_blends;
+    sent_hold = 1'b1;
+    send_frame();
+    wait (packet_out);
+    repeat (500) @(posedge clk);
+    fab_reset_request = 1'b1;
+    wait (!packet_out);
+    sent_hold = 1'b0;
+    wait_quiet(20000);
+    if (!packet_lost || seen_blends != blends_before) begin
+      fail("frame blended after a fabric reset lost its waiting result");
+    end
+    check_gates_off();
+
     if (seen_drop == 0 || seen_fail == 0 || seen_truncate == 0 || seen_skip == 0 ||
         seen_singular == 0 || seen_converged_full == 0 || seen_fab_end == 0 ||
-        seen_back_to_back == 0 || seen_fab_result == 0) begin
+        seen_back_to_back == 0 || seen_fab_result == 0 || seen_fab_waiting == 0) begin
       fail("random traffic missed a case");
     end
     $display("seq_ctrl_tb: %0d blend set changes, %0d cycles of a waiting result", set_changes,

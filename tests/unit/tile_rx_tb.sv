@@ -110,14 +110,29 @@ module tile_rx_tb;
     next_packet++;
   endtask
 
+  // An end packet is a header alone with the end bit and tlast.
+  task automatic queue_end(logic [15:0] frame_number);
+    source_beats.push_back({1'b1, 1'b1, 14'd0, 1'b0, 1'b1, frame_number, 16'(next_packet), 16'd0});
+    next_packet++;
+  endtask
+
   // Beats the sink must see, in order. After a reset the list restarts at the next header.
   logic [65:0] expect_beats [$];
   bit          skip_to_header = 1'b1;
+
+  // With watch_end set, beats_at_end counts the beats taken up to the last end packet.
+  bit watch_end = 1'b0;
+  int ends_taken = 0;
+  int beats_at_end = 0;
 
   always @(posedge fab_clk) begin
     if (s_tile_tvalid && s_tile_tready) begin
       void'(source_beats.pop_front());
       beats_in++;
+      if (watch_end && s_tile_tuser && s_tile_tlast && s_tile_tdata[48]) begin
+        ends_taken++;
+        beats_at_end = beats_in;
+      end
       if (!skip_to_header || s_tile_tuser) begin
         skip_to_header = 1'b0;
         expect_beats.push_back({s_tile_tlast, s_tile_tuser, s_tile_tdata});
@@ -288,6 +303,46 @@ module tile_rx_tb;
     @(posedge core_clk);
     accept = 1'b1;
     wait_drained("accept");
+
+    // An end packet behind a tile, then the next frame's tile with no gap: the
+    // end packet is the last beat taken until accept falls and rises again
+    gap_percent = 0;
+    watch_end = 1'b1;
+    ends_taken = 0;
+    queue_packet(30, 1'b1);
+    queue_end(16'd7);
+    queue_packet(40, 1'b1);
+    wait (ends_taken == 1);
+    repeat (300) @(posedge fab_clk);
+    if (beats_in != beats_at_end) begin
+      fail($sformatf("tile behind an end packet: %0d beats taken after it with accept high",
+                     beats_in - beats_at_end));
+    end
+    @(posedge core_clk);
+    accept = 1'b0;
+    repeat (20) @(posedge fab_clk);
+    @(posedge core_clk);
+    accept = 1'b1;
+    wait_drained("tile behind an end packet");
+
+    // An end packet alone, then the next frame's tile with no gap
+    ends_taken = 0;
+    queue_end(16'd8);
+    queue_packet(40, 1'b1);
+    wait (ends_taken == 1);
+    repeat (300) @(posedge fab_clk);
+    if (beats_in != beats_at_end) begin
+      fail($sformatf("end packet alone: %0d beats taken after it with accept high",
+                     beats_in - beats_at_end));
+    end
+    @(posedge core_clk);
+    accept = 1'b0;
+    repeat (20) @(posedge fab_clk);
+    @(posedge core_clk);
+    accept = 1'b1;
+    wait_drained("end packet alone");
+    watch_end = 1'b0;
+    gap_percent = 10;
 
     // Core reset in mid-packet with the FIFO full: the packet's rest
     // and every queued beat are dropped
