@@ -523,6 +523,7 @@ is in reset, and no output is valid during its own domain's reset. A core reset 
 ``s_frame_tready`` and ``s_tile_tready`` as it is asserted, and they rise again only once
 both ends of their FIFO are out of reset. An abort beat closes
 an open output packet towards a fabric that was not reset. On the result stream it is
-one word 0 with ``tlast = 1``, so a packet of fewer than eight words was aborted. On the
-tile stream it is a beat with ``tuser = 1``, ``tlast = 1`` and only the abort bit set.
-New packets follow only after the abort beat.
+one word with the value 0 and ``tlast = 1``. When exactly seven words have left, one
+more word with the value 0 and ``tlast = 0`` goes ahead of it, so a packet of other than
+eight words was aborted. On the tile stream it is a beat with ``tuser = 1``,
+``tlast = 1`` and only the abort bit set. New packets follow only after the abort beat.

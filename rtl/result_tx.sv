@@ -60,16 +60,18 @@ module result_tx (
   );
 
   // PORT REGISTER
-  // The abort beat is a zero word with tlast.
+  // The abort beat is a zero word with tlast. After exactly seven words a zero
+  // word without tlast goes ahead of it, so that no aborted packet has eight.
   localparam logic [32:0] ABORT_BEAT = {1'b1, 32'd0};
 
   logic [32:0] port_data;
 
   stream_out_port #(
-    .WIDTH      (33),
-    .LAST_BIT   (32),
-    .DATA_BITS  (32),
-    .ABORT_BEAT (ABORT_BEAT)
+    .WIDTH        (33),
+    .LAST_BIT     (32),
+    .DATA_BITS    (32),
+    .ABORT_BEAT   (ABORT_BEAT),
+    .PACKET_BEATS (8)
   ) u_port (
     .clk           (fab_clk),
     .rst_n         (fab_rst_n),

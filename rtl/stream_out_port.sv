@@ -3,7 +3,8 @@ module stream_out_port #(
   parameter int                 WIDTH      = 66,
   parameter int                 LAST_BIT   = 65,
   parameter int                 DATA_BITS  = 64,   // low bits with no reset
-  parameter logic [WIDTH-1:0]   ABORT_BEAT = '0
+  parameter logic [WIDTH-1:0]   ABORT_BEAT = '0,
+  parameter int                 PACKET_BEATS = 0   // length of a whole packet, 0 for any
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,6 +22,7 @@ module stream_out_port #(
   logic taken;
   logic open_after;
   logic abort_wanted;
+  logic abort_pad;
   logic open_packet;     // a beat without tlast has left, and no tlast since
   logic abort_pending;
 
@@ -32,12 +34,38 @@ module stream_out_port #(
   // New beats wait while an abort is owed, so that the abort beat goes out first.
   assign in_ready = load && !abort_wanted;
 
+  // BEATS OF THE OPEN PACKET
+  // An abort after PACKET_BEATS - 1 beats would close a packet of full length,
+  // so it is sent as a zero beat without tlast and then the abort beat.
+  if (PACKET_BEATS > 0) begin : g_count
+    localparam int COUNT_BITS = $clog2(PACKET_BEATS + 1);
+
+    logic [COUNT_BITS-1:0] beats_out;
+    logic [COUNT_BITS-1:0] beats_after;
+
+    assign beats_after = taken ? (out_data[LAST_BIT] ? '0 : beats_out + 1'b1) : beats_out;
+    assign abort_pad   = (beats_after == COUNT_BITS'(PACKET_BEATS - 1));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beats_out <= '0;
+      end else begin
+        beats_out <= beats_after;
+      end
+    end
+  end else begin : g_no_count
+    assign abort_pad = 1'b0;
+  end
+
   // OUTPUT REGISTER
   // The data bits have no reset and load under a gate opened by the ready and
   // a beat or an owed abort. Synthesis gates no enable that reads a register
   // with an asynchronous reset, so that enable reads copies of out_valid and
   // abort_pending that clear on the first edge of a reset instead. The flag
   // bits keep their reset, because they must be known after one.
+  localparam logic [WIDTH-1:DATA_BITS] PAD_FLAGS = ABORT_BEAT[WIDTH-1:DATA_BITS]
+                                                    & ~(WIDTH - DATA_BITS)'(1 << (LAST_BIT - DATA_BITS));
+
   logic                     valid_copy;
   logic                     pending_copy;
   logic                     take_data;
@@ -56,10 +84,10 @@ module stream_out_port #(
       open_packet <= open_after;
 
       if (load) begin
-        abort_pending <= 1'b0;
+        abort_pending <= abort_wanted && open_after && abort_pad;
         if (abort_wanted && open_after) begin
           out_valid <= 1'b1;
-          out_flags <= ABORT_BEAT[WIDTH-1:DATA_BITS];
+          out_flags <= abort_pad ? PAD_FLAGS : ABORT_BEAT[WIDTH-1:DATA_BITS];
         end else if (abort_wanted) begin
           out_valid <= 1'b0;
         end else begin
@@ -76,7 +104,7 @@ module stream_out_port #(
 
   always_ff @(posedge clk) begin
     valid_copy   <= rst_n && (load ? ((abort_wanted && open_after) || (!abort_wanted && in_valid)) : out_valid);
-    pending_copy <= rst_n && !load && abort_wanted;
+    pending_copy <= rst_n && (load ? (abort_wanted && open_after && abort_pad) : abort_wanted);
   end
 
   // The data may also load while no beat is offered, but never while a valid
