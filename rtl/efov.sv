@@ -316,6 +316,7 @@ module efov
   logic               solver_idle;
   logic               res_valid;
   logic               res_ready;
+  logic               res_sent;
   logic [7:0][31:0]   res_words;
   logic               blend_active;
   logic               blend_set;
@@ -366,6 +367,7 @@ module efov
     .pose          (pose),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
+    .res_sent      (res_sent),
     .res_words     (res_words),
     .blend_active  (blend_active),
     .blend_set     (blend_set),
@@ -645,6 +647,7 @@ module efov
     .core_rst_n      (core_reset_n),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
+    .res_sent        (res_sent),
     .res_words       (res_words),
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_reset_n),

@@ -5,6 +5,7 @@ module result_tx (
   input  logic             core_rst_n,
   input  logic             res_valid,
   output logic             res_ready,
+  output logic             res_sent,   // every queued word has left the port
   input  logic [7:0][31:0] res_words,
   input  logic             fab_clk,
   input  logic             fab_rst_n,
@@ -34,6 +35,10 @@ module result_tx (
   end
 
   // CLOCK CROSSING
+  // The port pops a packet's last word only when the fabric takes it, so the
+  // write side's count of free entries, which follows the read pointer through
+  // its synchroniser, reaches the depth only once the packet has left.
+  logic [3:0]  fifo_free;
   logic        fifo_rd_valid;
   logic        fifo_rd_ready;
   logic [32:0] fifo_rd_data;
@@ -50,7 +55,7 @@ module result_tx (
     .wr_ready         (fifo_wr_ready),
     .wr_data          ({word_index == 3'd7, res_words[word_index]}),
     .wr_peer_in_reset (fab_in_reset),
-    .wr_free          (),
+    .wr_free          (fifo_free),
     .rd_clk           (fab_clk),
     .rd_rst_n         (fab_rst_n),
     .rd_valid         (fifo_rd_valid),
@@ -58,6 +63,8 @@ module result_tx (
     .rd_data          (fifo_rd_data),
     .rd_peer_in_reset (core_in_reset)
   );
+
+  assign res_sent = (fifo_free == 4'd8);
 
   // PORT REGISTER
   // The abort beat is a zero word with tlast. After exactly seven words a zero
@@ -71,7 +78,8 @@ module result_tx (
     .LAST_BIT     (32),
     .DATA_BITS    (32),
     .ABORT_BEAT   (ABORT_BEAT),
-    .PACKET_BEATS (8)
+    .PACKET_BEATS (8),
+    .HOLD_LAST    (1'b1)
   ) u_port (
     .clk           (fab_clk),
     .rst_n         (fab_rst_n),

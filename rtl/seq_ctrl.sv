@@ -48,6 +48,7 @@ module seq_ctrl
   // RESULT PACKET
   output logic               res_valid,
   input  logic               res_ready,
+  input  logic               res_sent,        // the queued packet has left the port
   output logic [7:0][31:0]   res_words,
 
   // BLENDING
@@ -86,6 +87,7 @@ module seq_ctrl
     POSE_START,
     POSE_WAIT,
     RESULT,
+    RESULT_WAIT,
     BLEND
   } state_t;
 
@@ -295,7 +297,16 @@ module seq_ctrl
       end
       RESULT: begin
         if (res_ready) begin
-          state_next = fab_in_reset ? IDLE : BLEND;
+          state_next = fab_in_reset ? IDLE : RESULT_WAIT;
+        end
+      end
+      // Tiles are accepted only once the fabric has taken the whole result. A
+      // fabric reset loses the packet, and the frame is not blended.
+      RESULT_WAIT: begin
+        if (fab_in_reset) begin
+          state_next = IDLE;
+        end else if (res_sent) begin
+          state_next = BLEND;
         end
       end
       BLEND: begin
@@ -385,7 +396,7 @@ module seq_ctrl
         res_dropped <= dropped;
       end
 
-      if (state == RESULT && state_next == BLEND) begin
+      if (state == RESULT_WAIT && state_next == BLEND) begin
         blend_set <= cur_set;
       end
     end

@@ -4,7 +4,8 @@ module stream_out_port #(
   parameter int                 LAST_BIT   = 65,
   parameter int                 DATA_BITS  = 64,   // low bits with no reset
   parameter logic [WIDTH-1:0]   ABORT_BEAT = '0,
-  parameter int                 PACKET_BEATS = 0   // length of a whole packet, 0 for any
+  parameter int                 PACKET_BEATS = 0,  // length of a whole packet, 0 for any
+  parameter bit                 HOLD_LAST  = 1'b0  // pop a packet's last beat only once taken
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,14 +26,22 @@ module stream_out_port #(
   logic abort_pad;
   logic open_packet;     // a beat without tlast has left, and no tlast since
   logic abort_pending;
+  logic head_held;       // the output register holds the input's head, not yet popped
+  logic in_fresh;
+  logic last_in;
 
   assign load         = !out_valid || out_ready;
   assign taken        = out_valid && out_ready;
   assign open_after   = taken ? !out_data[LAST_BIT] : open_packet;
   assign abort_wanted = abort_pending || peer_in_reset;
+  assign in_fresh     = in_valid && !head_held;
+  assign last_in      = HOLD_LAST && in_data[LAST_BIT];
 
   // New beats wait while an abort is owed, so that the abort beat goes out first.
-  assign in_ready = load && !abort_wanted;
+  // With HOLD_LAST the last beat of a packet is copied into the register and
+  // popped only when it is taken, so the writer sees its FIFO empty only once
+  // the whole packet has left the port.
+  assign in_ready = (load && !abort_wanted && !last_in) || (head_held && taken);
 
   // BEATS OF THE OPEN PACKET
   // An abort after PACKET_BEATS - 1 beats would close a packet of full length,
@@ -55,6 +64,16 @@ module stream_out_port #(
     end
   end else begin : g_no_count
     assign abort_pad = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_held <= 1'b0;
+    end else if (peer_in_reset || (head_held && taken)) begin
+      head_held <= 1'b0;
+    end else if (load && !abort_wanted && in_valid && last_in) begin
+      head_held <= 1'b1;
+    end
   end
 
   // OUTPUT REGISTER
@@ -91,8 +110,8 @@ module stream_out_port #(
         end else if (abort_wanted) begin
           out_valid <= 1'b0;
         end else begin
-          out_valid <= in_valid;
-          if (in_valid) begin
+          out_valid <= in_fresh;
+          if (in_fresh) begin
             out_flags <= in_data[WIDTH-1:DATA_BITS];
           end
         end
@@ -103,7 +122,7 @@ module stream_out_port #(
   end
 
   always_ff @(posedge clk) begin
-    valid_copy   <= rst_n && (load ? ((abort_wanted && open_after) || (!abort_wanted && in_valid)) : out_valid);
+    valid_copy   <= rst_n && (load ? ((abort_wanted && open_after) || (!abort_wanted && in_fresh)) : out_valid);
     pending_copy <= rst_n && (load ? (abort_wanted && open_after && abort_pad) : abort_wanted);
   end
 

@@ -30,6 +30,7 @@ module result_tx_tb;
   logic             source_valid = 1'b0;
   logic             res_valid;
   logic             res_ready;
+  logic             res_sent;
   logic [7:0][31:0] res_words = '0;
   logic [31:0]      m_result_tdata;
   logic             m_result_tlast;
@@ -42,6 +43,7 @@ module result_tx_tb;
     .core_rst_n      (core_rst_n),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
+    .res_sent        (res_sent),
     .res_words       (res_words),
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
@@ -61,7 +63,7 @@ module result_tx_tb;
   // before it blends.
   logic sent_view;
 
-  assign sent_view = (dut.u_fifo.wr_free == 4'd8);
+  assign sent_view = res_sent;
 
   // BOOKKEEPING
   int errors = 0;

@@ -100,6 +100,7 @@ module seq_ctrl_tb #(
   int blend_min = 100;
   int blend_max = 3000;
   int fab_reset_pct = 10;
+  int fab_wait_permille = 2;
   int ready_pct = 60;
   int config_pct = 2;
   bit frames_on = 1'b0;
@@ -877,7 +878,7 @@ module seq_ctrl_tb #(
       end
 
       // fabric reset while a taken result waits at the port
-      if ((fab_reset_request || (packet_out && $urandom_range(999) < 3)) && !fab_in_reset
+      if ((fab_reset_request || (packet_out && $urandom_range(999) < fab_wait_permille)) && !fab_in_reset
           && fab_timer == 0) begin
         fab_in_reset <= 1'b1;
         fab_timer     = $urandom_range(40, 3);
@@ -1096,6 +1097,7 @@ module seq_ctrl_tb #(
 
     // a result taken into the queue and held at the port holds the blend
     fab_reset_pct = 0;
+    fab_wait_permille = 0;
     packets_before = seen_packets;
     blends_before = seen_blends;
     sent_hold = 1'b1;
