@@ -101,6 +101,7 @@ module seq_ctrl_tb #(
   int blend_max = 3000;
   int fab_reset_pct = 10;
   int fab_wait_permille = 2;
+  int fab_result_permille = 60;
   int ready_pct = 60;
   int config_pct = 2;
   bit frames_on = 1'b0;
@@ -871,7 +872,7 @@ module seq_ctrl_tb #(
       end
 
       // fabric reset while a result is offered
-      if (res_valid && !fab_in_reset && fab_timer == 0 && $urandom_range(999) < 60) begin
+      if (res_valid && !fab_in_reset && fab_timer == 0 && $urandom_range(999) < fab_result_permille) begin
         fab_in_reset <= 1'b1;
         fab_timer     = $urandom_range(40, 3);
         seen_fab_result++;
@@ -1098,6 +1099,7 @@ module seq_ctrl_tb #(
     // a result taken into the queue and held at the port holds the blend
     fab_reset_pct = 0;
     fab_wait_permille = 0;
+    fab_result_permille = 0;
     packets_before = seen_packets;
     blends_before = seen_blends;
     sent_hold = 1'b1;
