@@ -573,6 +573,7 @@ module efov
     .s_tile_tvalid (s_tile_tvalid),
     .s_tile_tready (s_tile_tready),
     .accept        (blend_active),
+    .frame         (blend_frame),
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
     .tr_valid      (tr_valid),

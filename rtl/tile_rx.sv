@@ -10,6 +10,7 @@ module tile_rx (
   input  logic        s_tile_tvalid,
   output logic        s_tile_tready,
   input  logic        accept,
+  input  logic [15:0] frame,            // number of the frame being blended
   input  logic        core_clk,
   input  logic        core_rst_n,
   output logic        tr_valid,
@@ -24,13 +25,28 @@ module tile_rx (
   // ACCEPT FROM THE CORE
   // The sequencer decodes accept from its state, so it is registered here to give
   // the synchroniser a glitch-free source.
-  logic accept_core;
+  // The port closes behind every end packet (below). One of another frame does
+  // not end the blend, so when the blender takes it, accept drops for four core
+  // cycles, which the fabric side sees for at least two of its own, to open the
+  // port again.
+  logic       accept_core;
+  logic       foreign_end;
+  logic [1:0] reopen_count;
+
+  assign foreign_end = tr_valid && tr_ready && tr_user && tr_last && tr_data[48]
+                       && (tr_data[47:32] != frame);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      accept_core <= 1'b0;
+      accept_core  <= 1'b0;
+      reopen_count <= 2'd0;
     end else begin
-      accept_core <= accept;
+      accept_core <= accept && !foreign_end && (reopen_count == 2'd0);
+      if (foreign_end) begin
+        reopen_count <= 2'd3;
+      end else if (reopen_count != 2'd0) begin
+        reopen_count <= reopen_count - 2'd1;
+      end
     end
   end
 
@@ -103,6 +119,24 @@ module tile_rx (
   a_gate_open: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
     !in_valid || gate_enable);
 
+  // END PACKET
+  // The beat that carries an end packet is the last one taken until accept
+  // falls, so tiles sent behind it wait for the next frame's blend. Ready drops
+  // in the cycle that takes it, from the port's own bits, and closed keeps it
+  // low.
+  logic end_taken;
+  logic closed;
+
+  assign end_taken = accepted && s_tile_tuser && s_tile_tlast && s_tile_tdata[48];
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      closed <= 1'b0;
+    end else begin
+      closed <= accept_fab && (closed || end_taken);
+    end
+  end
+
   // TREADY
   // Beats go from the port register straight into the FIFO, so ready for the
   // next cycle keeps a free entry for the registered beat, the beat accepted now
@@ -115,7 +149,7 @@ module tile_rx (
   logic [3:0] fifo_free;
   logic       fifo_wr_ready;
 
-  assign ready_next = accept_fab && !core_in_reset
+  assign ready_next = accept_fab && !core_in_reset && !closed && !end_taken
                       && (fifo_free > {3'd0, push} + {3'd0, s_tile_tready});
 
   always_ff @(posedge fab_clk) begin

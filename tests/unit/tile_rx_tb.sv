@@ -42,6 +42,7 @@ module tile_rx_tb;
   logic        s_tile_tvalid = 1'b0;
   logic        s_tile_tready;
   logic        accept = 1'b0;
+  logic [15:0] frame = 16'd7;
   logic        tr_valid;
   logic        tr_ready = 1'b0;
   logic [63:0] tr_data;
@@ -70,6 +71,7 @@ module tile_rx_tb;
     .s_tile_tvalid (s_tile_tvalid),
     .s_tile_tready (s_tile_tready),
     .accept        (accept),
+    .frame         (frame),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .tr_valid      (tr_valid),
@@ -148,10 +150,14 @@ module tile_rx_tb;
 
   // CORE SIDE SINK
   int ready_percent = 70;
+  int beats_at_pop = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n && tr_valid && tr_ready) begin
       beats_out++;
+      if (watch_end && tr_user && tr_last && tr_data[48]) begin
+        beats_at_pop = beats_in;
+      end
       if (expect_beats.size() == 0) begin
         fail($sformatf("unexpected beat %h", {tr_last, tr_user, tr_data}));
       end else if ({tr_last, tr_user, tr_data} !== expect_beats[0]) begin
@@ -326,6 +332,7 @@ module tile_rx_tb;
     wait_drained("tile behind an end packet");
 
     // An end packet alone, then the next frame's tile with no gap
+    frame = 16'd8;
     ends_taken = 0;
     queue_end(16'd8);
     queue_packet(40, 1'b1);
@@ -341,6 +348,19 @@ module tile_rx_tb;
     @(posedge core_clk);
     accept = 1'b1;
     wait_drained("end packet alone");
+
+    // An end packet of another frame does not end the blend: the port opens
+    // again once the core side has taken it, with accept high throughout
+    ends_taken = 0;
+    ready_percent = 20;
+    queue_end(16'd3);
+    queue_packet(40, 1'b1);
+    wait_drained("end packet of another frame");
+    if (ends_taken != 1 || beats_at_pop != beats_at_end) begin
+      fail($sformatf("end packet of another frame: %0d taken, %0d beats taken before the core side had it",
+                     ends_taken, beats_at_pop - beats_at_end));
+    end
+    ready_percent = 70;
     watch_end = 1'b0;
     gap_percent = 10;
 
