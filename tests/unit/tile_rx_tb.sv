@@ -42,6 +42,7 @@ module tile_rx_tb;
   logic        s_tile_tvalid = 1'b0;
   logic        s_tile_tready;
   logic        accept = 1'b0;
+  logic [15:0] frame = 16'd7;
   logic        tr_valid;
   logic        tr_ready = 1'b0;
   logic [63:0] tr_data;
@@ -70,6 +71,7 @@ module tile_rx_tb;
     .s_tile_tvalid (s_tile_tvalid),
     .s_tile_tready (s_tile_tready),
     .accept        (accept),
+    .frame         (frame),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .tr_valid      (tr_valid),
@@ -110,14 +112,29 @@ module tile_rx_tb;
     next_packet++;
   endtask
 
+  // An end packet is a header alone with the end bit and tlast.
+  task automatic queue_end(logic [15:0] frame_number);
+    source_beats.push_back({1'b1, 1'b1, 14'd0, 1'b0, 1'b1, frame_number, 16'(next_packet), 16'd0});
+    next_packet++;
+  endtask
+
   // Beats the sink must see, in order. After a reset the list restarts at the next header.
   logic [65:0] expect_beats [$];
   bit          skip_to_header = 1'b1;
+
+  // With watch_end set, beats_at_end counts the beats taken up to the last end packet.
+  bit watch_end = 1'b0;
+  int ends_taken = 0;
+  int beats_at_end = 0;
 
   always @(posedge fab_clk) begin
     if (s_tile_tvalid && s_tile_tready) begin
       void'(source_beats.pop_front());
       beats_in++;
+      if (watch_end && s_tile_tuser && s_tile_tlast && s_tile_tdata[48]) begin
+        ends_taken++;
+        beats_at_end = beats_in;
+      end
       if (!skip_to_header || s_tile_tuser) begin
         skip_to_header = 1'b0;
         expect_beats.push_back({s_tile_tlast, s_tile_tuser, s_tile_tdata});
@@ -133,10 +150,14 @@ module tile_rx_tb;
 
   // CORE SIDE SINK
   int ready_percent = 70;
+  int beats_at_pop = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n && tr_valid && tr_ready) begin
       beats_out++;
+      if (watch_end && tr_user && tr_last && tr_data[48]) begin
+        beats_at_pop = beats_in;
+      end
       if (expect_beats.size() == 0) begin
         fail($sformatf("unexpected beat %h", {tr_last, tr_user, tr_data}));
       end else if ({tr_last, tr_user, tr_data} !== expect_beats[0]) begin
@@ -288,6 +309,60 @@ module tile_rx_tb;
     @(posedge core_clk);
     accept = 1'b1;
     wait_drained("accept");
+
+    // An end packet behind a tile, then the next frame's tile with no gap: the
+    // end packet is the last beat taken until accept falls and rises again
+    gap_percent = 0;
+    watch_end = 1'b1;
+    ends_taken = 0;
+    queue_packet(30, 1'b1);
+    queue_end(16'd7);
+    queue_packet(40, 1'b1);
+    wait (ends_taken == 1);
+    repeat (300) @(posedge fab_clk);
+    if (beats_in != beats_at_end) begin
+      fail($sformatf("tile behind an end packet: %0d beats taken after it with accept high",
+                     beats_in - beats_at_end));
+    end
+    @(posedge core_clk);
+    accept = 1'b0;
+    repeat (20) @(posedge fab_clk);
+    @(posedge core_clk);
+    accept = 1'b1;
+    wait_drained("tile behind an end packet");
+
+    // An end packet alone, then the next frame's tile with no gap
+    frame = 16'd8;
+    ends_taken = 0;
+    queue_end(16'd8);
+    queue_packet(40, 1'b1);
+    wait (ends_taken == 1);
+    repeat (300) @(posedge fab_clk);
+    if (beats_in != beats_at_end) begin
+      fail($sformatf("end packet alone: %0d beats taken after it with accept high",
+                     beats_in - beats_at_end));
+    end
+    @(posedge core_clk);
+    accept = 1'b0;
+    repeat (20) @(posedge fab_clk);
+    @(posedge core_clk);
+    accept = 1'b1;
+    wait_drained("end packet alone");
+
+    // An end packet of another frame does not end the blend: the port opens
+    // again once the core side has taken it, with accept high throughout
+    ends_taken = 0;
+    ready_percent = 20;
+    queue_end(16'd3);
+    queue_packet(40, 1'b1);
+    wait_drained("end packet of another frame");
+    if (ends_taken != 1 || beats_at_pop != beats_at_end) begin
+      fail($sformatf("end packet of another frame: %0d taken, %0d beats taken before the core side had it",
+                     ends_taken, beats_at_pop - beats_at_end));
+    end
+    ready_percent = 70;
+    watch_end = 1'b0;
+    gap_percent = 10;
 
     // Core reset in mid-packet with the FIFO full: the packet's rest
     // and every queued beat are dropped
