@@ -253,7 +253,8 @@ next header beat. A header inside a tile drops the partial tile and starts a new
 
 An end packet with another frame number is returned without ending the blend. Tiles
 that arrive after the end packet wait until the next frame is blended, and are returned
-unchanged if their frame number is not that frame's.
+unchanged if their frame number is not that frame's. The port takes no beat after an
+end packet of the frame being blended until the next frame's result packet has left.
 
 Result packet
 -------------
@@ -490,7 +491,8 @@ Sharing of banks and other resources
      - blending finishes first; registration waits for the end packet or a fabric reset
    * - result stream
      - a new result and a result not yet taken by the fabric
-     - results queue in order; the sequencer waits while the queue is full
+     - the sequencer blends a frame only once its result packet has left, so the
+       next result waits behind that blend
 
 Back-pressure on ``m_tile_tready`` holds the tile output. A tile whose blend has
 started finishes into its own bank, and the next tile waits for a free bank.

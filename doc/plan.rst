@@ -140,10 +140,10 @@ system, updates the parameters, forms cos and sin of the new angle and tests
 convergence.
 
 After the full level the solver composes the frame's pose in the mosaic, the sequencer
-queues the result packet, and blending starts. For each tile the warp generator steps
-through the 64 x 64 tile pixels with the inverse of the pose, the lanes sample the
-frame's own full-resolution window, and the blender mixes each sample with the tile
-pixel under a feather ramp. Tile ``p`` fills from the stream while tile ``q`` is
+queues the result packet, and blending starts once the packet has left the port. For
+each tile the warp generator steps through the 64 x 64 tile pixels with the inverse of
+the pose, the lanes sample the frame's own full-resolution window, and the blender
+mixes each sample with the tile pixel under a feather ramp. Tile ``p`` fills from the stream while tile ``q`` is
 blended and sent, then they swap. The fabric's end packet releases the lanes for the
 next registration.
 
