@@ -346,14 +346,35 @@ module port_rules_tb;
     return word_log.size() - packet_start[packet];
   endfunction
 
+  // Joins with a separator. Each piece is a string variable, because a ?: between
+  // literals of unequal length is padded to a vector in some simulators.
+  function automatic string joined(input string head, input string separator, input string tail);
+    if (head.len() == 0) begin
+      return tail;
+    end
+    return {head, separator, tail};
+  endfunction
+
   function automatic string packet_tail(input int packet, input int first);
     string text;
+    string word_text;
     text = "";
     for (int word = first; word < packet_length(packet); word++) begin
-      text = {text, $sformatf("%s%0d:%08h%s", (word == first) ? "" : " ", word, result_word(packet, word),
-                              last_log[packet_start[packet] + word] ? "(tlast)" : "")};
+      word_text = $sformatf("%0d:%08h", word, result_word(packet, word));
+      if (last_log[packet_start[packet] + word]) begin
+        word_text = {word_text, "(tlast)"};
+      end
+      text = joined(text, " ", word_text);
     end
     return text;
+  endfunction
+
+  // Distance in fabric cycles from a reference edge, with its side
+  function automatic string edge_distance(input longint at, input longint reference);
+    if (at > reference) begin
+      return $sformatf("%0d fabric cycles after", at - reference);
+    end
+    return $sformatf("%0d fabric cycles before", reference - at);
   endfunction
 
   // RESETS AND WAITS
@@ -460,12 +481,19 @@ module port_rules_tb;
     return name.substr(0, selected.len() - 1) == selected;
   endfunction
 
+  function automatic string verdict(input bit pass);
+    if (pass) begin
+      return "PASS";
+    end
+    return "FAIL";
+  endfunction
+
   task automatic report(input string name, input bit pass, input string text);
     cases_run++;
     if (!pass) begin
       failures++;
     end
-    $display("case %s: %s, %s (at %0.1f us)", name, pass ? "PASS" : "FAIL", text, $realtime / 1000.0);
+    $display("case %s: %s, %s (at %0.1f us)", name, verdict(pass), text, $realtime / 1000.0);
   endtask
 
   // Where the first low edge fell: in the burst of short frames, or in the frame after it
@@ -566,11 +594,13 @@ module port_rules_tb;
         tile = index;
       end
     end
-    pass = (taken_early == 0) && tag_first_edge[TAG_EARLY] > result_end;
-    text = $sformatf("%0d tile beats taken before result 2 left (%0d of 8 words taken then), first tile beat %0d fabric cycles %s result word 7",
-                     taken_early, (tag_first_edge[TAG_EARLY] > result_end) ? 8 : count_words_before(1, tag_first_edge[TAG_EARLY]),
-                     (tag_first_edge[TAG_EARLY] > result_end) ? tag_first_edge[TAG_EARLY] - result_end : result_end - tag_first_edge[TAG_EARLY],
-                     (tag_first_edge[TAG_EARLY] > result_end) ? "after" : "before");
+    pass = (taken_early == 0) && tag_taken[TAG_EARLY] > 0 && tag_first_edge[TAG_EARLY] > result_end;
+    if (tag_taken[TAG_EARLY] == 0) begin
+      return "tile of frame 2 never taken";
+    end
+    text = $sformatf("%0d tile beats taken before result 2 left (%0d of 8 words taken then), first tile beat %s result word 7",
+                     taken_early, count_words_before(1, tag_first_edge[TAG_EARLY]),
+                     edge_distance(tag_first_edge[TAG_EARLY], result_end));
     if (tile < 0) begin
       pass = 1'b0;
       text = {text, ", tile of frame 2 not returned"};
@@ -578,10 +608,8 @@ module port_rules_tb;
       if (out_edge[tile] <= result_end || out_beats[tile] != 513) begin
         pass = 1'b0;
       end
-      text = {text, $sformatf(", tile returned with %0d beats, its header %0d fabric cycles %s result word 7",
-                              out_beats[tile],
-                              (out_edge[tile] > result_end) ? out_edge[tile] - result_end : result_end - out_edge[tile],
-                              (out_edge[tile] > result_end) ? "after" : "before")};
+      text = {text, $sformatf(", tile returned with %0d beats, its header %s result word 7",
+                              out_beats[tile], edge_distance(out_edge[tile], result_end))};
     end
     return text;
   endfunction
@@ -719,8 +747,9 @@ module port_rules_tb;
     queue_frame(SCENE, 64, 0);
   endtask
 
-  task automatic pulse_core_reset(input realtime length);
-    #0.3ns;
+  // Core reset alone, `shift` after the edge that the caller waited for
+  task automatic pulse_core_reset(input realtime shift, input realtime length);
+    #(shift);
     core_rst_n = 1'b0;
     #(length);
     core_rst_n = 1'b1;
@@ -745,7 +774,7 @@ module port_rules_tb;
       return;
     end
     repeat (5) @(posedge fab_clk);
-    pulse_core_reset(300ns);
+    pulse_core_reset(0.3ns, 300ns);
     repeat (5) @(posedge fab_clk);
     stop_after = -1;
     #2us;
@@ -766,13 +795,6 @@ module port_rules_tb;
   // word 7 is not offered. The reset goes in `shift` after the edge that takes
   // `trigger` words, and moves by a word a round towards the seven-word cut, by half
   // a word more when it turns back.
-  task automatic pulse_core_reset_at(input realtime shift, input realtime length);
-    #(shift);
-    core_rst_n = 1'b0;
-    #(length);
-    core_rst_n = 1'b1;
-  endtask
-
   task automatic run_abort_taken(input string name);
     bit      ok;
     realtime deadline;
@@ -801,13 +823,13 @@ module port_rules_tb;
         report(name, 1'b0, "result 2 passed the trigger unseen");
         return;
       end
-      pulse_core_reset_at(shift, 300ns);
+      pulse_core_reset(shift, 300ns);
       #2us;
 
       length = packet_length(1);
       text = $sformatf("reset %0.1f ns after word %0d was taken: packet of %0d words, words from 6: %s",
                        shift, trigger - 1, length, (length > 6) ? packet_tail(1, 6) : packet_tail(1, 0));
-      rounds = {rounds, (round == 0) ? "" : "; ", text};
+      rounds = joined(rounds, "; ", text);
       if (seven_word_abort(1)) begin
         report(name, 1'b1, rounds);
         return;
@@ -847,6 +869,10 @@ module port_rules_tb;
     for (int cut = 0; cut < 4; cut++) begin
       queue_frame(NOISE + cut, 16, 6);
       wait_frames_sent(20us, ok);
+      if (!ok) begin
+        report(name, 1'b0, $sformatf("cut frame %0d not taken", cut + 1));
+        return;
+      end
       #1us;
       frame_hold = 1'b1;
       #0.3ns;
@@ -885,6 +911,7 @@ module port_rules_tb;
     queue_config(4'd0, 4'd0, 4'd1);
     queue_frame(NOISE, 3, 0);
     wait_frames_sent(20us, ok);
+    if (!ok) return;
     #1us;
     #0.3ns;
     if (lag >= 0) begin
@@ -928,8 +955,7 @@ module port_rules_tb;
       if (drops != 1) begin
         pass = 1'b0;
       end
-      text = {text, (index == 0) ? "" : ", ",
-              $sformatf("pixel reset %0.0f ns after the fabric reset: drop count %0d", lags[index], drops)};
+      text = joined(text, ", ", $sformatf("pixel reset %0.0f ns after the fabric reset: drop count %0d", lags[index], drops));
     end
     report(name, pass, {text, ", expected 1 each (-1: no result)"});
   endtask
@@ -952,11 +978,9 @@ module port_rules_tb;
     if (chosen("4B")) run_cut_with_fabric("4B");
 
     if (cases_run == 0) begin
-      $display("port_rules_tb: no case is named %s", selected);
-      $error("no case run");
+      $fatal(1, "port_rules_tb: no case is named %s", selected);
     end else if (failures > 0) begin
-      $display("port_rules_tb: %0d of %0d cases FAIL", failures, cases_run);
-      $error("%0d of %0d cases failed", failures, cases_run);
+      $fatal(1, "port_rules_tb: %0d of %0d cases FAIL", failures, cases_run);
     end else begin
       $display("port_rules_tb: all %0d cases PASS", cases_run);
     end
