@@ -77,7 +77,8 @@ the arithmetic.
      - The solver composes the pose after registration and keeps the rotation as a
        renormalised (C, S) pair. The result leaves before any tile of the frame is
        accepted.
-     - ``sweep``
+     - ``sweep``; the order of result and tiles by ``port_rules_tb`` cases 2A to 2C
+       (record R39)
    * - R8
      - One-directional texture gives an unbounded update, and a coordinate that wraps
        unmasks far samples.
