@@ -57,7 +57,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(FLOORPLAN_STEPS)),)
+	$(call stamp,$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(call step_files,$(FLOORPLAN_STEPS)) flow/pin_positions.tcl,)
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.stamp
 	FLOW_STEPS="$(FLOORPLAN_STEPS)" FLOW_NETLIST=$(NETLIST) FLOW_OUTPUT=$(BUILD)/2_floorplan \
