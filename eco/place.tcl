@@ -8,12 +8,14 @@ set changes [compare_layout $reference]
 set block [ord::get_db_block]
 
 # A cell that a repair shifted to make room for another goes back to its recorded
-# place, and the new cells give way to it.
+# place, and the new cells give way to it. The orientation is set first, because
+# the recorded place is the corner of the cell's box, which a new orientation
+# moves.
 foreach name [dict get $changes moved] {
   lassign [dict get $reference cells $name] master x y orient
   set inst [$block findInst $name]
-  $inst setLocation $x $y
   $inst setOrient $orient
+  $inst setLocation $x $y
 }
 
 set movable [dict create]
@@ -35,8 +37,8 @@ foreach name [dict keys $movable] {
   lassign [dict get $frozen_cells $name] master x y orient
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] eq $master && [list $x $y] ne [$inst getLocation]} {
-    $inst setLocation $x $y
     $inst setOrient $orient
+    $inst setLocation $x $y
     incr restored
   }
 }

@@ -76,8 +76,8 @@ foreach inst [$block getInsts] {
   set mux_selects [list $low_select $low_select $high_select]
   foreach suffix {low high out} output $mux_nets data $mux_data select $mux_selects {
     set mux [odb::dbInst_create $block $mux2_lib_master ${name}_$suffix]
-    $mux setLocation {*}$location
     $mux setOrient $orient
+    $mux setLocation {*}$location
     $mux setPlacementStatus PLACED
     [$mux findITerm [dict get $mux2_pins selects]] connect [dict get $net_of $select]
     [$mux findITerm $mux2_output] connect $output
