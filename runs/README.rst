@@ -675,6 +675,76 @@ between runs; ``final`` is the committed flow at the commit named.
      - 0
      - 0
      - none
+   * - ``main`` (1.5a)
+     - routed
+     - 1
+     - +0.313
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - not run
+     - 1.097
+     - 54,041 (spares)
+     - 58
+     - 0
+     - not counted
+   * - ``main`` (1.5a) ECO
+     - ECO
+     - 1
+     - +0.122
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 0.78% changed
+     - 0
+     - 0
+     - 0.78%
+   * - ``main`` (1.5)
+     - routed
+     - 1
+     - +0.246
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 0 (R41)
+     - 1.094
+     - 54,110 (spares)
+     - 55
+     - 0
+     - not counted
+   * - ``main`` (1.5) ECO
+     - ECO
+     - 1
+     - +0.019
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 0 (R41)
+     - 1.095
+     - 0.66% changed
+     - 0
+     - 0
+     - 0.66%
+   * - ``main`` (1.5) metal
+     - metal
+     - 1
+     - +0.004
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 0 (R41)
+     - 1.095
+     - 0 changed, 52 spares used
+     - 0
+     - 0
+     - none
 
 Run ``final`` (a) was made from commit 351db70 (the RTL of the core-reset fix
 of R02), and (b) from commit 9402fab, after the crossing and scan-order fixes of R04.
@@ -764,6 +834,12 @@ drives a copy (+0.146 ns, timing with fill +0.211 ns). ``main`` (1.4) metal, c5c
 the metal folder made again by the committed stages, the same as ``m3`` byte for byte,
 and is the release's metal revision (record R38).
 
+Rows of release 1.5 (records R40 and R41) are flow run ``main`` of the main checkout
+with 8 threads. ``main`` (1.5a) is the first layout of the mended RTL at commit
+38f8fbf, whose pin placer moved most fabric pins; its sign-off was stopped. ``main``
+(1.5) is commit 9de2ec8, with every pin at its 1.4 position and the ECO's
+legalization mended, and is the release's layout.
+
 Records:
 
 - R01 lane count from the first synthesis
@@ -804,3 +880,6 @@ Records:
 - R36 release 1.4: sign-off of the three designs, density, extra rules and strict antenna
 - R37 the metal revision's mapping on the 1.4 base
 - R38 release 1.4: the release run of the three designs, extra rules, density, strict antenna, idle power with fill, noise bound and the core clock skew
+- R39 four faults at the ports, their mends and tests (release 1.5)
+- R40 the 1.5 layouts: pins kept at their 1.4 places, the ECO's legalization, idle power
+- R41 release 1.5: sign-off of the three designs, extra rules, density, strict antenna and noise bound
