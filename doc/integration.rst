@@ -29,15 +29,13 @@ Three designs are handed off, with the same outline, pins, macros and supply gri
 The ECO is the frozen database with every delay cell replaced by buffers and its
 timing repaired under the updated views, so it differs from the frozen design only in
 buffers, their sizes and the wires of the nets they touch. Each design is signed off
-on its own kit setup (README). The figures on this page are those of release 1.4
-(commit 7fc583f): the hand-off views of flow run ``main`` of the main checkout, built
-at commit 50eeaa2 with the metal revision at c5c7b49, and the whole sign-off runs with
-``--record`` on that build (records R37 and R38), unless a figure names another run.
-The frozen design and the ECO of that build give the same figures as the build of
-commit 44be624 that records R35 and R36 read. Release 1.4 is a new base layout of the same RTL.
-Its outline, pins, pin order, macro places and supply straps equal those of releases
-1.1 to 1.3 (the ``efov.pins`` files of the 1.3 and 1.4 builds are identical), and the
-views of all three designs have the same pin order (``make handoff`` compares them).
+on its own kit setup (README). The figures on this page are those of release 1.5:
+the hand-off views of flow run ``main`` of the main checkout, built at commit 9de2ec8,
+and the whole sign-off runs with ``--record`` on that build (record R41), unless a
+figure names another run. Release 1.5 is a new layout of the RTL with the port mends
+of record R39. Its outline, pins, pin order, macro places and supply straps equal
+those of releases 1.1 to 1.4 (record R40), and the views of all three designs have the
+same pin order (``make handoff`` compares them).
 
 Views
 -----
@@ -54,8 +52,8 @@ output and clock tree paths), the fast model must lie below the typical one and 
 typical one below the slow one. A model written with several corners loaded takes
 the slow corner's delays and would hide hold misses at the chip; ``make
 handoff-check-bad`` shows the check failing on a copy whose fast model is the slow
-one. On the release 1.4 views the smallest margins are 0.186 ns (fast below typical)
-and 0.328 ns (typical below slow) for the frozen design, and 0.193 ns and 0.341 ns for
+one. On the release 1.5 views the smallest margins are 0.191 ns (fast below typical)
+and 0.338 ns (typical below slow) for the frozen design, and 0.198 ns and 0.350 ns for
 the ECO and for the metal revision.
 
 .. list-table::
@@ -136,9 +134,12 @@ top. Each data bus is placed in bit order at a pitch of 0.84 um, its highest bit
 lowest. ``core_clk`` sits at x = 853.44 um and ``core_rst_n`` beside it, in the gap
 between the two columns of SRAMs through which the clock trunk enters.
 
-The pin placer chooses the order within each edge's span, and earlier builds came out
-with other orders (record R17). The ``efov.pins`` and ``efov.lef`` of the hand-off
-are the reference, and the ECO's pins equal the frozen design's.
+Every signal pin stands where the pin placer put it for release 1.4. The placer's
+choice follows the netlist, and the netlist of release 1.5 moved most fabric pins in a
+first layout, so the flow now places each pin from ``flow/pin_positions.tcl``,
+generated from the 1.4 layout, and stops if a port has no position there (record
+R40). The ``efov.pins`` and ``efov.lef`` of the hand-off are the reference, and the
+ECO's and the metal revision's pins equal the frozen design's.
 
 Each line of ``efov.pins`` gives the edge, the order along it, the pin, the layer,
 the centre (x, y) and the width and height of one shape, all in um. Pins are ordered
@@ -187,57 +188,57 @@ measured for this release.
    * - ``core_clk``
      - 8.695 ns
      - slow
-     - 6,583
-     - 2.480, 2.705, 3.554
-     - 1.074
-     - 2.740
-     - 2.814
-     - 2.814
+     - 6,594
+     - 2.376, 2.674, 2.782
+     - 0.406
+     - 2.718
+     - 2.784
+     - 2.784
    * -
      -
      - fast
      -
-     - 1.023, 1.119, 1.402
-     - 0.379
-     - 1.172
-     - 1.200
-     - 1.200
+     - 1.008, 1.117, 1.145
+     - 0.137
+     - 1.179
+     - 1.204
+     - 1.204
    * - ``pix_clk``
      - 12.5 ns
      - slow
-     - 795
-     - 2.448, 2.625, 2.679
-     - 0.232
-     - 2.622
-     - 2.662
-     - 2.662
+     - 797
+     - 2.310, 2.516, 2.573
+     - 0.262
+     - 2.520
+     - 2.554
+     - 2.554
    * -
      -
      - fast
      -
-     - 1.017, 1.092, 1.105
-     - 0.087
-     - 1.101
-     - 1.113
-     - 1.113
+     - 0.955, 1.051, 1.070
+     - 0.115
+     - 1.073
+     - 1.084
+     - 1.084
    * - ``fab_clk``
      - 10.0 ns
      - slow
-     - 835
-     - 2.447, 2.606, 2.679
-     - 0.232
-     - 2.616
-     - 2.651
-     - 2.651
+     - 844
+     - 2.365, 2.534, 2.610
+     - 0.245
+     - 2.535
+     - 2.569
+     - 2.568
    * -
      -
      - fast
      -
-     - 1.019, 1.089, 1.122
-     - 0.103
-     - 1.114
-     - 1.125
-     - 1.125
+     - 0.995, 1.064, 1.096
+     - 0.101
+     - 1.079
+     - 1.089
+     - 1.089
 
 The tree feeds each SRAM's clock pin and the enable register of its tap gate from an
 early tap, so that the SRAMs' input hold times are met without delay cells. Each
@@ -257,20 +258,20 @@ mean and are listed apart only because they feed a gate.
      - Frozen fast (ns)
    * - SRAM clock pins
      - 10
-     - 1.138 to 1.524
-     - 0.473 to 0.630
+     - 1.169 to 1.432
+     - 0.484 to 0.590
    * - SRAM lead
      - 10
-     - 1.181 to 1.567
-     - 0.489 to 0.646
+     - 1.242 to 1.505
+     - 0.527 to 0.633
    * - tap gate enable registers and their lockup latches
      - 20
-     - 0.953 to 1.347
-     - 0.396 to 0.556
+     - 0.986 to 1.265
+     - 0.408 to 0.515
    * - root gate enable registers
      - 6
-     - 2.702 to 2.759
-     - 1.101 to 1.124
+     - 2.557 to 2.652
+     - 1.073 to 1.097
 
 The sign-off's clock check reads every register clock pin, the early tap gate enable
 registers and their lockup latches among them, so its skew is the SRAM tap's lead
@@ -281,8 +282,8 @@ terms.
 The timing models hold the latencies of their own session in their arcs, so the chip
 must not add a latency of its own for the block's clock pins, and its own clock driver
 adds to them in flat timing. The models' sessions give a mean ``core_clk`` latency of
-1.109, 1.674 and 2.671 ns at the fast, typical and slow corners for the frozen design,
-1.132, 1.716 and 2.743 ns for the ECO and 1.133, 1.716 and 2.744 ns for the metal
+1.105, 1.657 and 2.635 ns at the fast, typical and slow corners for the frozen design,
+1.125, 1.694 and 2.697 ns for the ECO and 1.125, 1.694 and 2.698 ns for the metal
 revision, from the extraction of the views with ideal clock ports. A chip register
 that talks to a stream port should be clocked near the block's mean for that clock,
 because the port budgets below count from it. Note that the inputs' hold times at the
@@ -390,32 +391,34 @@ chip's straps must cross at that pitch or closer:
 - ``VSS`` at y = 175.2 + 150 k um, for k = 0 to 9
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from
-those crossings. The sign-off of record R38 measured 0.091% on VDD and 0.086% on VSS
-for the frozen design, 0.097% and 0.091% for the ECO, and 0.097% and 0.091% for the metal
-revision. The chip's own drop from its pads to the crossings adds to it, so the chip
+those crossings. The sign-off of record R41 measured 0.121% on VDD and 0.107% on VSS
+for the frozen design, 0.127% and 0.111% for the ECO, and 0.127% and 0.111% for the
+metal revision. The chip's own drop from its pads to the crossings adds to it, so the chip
 must share its limit out between its grid and the block's 3%.
 
 What is not signed off
 ----------------------
 
-The three designs of release 1.4 went through whole sign-off runs with ``--record``,
-each on its own kit setup, and then the release run, ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean checkout of commit 7fc583f (record R38). The
-frozen design gives ``SIGNOFF PASS efov: 30 passed`` on the kit as installed; on the
-kit update the ECO gives ``SIGNOFF PASS efov_eco: 31 passed`` and the metal revision
-``SIGNOFF PASS efov_metal: 31 passed``. The metal revision's setup is
-+0.429 ns (1.3: +0.344 ns; +0.096 ns before its mapping changed, record R37).
+The three designs of release 1.5 went through whole sign-off runs with ``--record``,
+each on its own kit setup (record R41). The frozen design gives ``SIGNOFF PASS efov:
+29 passed`` on the kit as installed; on the kit update the ECO gives ``SIGNOFF PASS
+efov_eco: 30 passed`` and the metal revision ``SIGNOFF PASS efov_metal: 30 passed``.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` at commit 46079de, then
+gave ``SIGNOFF PASS efov: 30 passed``, ``SIGNOFF PASS efov_eco: 31 passed`` and
+``SIGNOFF PASS efov_metal: 31 passed``. The setup slack is +0.486 ns, +0.274 ns and
++0.273 ns.
 
 All three designs pass the project's own checks beside them, timing with fill
-included. Idle power is 12.0% of full load on each (3.348 of 27.841 mW, 3.428 of 28.451
-mW and 3.428 of 28.481 mW, record R32). With the fill as a grounded net it is
-12.1%, 12.2% and 12.1% (record R38).
+included. Idle power is 14.2%, 14.3% and 14.3% of full load (4.037 of 28.357 mW, 4.142
+of 29.009 mW and 4.144 of 29.041 mW), inside the limit of 15% and over the aim of 11%
+(record R40 gives the cause). With the fill as a grounded net it is
+14.4% on each (record R41).
 
 The density configurations of all three designs run apart from the main runs, because
 TopMetal2 is the chip's and its rule (``TM2.c``) stands in ``signoff/pending``. Their
-1.4 results pass every rule but ``TM2.c`` on all three designs, the strict antenna
+1.5 results pass every rule but ``TM2.c`` on all three designs, the strict antenna
 check finds no marker on any, and the deck's extra rules pass on all three (record
-R38).
+R41).
 
 The hand-off has its own limits:
 
@@ -424,15 +427,15 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- Releases 1.2 to 1.4 fill every layer but TopMetal2 (below), and the chip fills
+- Releases 1.2 to 1.5 fill every layer but TopMetal2 (below), and the chip fills
   only TopMetal2 over the block. Release 1.1 had no fill, and a chip that takes it
   must fill its whole area.
 - The deck's extra rules run through the sign-off command on the three release
-  layouts, with the kit's SRAMs as black boxes (record R38). The chip's own DRC reads
+  layouts, with the kit's SRAMs as black boxes (record R41). The chip's own DRC reads
   the SRAMs' layouts, which these runs do not.
 - The reset tie nets of a few stream input registers, which stand at their pins, have
-  a noise bound over half the supply: 3 nets up to 0.529 of the supply on the frozen
-  design, 6 nets up to 0.549 on the ECO and on the metal revision. The
+  a noise bound over half the supply: 2 nets up to 0.511 of the supply on the frozen
+  design, 5 nets up to 0.530 on the ECO and on the metal revision (record R41). The
   router judged them with their driver and flagged none. A glitch there would clear
   one bit of a stream input register.
 - The chip's own IR drop up to the feed points is not checked here.
@@ -443,22 +446,22 @@ Fill and protected nets
 The block's GDS carries its own fill in its top cell: Activ and GatPoly in the macro
 halos, channels and core margin, Metal1 to Metal5 and TopMetal1 everywhere the kit's
 fill spacing allows, Metal5 and TopMetal1 also over the SRAMs. It draws nothing on
-TopMetal2, so the chip must fill TopMetal2 over the block and everything outside it.
-The LEF abstract and the DEF carry no fill. Fill keeps 1 um clear, on their own and
-the neighbouring metal layers, of the wires of the nets that a first fill, taken as a
+TopMetal2, so the chip must fill TopMetal2 over the block and everything outside it. The
+LEF abstract and the DEF carry no fill. Fill keeps 1 um clear, on their own and the
+neighbouring metal layers, of the wires of the nets that a first fill, taken as a
 grounded net, leaves with less than 0.1 ns of setup slack (records R21 and R34). Each
 design takes its list from its own first fill. The frozen design has none (its worst
-setup under the first fill is +0.195 ns), the ECO has 215 nets (7,389 wire shapes) and
-the metal revision 330 nets (10,163 wire shapes, record R37). Ports held by case analysis
-(``scan_en``, ``test_mode``) are left out of the list (record R26). A chip fill over
-the block must stay off TopMetal1 and below, which the block has filled. The metal
+setup under the first fill is +0.148 ns), the ECO has 419 nets (14,025 wire shapes) and
+the metal revision 439 nets (14,627 wire shapes, record R41). Ports held by case
+analysis (``scan_en``, ``test_mode``) are left out of the list (record R26). A chip fill
+over the block must stay off TopMetal1 and below, which the block has filled. The metal
 revision's fill below Metal1 is the ECO's, shape for shape.
 
-The table gives the density of the release 1.4 layouts. The global figures come from
+The table gives the density of the release 1.5 layouts. The global figures come from
 the sign-off's density configurations and the worst windows from ``make
 density-windows``, ``density-windows-eco`` and ``density-windows-metal``. The kit's
 floors are 35% global on Activ and Metal1 to Metal5, 25% on TopMetal1 and TopMetal2,
-and 25% in every 800 um window. GatPoly is 18.32%, 18.31% and 18.31% against 15%.
+and 25% in every 800 um window. GatPoly is 18.24% on each against 15%.
 
 .. list-table::
    :header-rows: 1
@@ -467,38 +470,38 @@ and 25% in every 800 um window. GatPoly is 18.32%, 18.31% and 18.31% against 15%
      - Global: frozen, ECO, metal revision
      - Worst 800 um window: frozen, ECO, metal revision
    * - Activ
-     - 36.74%, 36.75%, 36.75%
-     - 36.06%, 36.07%, 36.07%
+     - 36.80%, 36.81%, 36.81%
+     - 36.09%, 36.10%, 36.10%
    * - Metal1
-     - 36.24%, 36.24%, 36.24%
-     - 31.59%, 31.60%, 31.60%
+     - 36.35%, 36.35%, 36.35%
+     - 31.63%, 31.65%, 31.65%
    * - Metal2
-     - 37.78%, 37.70%, 37.68%
-     - 29.50%, 29.38%, 29.37%
+     - 37.64%, 37.42%, 37.41%
+     - 28.71%, 28.63%, 28.63%
    * - Metal3
-     - 37.40%, 36.61%, 36.52%
-     - 27.58%, 26.20%, 26.21%
+     - 37.43%, 36.51%, 36.48%
+     - 27.43%, 26.60%, 26.60%
    * - Metal4
-     - 41.21%, 40.04%, 39.92%
-     - 30.03%, 26.80%, 26.77%
+     - 40.83%, 39.56%, 39.53%
+     - 29.65%, 28.11%, 28.11%
    * - Metal5
-     - 46.39%, 45.06%, 44.86%
-     - 30.65%, 27.27%, 27.27%
+     - 45.92%, 44.70%, 44.58%
+     - 30.83%, 29.04%, 29.05%
    * - TopMetal1
-     - 47.44%, 45.32%, 45.20%
+     - 47.44%, 45.08%, 45.05%
      - none
    * - TopMetal2
      - 0%, 0%, 0% (the chip's)
      - none
 
-Every worst metal window is (400,400)-(1200,1200) um. There Metal3 keeps 2.58 points
-over its floor on the frozen design, 1.20 on the ECO and 1.21 on the metal
-revision, so a later metal change there must check density first.
+Every worst metal window is (400,400)-(1200,1200) um. There Metal3 keeps 2.43 points
+over its floor on the frozen design and 1.60 on the ECO and on the metal revision, so
+a later metal change there must check density first.
 
 Reset, ``test_mode``, clock nets above the leaf level and the synchronisers' inputs
 are routed with a non-default rule of twice the layer spacing (record R19), and no
-protected net is flagged by the router's noise analysis in any design (8,008 nets in
-the frozen design, 8,026 in the ECO and in the metal revision, record R35).
+protected net is flagged by the router's noise analysis in any design (7,931 nets in
+the frozen design, 7,956 in the ECO and in the metal revision, record R41).
 
 In release 1.3 seven scan lockup latches on SRAM clock taps were tied high through tie
 cells 272 to 714 um away (record R31). This was fixed in release 1.4 (record R33).
@@ -507,14 +510,14 @@ standard-cell pins is longer than 46.3 um against a limit of 50 um, and no tie n
 SRAM pins longer than 63.6 um against 70 um.
 
 The sign-off's timing does not see the fill. With the fill as a grounded net, the
-upper bound for floating fill, the frozen design keeps +0.195 ns of setup, the ECO
-+0.204 ns and the metal revision +0.211 ns (records R34 and R37). Chip timing that
+upper bound for floating fill, the frozen design keeps +0.148 ns of setup, the ECO
++0.192 ns and the metal revision +0.193 ns (record R41). Chip timing that
 reads the block's parasitic files reads them without fill.
 
 Spare cells and the metal revision
 ----------------------------------
 
-Release 1.4 holds 78 spare groups in the base layers of every design (record R27 gives
+Release 1.5 holds 84 spare groups in the base layers of every design (record R27 gives
 their plan). Each group is one clock gate, two scan flops with asynchronous reset and
 twelve logic cells, each but the gate followed by a tie cell of its own, packed within
 about 30 um of its site:
@@ -541,8 +544,8 @@ about 30 um of its site:
    * - ``spare_NN_tie_0`` to ``spare_NN_tie_13``
      - ``sg13g2_tielo``
 
-Every register of the block is within 200 um (Manhattan) of a complete group: 182.9 um
-at most in the core rows and 158.8 um in the pyramid channels on the frozen layout of
+Every register of the block is within 200 um (Manhattan) of a complete group: 181.7 um
+at most in the core rows and 148.4 um in the pyramid channels on the frozen layout of
 flow run ``main`` (``make check-spares``). Three groups stand in each pyramid channel
 and in the tile pair's channel, denser groups over the sequencer, configuration and
 stream units, and a cover elsewhere. ``spares.rpt`` of the run lists each group's site,

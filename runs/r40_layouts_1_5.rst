@@ -52,7 +52,7 @@ orientation. The recorded place is the corner of the cell's box, which a new
 orientation moves, so the cell ended up off its row and over ``rebuffer10824``, a held
 cell. Commit 9de2ec8 sets the orientation first, in both places of the ECO's
 legalization and in the four-input mux split, which had the same order. The ECO then
-put back 8 shifted cells and legalized 399.
+put back 8 shifted cells and legalized 399 in its first round.
 
 Layouts
 -------
@@ -114,11 +114,11 @@ all of the rise:
      - 0.700, 47
 
 The registers clocked in idle rose from 237 to 246 (the result port's word count and
-hold flag, the tile port's closed flag and reopen count), which adds about 0.05 mW.
-The ``core_clk`` tree took 92 buffers against 58 in 1.4 and branches right after a
-four-buffer lead chain instead of seven. Its always-on sinks lie where the new
-placement put them: the core side of the tile output moved from y = 530 to 670 um to
-the north-east corner beside the tile input's (y = 1,198 to 1,489 um), and the core
-reset synchroniser from the middle of the core to its west end. The tree reaches them
-through paths of sg13g2_buf_8 and sg13g2_buf_16 cells. No attempt was made on the layout in this release; the figure stays
-within the limit of 15% and misses the aim of 11%.
+hold flag, the tile port's closed flag and reopen count), which adds about 0.05 mW. The
+``core_clk`` tree took 92 buffers against 58 in 1.4 and branches right after a
+four-buffer lead chain instead of seven. Its always-on sinks lie where the new placement
+put them: the core side of the tile output moved from y = 530 to 670 um to the
+north-east corner beside the tile input's (y = 1,198 to 1,489 um), and the core reset
+synchroniser from the middle of the core to its west end. The tree reaches them through
+paths of sg13g2_buf_8 and sg13g2_buf_16 cells. No attempt was made on the layout in this
+release; the figure stays within the limit of 15% and misses the aim of 11%.
