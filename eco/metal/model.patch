@@ -209,7 +209,7 @@
          need(results[0]["number"] == 3 and results[0]["reference"] == 2, "continues from frame 2")
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -92,6 +92,7 @@
+@@ -85,6 +85,7 @@
  texture                   singular systems and a translation beyond the clamp
  notiles                   an end packet with no tiles, malformed and returned tiles
  settings                  the reset configuration, skipped levels and solver corners
