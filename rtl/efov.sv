@@ -422,6 +422,7 @@ module efov
     .pose_s      (pose.s),
     .blend_dx0   (blend_dx0),
     .blend_dy0   (blend_dy0),
+    .blend_abort (fab_in_reset),
     .busy        (warp_busy),
     .pt_valid    (pt_valid),
     .pt_ready    (pt_ready),

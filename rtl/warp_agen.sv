@@ -19,6 +19,7 @@ module warp_agen
   input  logic signed [15:0]      pose_s,
   input  logic signed [31:0]      blend_dx0,
   input  logic signed [31:0]      blend_dy0,
+  input  logic                    blend_abort,         // checks only
 
   output logic                    busy,
 
@@ -98,7 +99,7 @@ module warp_agen
   // and its sums are then clamped at 2^30 before the window centre is added, which
   // keeps every stepped coordinate of the tile inside 32 bits and outside the window.
   // The offsets are read during the setup, so they must hold from the start until
-  // the setup is done (checked below).
+  // the setup is done, unless a fabric reset has ended the pass (checked below).
   logic [4:0]         level_shift;
   logic [6:0]         level_columns;
   logic [5:0]         level_rows;
@@ -260,7 +261,21 @@ module warp_agen
   assign pt = point_q;
 
   // CHECKS
+  // A fabric reset moves the tile blender to its first slot, so the offsets can change
+  // in mid-setup. That pass runs on and its samples are discarded, so it is left out.
+  logic pass_aborted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_aborted <= 1'b0;
+    end else if (blend_abort) begin
+      pass_aborted <= 1'b1;
+    end else if (start) begin
+      pass_aborted <= 1'b0;
+    end
+  end
+
   a_setup_offsets_held: assert property (@(posedge clk) disable iff (!rst_n)
-    (state == SETUP) && blend |-> $stable(blend_dx0) && $stable(blend_dy0));
+    (state == SETUP) && blend && !pass_aborted |-> $stable(blend_dx0) && $stable(blend_dy0));
 
 endmodule

@@ -76,6 +76,7 @@ module lane_chain_tb;
       .pose_s      (16'sd0),
       .blend_dx0   (32'sd0),
       .blend_dy0   (32'sd0),
+      .blend_abort (1'b0),
       .busy        (busy),
       .pt_valid    (pt_valid),
       .pt_ready    (pt_ready),

@@ -72,6 +72,7 @@ module lane_fetch_bench #(
     .pose_s      (pose_s),
     .blend_dx0   (blend_dx0),
     .blend_dy0   (blend_dy0),
+    .blend_abort (1'b0),
     .busy        (busy),
     .pt_valid    (warp_valid),
     .pt_ready    (warp_ready),

@@ -17,6 +17,7 @@ module warp_agen_tb;
   logic signed [15:0] pose_s = '0;
   logic signed [31:0] blend_dx0 = '0;
   logic signed [31:0] blend_dy0 = '0;
+  logic               blend_abort = 1'b0;
   logic [2:0]         busy;
   logic [2:0]         pt_valid;
   logic [2:0]         pt_ready = '0;
@@ -35,7 +36,7 @@ module warp_agen_tb;
     .clk (clk), .rst_n (rst_n), .reg_start (reg_start), .reg_level (reg_level),
     .cosv (cosv), .sinv (sinv), .tx (tx), .ty (ty), .blend_start (blend_start),
     .pose_c (pose_c), .pose_s (pose_s), .blend_dx0 (blend_dx0), .blend_dy0 (blend_dy0),
-    .busy (busy[0]), .pt_valid (pt_valid[0]), .pt_ready (pt_ready[0]), .pt_blend (pt_blend[0]),
+    .blend_abort (blend_abort), .busy (busy[0]), .pt_valid (pt_valid[0]), .pt_ready (pt_ready[0]), .pt_blend (pt_blend[0]),
     .pt_level (pt_level[0]), .pt_last (pt_last[0]), .pt (pt_one)
   );
 
@@ -43,7 +44,7 @@ module warp_agen_tb;
     .clk (clk), .rst_n (rst_n), .reg_start (reg_start), .reg_level (reg_level),
     .cosv (cosv), .sinv (sinv), .tx (tx), .ty (ty), .blend_start (blend_start),
     .pose_c (pose_c), .pose_s (pose_s), .blend_dx0 (blend_dx0), .blend_dy0 (blend_dy0),
-    .busy (busy[1]), .pt_valid (pt_valid[1]), .pt_ready (pt_ready[1]), .pt_blend (pt_blend[1]),
+    .blend_abort (blend_abort), .busy (busy[1]), .pt_valid (pt_valid[1]), .pt_ready (pt_ready[1]), .pt_blend (pt_blend[1]),
     .pt_level (pt_level[1]), .pt_last (pt_last[1]), .pt (pt_two)
   );
 
@@ -51,7 +52,7 @@ module warp_agen_tb;
     .clk (clk), .rst_n (rst_n), .reg_start (reg_start), .reg_level (reg_level),
     .cosv (cosv), .sinv (sinv), .tx (tx), .ty (ty), .blend_start (blend_start),
     .pose_c (pose_c), .pose_s (pose_s), .blend_dx0 (blend_dx0), .blend_dy0 (blend_dy0),
-    .busy (busy[2]), .pt_valid (pt_valid[2]), .pt_ready (pt_ready[2]), .pt_blend (pt_blend[2]),
+    .blend_abort (blend_abort), .busy (busy[2]), .pt_valid (pt_valid[2]), .pt_ready (pt_ready[2]), .pt_blend (pt_blend[2]),
     .pt_level (pt_level[2]), .pt_last (pt_last[2]), .pt (pt_three)
   );
 
@@ -217,6 +218,46 @@ module warp_agen_tb;
     end
   endtask
 
+  // ABORTED BLEND PASSES
+  // A fabric reset is seen by the tile blender at an edge, which moves it to its first
+  // slot, so the offsets change after that edge. The pass runs out unchecked and its
+  // beats are only counted. A blend pass after it must hold its offsets again.
+  task automatic run_aborted_blend(int abort_cycle);
+    int beats [3];
+    int cycles;
+    @(negedge clk);
+    blend_start = 1'b1;
+    for (int cycle = 0; cycle <= abort_cycle + 1; cycle++) begin
+      if (cycle == abort_cycle) begin
+        blend_abort = 1'b1;
+      end
+      if (cycle == abort_cycle + 1) begin
+        blend_dx0 = blend_dx0 + 32'sd262144;
+        blend_dy0 = ~blend_dy0;
+      end
+      @(negedge clk);
+      blend_start = 1'b0;
+    end
+    blend_abort = 1'b0;
+    beats = '{0, 0, 0};
+    cycles = 0;
+    pt_ready = 3'b111;
+    while (busy !== 3'b000 && cycles < 10000) begin
+      for (int n = 0; n < 3; n++) begin
+        beats[n] += int'(pt_valid[n]);
+      end
+      @(negedge clk);
+      cycles++;
+    end
+    pt_ready = 3'b000;
+    if (beats[0] != 4096 || beats[1] != 2048 || beats[2] != 1408) begin
+      $error("aborted pass at cycle %0d: %0d %0d %0d beats", abort_cycle, beats[0], beats[1], beats[2]);
+      errors++;
+    end
+    $display("aborted blend pass, fabric reset seen %0d cycles after the start: %0d %0d %0d beats",
+             abort_cycle, beats[0], beats[1], beats[2]);
+  endtask
+
   longint c;
   longint s;
   real    angle;
@@ -267,6 +308,13 @@ module warp_agen_tb;
       $display("pass %0d %s: cycles %0d %0d %0d for %0d %0d %0d beats", pass, pass_blend ? "blend" : "registration",
                cycles_taken[0], cycles_taken[1], cycles_taken[2], beats_seen[0], beats_seen[1], beats_seen[2]);
     end
+    run_aborted_blend(0);
+    run_aborted_blend(3);
+    run_aborted_blend(8);
+    run_pass(1'b1, 2);
+    $display("blend pass after the aborted ones: cycles %0d %0d %0d for %0d %0d %0d beats", cycles_taken[0],
+             cycles_taken[1], cycles_taken[2], beats_seen[0], beats_seen[1], beats_seen[2]);
+
     // RESET OF THE OUTPUT BEAT
     // The output beat is cleared by a reset and reads zero until the next pass,
     // in every cycle and not only while it is valid. The last pass left a beat.
