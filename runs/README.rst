@@ -838,7 +838,9 @@ Rows of release 1.5 (records R40 and R41) are flow run ``main`` of the main chec
 with 8 threads. ``main`` (1.5a) is the first layout of the mended RTL at commit
 38f8fbf, whose pin placer moved most fabric pins; its sign-off was stopped. ``main``
 (1.5) is commit 9de2ec8, with every pin at its 1.4 position and the ECO's
-legalization mended, and is the release's layout.
+legalization mended, and is the release's layout. Flow run ``main`` made again at
+commit 502da6e for record R42 gave the same DEF files and netlists as the ``main``
+(1.5) rows, so it has no rows of its own.
 
 Records:
 
@@ -883,3 +885,4 @@ Records:
 - R39 four faults at the ports, their mends and tests (release 1.5)
 - R40 the 1.5 layouts: pins kept at their 1.4 places, the ECO's legalization, idle power
 - R41 release 1.5: sign-off of the three designs, extra rules, density, strict antenna and noise bound
+- R42 a fabric reset during the setup of a blend pass: the check mended, and the three designs signed off again on the 1.5 layouts
