@@ -29,11 +29,13 @@ Three designs are handed off, with the same outline, pins, macros and supply gri
 The ECO is the frozen database with every delay cell replaced by buffers and its
 timing repaired under the updated views, so it differs from the frozen design only in
 buffers, their sizes and the wires of the nets they touch. Each design is signed off
-on its own kit setup (README). The figures on this page are those of release 1.5:
-the hand-off views of flow run ``main`` of the main checkout, built at commit 9de2ec8,
-and the whole sign-off runs with ``--record`` on that build (record R41), unless a
-figure names another run. Release 1.5 is a new layout of the RTL with the port mends
-of record R39. Its outline, pins, pin order, macro places and supply straps equal
+on its own kit setup (README). The figures on this page are those of release 1.6:
+the hand-off views of flow run ``main`` of the main checkout, made again at commit
+502da6e with the layouts of commit 9de2ec8, and the whole sign-off runs with
+``--record`` on that build (record R42), unless a figure names another run. Release
+1.6 has the layouts and views of release 1.5, since its RTL differs in one check alone
+(record R42). Release 1.5 is a new layout of the RTL with the port mends of record
+R39. Its outline, pins, pin order, macro places and supply straps equal
 those of releases 1.1 to 1.4 (record R40), and the views of all three designs have the
 same pin order (``make handoff`` compares them).
 
@@ -52,9 +54,9 @@ output and clock tree paths), the fast model must lie below the typical one and 
 typical one below the slow one. A model written with several corners loaded takes
 the slow corner's delays and would hide hold misses at the chip; ``make
 handoff-check-bad`` shows the check failing on a copy whose fast model is the slow
-one. On the release 1.5 views the smallest margins are 0.191 ns (fast below typical)
-and 0.338 ns (typical below slow) for the frozen design, and 0.198 ns and 0.350 ns for
-the ECO and for the metal revision.
+one. On the views of releases 1.5 and 1.6 the smallest margins are 0.191 ns (fast
+below typical) and 0.338 ns (typical below slow) for the frozen design, and 0.198 ns
+and 0.350 ns for the ECO and for the metal revision.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +393,7 @@ chip's straps must cross at that pitch or closer:
 - ``VSS`` at y = 175.2 + 150 k um, for k = 0 to 9
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from
-those crossings. The sign-off of record R41 measured 0.121% on VDD and 0.107% on VSS
+those crossings. The sign-off of record R42 measured 0.121% on VDD and 0.107% on VSS
 for the frozen design, 0.127% and 0.111% for the ECO, and 0.127% and 0.111% for the
 metal revision. The chip's own drop from its pads to the crossings adds to it, so the chip
 must share its limit out between its grid and the block's 3%.
@@ -399,14 +401,14 @@ must share its limit out between its grid and the block's 3%.
 What is not signed off
 ----------------------
 
-The three designs of release 1.5 went through whole sign-off runs with ``--record``,
-each on its own kit setup (record R41). The frozen design gives ``SIGNOFF PASS efov:
+The three designs of release 1.6 went through whole sign-off runs with ``--record``,
+each on its own kit setup (record R42). The frozen design gives ``SIGNOFF PASS efov:
 29 passed`` on the kit as installed; on the kit update the ECO gives ``SIGNOFF PASS
 efov_eco: 30 passed`` and the metal revision ``SIGNOFF PASS efov_metal: 30 passed``.
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` at commit 46079de, then
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` at commit 4582bc8, then
 gave ``SIGNOFF PASS efov: 30 passed``, ``SIGNOFF PASS efov_eco: 31 passed`` and
 ``SIGNOFF PASS efov_metal: 31 passed``. The setup slack is +0.486 ns, +0.274 ns and
-+0.273 ns.
++0.273 ns, as in release 1.5.
 
 All three designs pass the project's own checks beside them, timing with fill
 included. Idle power is 14.2%, 14.3% and 14.3% of full load (4.037 of 28.357 mW, 4.142
@@ -427,7 +429,7 @@ The hand-off has its own limits:
   fabric registers).
 - The abstract blocks TopMetal1 over the whole outline, the supply straps included.
   A chip grid that joins the straps with TopVia2 from TopMetal2 is not affected.
-- Releases 1.2 to 1.5 fill every layer but TopMetal2 (below), and the chip fills
+- Releases 1.2 to 1.6 fill every layer but TopMetal2 (below), and the chip fills
   only TopMetal2 over the block. Release 1.1 had no fill, and a chip that takes it
   must fill its whole area.
 - The deck's extra rules run through the sign-off command on the three release
@@ -517,10 +519,10 @@ reads the block's parasitic files reads them without fill.
 Spare cells and the metal revision
 ----------------------------------
 
-Release 1.5 holds 84 spare groups in the base layers of every design (record R27 gives
-their plan). Each group is one clock gate, two scan flops with asynchronous reset and
-twelve logic cells, each but the gate followed by a tie cell of its own, packed within
-about 30 um of its site:
+Releases 1.5 and 1.6 hold 84 spare groups in the base layers of every design (record
+R27 gives their plan). Each group is one clock gate, two scan flops with asynchronous
+reset and twelve logic cells, each but the gate followed by a tie cell of its own,
+packed within about 30 um of its site:
 
 .. list-table::
    :header-rows: 1

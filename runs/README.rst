@@ -885,4 +885,4 @@ Records:
 - R39 four faults at the ports, their mends and tests (release 1.5)
 - R40 the 1.5 layouts: pins kept at their 1.4 places, the ECO's legalization, idle power
 - R41 release 1.5: sign-off of the three designs, extra rules, density, strict antenna and noise bound
-- R42 a fabric reset during the setup of a blend pass: the check mended, and the three designs signed off again on the 1.5 layouts
+- R42 a fabric reset during the setup of a blend pass: the check mended, and the three designs signed off again on the 1.5 layouts (release 1.6)

@@ -143,3 +143,40 @@ random runs of 20,000 cycles. Its ``equiv`` check proved each final netlist equa
 the synthesised one in full. The own checks kept the figures of R41: timing with fill
 +0.148, +0.192 and +0.193 ns, density windows, tie nets, scan flush, four-state reset
 and spare reach.
+
+Beside the sign-off, ``make equivalence`` proved the placed netlist of the frozen
+design (``3_place.v``, unchanged) equal to the mended RTL (``EQUIVALENT``, exit 0). The
+same script run on the final netlists of the frozen design and the ECO, with the
+synthesis hints, ended ``INCONCLUSIVE`` (exit 2) after 20 minutes, when the search for
+a relation between the registers had used up its share of the budget, with 983
+registers left without a partner. These two runs prove nothing and are not counted,
+so the final netlists stand on the sign-off's checks above.
+
+Release run
+-----------
+
+Release 1.6 is commit 4582bc8, whose ``runs/signoff.csv`` is that of the runs above.
+``make signoff SIGNOFF_FLAGS=--release`` ran in the main checkout at that commit and
+ended with status 0 after 58 minutes, with every own check passing and the figures of
+the runs above. The metal revision's chain ran again first, because the bench's notes
+changed in that commit, and gave the same DEF file and netlist again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Verdict
+     - ``record`` check
+   * - ``efov``
+     - ``SIGNOFF PASS efov: 30 passed``
+     - 21 of 21 items
+   * - ``efov_eco``
+     - ``SIGNOFF PASS efov_eco: 31 passed``
+     - 22 of 22 items
+   * - ``efov_metal``
+     - ``SIGNOFF PASS efov_metal: 31 passed``
+     - 22 of 22 items
+
+Not run again: the extra rules, the density configurations, the strict antenna check,
+the noise bound and idle power with fill. They belong to the layouts, whose DEF files
+are those of record R41, where their results stand.
