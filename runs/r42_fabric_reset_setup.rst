@@ -71,6 +71,11 @@ hit every round, and 76 failed the check; the four others are the latest of the 
 its last line still reads ``BENCH PASS`` and only the simulator's exit status fails
 it, as ``make unit`` reads it. The run takes about 3 minutes.
 
+The bench sweeps the fabric reset alone, with both outputs always ready and no gaps on
+the inputs, and at most the second tile's header out before the reset. Its window probe
+reads the blender's and the generator's internal names, so a change to them needs a
+change to the bench.
+
 All 22 unit benches pass with ``make unit``, and all 11 runs of the locked testbench
 pass in the four-state simulator with ``make cases``, at commit 502da6e. The sign-off's
 mutant check at that RTL drew the same six survivors as before (28, 90, 91, 98, 100,
